@@ -1,0 +1,537 @@
+.. ============================================================================
+.. specification.rst : Lamphuna-MAA block specification
+.. ============================================================================
+
+=====================================
+Lamphuna-MAA Block Specification
+=====================================
+
+1. Design
+=========
+
+Lamphuna-MAA is the multicast acknowledgment aggregator of one pipeline slice
+of the fabric switch. It holds up to 1,024 open multicast contexts. Each
+context has a 64-bit branch mask, an upstream port and a 16-bit sequence. The
+block collects ACK and NACK records from four downstream lanes, sends one
+completion upstream when every branch of a context has acknowledged, and
+re-replicates a context to its missing branches when it times out. When a
+context has used its retries, a NACK status goes upstream instead.
+
+The block is one flat level, ``lamphuna_maa``, built on ASAP7 with a core
+clock of 1,400 MHz (714 ps) at SS, 0.63 V, 100 C. Its sizing parameter is
+``BANKS`` (8, with 4 accepted). The context ID selects the bank by its low
+bits and the row by the rest.
+
+The following figures set the size of the block.
+
+=====================================  ===========  =========================
+Item                                   At 8 banks   At 4 banks
+=====================================  ===========  =========================
+Open contexts                          1,024        1,024
+Branches per context                   64           64
+Rows per bank                          128          256
+Pending bitmap macros                  8            8 (two per bank)
+NACK bitmap macros                     8            8 (two per bank)
+Context data macros                    8            8 (two per bank)
+Reply queue macro                      1            1
+Sustained records per cycle            4            about 3
+Sustained new contexts per cycle       1            1
+=====================================  ===========  =========================
+
+2. Ports
+========
+
+2.1 Port list
+-------------
+
+Every data link is valid/ready. A word is transferred in a cycle in which both
+valid and ready are high at the rising edge of ``clk``. Every output is driven
+from a flip-flop. The ports are listed below with their edge of the outline.
+
+======================  ====  =====  =====  ===========================================
+Port                    Dir   Width  Edge   Use
+======================  ====  =====  =====  ===========================================
+``clk``                 in    1      east   core clock, 714 ps
+``rst_n``               in    1      east   core reset, low active, asynchronous assert
+``tick_clk``            in    1      east   timestamp tick, 100 MHz, asynchronous
+``tick_rst_n``          in    1      east   timer reset, low active, asynchronous assert
+``scan_en``             in    1      east   scan shift enable
+``test_mode``           in    1      east   test mode
+``scan_in``             in    17     east   scan chain inputs
+``scan_out``            out   17     east   scan chain outputs
+``request_valid``       in    1      west   request handshake
+``request_ready``       out   1      west   request handshake
+``request_data``        in    98     west   open or configuration packet
+``replicate_valid``     out   1      west   re-replication handshake
+``replicate_ready``     in    1      west   re-replication handshake
+``replicate_data``      out   96     west   re-replication word
+``lane0_valid``         in    1      south  record handshake, lane 0 (lanes 1 to 3 alike)
+``lane0_ready``         out   1      south  record handshake, lane 0
+``lane0_data``          in    33     south  ACK or NACK record, lane 0
+``reply_valid``         out   1      north  reply handshake
+``reply_ready``         in    1      north  reply handshake
+``reply_data``          out   46     north  reply word
+======================  ====  =====  =====  ===========================================
+
+In the RTL the scan outputs are driven low and the scan inputs are unread.
+Scan chains are stitched into the netlist after placement (section 8.3).
+
+2.2 Request packet
+------------------
+
+The request packet has three kinds, given by bits 97:96.
+
+=====  ======================  ==========================================================
+Kind   Name                    Fields
+=====  ======================  ==========================================================
+0      open                    [95:86] context ID, [85:22] branch mask, [21:16] upstream
+                               port, [15:0] sequence
+1      configuration write     [95:84] register address, [83:52] write data
+2      configuration read      [95:84] register address
+3      reserved                answered with a request error (code 2)
+=====  ======================  ==========================================================
+
+Bits that a kind does not name are ignored. A configuration write is posted
+and gets no reply. A configuration read gets exactly one read reply.
+
+2.3 Lane record
+---------------
+
+Each lane carries 33-bit records: [32:23] context ID, [22:17] branch, [16:1]
+sequence, [0] NACK flag (1 for a NACK, 0 for an ACK).
+
+2.4 Re-replication word
+-----------------------
+
+The re-replication word is [95:86] context ID, [85:70] sequence, [69:64]
+upstream port, [63:0] branch mask. The mask holds the branches whose bit was
+still pending when the context timed out.
+
+2.5 Reply word
+--------------
+
+The reply word has four kinds, given by bits 45:44.
+
+=====  ======================  ==========================================================
+Kind   Name                    Fields
+=====  ======================  ==========================================================
+0      completion              [43:34] context ID, [33:28] upstream port, [27:12] sequence,
+                               [11:0] status
+1      NACK status             as completion
+2      configuration read      [43:32] register address, [31:0] read data
+3      request error           as completion
+=====  ======================  ==========================================================
+
+The status field is defined below.
+
+=============  =========  ==================================================
+Reply kind     Bits       Meaning
+=============  =========  ==================================================
+completion     [3:0]      retry count of the context when it completed
+completion     [11:4]     zero
+NACK status    [3:0]      retry count (equal to the retry limit)
+NACK status    [4]        1 if the NACK bitmap was not zero when it closed
+NACK status    [11:5]     zero
+request error  [1:0]      code: 1 duplicate open, 2 reserved kind
+request error  [11:2]     zero
+=============  =========  ==================================================
+
+A request error for a duplicate open carries the ID, port and sequence of the
+rejected open. A request error for a reserved kind carries bits [95:86],
+[21:16] and [15:0] of the packet in the ID, port and sequence fields.
+
+3. Registers and counters
+=========================
+
+Registers are read and written by configuration packets. Addresses are word
+addresses. A read of an unmapped address returns zero, and a write to it or to
+a read-only register is ignored. The core reset loads every register with its
+default and clears every counter.
+
+======  =================  ====  =======  =======================================
+Addr    Name               Type  Default  Contents
+======  =================  ====  =======  =======================================
+0x000   ``ID``             RO    note 1   0x4D41 in [31:16], 0x01 in [15:8],
+                                          ``BANKS`` in [7:0]
+0x001   ``SCAN_INTERVAL``  RW    64       ticks between scanner steps, 3 to 256
+0x002   ``TIMEOUT``        RW    1000     ticks, 1 to 32,767
+0x003   ``NACK_HOLDOFF``   RW    100      ticks, 1 to 32,767
+0x004   ``RETRY_LIMIT``    RW    3        retries per context, 0 to 15
+0x005   ``TIME``           RO    0        core time in ticks, [15:0]
+0x006   ``OPEN_COUNT``     RO    0        open contexts, [10:0]
+0x010   ``OPENS``          RO    0        open packets accepted
+0x011   ``COMPLETIONS``    RO    0        completion replies sent
+0x012   ``NACK_STATUSES``  RO    0        NACK status replies sent
+0x013   ``REPLICATIONS``   RO    0        re-replication words sent
+0x014   ``STALE``          RO    0        records dropped as stale
+0x015   ``ERRORS``         RO    0        request error replies sent
+0x018   ``LANE0_RECORDS``  RO    0        records accepted on lane 0
+0x019   ``LANE1_RECORDS``  RO    0        records accepted on lane 1
+0x01A   ``LANE2_RECORDS``  RO    0        records accepted on lane 2
+0x01B   ``LANE3_RECORDS``  RO    0        records accepted on lane 3
+======  =================  ====  =======  =======================================
+
+Note 1: the ID register reads 0x4D410108 at 8 banks and 0x4D410104 at 4.
+
+A write outside a register's range is clamped to the nearest end of the range
+(bits above the register's width are ignored first: 9 bits for
+``SCAN_INTERVAL``, 16 for ``TIMEOUT`` and ``NACK_HOLDOFF``, 4 for
+``RETRY_LIMIT``). ``TIMEOUT`` and ``NACK_HOLDOFF`` are bounded by half the
+timestamp range, so that an age of at least the bound is seen at some visit
+(section 6.3). Counters are 32 bits wide and wrap. A counter counts a reply or
+a word when it is transferred at its port, a record when it is accepted at its
+lane and a stale record when its bank drops it.
+
+4. Operation
+============
+
+4.1 Opening a context
+---------------------
+
+An open names a context ID, a branch mask, an upstream port and a sequence.
+The open reaches its bank, which reads the pending row. If the row is zero
+(the context is closed), the open writes the branch mask as the pending row,
+zero as the NACK row, and port, sequence, the current time and a retry count
+of zero as the context data. If the row is not zero, the open changes nothing
+and a request error (code 1) is sent. An open whose branch mask is zero, on a
+closed row, writes nothing and is answered at once with a completion of retry
+count zero.
+
+A context is open exactly when its pending row is not zero. There is no valid
+bit.
+
+4.2 Records
+-----------
+
+A record names a context ID, a branch, a sequence and an ACK or NACK flag. It
+is applied when the context is open and its sequence equals the stored one.
+Otherwise it is dropped and counted as stale. An applied record changes the
+rows as follows, with ``ack`` and ``nack_mask`` holding the record's branch
+bit::
+
+    pending' = pending & ~ack
+    nack'    = (nack | nack_mask) & pending'
+
+An ACK of a branch that is no longer pending changes nothing and is not
+stale. A NACK does not clear a pending bit. When an applied record clears the
+last pending bit, one completion is sent with the stored port and sequence.
+
+4.3 Timeouts and retries
+------------------------
+
+The scanner visits every row of every bank in turn. At a visit of an open
+context, its age is the 16-bit difference between the current time and its
+stored timestamp. It has timed out when its age is at least ``TIMEOUT``, or at
+least ``NACK_HOLDOFF`` if its NACK row is not zero.
+
+A timed-out context whose retry count is below ``RETRY_LIMIT`` is
+re-replicated: a re-replication word carries its pending row as branch mask,
+the NACK row is cleared, the retry count is incremented and the timestamp is
+set to the current time. A timed-out context whose retry count equals (or
+exceeds) the limit is closed: both rows are cleared and a NACK status is sent.
+
+4.4 Configuration
+-----------------
+
+Configuration reads are answered in request order among themselves. Their
+order against completions, NACK statuses and request errors is free. A write
+takes effect for every operation that reaches its bank or the scanner after
+the write leaves the request port register. No configuration packet delays an
+open that follows it (section 5.2).
+
+5. Data path
+============
+
+5.1 Context store
+-----------------
+
+The context ID selects bank ``ID % BANKS`` and row ``ID / BANKS``. Each bank
+holds the three memories below. At 4 banks each memory is two macros, and
+the top row bit selects the macro.
+
+================  ========================  ======================================
+Memory            Macro                     Row contents
+================  ========================  ======================================
+pending bitmap    ``fakeregfile_128x64``    one bit per unacknowledged branch
+NACK bitmap       ``fakeregfile_128x64``    one bit per branch NACKed since retry
+context data      ``fakeram7_128x64``       [63:42] zero, [41:36] upstream port,
+                                            [35:20] sequence, [19:4] timestamp,
+                                            [3:0] retry count
+reply queue       ``fakeregfile_32x46``     one reply word (one macro per block)
+================  ========================  ======================================
+
+The macros are clocked by the core clock and have a synchronous read: the data
+of a read issued at one edge is valid after the next. A read of a row that is
+written at the same edge returns the old data. Write masks are tied high and
+whole rows are written. SRAM contents are undefined after reset, so every bank
+clears all pending and NACK rows in an init sweep (128 cycles at 8 banks, 256
+at 4) before any port becomes ready.
+
+5.2 Request ingress
+-------------------
+
+The request port has a port register and a skid buffer behind a registered
+``request_ready``. Opens are decoded and sent over one register stage to the
+open queue of their bank (4 entries). The ingress keeps a credit count of each
+open queue. Configuration packets go to the configuration unit, which holds a
+queue of read replies.
+
+``request_ready`` is high only when every packet that the port register and
+the skid buffer could then hold would find room: an entry in every bank's open
+queue, and an entry in the configuration reply queue. An accepted packet
+therefore never waits for a reply stall, and an open is never held behind a
+configuration read.
+
+The open queue depth is derived from its credit round trip. An open leaves the
+ingress register in cycle t, is written into the queue at t+1 and can issue at
+t+1 when the queue is empty. Its credit is returned by a register at t+2 and
+counted at t+3. With opens to one bank issuing at most two in three cycles
+(section 5.5), a queue of 3 entries covers the round trip and the fourth
+absorbs the skid, so back-to-back opens to one bank do not stall the port.
+
+5.3 Lanes and crossbar
+----------------------
+
+Each lane has a port register and a 4-entry FIFO, bypassed when empty. The
+crossbar broadcasts the head record of each lane to all banks over one
+register stage. Each bank keeps one 4-entry FIFO per lane, and the crossbar
+holds a credit counter for each of them, so ``laneN_ready`` never depends on a
+far bank in the same cycle. A lane's head waits while its bank has no credit,
+and the other lanes go on.
+
+5.4 Coalescer
+-------------
+
+Each bank takes at most one record per cycle from its four lane FIFOs, round
+robin, into its coalescer. The coalescer has 8 entries, each keyed by row and
+sequence and holding an ACK mask and a NACK mask. A record that matches an
+entry sets its branch bit there. Otherwise it takes a free entry. When the
+coalescer is full, the bank stops taking records. The oldest entry issues to
+the bank pipeline when the bank arbiter grants it. Within one entry an ACK of
+a branch clears that branch's NACK bit, so the ACK wins over a NACK of the same
+branch regardless of their order.
+
+5.5 Bank pipeline
+-----------------
+
+The bank arbiter issues at most one operation per cycle, in the priority
+order: init, open, scanner operation, coalescer update. The pipeline stages
+are listed below.
+
+=====  ==========================================================================
+Stage  Work
+=====  ==========================================================================
+S0     operation register (kind, row, sequence, masks, port)
+S1     read address to all three macros; row compare with S2 and S3, registered
+S2     read data; bypass select from S3 or S4; zero detect of the selected
+       pending row; sequence check; merge
+S3     write pending and NACK rows; zero detect of the written row; completion,
+       duplicate-open and timeout decisions; context data write of an open or a
+       scanner operation
+S4     completion entry to the bank's 8-entry completion FIFO; re-replication
+       entry to the bank's 1-entry re-replication buffer
+=====  ==========================================================================
+
+A write in S3 lands at the same edge as the read of the operation two behind,
+so an operation in S2 takes its rows from S3 when S3 holds the same row,
+else from S4 when S4 holds it, else from the macros. The row compares are made
+in S1 and registered.
+
+The context data macro is single-port and is written in S3. The arbiter
+therefore leaves the slot two behind an open empty. The operation one behind
+an open takes the whole context data word (port, sequence, timestamp and retry
+count) from S3, and only when the open in S3 writes it. A rejected open in S3
+passes nothing on. A scanner operation decides in S3, after its rows could be
+bypassed, so the arbiter leaves both slots behind it empty.
+
+A completion is raised only when the pending row selected in S2 was not zero
+and the row written in S3 is zero. A record one cycle behind the completing one
+therefore sees a zero row and raises nothing.
+
+The arbiter issues no operation that could raise a reply unless the completion
+FIFO has room for it and for every operation in S0 to S4 and the FIFO. With 8
+entries, five operations in flight still leave room for replies that wait for
+the reply arbiter, so a bank issues one operation per cycle.
+
+5.6 Replies and re-replication
+------------------------------
+
+The reply arbiter takes one entry per cycle, round robin, from the banks'
+completion FIFOs and from the configuration unit, into the reply queue. The
+queue is bypassed when it is empty. The re-replication arbiter takes one entry
+per cycle, round robin, from the banks' re-replication buffers. An output
+port's incoming ready drives its output register's load enable and the dequeue
+behind it directly.
+
+5.7 Latency
+-----------
+
+Without contention a record reaches ``reply_valid`` in 10 cycles: lane port
+register, crossbar register, coalescer entry written, coalescer entry issued,
+S0 to S4, reply arbiter, reply output register. The specification's limit is
+12 cycles, counted from the cycle in which the record is accepted at its lane
+to the first cycle in which ``reply_valid`` carries its reply.
+
+6. Clocks, resets and time
+==========================
+
+6.1 Clocks and modes
+--------------------
+
+The clocks and modes are listed below. ``clk`` and ``tick_clk`` are
+asynchronous. ``clk`` must be faster than ``tick_clk``.
+
+=========  ========  =========  ===========================================
+Mode       clk       tick_clk   Held
+=========  ========  =========  ===========================================
+func       714 ps    10 ns      ``scan_en`` = 0, ``test_mode`` = 0
+shift      10 ns     10 ns      ``scan_en`` = 1, ``test_mode`` = 1
+=========  ========  =========  ===========================================
+
+The only crossings are the Gray-coded timer count (``tick_clk`` to ``clk``),
+the timer's reset state (``tick_clk`` to ``clk``) and the two asynchronous
+reset inputs. Each goes through a two-flop synchronizer.
+
+6.2 Resets
+----------
+
+Each reset is asserted asynchronously and released through a reset
+synchronizer in its own domain, two cycles of its clock after the input
+rises. The minimum lengths are below, with both clocks running.
+
+==============  =================  =====================================================
+Reset           Minimum length     Reason
+==============  =================  =====================================================
+``rst_n``       4 ``clk`` cycles   covers the synchronizer and the port registers
+``tick_rst_n``  2 ``tick_clk``     the timer's reset state is then seen by the core
+                cycles             through its synchronizer in every phase
+==============  =================  =====================================================
+
+A core reset alone drops every context, clears every counter, loads every
+register with its default and runs the init sweep. While ``rst_n`` is low, and
+until the init sweep ends, ``request_ready`` and ``laneN_ready`` are low and
+``reply_valid`` and ``replicate_valid`` are low. The timer keeps counting.
+
+A timer reset alone restarts the timer count at zero. The core time holds from
+the cycle in which the core first sees the timer's reset state or a count that
+is not one step ahead of the last, until the count advances by one step again.
+Time then resumes from where it held, so open contexts never look older than
+they are. Ports and contexts are not affected.
+
+6.3 Time and the scanner
+------------------------
+
+The timer counts ``tick_clk`` in a 16-bit Gray counter. The core samples it
+through a synchronizer and keeps its own 16-bit time. The core time advances
+by one tick when the sampled count is exactly one Gray step ahead of the last
+sample. It holds for any other change, which follows only from a timer reset
+or a capture during one, and the new sample is taken as the last. Because
+``clk`` is faster than ``tick_clk``, the sampled count moves at most one step
+between samples in normal operation.
+
+The scanner makes one step every ``SCAN_INTERVAL`` ticks of core time while
+at least one context is open. A step sends one scanner operation to every
+bank for the same row, and moves to the next row. A step waits until every
+bank has retired the previous step's operation through S4 and emptied its
+re-replication buffer. The interval bounds follow from this. At 3 ticks (42
+cycles at the nominal clocks) scanner operations take at most a tenth of a
+bank's slots, because each one costs three. At 256 ticks a sweep of 128 rows
+takes 32,768 ticks, half the timestamp range, so with ``TIMEOUT`` and
+``NACK_HOLDOFF`` at most 32,767 every timed-out context is seen before its age
+wraps. At 4 banks a sweep has 256 rows, so an interval above 128 can miss a
+timeout by up to one wrap of the time. This is a limit of the 4-bank size.
+
+7. Clock gating
+===============
+
+At least 90% of the flip-flops are behind ``maa_clock_gate``. No gate sits at
+the root of the tree. Gates sit at unit and register-group level, and their
+enables come from registers. With no traffic and no open context only the
+timer, the synchronizers, the input port registers and the gate enables are
+clocked. The input port registers of the request and lane ports are on the
+ungated clock, so the first transfer after an idle period is never lost. The
+test enable of every gate is ``scan_en``.
+
+8. Implementation
+=================
+
+8.1 Modules
+-----------
+
+The units map onto modules as follows, one module per file in rtl/.
+
+===========================  ==========================  ==============
+Unit                         Module                      Count (8 banks)
+===========================  ==========================  ==============
+top level                    ``lamphuna_maa``            1
+request ingress              ``maa_ingress``             1
+configuration and counters   ``maa_config``              1
+lane port and FIFO           ``maa_lane``                4
+lane-to-bank crossbar        ``maa_crossbar``            1
+coalescer and lane FIFOs     ``maa_coalescer``           8
+bank pipeline and macros     ``maa_bank``                8
+timeout scanner              ``maa_scanner``             1
+timer and core time          ``maa_timer``               1
+reply arbiter and queue      ``maa_reply_arbiter``       1
+re-replication arbiter       ``maa_replicate_arbiter``   1
+bitmap macro wrapper         ``maa_sram_1r1w_128x64``    16
+context data wrapper         ``maa_sram_1rw_128x64``     8
+reply queue wrapper          ``maa_sram_1r1w_32x46``     1
+clock gate                   ``maa_clock_gate``          per group
+synchronizer                 ``maa_sync``                per signal
+reset synchronizer           ``maa_reset_sync``          2
+===========================  ==========================  ==============
+
+8.2 Bank interface
+------------------
+
+The bank and its coalescer meet the rest of the block at the signals below.
+``ROW_BITS`` is 7 at 8 banks and 8 at 4 banks.
+
+==========================  ====  ===========  ============================================
+Signal (``maa_bank``)       Dir   Width        Use
+==========================  ====  ===========  ============================================
+``init_done``               out   1            init sweep finished
+``open_valid``              in    1            open for this bank, from the ingress register
+``open_row``                in    ROW_BITS     row of the open
+``open_mask``               in    64           branch mask
+``open_port``               in    6            upstream port
+``open_sequence``           in    16           sequence
+``open_credit``             out   1            one pulse per open queue entry released
+``update_valid``            in    1            coalescer entry offered
+``update_row``              in    ROW_BITS     row
+``update_sequence``         in    16           sequence
+``update_ack``              in    64           ACK mask
+``update_nack``             in    64           NACK mask
+``update_ready``            out   1            entry taken into S0 this cycle
+``scan_valid``              in    1            one pulse: scanner operation on ``scan_row``
+``scan_row``                in    ROW_BITS     row of the scanner step
+``scan_idle``               out   1            no scanner operation held, in flight or buffered
+``time_now``                in    16           core time
+``timeout``                 in    15           ``TIMEOUT``
+``holdoff``                 in    15           ``NACK_HOLDOFF``
+``retry_limit``             in    4            ``RETRY_LIMIT``
+``reply_valid``             out   1            completion FIFO head valid
+``reply_data``              out   46           reply word (kinds 0, 1 and 3)
+``reply_ready``             in    1            head taken by the reply arbiter
+``replicate_valid``         out   1            re-replication buffer full
+``replicate_data``          out   96           re-replication word
+``replicate_ready``         in    1            word taken by the re-replication arbiter
+``stale_record``            out   1            one pulse per record dropped as stale
+``context_opened``          out   1            one pulse per open that wrote its rows
+``context_closed``          out   1            one pulse per completion or NACK close
+==========================  ====  ===========  ============================================
+
+``maa_coalescer`` takes the crossbar's broadcast records (``record_valid``
+[3:0] and ``record_data`` [3:0][32:0]), keeps those whose ID selects its bank,
+returns one credit pulse per lane FIFO entry released (``credit_return``
+[3:0]), and drives the ``update_*`` signals above.
+
+8.3 Scan
+--------
+
+Scan is mux-D with 17 chains. Chains 0 to 15 are on ``clk`` and chain 16 on
+``tick_clk``. They are stitched by location after global placement, within
+one clock domain each, and none ends on a synchronizer's first stage. The
+first stages of the synchronizers and the reset synchronizers are not
+scanned.
