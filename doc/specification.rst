@@ -129,7 +129,7 @@ Reply kind     Bits       Meaning
 =============  =========  ==================================================
 completion     [3:0]      retry count of the context when it completed
 completion     [11:4]     zero
-NACK status    [3:0]      retry count (equal to the retry limit)
+NACK status    [3:0]      stored retry count (at least the retry limit)
 NACK status    [4]        1 if the NACK bitmap was not zero when it closed
 NACK status    [11:5]     zero
 request error  [1:0]      code: 1 duplicate open, 2 reserved kind
@@ -270,24 +270,29 @@ at 4) before any port becomes ready.
 5.2 Request ingress
 -------------------
 
-The request port has a port register and a skid buffer behind a registered
+The request port has a port register on the ungated clock and a registered
 ``request_ready``. Opens are decoded and sent over one register stage to the
 open queue of their bank (4 entries). The ingress keeps a credit count of each
 open queue. Configuration packets go to the configuration unit, which holds a
 queue of read replies.
 
-``request_ready`` is high only when every packet that the port register and
-the skid buffer could then hold would find room: an entry in every bank's open
-queue, and an entry in the configuration reply queue. An accepted packet
-therefore never waits for a reply stall, and an open is never held behind a
-configuration read.
+``request_ready`` is high only when both packets that can still arrive while
+it falls (the one in the port register and the one accepted in the same
+cycle) would find room: an entry in every bank's open queue, and an entry in
+the configuration reply queue. The port register therefore drains in the
+cycle after it is loaded and needs no skid buffer. An accepted packet never
+waits for a reply stall, and an open is never held behind a configuration
+read.
 
-The open queue depth is derived from its credit round trip. An open leaves the
-ingress register in cycle t, is written into the queue at t+1 and can issue at
-t+1 when the queue is empty. Its credit is returned by a register at t+2 and
-counted at t+3. With opens to one bank issuing at most two in three cycles
-(section 5.5), a queue of 3 entries covers the round trip and the fourth
-absorbs the skid, so back-to-back opens to one bank do not stall the port.
+The open queue depth is derived from its credit round trip. The ingress
+spends a credit when it dispatches an open in cycle t. The open is in the open
+queue register at t+1 and issues there when the queue is empty. The bank
+returns the credit by a register at t+2, and the ingress counts it by a
+register at t+4, so a credit is away for four cycles. Two entries of every
+queue are held back for the two packets that can arrive while
+``request_ready`` falls. Opens in the order 0, 8, 1, 9 give each bank two
+opens in consecutive cycles and then none for 14 cycles, so two more entries
+cover the opens in flight, and 4 entries keep the port at one open per cycle.
 
 5.3 Lanes and crossbar
 ----------------------

@@ -1,0 +1,132 @@
+.. ============================================================================
+.. design_review.rst : plan review findings and their fixes
+.. ============================================================================
+
+==========================
+Lamphuna-MAA Design Review
+==========================
+
+1. Findings on the plan
+=======================
+
+The plan was read by reviewers who had no part in it, with only the
+requirements and the plan in hand. Each finding below was shown with a
+failing case. The fixes are part of the specification. The last column names
+the testbench run (``+test=NAME``) or flow run that covers the finding.
+
+.. list-table:: Findings of the first review
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 4-entry completion FIFO with reservation for five stages lets a bank
+       issue at most 4 operations in 5 cycles (2.26 records per cycle at 4
+       banks).
+     - high
+     - 8 entries, derived in the specification, section 5.5.
+     - ``workload``
+   * - R2
+     - A record one cycle behind a scanner operation that exhausts its row
+       merges into the old row and raises a second reply.
+     - high
+     - The two slots behind a scanner operation stay empty.
+     - ``timeout``, ``directed``
+   * - R3
+     - A duplicate open of a live context overwrote its sequence and port, so
+       its later records were dropped as stale.
+     - high
+     - The open writes in S3, only when S2 found the row closed.
+     - ``errors``, ``directed``
+   * - R4
+     - After a long idle the gated request data register still held the last
+       packet, so an old open was replayed.
+     - high
+     - Input port registers on the ungated clock.
+     - ``idle``
+   * - R5
+     - A timer reset restarted time at zero, so about 92% of open contexts
+       looked expired.
+     - high
+     - The core keeps its own time and holds it during a timer reset.
+     - ``resets``, ``timeout``
+   * - R6
+     - A duplicate last ACK one cycle behind the completing one raised a
+       second completion from a stale open flag.
+     - high
+     - Completion needs the selected row open and the written row zero.
+     - ``directed``
+   * - R7
+     - Opens alternating over two banks ran out of 2-entry open queue credits,
+       giving 0.67 opens per cycle.
+     - high
+     - 4-entry open queues, derived in the specification, section 5.2.
+     - ``workload``
+   * - R8
+     - A registered ready on an output port presented a taken reply again, or
+       dropped one.
+     - medium
+     - The incoming ready drives the output register's load enable directly.
+     - ``backpressure``
+   * - R9
+     - A scanner step waited only for empty re-replication buffers, so a
+       counted retry was lost at a short interval.
+     - medium
+     - A step waits until every bank has retired its operation through S4.
+     - ``timeout``
+   * - R10
+     - The planned core was 60.8% utilized and the macro field did not fit
+       the core width at 62%.
+     - medium
+     - Core and channel widths derived from the trial netlist at 62%.
+     - floorplan check in CI
+
+2. Findings of the second review
+================================
+
+A second reading of the plan raised four more cases. Each is settled in the
+specification and has a directed test.
+
+.. list-table:: Findings of the second review
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - A scanner operation one slot behind an open of the same row took the
+       new pending row by bypass but the old timestamp and retry count from
+       the macro, so a new context was closed with a NACK status.
+     - high
+     - The whole context data word is bypassed from S3, only when the open in
+       S3 writes it.
+     - ``timeout``, ``directed``
+   * - R12
+     - The timer count and the timer's reset state cross in separate
+       synchronizers, so a cleared count seen first made time jump by up to
+       65,535 ticks.
+     - high
+     - Time advances only on a count exactly one Gray step ahead, and holds
+       on any other change.
+     - ``resets``
+   * - R13
+     - With an unbounded timeout (60,000 ticks) and a 256-tick interval, every
+       visit could see an age below the timeout, so a context was never
+       answered.
+     - medium
+     - ``TIMEOUT`` and ``NACK_HOLDOFF`` are clamped to 32,767 ticks.
+     - ``config``, ``timeout``
+   * - R14
+     - An open accepted behind a configuration read waited for a reply stall
+       while its ACK arrived and was dropped as stale.
+     - high
+     - ``request_ready`` reserves open queue and read reply space for every
+       packet that the port can hold.
+     - ``backpressure``, ``directed``
