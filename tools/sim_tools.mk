@@ -1,0 +1,27 @@
+# ============================================================================
+# sim_tools.mk : four-state simulation of the testbench
+# ============================================================================
+
+POPPY         ?= poppy
+POPPY_BUILD   := $(BUILD)/tb/poppy
+POPPY_SOURCES := -f rtl/files.f $(if $(wildcard rtl/models.f),-f rtl/models.f,rtl/models/*.sv tb/models/icg_model.sv) \
+                 tb/maa_tb_pkg.sv tb/maa_tb.sv
+
+# ----------------------------------------------------------------------------
+# Control outputs known after reset
+# ----------------------------------------------------------------------------
+# The first run starts every flip-flop and memory unknown, the second from a
+# random two-state value. The bench fails on any unknown ready or valid once
+# rst_n has risen.
+.PHONY: sim-poppy
+sim-poppy:
+	@mkdir -p $(POPPY_BUILD)
+	$(POPPY) sim $(POPPY_SOURCES) --top maa_tb --seed 1 --threads 4 +test=smoke +period_ns=0.714 \
+	    > $(POPPY_BUILD)/four_state.log 2>&1 || true
+	@tail -n 3 $(POPPY_BUILD)/four_state.log
+	@test "$$(tail -n 1 $(POPPY_BUILD)/four_state.log)" = "BENCH PASS"
+	$(POPPY) sim $(POPPY_SOURCES) --top maa_tb --seed 2 --threads 4 --two-state=random:5 \
+	    --two-state-module lamphuna_maa +test=smoke +period_ns=0.714 \
+	    > $(POPPY_BUILD)/random_start.log 2>&1 || true
+	@tail -n 3 $(POPPY_BUILD)/random_start.log
+	@test "$$(tail -n 1 $(POPPY_BUILD)/random_start.log)" = "BENCH PASS"
