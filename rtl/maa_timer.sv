@@ -23,8 +23,10 @@ module maa_timer (
     assign tick_count_next = tick_count + 16'd1;
 
     // The count starts one tick after the running flag, so that the core sees
-    // the reset state end before the count moves.
-    always_ff @(posedge tick_clk or negedge tick_rst_n) begin
+    // the reset state end before the count moves. The reset is taken at the
+    // next tick edge rather than asynchronously, so that these flops have a
+    // scan twin and form the tick_clk chain.
+    always_ff @(posedge tick_clk) begin
         if (!tick_rst_n) begin
             tick_running <= 1'b0;
             tick_count   <= 16'd0;

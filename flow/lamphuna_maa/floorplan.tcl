@@ -1,0 +1,250 @@
+# ============================================================================
+# floorplan.tcl : lamphuna_maa macro field and pin edges
+# ============================================================================
+
+set core        [$block getCoreArea]
+set core_left   [expr {double([$core xMin]) / $micron}]
+set core_bottom [expr {double([$core yMin]) / $micron}]
+set core_right  [expr {double([$core xMax]) / $micron}]
+set core_top    [expr {double([$core yMax]) / $micron}]
+
+# ----------------------------------------------------------------------------
+# Track grid
+# ----------------------------------------------------------------------------
+
+# Macro pins sit on M4. A macro is moved onto the grid so that the centre
+# line of its pin column lies on an M5 track and each pin on an M4 track.
+proc track_pattern {layer_name axis} {
+    set layer [[$::database getTech] findLayer $layer_name]
+    set grid  [$::block findTrackGrid $layer]
+    set lines [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    set first [lindex $lines 0]
+    return [list $first [expr {[lindex $lines 1] - $first}]]
+}
+
+set vertical_tracks   [track_pattern $pin_layer_vertical x]
+set horizontal_tracks [track_pattern $pin_layer_horizontal y]
+
+proc pin_column {master} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                     [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+
+proc snap {value origin step direction} {
+    set steps [expr {double($value - $origin) / $step}]
+    set steps [expr {$direction > 0 ? ceil($steps - 1e-9) : floor($steps + 1e-9)}]
+    return [expr {$origin + round($steps) * $step}]
+}
+
+# Places a macro with its lower left corner at or beside (x, y) in microns.
+# It moves east (x_direction 1) or west (-1) and north onto the grid.
+proc place_on_grid {inst x y orient x_direction} {
+    set master [$inst getMaster]
+    lassign [pin_column $master] pin_x pin_y
+    if {$orient eq "MY"} {
+        set pin_x [expr {[$master getWidth] - $pin_x}]
+    }
+    lassign $::vertical_tracks   x_origin x_step
+    lassign $::horizontal_tracks y_origin y_step
+    set left   [expr {round($x * $::micron)}]
+    set bottom [expr {round($y * $::micron)}]
+    set left   [expr {[snap [expr {$left + $pin_x}] $x_origin $x_step $x_direction] - $pin_x}]
+    set bottom [expr {[snap [expr {$bottom + $pin_y}] $y_origin $y_step 1] - $pin_y}]
+    place_macro -macro_name [$inst getName] \
+        -location [list [expr {double($left) / $::micron}] [expr {double($bottom) / $::micron}]] \
+        -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    return [list [expr {double($left) / $::micron}] [expr {double($bottom) / $::micron}] \
+                 [expr {double($left + [$master getWidth]) / $::micron}] \
+                 [expr {double($bottom + [$master getHeight]) / $::micron}]]
+}
+
+# ----------------------------------------------------------------------------
+# Macros by bank
+# ----------------------------------------------------------------------------
+
+set memories [dict create]
+set reply_queue ""
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] eq $reply_queue_master} {
+        set reply_queue $inst
+        continue
+    }
+    if {![regexp $bank_pattern $name -> bank]} {
+        error "floorplan: macro $name belongs to no bank"
+    }
+    foreach role {pending nack context} {
+        if {[regexp [set ${role}_pattern] $name]} {
+            dict set memories $bank $role $inst
+        }
+    }
+}
+
+set banks [lsort -integer [dict keys $memories]]
+if {[llength $banks] != 2 * $bank_pairs || $reply_queue eq ""} {
+    error "floorplan: expected [expr {2 * $bank_pairs}] banks and a reply queue"
+}
+foreach bank $banks {
+    foreach role {pending nack context} {
+        if {![dict exists $memories $bank $role]} {
+            error "floorplan: bank $bank has no $role macro"
+        }
+    }
+}
+
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    return [list [expr {double([$master getWidth]) / $::micron}] \
+                 [expr {double([$master getHeight]) / $::micron}]]
+}
+
+set first_bank [lindex $banks 0]
+lassign [macro_size [dict get $memories $first_bank pending]] bitmap_width  pending_height
+lassign [macro_size [dict get $memories $first_bank nack]]    bitmap_width  nack_height
+lassign [macro_size [dict get $memories $first_bank context]] context_width context_height
+
+# ----------------------------------------------------------------------------
+# Field
+# ----------------------------------------------------------------------------
+
+# Four pairs fill the core width, flush with the west and east core edges.
+# Each channel is what the pair leaves beside its two context macros.
+set core_width   [expr {$core_right - $core_left}]
+set core_height  [expr {$core_top - $core_bottom}]
+set pair_width   [expr {$core_width / $bank_pairs}]
+set channel      [expr {$pair_width - 2 * $context_width}]
+set field_height [expr {$pending_height + $nack_height + $context_height}]
+set field_bottom [expr {$core_bottom + $south_band_share * ($core_height - $field_height)}]
+
+puts [format "floorplan: pair %.3f um, channel %.3f um beside context, %.3f um beside bitmaps" \
+    $pair_width $channel [expr {$channel + 2 * ($context_width - $bitmap_width)}]]
+
+# The even bank stands mirrored on the pair's west side with its pins facing
+# east, the odd bank unmirrored on the east side with its pins facing west.
+set field_top 0.0
+foreach bank $banks {
+    set pair [expr {$bank / 2}]
+    if {$bank % 2 == 0} {
+        set back      [expr {$core_left + $pair * $pair_width}]
+        set orient    MY
+        set direction 1
+    } else {
+        set back      [expr {$core_left + ($pair + 1) * $pair_width}]
+        set orient    R0
+        set direction -1
+    }
+    set y $field_bottom
+    foreach role {pending nack context} {
+        set inst [dict get $memories $bank $role]
+        lassign [macro_size $inst] width height
+        set x [expr {$direction > 0 ? $back : $back - $width}]
+        set box [place_on_grid $inst $x $y $orient $direction]
+        set y [lindex $box 3]
+    }
+    set field_top [expr {max($field_top, $y)}]
+}
+
+# The reply queue stands on the field's north edge at the middle, where
+# the two middle pairs meet back to back.
+lassign [macro_size $reply_queue] queue_width queue_height
+place_on_grid $reply_queue [expr {$core_left + $core_width / 2 - $queue_width / 2}] \
+    $field_top R0 1
+
+puts [format "floorplan: field from y %.3f to %.3f um, south band %.3f um, north band %.3f um" \
+    $field_bottom $field_top [expr {$field_bottom - $core_bottom}] [expr {$core_top - $field_top}]]
+
+# ----------------------------------------------------------------------------
+# Pin edges
+# ----------------------------------------------------------------------------
+
+proc ports {patterns} {
+    set names {}
+    foreach bterm [$::block getBTerms] {
+        set name [$bterm getName]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend names $name
+                break
+            }
+        }
+    }
+    return $names
+}
+
+proc span {edge low high} {
+    return [format "%s:%.3f-%.3f" $edge $low $high]
+}
+
+set die        [$block getDieArea]
+set die_width  [expr {double([$die xMax]) / $micron}]
+set die_height [expr {double([$die yMax]) / $micron}]
+set middle     [expr {$die_width / 2}]
+
+# Request and re-replication pins stand beside the south and north bands,
+# where the ingress and the re-replication arbiter sit.
+set south_band [list [expr {$core_bottom + 1}] [expr {$field_bottom - $macro_halo_y}]]
+set north_band [list [expr {$field_top + $macro_halo_y}] [expr {$core_top - 1}]]
+
+set request   [ports {request_*}]
+set replicate [ports {replicate_*}]
+set reply     [ports {reply_*}]
+set control   [ports {clk rst_n tick_clk tick_rst_n scan_en test_mode}]
+
+set_io_pin_constraint -pin_names $request   -region [span left {*}$south_band]
+set_io_pin_constraint -pin_names $replicate -region [span left {*}$north_band]
+set_io_pin_constraint -pin_names $control   -region [span right {*}$south_band]
+
+# Core chains are stitched in bands from south to north and end near the
+# east edge. The scan pins of the southern half of the bands and of the
+# timer chain stand beside the south band, those of the northern half
+# beside the north band, each in chain order.
+set south_scan {}
+set north_scan {}
+set chains [expr {$scan_core_chains + 1}]
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set pair [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+    if {$chain >= $scan_core_chains / 2 && $chain < $scan_core_chains} {
+        set north_scan [concat $north_scan $pair]
+    } else {
+        set south_scan [concat $south_scan $pair]
+    }
+}
+set_io_pin_constraint -pin_names $south_scan -group -order -region [span right {*}$south_band]
+set_io_pin_constraint -pin_names $north_scan -group -order -region [span right {*}$north_band]
+set control [concat $control $south_scan $north_scan]
+
+set reply_half [expr {$reply_span_share * $core_width / 2}]
+set_io_pin_constraint -pin_names $reply -group \
+    -region [span top [expr {$middle - $reply_half}] [expr {$middle + $reply_half}]]
+
+# Each lane keeps its pins together, lane 0 west to lane 3 east.
+set lane_span [expr {$lane_span_share * $core_width}]
+set lane_west [expr {$middle - $lane_span / 2}]
+set lane_ports {}
+for {set lane 0} {$lane < 4} {incr lane} {
+    set names [ports [list lane${lane}_*]]
+    set low   [expr {$lane_west + $lane * $lane_span / 4}]
+    set_io_pin_constraint -pin_names $names -group \
+        -region [span bottom $low [expr {$low + $lane_span / 4}]]
+    set lane_ports [concat $lane_ports $names]
+}
+
+set placed [concat $request $replicate $reply $control $lane_ports]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[lsearch -exact $placed [$bterm getName]] < 0} {
+        error "floorplan: port [$bterm getName] has no edge"
+    }
+}

@@ -1,0 +1,39 @@
+# ============================================================================
+# place.tcl : global placement, scan stitching, repair and legalization
+# ============================================================================
+
+source [file dirname [info script]]/load.tcl
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+source [file dirname [info script]]/scan_chains.tcl
+
+# ----------------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------------
+
+# Repair leaves the nets of ports under case analysis unbuffered. The case
+# on scan_en is lifted for this step, so that its loads get a buffer tree.
+estimate_parasitics -placement
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
+detailed_placement
+
+repair_timing -setup -setup_margin $place_setup_margin
+detailed_placement
+improve_placement
+check_placement -verbose
+
+save_stage
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+source [file dirname [info script]]/report.tcl

@@ -1,0 +1,23 @@
+.. ============================================================================
+.. README.rst : table of implementation runs
+.. ============================================================================
+
+====
+Runs
+====
+
+Every run that decided something has a record of its own in this folder. The
+table below gives the stage that each run reached and its main figures.
+Timing before layout is the synthesis estimate, and every figure rests on the
+macros' typical-only views, so all of them are estimates. A dash marks a
+figure that the stage does not have.
+
+==========  ==========  ==============  ==============  ==============  ========  =====  ===========
+Run         Stage       WNS (ps)        TNS (ns)        Hold (ps)       Overflow  DRC    Area (um2)
+==========  ==========  ==============  ==============  ==============  ========  =====  ===========
+synth-01    synthesis   -43 (estimate)  -1,368 (ideal)  -23 (ideal)     -         -      25,132
+place-01    placement   +25.7           0               -               0         -      28,585
+==========  ==========  ==============  ==============  ==============  ========  =====  ===========
+
+The area is that of the standard cells and the 25 macros. "Ideal" figures are
+timed with ideal clocks and wires by fan-out, before any buffering or repair.

@@ -1,0 +1,365 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py : hold the placed block to its floorplan
+# ============================================================================
+
+import argparse
+import bisect
+import fnmatch
+import re
+import sys
+from pathlib import Path
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+PORT_EDGES = [
+    ("west", ["request_*", "replicate_*"]),
+    ("south", ["lane*"]),
+    ("north", ["reply_*"]),
+    ("east", ["clk", "rst_n", "tick_clk", "tick_rst_n", "scan_en", "test_mode",
+              "scan_in*", "scan_out*"]),
+]
+UTILIZATION_TOLERANCE = 1.0
+TOP_SIGNAL_LAYER = "M7"
+SHORT_ROW_UM = 14.0
+SCAN_CHAINS = 17
+
+failures = []
+
+
+def report(ok, text):
+    print(("ok:   " if ok else "FAIL: ") + text)
+    if not ok:
+        failures.append(text)
+
+
+# ----------------------------------------------------------------------------
+# Readers
+# ----------------------------------------------------------------------------
+
+def read_settings(path):
+    """The plain 'set name value' lines of a Tcl settings file."""
+    values = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*set\s+(\S+)\s+(.+?)\s*$", line)
+        if match:
+            name = match.group(1).replace("::tech(", "").rstrip(")")
+            value = match.group(2)
+            if value.startswith("{") and value.endswith("}"):
+                value = value[1:-1]
+            values[name] = value
+    return values
+
+
+def read_lefs(paths):
+    masters = {}
+    layers = []
+    for path in paths:
+        text = Path(path).read_text()
+        for name, kind in re.findall(r"^LAYER\s+(\S+)\s.*?TYPE\s+(\S+)\s*;", text, re.M | re.S):
+            if kind == "ROUTING" and name not in layers:
+                layers.append(name)
+        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"CLASS\s+([^;]+);", body)
+            masters[name] = {
+                "width": float(size.group(1)),
+                "height": float(size.group(2)),
+                "class": kind.group(1).split() if kind else [],
+            }
+    return masters, layers
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    die = [int(v) / units for v in re.search(
+        r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+    rows = []
+    for x, y, count, step in re.findall(
+            r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)", text, re.M):
+        rows.append((int(x) / units, int(y) / units, (int(x) + int(count) * int(step)) / units))
+    components = []
+    masters = []
+    section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END\s+COMPONENTS", text, re.M | re.S)
+    for entry in (section.group(1).split(";") if section else []):
+        named = re.search(r"-\s+(\S+)\s+(\S+)", entry)
+        if named:
+            masters.append(named.group(2))
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+"
+                          r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
+        if match:
+            name, master, x, y, orient = match.groups()
+            components.append((name.replace("\\", ""), master, int(x) / units, int(y) / units, orient))
+    pins = []
+    section = re.search(r"^PINS\s+\d+\s*;(.*?)^END\s+PINS", text, re.M | re.S)
+    for entry in (section.group(1).split(";") if section else []):
+        name = re.search(r"-\s+(\S+)", entry)
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
+        use = re.search(r"\+\s+USE\s+(\S+)", entry)
+        if name and place:
+            pins.append({
+                "name": name.group(1).replace("\\", ""),
+                "x": int(place.group(1)) / units,
+                "y": int(place.group(2)) / units,
+                "layer": layer.group(1) if layer else "",
+                "use": use.group(1) if use else "SIGNAL",
+            })
+    return {"die": die, "rows": rows, "components": components, "masters": masters, "pins": pins}
+
+
+def box(component, masters):
+    name, master, x, y, orient = component
+    size = masters[master]
+    if orient in ("E", "W", "FE", "FW"):
+        return (x, y, x + size["height"], y + size["width"])
+    return (x, y, x + size["width"], y + size["height"])
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+def check_utilization(layout, masters, settings):
+    margin = float(settings["core_margin"])
+    lx, ly, ux, uy = layout["die"]
+    core = (ux - lx - 2 * margin) * (uy - ly - 2 * margin)
+    used = sum(masters[name]["width"] * masters[name]["height"] for name in layout["masters"])
+    share = 100.0 * used / core
+    target = 100.0 * float(settings["core_utilization"])
+    report(abs(share - target) <= UTILIZATION_TOLERANCE,
+           f"utilization at floorplan {share:.2f}% (target {target:.0f}%, "
+           f"core {ux - lx - 2 * margin:.2f} x {uy - ly - 2 * margin:.2f} um)")
+
+
+def check_pins(layout, signal_layers):
+    lx, ly, ux, uy = layout["die"]
+    wrong = []
+    count = 0
+    for pin in layout["pins"]:
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        count += 1
+        distances = {"west": pin["x"] - lx, "east": ux - pin["x"],
+                     "south": pin["y"] - ly, "north": uy - pin["y"]}
+        edge = min(distances, key=distances.get)
+        expected = [side for side, patterns in PORT_EDGES
+                    if any(fnmatch.fnmatchcase(pin["name"], p) for p in patterns)]
+        if expected != [edge]:
+            wrong.append(f"pin {pin['name']} on the {edge} edge, expected {' or '.join(expected) or 'none'}")
+        if signal_layers and pin["layer"] and pin["layer"] not in signal_layers:
+            wrong.append(f"pin {pin['name']} on {pin['layer']}, above the signal layers")
+    for line in wrong[:20]:
+        print("      " + line)
+    report(count > 0 and not wrong, f"pin edges and layers of {count} ports, {len(wrong)} wrong")
+
+
+def check_layers(tech, layers):
+    bottom, top = tech["signal_layers"].split()
+    clock_bottom, clock_top = tech["clock_layers"].split()
+    limit = layers.index(TOP_SIGNAL_LAYER)
+    ok = layers.index(top) <= limit and layers.index(clock_top) <= limit
+    report(ok, f"signal layers {bottom}-{top}, clock layers {clock_bottom}-{clock_top}, "
+               f"none above {TOP_SIGNAL_LAYER}")
+    return layers[:limit + 1]
+
+
+def macro_roles(layout, masters, settings):
+    bank_pattern = re.compile(settings["bank_pattern"])
+    roles = {}
+    queue = None
+    for component in layout["components"]:
+        if "BLOCK" not in masters[component[1]]["class"]:
+            continue
+        if component[1] == settings["reply_queue_master"]:
+            queue = component
+            continue
+        bank = bank_pattern.search(component[0])
+        role = [r for r in ("pending", "nack", "context") if re.search(settings[r + "_pattern"], component[0])]
+        if bank and len(role) == 1:
+            roles[(int(bank.group(1)), role[0])] = component
+        else:
+            report(False, f"macro {component[0]} has no bank or role")
+    return roles, queue
+
+
+def check_macros(layout, masters, settings):
+    roles, queue = macro_roles(layout, masters, settings)
+    banks = sorted({bank for bank, _ in roles})
+    pairs = int(settings["bank_pairs"])
+    report(banks == list(range(2 * pairs)) and len(roles) == 6 * pairs and queue is not None,
+           f"{len(roles)} bank macros in banks {banks} and a reply queue")
+    if not roles:
+        return
+    wrong = []
+    centres = []
+    for bank in banks:
+        expected = "FN" if bank % 2 == 0 else "N"
+        stack = [roles.get((bank, role)) for role in ("pending", "nack", "context")]
+        if None in stack:
+            wrong.append(f"bank {bank} lacks a macro")
+            continue
+        for component in stack:
+            if component[4] != expected:
+                wrong.append(f"{component[0]} is {component[4]}, expected {expected}")
+        boxes = [box(c, masters) for c in stack]
+        if not (boxes[0][3] <= boxes[1][1] + 1e-3 and boxes[1][3] <= boxes[2][1] + 1e-3):
+            wrong.append(f"bank {bank} is not stacked pending, NACK, context from south to north")
+        back = [b[0] for b in boxes] if bank % 2 == 0 else [b[2] for b in boxes]
+        if max(back) - min(back) > 0.1:
+            wrong.append(f"bank {bank} macros do not share their back edge")
+        centres.append(sum(b[0] + b[2] for b in boxes) / 6)
+    if centres != sorted(centres):
+        wrong.append("banks are not in order from west to east")
+    if queue:
+        lx, _, ux, _ = layout["die"]
+        field_top = max(box(c, masters)[3] for c in roles.values())
+        queue_box = box(queue, masters)
+        middle = (queue_box[0] + queue_box[2]) / 2
+        if queue_box[1] < field_top - 1e-3 or abs(middle - (lx + ux) / 2) > 0.1 * (ux - lx):
+            wrong.append(f"reply queue {queue[0]} is not north of the field near the middle")
+    for line in wrong:
+        print("      " + line)
+    report(not wrong, "macro orientation per bank, stacking and order")
+
+
+def check_keepouts(layout, masters, settings):
+    halo_x = float(settings["macro_halo_x"])
+    halo_y = float(settings["macro_halo_y"])
+    zones = []
+    cells = []
+    for component in layout["components"]:
+        kind = masters[component[1]]["class"]
+        if "BLOCK" in kind:
+            x0, y0, x1, y1 = box(component, masters)
+            zones.append((x0 - halo_x, y0 - halo_y, x1 + halo_x, y1 + halo_y, component[0]))
+        else:
+            cells.append(box(component, masters) + (component[0],))
+    inside = []
+    for x0, y0, x1, y1, name in cells:
+        for zx0, zy0, zx1, zy1, macro in zones:
+            if x0 < zx1 - 1e-3 and x1 > zx0 + 1e-3 and y0 < zy1 - 1e-3 and y1 > zy0 + 1e-3:
+                inside.append(f"{name} inside the keep-out of {macro}")
+                break
+    for line in inside[:20]:
+        print("      " + line)
+    report(zones and not inside, f"{len(cells)} cells outside the keep-outs "
+                                 f"of {len(zones)} macros ({halo_x} x {halo_y} um)")
+
+
+def check_taps(layout, masters, settings):
+    reach = float(settings["tap_reach"])
+    pieces = {}
+    for x0, y, x1 in layout["rows"]:
+        pieces.setdefault(round(y, 3), []).append((x0, x1))
+    taps = {}
+    cells = []
+    for component in layout["components"]:
+        kind = masters[component[1]]["class"]
+        if "BLOCK" in kind:
+            continue
+        x0, y0, x1, _ = box(component, masters)
+        row = round(y0, 3)
+        if "WELLTAP" in kind:
+            taps.setdefault(row, []).append((x0 + x1) / 2)
+        else:
+            cells.append((component[0], (x0 + x1) / 2, row))
+    for row in taps.values():
+        row.sort()
+    heights = sorted(pieces)
+    pitch = min(b - a for a, b in zip(heights, heights[1:])) if len(heights) > 1 else 0.0
+
+    def near(row, x, low, high):
+        line = taps.get(round(row, 3), [])
+        start = bisect.bisect_left(line, max(low, x - reach))
+        return start < len(line) and line[start] <= min(high, x + reach)
+
+    far = []
+    short = []
+    for name, x, row in cells:
+        piece = next(((a, b) for a, b in pieces.get(row, []) if a - 1e-3 <= x <= b + 1e-3), None)
+        if piece is None:
+            far.append(f"{name} stands on no row")
+            continue
+        if piece[1] - piece[0] < SHORT_ROW_UM:
+            short.append(f"{name} on a row piece of {piece[1] - piece[0]:.2f} um")
+        here = near(row, x, *piece)
+        below = here or near(row - pitch, x, *piece)
+        above = here or near(row + pitch, x, *piece)
+        if not (below and above):
+            far.append(f"{name} at x {x:.2f} y {row:.2f} is over {reach} um from a tap")
+    for line in (short + far)[:20]:
+        print("      " + line)
+    report(bool(cells) and not far and not short,
+           f"{len(cells)} cells within {reach} um of a tap along both wells, none on rows "
+           f"under {SHORT_ROW_UM} um ({len(far)} far, {len(short)} on short rows)")
+
+
+def check_chains(path, settings):
+    chains = {}
+    for line in Path(path).read_text().splitlines()[1:]:
+        chain, _, instance = line.split("\t")
+        chains.setdefault(int(chain), []).append(instance)
+    keep = settings["scan_keep"].split()
+    kept = [name for names in chains.values() for name in names
+            if any(fnmatch.fnmatchcase(name, p) for p in keep)]
+    core = [len(chains.get(c, [])) for c in range(SCAN_CHAINS - 1)]
+    ok = sorted(chains) == list(range(SCAN_CHAINS)) and all(chains.values()) and \
+        max(core) - min(core) <= 1 and not kept
+    report(ok, f"{len(chains)} scan chains, core chain lengths {min(core)} to {max(core)}, "
+               f"timer chain {len(chains.get(SCAN_CHAINS - 1, []))}, "
+               f"{len(kept)} synchronizer stages in chains")
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Check the placed block against its floorplan.")
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--tech")
+    parser.add_argument("--lef", nargs="*", default=[])
+    parser.add_argument("--floorplan")
+    parser.add_argument("--placed", required=True)
+    parser.add_argument("--chains")
+    arguments = parser.parse_args()
+
+    settings = read_settings(arguments.settings)
+    masters, layers = read_lefs(arguments.lef)
+    placed = read_def(arguments.placed)
+
+    signal_layers = []
+    if arguments.tech and layers:
+        signal_layers = check_layers(read_settings(arguments.tech), layers)
+    else:
+        report(False, "routing layers not checked: no technology settings or LEF")
+    check_pins(placed, signal_layers)
+
+    unknown = set(placed["masters"]) - set(masters)
+    if unknown:
+        report(False, f"cell sizes unknown for {len(unknown)} masters: "
+                      f"utilization, macros, keep-outs and taps not checked")
+    else:
+        if arguments.floorplan:
+            check_utilization(read_def(arguments.floorplan), masters, settings)
+        else:
+            report(False, "utilization not checked: no floorplan DEF")
+        check_macros(placed, masters, settings)
+        check_keepouts(placed, masters, settings)
+        check_taps(placed, masters, settings)
+
+    if arguments.chains:
+        check_chains(arguments.chains, settings)
+    else:
+        report(False, "scan chains not checked: no chain list")
+
+    print(f"check_floorplan: {len(failures)} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
