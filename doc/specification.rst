@@ -312,9 +312,9 @@ robin, into its coalescer. The coalescer has 8 entries, each keyed by row and
 sequence and holding an ACK mask and a NACK mask. A record that matches an
 entry sets its branch bit there. Otherwise it takes a free entry. When the
 coalescer is full, the bank stops taking records. The oldest entry issues to
-the bank pipeline when the bank arbiter grants it. Within one entry an ACK of
-a branch clears that branch's NACK bit, so the ACK wins over a NACK of the same
-branch regardless of their order.
+the bank pipeline when the bank arbiter grants it. An entry can hold an ACK
+and a NACK of the same branch. The ACK still wins regardless of their order,
+because the merge masks the NACK row with the new pending row (section 4.2).
 
 5.5 Bank pipeline
 -----------------
@@ -417,9 +417,11 @@ register with its default and runs the init sweep. While ``rst_n`` is low, and
 until the init sweep ends, ``request_ready`` and ``laneN_ready`` are low and
 ``reply_valid`` and ``replicate_valid`` are low. The timer keeps counting.
 
-A timer reset alone restarts the timer count at zero. The core time holds from
-the cycle in which the core first sees the timer's reset state or a count that
-is not one step ahead of the last, until the count advances by one step again.
+A timer reset alone restarts the timer count at zero at the next edge of
+``tick_clk``, so these flops need no asynchronous reset and can be scanned.
+The core time holds from the cycle in which the core first sees the timer's
+reset state or a count that is not one step ahead of the last, until the
+count advances by one step again.
 Time then resumes from where it held, so open contexts never look older than
 they are. Ports and contexts are not affected.
 
