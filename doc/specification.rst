@@ -159,7 +159,8 @@ Addr    Name               Type  Default  Contents
 0x004   ``RETRY_LIMIT``    RW    3        retries per context, 0 to 15
 0x005   ``TIME``           RO    0        core time in ticks, [15:0]
 0x006   ``OPEN_COUNT``     RO    0        open contexts, [10:0]
-0x010   ``OPENS``          RO    0        open packets accepted
+0x010   ``OPENS``          RO    0        open packets accepted, rejected
+                                          ones included
 0x011   ``COMPLETIONS``    RO    0        completion replies sent
 0x012   ``NACK_STATUSES``  RO    0        NACK status replies sent
 0x013   ``REPLICATIONS``   RO    0        re-replication words sent
@@ -198,7 +199,11 @@ closed row, writes nothing and is answered at once with a completion of retry
 count zero.
 
 A context is open exactly when its pending row is not zero. There is no valid
-bit.
+bit. A request error is sent only when the bank finds the row open, so a
+second open that reaches the bank after the context has closed opens a new
+context. Contexts of one ID are told apart by their sequence alone, so an ID
+must be reopened only with a sequence that no record still in flight for that
+ID carries.
 
 4.2 Records
 -----------
@@ -212,7 +217,8 @@ bit::
     pending' = pending & ~ack
     nack'    = (nack | nack_mask) & pending'
 
-An ACK of a branch that is no longer pending changes nothing and is not
+A record accepted in the cycle in which its open is accepted, or later, is
+applied. An ACK of a branch that is no longer pending changes nothing and is not
 stale. A NACK does not clear a pending bit. When an applied record clears the
 last pending bit, one completion is sent with the stored port and sequence.
 
@@ -353,10 +359,10 @@ A completion is raised only when the pending row selected in S2 was not zero
 and the row written in S3 is zero. A record one cycle behind the completing one
 therefore sees a zero row and raises nothing.
 
-The arbiter issues no operation that could raise a reply unless the completion
-FIFO has room for it and for every operation in S0 to S4 and the FIFO. With 8
-entries, five operations in flight still leave room for replies that wait for
-the reply arbiter, so a bank issues one operation per cycle.
+Every operation except init can raise a reply. The arbiter issues no such
+operation unless the completion FIFO has room for it and for every operation
+in S0 to S4 and the FIFO. With 8 entries, five operations in flight still
+leave room for replies that wait for the reply arbiter, so a bank issues one operation per cycle.
 
 5.6 Replies and re-replication
 ------------------------------
@@ -415,7 +421,7 @@ Reset           Minimum length     Reason
 A core reset alone drops every context, clears every counter, loads every
 register with its default and runs the init sweep. While ``rst_n`` is low, and
 until the init sweep ends, ``request_ready`` and ``laneN_ready`` are low and
-``reply_valid`` and ``replicate_valid`` are low. The timer keeps counting.
+``reply_valid`` and ``replicate_valid`` are low. The core time restarts at zero. The timer keeps counting.
 
 A timer reset alone restarts the timer count at zero at the next edge of
 ``tick_clk``, so these flops need no asynchronous reset and can be scanned.
@@ -542,3 +548,136 @@ Scan is mux-D with 17 chains. Chains 0 to 15 are on ``clk`` and chain 16 on
 one clock domain each, and none ends on a synchronizer's first stage. The
 first stages of the synchronizers and the reset synchronizers are not
 scanned.
+
+9. Model checking
+=================
+
+9.1 Models
+----------
+
+The rules of a context's messages and the bank pipeline are checked with the
+explicit-state model checker Rumur, using two Murphi models in ``model/``.
+``make model`` builds and runs both (4 threads, C compiled at ``-O2
+-mcx16``) and fails on any error. It installs nothing and is not part of CI.
+The models and their runs are listed below.
+
+=================  ===========================================  ===========  ========
+Model              Size                                         States       Run
+=================  ===========================================  ===========  ========
+context messages   2 branches, 2 sequences, retry limit 1,      39,839       2 s
+                   2 clients sharing one ID
+bank, one row      1 row, 2 branches, 2 sequences, 3 held       4,141,965    47 s
+bank, two rows     2 rows, 1 branch, 2 sequences, 3 held        6,472,149    65 s
+bank, 2 x 2        2 rows, 2 branches, 1 sequence, 2 held       2,515,605    25 s
+=================  ===========================================  ===========  ========
+
+"Held" is the number of inputs and operations that the bank may hold at once,
+from the open queue and the coalescer to S4. Replies waiting in the
+completion FIFO are not counted. No error is found in either model.
+
+9.2 Context messages
+--------------------
+
+The context model holds one context row, two clients that open the same ID,
+the request channel, the copies sent to the branches, the records in flight
+(unordered) and the reply channel. A branch answers a copy with an ACK or a
+NACK, or loses it. A scanner visit may time out an open context at any time
+after its copies are sent, because age is not modelled. A message that the
+receiving state does not expect is an error. The model checks the following:
+
+* every accepted open gets exactly one completion or NACK status, and every
+  rejected open exactly one request error (ownership)
+* a record is applied only to the context that sent its copy (data)
+* a reply follows its cause and carries the sequence of its open (order)
+* from every state, a state with every open answered is reachable (deadlock)
+
+It leaves out the pipeline, the coalescer, port and timestamp, and a second
+ID.
+
+9.3 Bank pipeline
+-----------------
+
+The bank model steps one bank's pipeline cycle by cycle, with the open queue
+(1 entry), the coalescer (2 entries, with the ACK-wins merge), S0 to S4, the
+completion FIFO, the 1-entry re-replication buffer, the scanner handshake,
+and the pending, NACK and context rows. Only the stalls and bypasses of
+section 5.5 are modelled. Each operation is also applied, in issue order, to
+a reference copy of the rows. Every row written in S3, and every reply and
+re-replication decided there, must equal the reference. A row may be opened
+only after its previous context was closed, and closed once. The completion
+FIFO and the re-replication buffer must never overflow, the context data
+macro is never read and written in one cycle, and an input that waits while
+no reply or re-replication is held must issue within 5 cycles.
+
+The completion FIFO has 3 entries in the model. Three operations of one row
+must be in flight together for S2 to find the row in both S3 and S4, and
+under the reservation of section 5.5 the third is issued only with 3 free
+entries. A smaller FIFO never shows that case, and a larger one adds states
+without new cases.
+
+The bank model leaves out the following:
+
+* time, which is replaced by a choice of timed out or not at each scanner
+  step
+* the timestamp and port, which travel in the context word with the
+  sequence and the retry count
+* the init sweep, the lane FIFOs, the crossbar and the ingress credits
+* records for rows that the reference holds closed when they arrive (they
+  can still reach a closed row after waiting)
+* a run with two rows, two branches and three operations held at once, which
+  did not finish within five minutes
+
+A context data word of a closed row is left undefined in the model, so any
+decision that reads it fails the run.
+
+9.4 Findings and decisions
+--------------------------
+
+The following were found or decided with the models.
+
+==  ======================================================================
+No  Finding or decision
+==  ======================================================================
+1   A record of a closed context is applied to a later context of the same
+    ID and sequence, because the block tells contexts apart by sequence
+    alone. An ID must be reopened only with a sequence that no record still
+    in flight for that ID carries. The context model assumes this.
+2   An open of an ID whose context is still open when the open is sent is
+    accepted if the context closes before the open reaches its bank. A
+    request error is sent only when the bank finds the row open, so it
+    cannot be relied on to catch every second open.
+3   The copies of an open are sent no earlier than the open is accepted,
+    and a record accepted in the cycle of its open or later is applied.
+4   Every operation (open, update, scanner operation) can raise a reply, so
+    every one reserves a completion FIFO entry.
+5   The S2 select takes S3 before S4. Taking S4 first, dropping the S4
+    bypass, bypassing a different row, or issuing one slot behind a scanner
+    operation each writes a wrong row (section 9.5).
+==  ======================================================================
+
+Each finding has a directed case: ``model_reuse_same_sequence`` (1),
+``model_open_behind_close`` (2), ``model_record_with_open`` (3) and
+``model_three_updates_one_row`` (5).
+
+9.5 Model faults
+----------------
+
+Each model was shown to fail by checking a copy with one rule broken. The
+copies and their results are listed below.
+
+===============================================  ===========  ==================================
+Change                                           Size         Error found
+===============================================  ===========  ==================================
+no S4 bypass                                     one row      pending row differs from reference
+S4 selected before S3                            one row      pending row differs from reference
+S4 bypass of any row                             two rows     pending row differs from reference
+operation one behind a scanner operation         one row      reply differs from reference
+no empty slot two behind an open                 one row      context data read and written
+no completion FIFO reservation                   one row      completion FIFO overflow
+completion without the selected row open         one row      read of a closed row's context
+no context word bypass from an open in S3        one row      read of a closed row's context
+ID reused with a sequence still in flight        context      record applied to a later context
+sequence check dropped                           context      record applied to a later context
+duplicate open overwrites the live context       context      an open is never answered
+retry count not checked against the limit        context      retry count out of range
+===============================================  ===========  ==================================
