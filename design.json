@@ -47,13 +47,27 @@
   "bench": {
     "top": "maa_tb",
     "files": [
+      "tb/maa_tb_pkg.sv",
       "tb/maa_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": 40,
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 15,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=idle",
+      "+test=resets",
+      "+test=backpressure",
+      "+test=timeout",
+      "+test=errors",
+      "+test=config",
+      "+test=pipeline",
+      "+test=directed",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
@@ -65,7 +79,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/flow.mk",
     "sdc": [
       "constraints/func.sdc"
     ]

@@ -23,7 +23,8 @@ module maa_reset_sync (
         end
     end
 
-    // Scan shift bypasses the synchronizer so that the reset stays controllable
-    assign reset_out_n = test_mode ? reset_in_n : stage2;
+    // Scan shift bypasses the synchronizer so that the reset stays controllable.
+    // Written as an OR so that with test_mode at 0 no gate passes the raw reset.
+    assign reset_out_n = stage2 | (test_mode & reset_in_n);
 
 endmodule
