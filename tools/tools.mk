@@ -1,5 +1,5 @@
 # ============================================================================
-# tools.mk : technology set-up and gatesyn synthesis rules
+# tools.mk : technology set-up, synthesis and equivalence rules
 # ============================================================================
 
 GATESYN    ?= gatesyn
@@ -49,3 +49,27 @@ $(SYNTH_DIR)/cells.txt: $(SYNTH_DIR)/lamphuna_maa.v $(TECH_DIR)/cells.tsv
 	    --json $(SYNTH_DIR)/cells.json > $@.new
 	mv $@.new $@
 	@head -17 $@
+
+# ----------------------------------------------------------------------------
+# Equivalence of the synthesized netlist
+# ----------------------------------------------------------------------------
+
+# eqcheck refuses a path through a link and inputs in its own folder, so the
+# job runs in the real synthesis folder with its inputs one folder below. The
+# reference takes golden_x dont_care because the arbiters' reads past an end
+# are x in the RTL (SV-276).
+.PHONY: synth-equiv
+synth-equiv: $(SYNTH_DIR)/lamphuna_maa.v
+	set -e; equiv=$$(realpath $(SYNTH_DIR))/equiv; \
+	rm -rf $$equiv; mkdir -p $$equiv/in; \
+	cp $< $$equiv/in/net.v; \
+	cp -r $(SYNTH_DIR)/stages $$equiv/in/stages; \
+	. <(sed -n 's/^export \([A-Z_]*\) *:= *\(.*\)$$/\1="\2"/p' $(TECH_DIR)/tech.mk); \
+	$(GATESYN) ref --top lamphuna_maa $$(printf -- '--lib %s ' $$SLOW_LIB_FILES $$TECH_MACRO_LIBS) \
+	    -o $$equiv/in/ref.v --findings $$equiv/in/ref.found $$(sed -e 's|//.*||' rtl/files.f) \
+	    > $$equiv/ref.log 2>&1; \
+	{ cat tools/equiv.yaml; \
+	  printf "liberty_files: [%s]\n" "$$(printf "'%s', " $$SLOW_LIB_FILES $$TECH_MACRO_LIBS | sed 's/, $$//')"; } \
+	    > $$equiv/job.yaml; \
+	cd $$equiv; status=0; eqcheck --config job.yaml > run.log 2>&1 || status=$$?; \
+	tail -1 run.log; exit $$status
