@@ -57,6 +57,9 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set tick_edge [at_mean_arrival tick_clk]
 
+set core_half_period [expr {0.5 * $core_period}]
+set tick_half_period [expr {0.5 * $tick_period}]
+
 # ----------------------------------------------------------------------------
 # West: request in, re-replication out
 # ----------------------------------------------------------------------------
@@ -64,10 +67,10 @@ set tick_edge [at_mean_arrival tick_clk]
 set west_inputs  [get_ports {request_valid request_data* replicate_ready}]
 set west_outputs [get_ports {request_ready replicate_valid replicate_data*}]
 
-set_input_delay  {*}$core_edge -max [expr {0.5 * $core_period}] $west_inputs
-set_input_delay  {*}$core_edge -min 0   $west_inputs
-set_output_delay {*}$core_edge -max [expr {0.5 * $core_period}] $west_outputs
-set_output_delay {*}$core_edge -min 0   $west_outputs
+set_input_delay  {*}$core_edge -max $core_half_period $west_inputs
+set_input_delay  {*}$core_edge -min 0                 $west_inputs
+set_output_delay {*}$core_edge -max $core_half_period $west_outputs
+set_output_delay {*}$core_edge -min 0                 $west_outputs
 
 # ----------------------------------------------------------------------------
 # South: ACK/NACK lanes
@@ -76,10 +79,10 @@ set_output_delay {*}$core_edge -min 0   $west_outputs
 set south_inputs  [get_ports {lane*_valid lane*_data*}]
 set south_outputs [get_ports lane*_ready]
 
-set_input_delay  {*}$core_edge -max [expr {0.5 * $core_period}] $south_inputs
-set_input_delay  {*}$core_edge -min 0   $south_inputs
-set_output_delay {*}$core_edge -max [expr {0.5 * $core_period}] $south_outputs
-set_output_delay {*}$core_edge -min 0   $south_outputs
+set_input_delay  {*}$core_edge -max $core_half_period $south_inputs
+set_input_delay  {*}$core_edge -min 0                 $south_inputs
+set_output_delay {*}$core_edge -max $core_half_period $south_outputs
+set_output_delay {*}$core_edge -min 0                 $south_outputs
 
 # ----------------------------------------------------------------------------
 # North: replies
@@ -88,10 +91,10 @@ set_output_delay {*}$core_edge -min 0   $south_outputs
 set north_inputs  [get_ports reply_ready]
 set north_outputs [get_ports {reply_valid reply_data*}]
 
-set_input_delay  {*}$core_edge -max [expr {0.5 * $core_period}] $north_inputs
-set_input_delay  {*}$core_edge -min 0   $north_inputs
-set_output_delay {*}$core_edge -max [expr {0.5 * $core_period}] $north_outputs
-set_output_delay {*}$core_edge -min 0   $north_outputs
+set_input_delay  {*}$core_edge -max $core_half_period $north_inputs
+set_input_delay  {*}$core_edge -min 0                 $north_inputs
+set_output_delay {*}$core_edge -max $core_half_period $north_outputs
+set_output_delay {*}$core_edge -min 0                 $north_outputs
 
 # ----------------------------------------------------------------------------
 # East: test ports
@@ -108,14 +111,14 @@ set core_test_outputs [get_ports $core_scan_out]
 set tick_test_inputs  [get_ports {scan_in[16]}]
 set tick_test_outputs [get_ports {scan_out[16]}]
 
-set_input_delay  {*}$core_edge -max [expr {0.5 * $core_period}] $core_test_inputs
-set_input_delay  {*}$core_edge -min 0                          $core_test_inputs
-set_output_delay {*}$core_edge -max [expr {0.5 * $core_period}] $core_test_outputs
-set_output_delay {*}$core_edge -min 0                          $core_test_outputs
-set_input_delay  {*}$tick_edge -max [expr {0.5 * $tick_period}] $tick_test_inputs
-set_input_delay  {*}$tick_edge -min 0                          $tick_test_inputs
-set_output_delay {*}$tick_edge -max [expr {0.5 * $tick_period}] $tick_test_outputs
-set_output_delay {*}$tick_edge -min 0                          $tick_test_outputs
+set_input_delay  {*}$core_edge -max $core_half_period $core_test_inputs
+set_input_delay  {*}$core_edge -min 0                 $core_test_inputs
+set_output_delay {*}$core_edge -max $core_half_period $core_test_outputs
+set_output_delay {*}$core_edge -min 0                 $core_test_outputs
+set_input_delay  {*}$tick_edge -max $tick_half_period $tick_test_inputs
+set_input_delay  {*}$tick_edge -min 0                 $tick_test_inputs
+set_output_delay {*}$tick_edge -max $tick_half_period $tick_test_outputs
+set_output_delay {*}$tick_edge -min 0                 $tick_test_outputs
 
 # ----------------------------------------------------------------------------
 # East: asynchronous resets

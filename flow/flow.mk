@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : floorplan, power grid and placement stages
+# flow.mk : layout stages from floorplan to hand-off views
 # ============================================================================
 
 include tools/flow_tools.mk
@@ -16,10 +16,13 @@ FLOW_SDC      := constraints/func.sdc
 FLOW_TECH     := $(BUILD)/tech/tech.tcl
 FLOW_COMMON   := flow/lib/load.tcl $(FLOW_BLOCK)/setup.tcl
 FLOW_IMAGE    := doc/layout.png
+FLOW_CLOCK    := $(FLOW_BLOCK)/clock.tcl
+FLOW_ROUTE    := $(FLOW_BLOCK)/route.tcl
+FLOW_VIEWS    := $(BUILD)/views
 IMAGE_TOOL    := openroad
 IMAGE_SCALE   := convert
 
-export FLOW_DESIGN FLOW_OUT FLOW_BLOCK FLOW_SDC FLOW_TECH
+export FLOW_DESIGN FLOW_OUT FLOW_BLOCK FLOW_SDC FLOW_TECH FLOW_VIEWS
 
 -include $(BUILD)/tech/tech.mk
 
@@ -41,7 +44,7 @@ define run_stage
 	@mkdir -p $(FLOW_OUT)/logs
 	FLOW_STAGE=$(1) FLOW_INPUT=$(2) $(LAYOUT_RUN) flow/lib/$(3).tcl \
 	    > $(FLOW_OUT)/logs/$(1).log 2>&1 || { tail -n 30 $(FLOW_OUT)/logs/$(1).log; exit 1; }
-	@grep -E '^(floorplan|scan):' $(FLOW_OUT)/logs/$(1).log || true
+	@grep -E '^(floorplan|scan|clock|route):' $(FLOW_OUT)/logs/$(1).log || true
 endef
 
 .PHONY: FORCE
@@ -72,10 +75,91 @@ $(FLOW_OUT)/3_place.sum: $(FLOW_OUT)/2_pdn.odb FORCE
 $(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/3_place.sum
 	$(call run_stage,3_place,$(FLOW_OUT)/2_pdn.odb,place)
 
-.PHONY: floorplan pdn place
-floorplan: $(FLOW_OUT)/1_floorplan.odb
-pdn:       $(FLOW_OUT)/2_pdn.odb
-place:     $(FLOW_OUT)/3_place.odb
+$(FLOW_OUT)/4_cts.sum: $(FLOW_OUT)/3_place.odb FORCE
+	$(call content_stamp,$(FLOW_OUT)/3_place.def $(FLOW_TECH) $(FLOW_SDC) $(FLOW_COMMON) \
+	    $(FLOW_CLOCK) flow/lib/cts.tcl flow/lib/report.tcl)
+
+$(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/4_cts.sum
+	$(call run_stage,4_cts,$(FLOW_OUT)/3_place.odb,cts)
+
+$(FLOW_OUT)/5_global_route.sum: $(FLOW_OUT)/4_cts.odb FORCE
+	$(call content_stamp,$(FLOW_OUT)/4_cts.def $(FLOW_TECH) $(FLOW_SDC) $(FLOW_COMMON) \
+	    $(FLOW_CLOCK) $(FLOW_ROUTE) flow/lib/global_route.tcl flow/lib/report.tcl)
+
+$(FLOW_OUT)/5_global_route.odb: $(FLOW_OUT)/5_global_route.sum
+	$(call run_stage,5_global_route,$(FLOW_OUT)/4_cts.odb,global_route)
+
+# The router's result follows its thread count, so the count is pinned.
+$(FLOW_OUT)/6_route.sum: $(FLOW_OUT)/5_global_route.odb FORCE
+	$(call content_stamp,$(FLOW_OUT)/5_global_route.def $(FLOW_TECH) $(FLOW_SDC) $(FLOW_COMMON) \
+	    flow/lib/route.tcl flow/lib/report.tcl)
+
+$(FLOW_OUT)/6_route.odb: override THREADS := 8
+$(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/6_route.sum
+	$(call run_stage,6_route,$(FLOW_OUT)/5_global_route.odb,route)
+
+$(FLOW_OUT)/final.sum: $(FLOW_OUT)/6_route.odb FORCE
+	$(call content_stamp,$(FLOW_OUT)/6_route.def $(FLOW_TECH) $(FLOW_SDC) $(FLOW_COMMON) \
+	    flow/lib/finish.tcl flow/lib/report.tcl)
+
+$(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v $(FLOW_OUT)/final.spef \
+$(FLOW_OUT)/final.sdc $(FLOW_VIEWS)/$(FLOW_DESIGN).lef &: $(FLOW_OUT)/final.sum
+	$(call run_stage,final,$(FLOW_OUT)/6_route.odb,finish)
+
+.PHONY: floorplan pdn place cts global-route route finish
+floorplan:    $(FLOW_OUT)/1_floorplan.odb
+pdn:          $(FLOW_OUT)/2_pdn.odb
+place:        $(FLOW_OUT)/3_place.odb
+cts:          $(FLOW_OUT)/4_cts.odb
+global-route: $(FLOW_OUT)/5_global_route.odb
+route:        $(FLOW_OUT)/6_route.odb
+finish:       $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds
+
+# ----------------------------------------------------------------------------
+# Stream
+# ----------------------------------------------------------------------------
+
+# The macros have no layout in the kit and stay empty cells in the stream.
+STREAM_EMPTY := fake.*
+
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def scripts/stream_gds.py
+	$(PYTHON) scripts/stream_gds.py --def $(FLOW_OUT)/final.def --top $(FLOW_DESIGN) \
+	    --tech $(TECH_PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS) --gds $(TECH_CELL_GDS) \
+	    --allow-empty '$(STREAM_EMPTY)' --out $@.partial > $(FLOW_OUT)/logs/stream.log 2>&1 \
+	    || { tail -n 20 $(FLOW_OUT)/logs/stream.log; exit 1; }
+	@grep -E '^stream_gds:' $(FLOW_OUT)/logs/stream.log
+	mv -f $@.partial $@
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each corner's timing view is written in a session of its own, from a copy
+# of the SDC without the driving cell, which would count into every arc.
+$(FLOW_VIEWS)/view.sdc: $(FLOW_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+VIEW_CORNERS := slow typical fast
+VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(FLOW_VIEWS)/$(FLOW_DESIGN)_$(corner).lib)
+
+$(FLOW_VIEWS)/$(FLOW_DESIGN)_%.lib: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef $(FLOW_VIEWS)/view.sdc \
+        flow/lib/views.tcl
+	@mkdir -p $(FLOW_OUT)/logs
+	FLOW_STAGE=view_$* FLOW_CORNER=$* FLOW_INPUT=$(FLOW_OUT)/final.odb FLOW_SDC=$(FLOW_VIEWS)/view.sdc \
+	    $(LAYOUT_RUN) flow/lib/views.tcl > $(FLOW_OUT)/logs/view_$*.log 2>&1 \
+	    || { tail -n 30 $(FLOW_OUT)/logs/view_$*.log; exit 1; }
+
+VIEW_FILES := $(FLOW_DESIGN).gds $(FLOW_DESIGN).v $(FLOW_DESIGN).spef $(FLOW_DESIGN).sdc
+
+$(FLOW_VIEWS)/$(FLOW_DESIGN).%: $(FLOW_OUT)/final.%
+	@mkdir -p $(@D)
+	cp -f $< $@
+
+.PHONY: views
+views: $(VIEW_LIBS) $(FLOW_VIEWS)/$(FLOW_DESIGN).lef $(addprefix $(FLOW_VIEWS)/,$(VIEW_FILES))
+	@ls -l $(FLOW_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Picture
@@ -84,12 +168,12 @@ place:     $(FLOW_OUT)/3_place.odb
 # The picture is drawn at twice its size and scaled down, since cells
 # narrower than a pixel are not drawn at all.
 .PHONY: layout-image
-layout-image: $(FLOW_OUT)/3_place.odb
-	FLOW_DEF=$(FLOW_OUT)/3_place.def FLOW_IMAGE=$(FLOW_OUT)/layout.png QT_QPA_PLATFORM=offscreen \
+layout-image: $(FLOW_OUT)/final.def
+	FLOW_DEF=$(FLOW_OUT)/final.def FLOW_IMAGE=$(FLOW_OUT)/layout.png QT_QPA_PLATFORM=offscreen \
 	    $(IMAGE_TOOL) -no_init -no_splash -threads 1 -exit flow/lib/image.tcl \
 	    > $(FLOW_OUT)/logs/image.out 2>&1 || { tail -n 20 $(FLOW_OUT)/logs/image.out; exit 1; }
 	$(IMAGE_SCALE) $(FLOW_OUT)/layout.png -resize 900x -colors 64 -define png:exclude-chunk=date,tIME \
-	    -set comment "Generated by make layout-image from the placed block" $(FLOW_IMAGE)
+	    -set comment "Generated by make layout-image from the routed block" $(FLOW_IMAGE)
 
 # ----------------------------------------------------------------------------
 # Floorplan check
@@ -114,3 +198,28 @@ check-floorplan-selftest:
 	@grep -q "pin lane0_valid on the north edge" $(FLOW_OUT)/floorplan_selftest.out \
 	    || { cat $(FLOW_OUT)/floorplan_selftest.out; echo "check_floorplan missed the pin edge"; exit 1; }
 	@echo "check_floorplan refuses the bad case"
+
+# ----------------------------------------------------------------------------
+# Route check
+# ----------------------------------------------------------------------------
+
+ROUTE_CHECK = python3 scripts/check_route.py --pending signoff/pending --design $(FLOW_DESIGN)
+
+.PHONY: check-route check-route-selftest
+check-route: $(FLOW_OUT)/6_route.odb
+	$(ROUTE_CHECK) --wiring $(FLOW_OUT)/reports/6_route.wiring.rpt --timing $(FLOW_OUT)/reports/6_route.rpt
+
+# The case has an unrouted net, two router markers and a setup miss, none of
+# them pending, so the check must refuse it on all three.
+check-route-selftest:
+	@mkdir -p $(FLOW_OUT)
+	@if python3 scripts/check_route.py --pending tests/cases/route_open.pending --design $(FLOW_DESIGN) \
+	        --wiring tests/cases/route_open.wiring.rpt --timing tests/cases/route_open.rpt \
+	        > $(FLOW_OUT)/route_selftest.out 2>&1; then \
+	    echo "check_route passed a bad case"; exit 1; \
+	fi
+	@for miss in "unrouted nets" "router violations" "setup slack"; do \
+	    grep -q "FAIL.*$$miss" $(FLOW_OUT)/route_selftest.out \
+	        || { cat $(FLOW_OUT)/route_selftest.out; echo "check_route missed: $$miss"; exit 1; }; \
+	done
+	@echo "check_route refuses the bad case"

@@ -16,6 +16,7 @@ figure that the stage does not have.
 Run         Stage       WNS (ps)        TNS (ns)        Hold (ps)       Overflow  DRC    Area (um2)
 ==========  ==========  ==============  ==============  ==============  ========  =====  ===========
 synth-01    synthesis   -43 (estimate)  -1,368 (ideal)  -23 (ideal)     -         -      25,132
+synth-02    synthesis   -92 (estimate)  -1,521 (ideal)  -               -         -      25,475
 place-01    placement   +25.7           0               -               0         -      28,585
 ==========  ==========  ==============  ==============  ==============  ========  =====  ===========
 

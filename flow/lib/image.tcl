@@ -1,5 +1,5 @@
 # ============================================================================
-# image.tcl : picture of the placed block
+# image.tcl : picture of the block from its DEF
 # ============================================================================
 
 source $::env(FLOW_TECH)

@@ -10,8 +10,19 @@ source $::env(FLOW_BLOCK)/setup.tcl
 # ----------------------------------------------------------------------------
 
 # The cell libraries go first, since the first one read sets the SDC units.
-foreach library [concat $::tech(slow_libs) $::tech(macro_libs)] {
-    read_liberty $library
+# A stage that names its corners gets each corner's cells with the macros'
+# typical views, and otherwise the slow corner alone.
+if {[info exists corners]} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach library [concat $::tech(${corner}_libs) $::tech(macro_libs)] {
+            read_liberty -corner $corner $library
+        }
+    }
+} else {
+    foreach library [concat $::tech(slow_libs) $::tech(macro_libs)] {
+        read_liberty $library
+    }
 }
 
 if {[file extension $::env(FLOW_INPUT)] eq ".v"} {

@@ -1,0 +1,237 @@
+# ============================================================================
+# cts.tcl : clock tree, then setup and hold repair
+# ============================================================================
+
+set corners {slow fast}
+source [file dirname [info script]]/load.tcl
+source $::env(FLOW_BLOCK)/clock.tcl
+
+set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Clock wires
+# ----------------------------------------------------------------------------
+
+# The kit's clock wire value (51 ohm/um) is that of the lowest layers. The
+# tree runs on M5 and above, so it is estimated with M5.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+
+# The builder puts macros on a tree of their own and clocks them well ahead
+# of the flops, so their clock pins leave the source net until the register
+# tree stands.
+set source_net [[$block findBTerm $macro_clock_port] getNet]
+set macro_pins {}
+foreach iterm [$source_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend macro_pins $iterm
+    }
+}
+foreach iterm $macro_pins {
+    $iterm disconnect
+}
+puts "clock: [llength $macro_pins] macro clock pins off $macro_clock_port"
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+clock_tree_synthesis -root_buf $::tech(clock_root_buffer) -buf_list $::tech(clock_buffers) \
+    -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew -no_inverters
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# The gates stay where placement put them, next to their registers. The
+# distance from each to the centre of the clock pins behind it is logged.
+set gate_count 0
+set worst_gate ""
+set worst_distance 0.0
+foreach inst [$block getInsts] {
+    if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+        continue
+    }
+    set pins {}
+    set pending [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $pending] > 0} {
+        set net     [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend pending [[[$iterm getInst] findITerm Y] getNet]
+            } else {
+                lappend pins $iterm
+            }
+        }
+    }
+    if {[llength $pins] == 0} {
+        continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set x [expr {$x + $pin_x / [llength $pins]}]
+        set y [expr {$y + $pin_y / [llength $pins]}]
+    }
+    lassign [$inst getLocation] gate_x gate_y
+    set distance [expr {(abs($gate_x - $x) + abs($gate_y - $y)) / $micron}]
+    if {$distance > $worst_distance} {
+        set worst_distance $distance
+        set worst_gate [$inst getName]
+    }
+    incr gate_count
+}
+puts [format "clock: %d gates, farthest %.1f um from the centre of its registers (%s)" \
+    $gate_count $worst_distance $worst_gate]
+
+# ----------------------------------------------------------------------------
+# Macros onto the register tree
+# ----------------------------------------------------------------------------
+
+proc is_buffer {inst} {
+    string match BUF* [[$inst getMaster] getName]
+}
+
+proc register_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || [is_buffer $inst]} {
+            continue
+        }
+        if {[string match $::clock_gate_pattern [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+# Leaf buffers of the ungated tree: reached from the source through buffers
+# alone, and driving register clock pins.
+set leaves  {}
+set pending [list $source_net]
+while {[llength $pending] > 0} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![is_buffer $inst]} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                continue
+            }
+            if {[llength [register_sinks [$output getNet]]] > 0} {
+                lappend leaves $inst
+            }
+            lappend pending [$output getNet]
+        }
+    }
+}
+if {[llength $leaves] == 0} {
+    error "clock: no ungated leaf buffer on $macro_clock_port"
+}
+
+# Hung on a leaf net, the macro pins' load and wire slowed its registers, so
+# each macro gets a copy of the nearest leaf buffer instead, fed from the
+# same net and placed beside its clock pins outside the keep-out.
+set macro_clocks [dict create]
+foreach iterm $macro_pins {
+    dict lappend macro_clocks [$iterm getInst] $iterm
+}
+set index 0
+dict for {inst pins} $macro_clocks {
+    set pin_box [[lindex $pins 0] getBBox]
+    set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best    ""
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+
+    set macro_box [$inst getBBox]
+    set offset [expr {round(($macro_halo_x + 0.5) * $micron)}]
+    if {$pin_x - [$macro_box xMin] > [$macro_box xMax] - $pin_x} {
+        set x [expr {[$macro_box xMax] + $offset}]
+    } else {
+        set x [expr {[$macro_box xMin] - $offset - [[$best getMaster] getWidth]}]
+    }
+
+    set name   "clock_macro_$index"
+    set buffer [odb::dbInst_create $block [$best getMaster] $name]
+    set net    [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    foreach iterm [$best getITerms] {
+        if {[$iterm isInputSignal]} {
+            [$buffer findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        } elseif {[$iterm isOutputSignal]} {
+            [$buffer findITerm [[$iterm getMTerm] getName]] connect $net
+        }
+    }
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "clock: %s fed by %s, a copy of %s %.1f um away" [$inst getName] $name \
+        [$best getName] [expr {double($best_distance) / $micron}]]
+    incr index
+}
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Constraints behind the tree
+# ----------------------------------------------------------------------------
+
+# The port budgets are read again from the mean arrival of the tree.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_clock_nets
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $cts_setup_margin
+detailed_placement
+
+# The case on scan_en is lifted for hold repair, so that the shift paths
+# into the scan inputs are padded too.
+unset_case_analysis [get_ports $scan_enable_port]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports $scan_enable_port]
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+save_stage
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+source [file dirname [info script]]/report.tcl

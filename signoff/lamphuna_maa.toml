@@ -1,0 +1,88 @@
+# ============================================================================
+# lamphuna_maa.toml : sign-off configuration of lamphuna_maa
+# ============================================================================
+
+include = "signoff/lamphuna_maa.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/lamphuna_maa.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/maa_sram_model_fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/maa_sram_model_fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/models/maa_sram_model_fakeregfile_32x46.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["timer.tick_gray"]
+reason = "Gray-coded tick count, one bit changes per tick, into a two-flop synchronizer per bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["timer.tick_running"]
+reason = "timer reset state, a level held for at least two ticks, into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through its reset synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["tick_rst_n"]
+modes = ["func"]
+reason = "timer reset pin, asserted asynchronously and released through its reset synchronizer on tick_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "tick_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that the tester drives the resets, and both pins are held inactive while chains shift"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
