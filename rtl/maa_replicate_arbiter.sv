@@ -34,12 +34,16 @@ module maa_replicate_arbiter #(
     logic [1:0]           buffer_count_next;
 
     // Search from the priority pointer, wrapping once
+    // The candidate index goes through a typed variable first, because one
+    // four-state simulator reads a bit-select by a size cast as unknown.
     always_comb begin
+        logic [BANK_BITS-1:0] candidate;
         grant_index = '0;
         grant_any   = 1'b0;
         for (int offset = BANKS - 1; offset >= 0; offset--) begin
-            if (bank_valid[BANK_BITS'(int'(priority_index) + offset)] && buffer_count != 2'd2) begin
-                grant_index = BANK_BITS'(int'(priority_index) + offset);
+            candidate = priority_index + BANK_BITS'(offset);
+            if (bank_valid[candidate] && buffer_count != 2'd2) begin
+                grant_index = candidate;
                 grant_any   = 1'b1;
             end
         end

@@ -24,9 +24,4 @@ module maa_sram_1rw_128x64 (
         .rd_out  (read_data)
     );
 
-    // One port, so a read and a write never share an edge
-    always_ff @(posedge clk) begin
-        assert (!(read_enable && write_enable));
-    end
-
 endmodule

@@ -1,0 +1,2734 @@
+// ============================================================================
+// maa_tb.sv : Lamphuna-MAA self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module maa_tb;
+
+  import maa_tb_pkg::*;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+  real    period_ns     = 0.714;
+  real    tick_phase_ns = 0.0;
+  logic   clk           = 1'b0;
+  logic   tick_clk      = 1'b0;
+  logic   rst_n         = 1'b0;
+  logic   tick_rst_n    = 1'b0;
+  string  test_name     = "random";
+  int     seed          = 1;
+
+  // Own generator, so that a seed gives the same run in every simulator
+  logic [31:0] random_state = 32'h1234_5677;
+
+  function automatic int random_range(int low, int high);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return low + int'(random_state % 32'(high - low + 1));
+  endfunction
+
+  int trace_id = -1;
+  bit trace_all = 1'b0;
+
+  initial begin
+    void'($value$plusargs("trace_id=%d", trace_id));
+    trace_all = $test$plusargs("trace_all");
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'(seed) * 32'h9E37_79B9 + 32'h1234_5677;
+    tick_phase_ns = real'(random_range(0, 9999)) / 1000.0;
+  end
+
+  initial begin
+    #0.001;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #0.001;
+    #(tick_phase_ns);
+    forever #5.0 tick_clk = ~tick_clk;
+  end
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+  logic        request_valid = 1'b0;
+  logic        request_ready;
+  logic [97:0] request_data  = '0;
+  logic        replicate_valid;
+  logic        replicate_ready = 1'b0;
+  logic [95:0] replicate_data;
+  logic [3:0]  lane_valid = '0;
+  logic [3:0]  lane_ready;
+  logic [32:0] lane_data [LANES];
+  logic        reply_valid;
+  logic        reply_ready = 1'b0;
+  logic [45:0] reply_data;
+  logic [16:0] scan_out;
+
+  initial
+    for (int i = 0; i < LANES; i++)
+      lane_data[i] = '0;
+
+  lamphuna_maa dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .tick_clk        (tick_clk),
+    .tick_rst_n      (tick_rst_n),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (17'h0),
+    .scan_out        (scan_out),
+    .request_valid   (request_valid),
+    .request_ready   (request_ready),
+    .request_data    (request_data),
+    .replicate_valid (replicate_valid),
+    .replicate_ready (replicate_ready),
+    .replicate_data  (replicate_data),
+    .lane0_valid     (lane_valid[0]),
+    .lane0_ready     (lane_ready[0]),
+    .lane0_data      (lane_data[0]),
+    .lane1_valid     (lane_valid[1]),
+    .lane1_ready     (lane_ready[1]),
+    .lane1_data      (lane_data[1]),
+    .lane2_valid     (lane_valid[2]),
+    .lane2_ready     (lane_ready[2]),
+    .lane2_data      (lane_data[2]),
+    .lane3_valid     (lane_valid[3]),
+    .lane3_ready     (lane_ready[3]),
+    .lane3_data      (lane_data[3]),
+    .reply_valid     (reply_valid),
+    .reply_ready     (reply_ready),
+    .reply_data      (reply_data)
+  );
+
+  // ==========================================================================
+  // Cycle and tick counts
+  // ==========================================================================
+  int cycle = 0;
+  int ticks = 0;
+  int last_tick_cycle = 0;
+
+  always @(posedge tick_clk) begin
+    if (tick_rst_n === 1'b1)
+      ticks++;
+    last_tick_cycle = cycle;
+  end
+
+  // ==========================================================================
+  // Failure reporting
+  // ==========================================================================
+  int errors = 0;
+  int branch_count = 64;
+  int error_prints = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (error_prints < 40) begin
+      error_prints++;
+      $error("cycle %0d tick %0d: %s", cycle, ticks, message);
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d check(s) failed", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Watchdog
+  real watchdog_ns = 2_000_000.0;
+
+  initial begin
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    #(watchdog_ns);
+    error_prints = 0;
+    fail($sformatf("watchdog expired in test %s", test_name));
+    finish_run();
+  end
+
+  // ==========================================================================
+  // Stimulus queues
+  // ==========================================================================
+  typedef struct {
+    logic [97:0] data;
+    int          not_before;
+  } request_item_t;
+
+  typedef struct {
+    logic [32:0] data;
+    int          not_before;
+  } record_item_t;
+
+  typedef struct {
+    logic [32:0] data;
+    int          lane;
+    int          due;
+  } scheduled_record_t;
+
+  request_item_t     request_queue [$];
+  record_item_t      lane_queue [LANES][$];
+  scheduled_record_t scheduled_records [$];
+
+  // Ready pattern: 0 low, 1 high, 2 random at the given percentage
+  int reply_ready_mode       = 1;
+  int reply_ready_percent    = 50;
+  int replicate_ready_mode   = 1;
+  int replicate_ready_percent = 50;
+  int replicate_low_cycle    = -1000;
+
+  bit drive_enable = 1'b0;
+
+  function automatic void send_request(logic [97:0] data, int delay = 0);
+    request_item_t item;
+    item.data = data;
+    item.not_before = cycle + delay;
+    request_queue.push_back(item);
+  endfunction
+
+  // A delayed record waits in a schedule, so that it blocks no later record
+  function automatic void send_record(int lane, logic [32:0] data, int delay = 0);
+    record_item_t      item;
+    scheduled_record_t entry;
+    if (delay <= 0) begin
+      item.data = data;
+      item.not_before = 0;
+      lane_queue[lane].push_back(item);
+    end else begin
+      entry.data = data;
+      entry.lane = lane;
+      entry.due = cycle + delay;
+      scheduled_records.push_back(entry);
+    end
+  endfunction
+
+  function automatic void release_scheduled();
+    record_item_t item;
+    for (int i = 0; i < scheduled_records.size(); i++)
+      if (scheduled_records[i].due <= cycle) begin
+        item.data = scheduled_records[i].data;
+        item.not_before = 0;
+        lane_queue[scheduled_records[i].lane].push_back(item);
+        scheduled_records.delete(i);
+        i--;
+      end
+  endfunction
+
+  function automatic bit stimulus_empty();
+    if (request_queue.size() != 0 || scheduled_records.size() != 0)
+      return 1'b0;
+    for (int i = 0; i < LANES; i++)
+      if (lane_queue[i].size() != 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void flush_stimulus();
+    request_queue.delete();
+    scheduled_records.delete();
+    for (int i = 0; i < LANES; i++)
+      lane_queue[i].delete();
+  endfunction
+
+  // Outputs seen before the inputs change, to show that none follows an input
+  // within the cycle
+  logic [148:0] outputs_at_fall;
+  bit           reset_at_fall;
+
+  // Inputs change 1 ps after the falling edge, so that a test that queues a
+  // word at the falling edge sees it presented in the same cycle.
+  always @(negedge clk) begin
+    outputs_at_fall = {request_ready, lane_ready, reply_valid, reply_data, replicate_valid, replicate_data};
+    reset_at_fall = rst_n !== 1'b1;
+    #0.001;
+    release_scheduled();
+    request_valid = drive_enable && request_queue.size() != 0 && cycle >= request_queue[0].not_before;
+    request_data  = request_queue.size() != 0 ? request_queue[0].data : '0;
+    for (int i = 0; i < LANES; i++) begin
+      lane_valid[i] = drive_enable && lane_queue[i].size() != 0 && cycle >= lane_queue[i][0].not_before;
+      lane_data[i]  = lane_queue[i].size() != 0 ? lane_queue[i][0].data : '0;
+    end
+    case (reply_ready_mode)
+      0:       reply_ready = 1'b0;
+      1:       reply_ready = 1'b1;
+      default: reply_ready = random_range(0, 99) < reply_ready_percent;
+    endcase
+    case (replicate_ready_mode)
+      0:       replicate_ready = 1'b0;
+      1:       replicate_ready = 1'b1;
+      default: replicate_ready = random_range(0, 99) < replicate_ready_percent;
+    endcase
+    if (!replicate_ready)
+      replicate_low_cycle = cycle;
+  end
+
+  // ==========================================================================
+  // Configuration known to the bench
+  // ==========================================================================
+  int config_scan_interval = DEFAULT_SCAN_INTERVAL;
+  int config_timeout       = DEFAULT_TIMEOUT;
+  int config_holdoff       = DEFAULT_HOLDOFF;
+  int config_retry_limit   = DEFAULT_RETRY_LIMIT;
+
+  function automatic logic [31:0] register_value(logic [11:0] address);
+    case (address)
+      REG_ID:            return ID_VALUE;
+      REG_SCAN_INTERVAL: return 32'(config_scan_interval);
+      REG_TIMEOUT:       return 32'(config_timeout);
+      REG_NACK_HOLDOFF:  return 32'(config_holdoff);
+      REG_RETRY_LIMIT:   return 32'(config_retry_limit);
+      default:           return 32'h0;
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Context model
+  // ==========================================================================
+  // A context is open in the model from the acceptance of its open until its
+  // closing reply is seen at the reply port. It is closing once every branch
+  // has been acknowledged by accepted records.
+  bit          model_enable = 1'b1;
+  bit          model_open      [CONTEXTS];
+  bit          model_closing   [CONTEXTS];
+  logic [63:0] model_mask      [CONTEXTS];
+  logic [63:0] model_pending   [CONTEXTS];
+  logic [63:0] model_nack      [CONTEXTS];
+  int          model_port      [CONTEXTS];
+  int          model_sequence  [CONTEXTS];
+  int          model_retries   [CONTEXTS];
+  int          model_stamp     [CONTEXTS];
+  bit          model_stamp_valid [CONTEXTS];
+  int          model_last_nack [CONTEXTS];
+  bit          model_nack_seen [CONTEXTS];
+  bit          model_nack_sure [CONTEXTS];
+  int          model_nack_tick [CONTEXTS];
+  int          model_owed      [CONTEXTS];
+  int          model_owed_sequence [CONTEXTS];
+  int          model_owed_port [CONTEXTS];
+  bit          model_late_warned [CONTEXTS];
+  int          model_soft_cycle [CONTEXTS][$];
+  int          model_next_sequence [CONTEXTS];
+
+  // Timeouts may close contexts in this phase
+  bit  timeouts_live = 1'b0;
+  bit  liveness_check = 1'b0;
+  localparam int TICK_SLACK = 2;
+  localparam int SOFT_WINDOW = 3000;
+
+  // Expected replies that no context owns: errors and empty opens
+  logic [45:0] expected_words [$];
+
+  typedef struct {
+    logic [11:0] address;
+    int          accept_cycle;
+    logic [31:0] value;
+    bit          exact;
+    logic [31:0] low;
+    logic [31:0] high;
+    bit          quiet;
+    logic [9:0][31:0] counts_before;
+  } read_expect_t;
+
+  read_expect_t expected_reads [$];
+
+  // Event counts, as the counters must hold them
+  int count_opens       = 0;
+  int count_completions = 0;
+  int count_nacks       = 0;
+  int count_replications = 0;
+  int count_errors      = 0;
+  int count_lane [LANES];
+  int stale_low         = 0;
+  int stale_high        = 0;
+  int time_base         = 0;
+  int time_resets       = 0;
+  int last_activity     = 0;
+
+  typedef logic [9:0][31:0] counts_t;
+  counts_t count_ring [32];
+  int      last_context_activity = 0;
+  int      reply_low_cycle = -100000;
+  int      record_accept_cycle [LANES];
+  int      request_accept_cycle = 0;
+  int      model_hold_until [CONTEXTS];
+
+  function automatic void model_reset();
+    for (int i = 0; i < CONTEXTS; i++) begin
+      model_open[i] = 1'b0;
+      model_closing[i] = 1'b0;
+      model_mask[i] = '0;
+      model_pending[i] = '0;
+      model_nack[i] = '0;
+      model_retries[i] = 0;
+      model_owed[i] = 0;
+      model_late_warned[i] = 1'b0;
+      model_soft_cycle[i].delete();
+    end
+    expected_words.delete();
+    expected_reads.delete();
+    count_opens = 0;
+    count_completions = 0;
+    count_nacks = 0;
+    count_replications = 0;
+    count_errors = 0;
+    for (int i = 0; i < LANES; i++)
+      count_lane[i] = 0;
+    stale_low = 0;
+    stale_high = 0;
+    time_resets = 0;
+    config_scan_interval = DEFAULT_SCAN_INTERVAL;
+    config_timeout = DEFAULT_TIMEOUT;
+    config_holdoff = DEFAULT_HOLDOFF;
+    config_retry_limit = DEFAULT_RETRY_LIMIT;
+  endfunction
+
+  function automatic int count_of(logic [11:0] address, counts_t counts);
+    case (address)
+      REG_OPENS:         return int'(counts[0]);
+      REG_COMPLETIONS:   return int'(counts[1]);
+      REG_NACK_STATUSES: return int'(counts[2]);
+      REG_REPLICATIONS:  return int'(counts[3]);
+      REG_ERRORS:        return int'(counts[4]);
+      default:           return int'(counts[6 + int'(address - REG_LANE0_RECORDS)]);
+    endcase
+  endfunction
+
+  function automatic counts_t counts_now();
+    counts_t counts = '0;
+    counts[0] = count_opens;
+    counts[1] = count_completions;
+    counts[2] = count_nacks;
+    counts[3] = count_replications;
+    counts[4] = count_errors;
+    for (int i = 0; i < LANES; i++)
+      counts[6 + i] = count_lane[i];
+    return counts;
+  endfunction
+
+  function automatic int open_contexts();
+    int total = 0;
+    for (int i = 0; i < CONTEXTS; i++)
+      total += int'(model_open[i]);
+    return total;
+  endfunction
+
+  function automatic bit context_free(int id);
+    return !model_open[id] && model_owed[id] == 0;
+  endfunction
+
+  // The next timeout of the context may close it
+  function automatic bit at_risk(int id);
+    return timeouts_live && model_retries[id] + 1 >= config_retry_limit;
+  endfunction
+
+  // A NACK that a later ACK clears may still be in the row at a visit
+  function automatic int effective_timeout(int id);
+    if (model_nack_seen[id] && config_holdoff < config_timeout)
+      return config_holdoff;
+    return config_timeout;
+  endfunction
+
+  function automatic void check_age(int id, string what);
+    int age;
+    if (!model_stamp_valid[id])
+      return;
+    age = ticks - model_stamp[id];
+    if (age < effective_timeout(id) - TICK_SLACK)
+      fail($sformatf("%s for context %0d at age %0d ticks, before its timeout of %0d", what, id,
+                     age, effective_timeout(id)));
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Accepted requests
+  // --------------------------------------------------------------------------
+  bit auto_records = 1'b0;
+  int auto_record_delay = 40;
+  int auto_nack_percent = 10;
+  int auto_duplicate_percent = 5;
+  int auto_late_percent = 0;
+  int auto_late_delay = 600;
+  int workload_lane_delay [LANES] = '{1, 4, 9, 16};
+  bit workload_records = 1'b0;
+
+  function automatic void schedule_records(int id, logic [63:0] mask, int sequence_number);
+    int lane;
+    int delay;
+    int late;
+    model_hold_until[id] = cycle;
+    for (int branch = 0; branch < branch_count; branch++) begin
+      if (!mask[branch])
+        continue;
+      if (workload_records) begin
+        lane = branch % LANES;
+        send_record(lane, record_word(id, branch, sequence_number, 1'b0), workload_lane_delay[lane]);
+        continue;
+      end
+      late = (random_range(0, 99) < auto_late_percent) ? auto_late_delay : 0;
+      delay = random_range(1, auto_record_delay) + late;
+      lane = random_range(0, LANES - 1);
+      if (cycle + delay > model_hold_until[id])
+        model_hold_until[id] = cycle + delay;
+      if (random_range(0, 99) < auto_nack_percent)
+        send_record(random_range(0, LANES - 1), record_word(id, branch, sequence_number, 1'b1), random_range(1, delay));
+      send_record(lane, record_word(id, branch, sequence_number, 1'b0), delay);
+      if (random_range(0, 99) < auto_duplicate_percent)
+        send_record(random_range(0, LANES - 1), record_word(id, branch, sequence_number, 1'b0), delay + random_range(0, 4));
+    end
+  endfunction
+
+  function automatic void accept_request(logic [97:0] data);
+    logic [1:0]  kind     = data[97:96];
+    int          id       = int'(data[95:86]);
+    logic [63:0] mask     = data[85:22];
+    int          port     = int'(data[21:16]);
+    int          sequence_number = int'(data[15:0]);
+    logic [11:0] address  = data[95:84];
+    read_expect_t entry;
+    last_activity = cycle;
+    request_accept_cycle = cycle;
+    if (kind != KIND_READ && kind != KIND_WRITE)
+      last_context_activity = cycle;
+    if (!model_enable)
+      return;
+    case (kind)
+      KIND_OPEN: begin
+        count_opens++;
+        if (model_open[id]) begin
+          if (model_closing[id])
+            fail($sformatf("bench: open of context %0d while it may be closing", id));
+          expected_words.push_back(context_reply(REPLY_ERROR, id, port, sequence_number, 1));
+        end else if (mask == 0)
+          expected_words.push_back(context_reply(REPLY_COMPLETION, id, port, sequence_number, 0));
+        else begin
+          if (model_owed[id] != 0)
+            fail($sformatf("bench: open of context %0d while a word of its last context is owed", id));
+          model_open[id] = 1'b1;
+          model_closing[id] = 1'b0;
+          model_mask[id] = mask;
+          model_pending[id] = mask;
+          model_nack[id] = '0;
+          model_port[id] = port;
+          model_sequence[id] = sequence_number;
+          model_retries[id] = 0;
+          model_stamp[id] = ticks;
+          model_stamp_valid[id] = 1'b1;
+          model_last_nack[id] = -100000;
+          model_nack_seen[id] = 1'b0;
+          model_nack_sure[id] = 1'b0;
+          model_late_warned[id] = 1'b0;
+          model_soft_cycle[id].delete();
+          if (auto_records || workload_records)
+            schedule_records(id, mask, sequence_number);
+        end
+      end
+      KIND_WRITE: begin
+        if (writable(address)) begin
+          case (address)
+            REG_SCAN_INTERVAL: config_scan_interval = int'(written_value(address, data[83:52]));
+            REG_TIMEOUT:       config_timeout       = int'(written_value(address, data[83:52]));
+            REG_NACK_HOLDOFF:  config_holdoff       = int'(written_value(address, data[83:52]));
+            REG_RETRY_LIMIT:   config_retry_limit   = int'(written_value(address, data[83:52]));
+            default: ;
+          endcase
+        end
+      end
+      KIND_READ: begin
+        entry.address = address;
+        entry.accept_cycle = cycle;
+        entry.value = register_value(address);
+        entry.exact = !(address inside {REG_TIME, REG_OPEN_COUNT, REG_STALE, [REG_OPENS:REG_ERRORS],
+                                        [REG_LANE0_RECORDS:REG_LANE0_RECORDS + 3]}) || !mapped(address);
+        entry.low = 0;
+        entry.high = 0;
+        entry.quiet = cycle - last_context_activity > 150;
+        entry.counts_before = count_ring[(cycle - 8) & 31];
+        if (address == REG_TIME) begin
+          entry.high = 32'(ticks - time_base + 1);
+          entry.low = 32'(ticks - time_base - 6 - 4 * time_resets);
+        end
+        expected_reads.push_back(entry);
+      end
+      default:
+        expected_words.push_back(context_reply(REPLY_ERROR, id, port, sequence_number, 2));
+    endcase
+  endfunction
+
+  function automatic void accept_record(int lane, logic [32:0] data);
+    int          id       = int'(data[32:23]);
+    int          branch   = int'(data[22:17]);
+    int          sequence_number = int'(data[16:1]);
+    bit          nack     = data[0];
+    logic [63:0] bit_mask = 64'h1 << branch;
+    last_activity = cycle;
+    last_context_activity = cycle;
+    record_accept_cycle[lane] = cycle;
+    if (!model_enable)
+      return;
+    count_lane[lane]++;
+    if (!model_open[id] || model_sequence[id] != sequence_number) begin
+      stale_low++;
+      stale_high++;
+      return;
+    end
+    if (model_closing[id]) begin
+      stale_high++;
+      return;
+    end
+    if (at_risk(id))
+      stale_high++;
+    if (nack) begin
+      if ((model_pending[id] & bit_mask) != 0) begin
+        model_nack[id] |= bit_mask;
+        model_nack_seen[id] = 1'b1;
+        model_last_nack[id] = cycle;
+        if (!model_nack_sure[id])
+          model_nack_tick[id] = ticks;
+        model_nack_sure[id] = 1'b1;
+      end
+      model_soft_cycle[id].push_back(cycle);
+    end else begin
+      if ((model_pending[id] & bit_mask) == 0)
+        model_soft_cycle[id].push_back(cycle);
+      model_pending[id] &= ~bit_mask;
+      model_nack[id] &= model_pending[id];
+      if (model_pending[id] == 0) begin
+        model_closing[id] = 1'b1;
+        // A NACK or repeated ACK from another lane may still be applied after
+        // the closing ACK, and is then dropped as stale.
+        for (int i = 0; i < model_soft_cycle[id].size(); i++)
+          if (cycle - model_soft_cycle[id][i] < (cycle - reply_low_cycle < SOFT_WINDOW ? SOFT_WINDOW : 64))
+            stale_high++;
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Outputs
+  // --------------------------------------------------------------------------
+  // Each reply seen is also kept for tests that look for one word
+  logic [45:0] watch_reply = '0;
+  bit          watch_armed = 1'b0;
+  int          watch_seen_cycle = -1;
+  bit          capture_enable = 1'b0;
+  logic [45:0] captured_replies [$];
+  logic [95:0] captured_replicates [$];
+  int          captured_reply_cycle [$];
+  int          captured_replicate_cycle [$];
+
+  function automatic void close_context(int id);
+    model_open[id] = 1'b0;
+    model_closing[id] = 1'b0;
+    model_pending[id] = '0;
+    model_nack[id] = '0;
+    model_soft_cycle[id].delete();
+  endfunction
+
+  function automatic void take_reply(logic [45:0] word);
+    logic [1:0] kind   = word[45:44];
+    int         id     = int'(word[43:34]);
+    int         port   = int'(word[33:28]);
+    int         sequence_number = int'(word[27:12]);
+    int         status = int'(word[11:0]);
+    int         retry  = status & 15;
+    bit         found  = 1'b0;
+    read_expect_t entry;
+    counts_t    old_counts;
+    logic [31:0] low;
+    logic [31:0] high;
+    last_activity = cycle;
+    if (kind != REPLY_READ)
+      last_context_activity = cycle;
+    if (capture_enable) begin
+      captured_replies.push_back(word);
+      captured_reply_cycle.push_back(cycle);
+    end
+    if (!model_enable)
+      return;
+    case (kind)
+      REPLY_READ: begin
+        if (expected_reads.size() == 0) begin
+          fail($sformatf("read reply %h with no read outstanding", word));
+          return;
+        end
+        entry = expected_reads.pop_front();
+        if (word[43:32] != entry.address) begin
+          fail($sformatf("read reply for address %h, expected %h (order)", word[43:32], entry.address));
+          return;
+        end
+        if (entry.exact) begin
+          if (word[31:0] !== entry.value)
+            fail($sformatf("read of %h returned %h, expected %h", entry.address, word[31:0], entry.value));
+          return;
+        end
+        if (entry.address == REG_TIME) begin
+          if (16'(word[15:0] - entry.low[15:0]) > 16'(entry.high[15:0] - entry.low[15:0]) || word[31:16] != 0)
+            fail($sformatf("TIME read %0d, expected %0d to %0d", word[31:0], entry.low[15:0], entry.high[15:0]));
+          return;
+        end
+        if (entry.address == REG_OPEN_COUNT) begin
+          if (entry.quiet) begin
+            low = 32'(open_contexts());
+            high = low;
+          end else begin
+            low = 0;
+            high = CONTEXTS;
+          end
+        end else if (entry.address == REG_STALE) begin
+          low = entry.quiet ? 32'(stale_low) : 0;
+          high = 32'(stale_high);
+        end else begin
+          old_counts = entry.counts_before;
+          low = 32'(count_of(entry.address, entry.quiet ? counts_now() : old_counts));
+          high = 32'(count_of(entry.address, counts_now()));
+        end
+        if (word[31:0] < low || word[31:0] > high)
+          fail($sformatf("read of counter %h returned %0d, expected %0d to %0d", entry.address, word[31:0], low, high));
+      end
+      default: begin
+        foreach (expected_words[i])
+          if (expected_words[i] == word) begin
+            expected_words.delete(i);
+            found = 1'b1;
+            break;
+          end
+        if (kind == REPLY_COMPLETION)
+          count_completions++;
+        else if (kind == REPLY_NACK_STATUS)
+          count_nacks++;
+        else if (kind == REPLY_ERROR)
+          count_errors++;
+        if (found)
+          return;
+        if (kind == REPLY_ERROR) begin
+          fail($sformatf("unexpected request error %h (context %0d, code %0d)", word, id, status));
+          return;
+        end
+        if (!model_open[id]) begin
+          fail($sformatf("%s for context %0d, which is not open", kind == REPLY_COMPLETION ? "completion" : "NACK status", id));
+          return;
+        end
+        if (port != model_port[id] || sequence_number != model_sequence[id])
+          fail($sformatf("reply for context %0d carries port %0d sequence %0d, expected %0d %0d", id, port,
+                         sequence_number, model_port[id], model_sequence[id]));
+        if (kind == REPLY_COMPLETION) begin
+          if (!model_closing[id])
+            fail($sformatf("completion for context %0d with branches %h still pending", id, model_pending[id]));
+          if ((status >> 4) != 0 || retry < model_retries[id] || retry > model_retries[id] + int'(timeouts_live))
+            fail($sformatf("completion status %h for context %0d, expected retry count %0d", status, id, model_retries[id]));
+          else if (retry == model_retries[id] + 1) begin
+            model_owed[id]++;
+            model_owed_sequence[id] = model_sequence[id];
+            model_owed_port[id] = model_port[id];
+          end
+        end else begin
+          if (kind != REPLY_NACK_STATUS)
+            fail($sformatf("reply kind %0d is not defined", kind));
+          if (!timeouts_live)
+            fail($sformatf("NACK status for context %0d while no timeout can occur", id));
+          if ((status >> 5) != 0 || retry < config_retry_limit ||
+              retry < model_retries[id] || retry > model_retries[id] + 1)
+            fail($sformatf("NACK status %h for context %0d, expected retry count %0d (limit %0d)", status, id,
+                           model_retries[id], config_retry_limit));
+          else if (retry == model_retries[id] + 1) begin
+            model_owed[id]++;
+            model_owed_sequence[id] = model_sequence[id];
+            model_owed_port[id] = model_port[id];
+          end
+          if (model_nack[id] == 0 && cycle - model_last_nack[id] > 200 && status[4])
+            fail($sformatf("NACK status for context %0d flags NACKs, but none was applied since its retry", id));
+          if (model_closing[id] && !at_risk(id))
+            fail($sformatf("NACK status for context %0d after its last ACK", id));
+          check_age(id, "NACK status");
+        end
+        close_context(id);
+      end
+    endcase
+  endfunction
+
+  function automatic void take_replicate(logic [95:0] word);
+    int          id       = int'(word[95:86]);
+    int          sequence_number = int'(word[85:70]);
+    int          port     = int'(word[69:64]);
+    logic [63:0] mask     = word[63:0];
+    last_activity = cycle;
+    last_context_activity = cycle;
+    if (capture_enable) begin
+      captured_replicates.push_back(word);
+      captured_replicate_cycle.push_back(cycle);
+    end
+    if (!model_enable)
+      return;
+    count_replications++;
+    if (model_owed[id] != 0 && sequence_number == model_owed_sequence[id] && port == model_owed_port[id]) begin
+      model_owed[id]--;
+      return;
+    end
+    if (!model_open[id]) begin
+      fail($sformatf("re-replication of context %0d, which is not open", id));
+      return;
+    end
+    if (!timeouts_live)
+      fail($sformatf("re-replication of context %0d while no timeout can occur", id));
+    if (port != model_port[id] || sequence_number != model_sequence[id])
+      fail($sformatf("re-replication of context %0d carries port %0d sequence %0d, expected %0d %0d", id, port,
+                     sequence_number, model_port[id], model_sequence[id]));
+    if (mask == 0 || (mask & ~model_mask[id]) != 0 || (model_pending[id] & ~mask) != 0)
+      fail($sformatf("re-replication of context %0d with mask %h, pending %h of %h", id, mask,
+                     model_pending[id], model_mask[id]));
+    if (model_retries[id] + 1 > config_retry_limit)
+      fail($sformatf("re-replication %0d of context %0d beyond the retry limit %0d", model_retries[id] + 1, id,
+                     config_retry_limit));
+    check_age(id, "re-replication");
+    model_retries[id]++;
+    model_stamp[id] = ticks;
+    model_stamp_valid[id] = cycle - replicate_low_cycle > 64;
+    model_nack_sure[id] = 1'b0;
+    if (cycle - model_last_nack[id] > 64) begin
+      model_nack[id] = '0;
+      model_nack_seen[id] = 1'b0;
+    end
+    model_late_warned[id] = 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Port monitor
+  // ==========================================================================
+  bit          checks_enable = 1'b0;
+  bit          reset_seen = 1'b0;
+  logic        held_reply_valid = 1'b0;
+  logic [45:0] held_reply_data;
+  logic        held_replicate_valid = 1'b0;
+  logic [95:0] held_replicate_data;
+  int          release_cycle = 0;
+  int          first_ready_cycle [5];
+  bit          ready_seen [5];
+
+  always @(posedge clk) begin
+    logic [4:0] readies;
+    cycle++;
+    count_ring[cycle & 31] = counts_now();
+    if (!reply_ready)
+      reply_low_cycle = cycle;
+    readies = {lane_ready, request_ready};
+
+    if (rst_n !== 1'b1) begin
+      held_reply_valid = 1'b0;
+      held_replicate_valid = 1'b0;
+      if (checks_enable && (readies !== 5'b0 || reply_valid !== 1'b0 || replicate_valid !== 1'b0))
+        fail($sformatf("ready %b, reply_valid %b, replicate_valid %b while rst_n is low", readies, reply_valid,
+                       replicate_valid));
+      for (int i = 0; i < 5; i++)
+        ready_seen[i] = 1'b0;
+    end else if (reset_seen) begin
+      checks_enable = 1'b1;
+      if ($isunknown({readies, reply_valid, replicate_valid}))
+        fail($sformatf("control output unknown after reset: ready %b reply_valid %b replicate_valid %b",
+                       readies, reply_valid, replicate_valid));
+
+      // Ready after the init sweep
+      for (int i = 0; i < 5; i++)
+        if (readies[i] && !ready_seen[i]) begin
+          ready_seen[i] = 1'b1;
+          first_ready_cycle[i] = cycle;
+          if (cycle - release_cycle < INIT_CYCLES)
+            fail($sformatf("port %0d ready %0d cycles after rst_n rose, before the init sweep", i,
+                           cycle - release_cycle));
+        end
+      if (!ready_seen[0] && cycle - release_cycle > 400)
+        fail("request_ready still low 400 cycles after reset");
+
+      // Every output comes from a flip-flop
+      if (!reset_at_fall &&
+          outputs_at_fall !== {request_ready, lane_ready, reply_valid, reply_data, replicate_valid, replicate_data})
+        fail($sformatf("output changed between clock edges, after an input changed: %h to %h", outputs_at_fall,
+                       {request_ready, lane_ready, reply_valid, reply_data, replicate_valid, replicate_data}));
+
+      // Held output words
+      if (held_reply_valid && (reply_valid !== 1'b1 || reply_data !== held_reply_data))
+        fail($sformatf("reply word %h withdrawn or changed before it was taken", held_reply_data));
+      if (held_replicate_valid && (replicate_valid !== 1'b1 || replicate_data !== held_replicate_data))
+        fail($sformatf("re-replication word %h withdrawn or changed before it was taken", held_replicate_data));
+      held_reply_valid = reply_valid && !reply_ready;
+      held_reply_data = reply_data;
+      held_replicate_valid = replicate_valid && !replicate_ready;
+      held_replicate_data = replicate_data;
+
+      if (reply_valid && watch_armed && reply_data == watch_reply && watch_seen_cycle < 0)
+        watch_seen_cycle = cycle;
+
+      // Transfers
+      if (trace_all || (trace_id >= 0 && request_data[97:96] == KIND_OPEN && int'(request_data[95:86]) == trace_id))
+        if (request_valid && request_ready)
+          $display("trace %0d tick %0d: request %h", cycle, ticks, request_data);
+      for (int i = 0; i < LANES; i++)
+        if (lane_valid[i] && lane_ready[i] && (trace_all || int'(lane_data[i][32:23]) == trace_id))
+          $display("trace %0d tick %0d: lane %0d record %h", cycle, ticks, i, lane_data[i]);
+      if (reply_valid && reply_ready && (trace_all || (reply_data[45:44] != REPLY_READ && int'(reply_data[43:34]) == trace_id)))
+        $display("trace %0d tick %0d: reply %h", cycle, ticks, reply_data);
+      if (replicate_valid && replicate_ready && (trace_all || int'(replicate_data[95:86]) == trace_id))
+        $display("trace %0d tick %0d: replicate %h", cycle, ticks, replicate_data);
+      if (request_valid && request_ready) begin
+        accept_request(request_data);
+        void'(request_queue.pop_front());
+      end
+      for (int i = 0; i < LANES; i++)
+        if (lane_valid[i] && lane_ready[i]) begin
+          accept_record(i, lane_data[i]);
+          void'(lane_queue[i].pop_front());
+        end
+      if (reply_valid && reply_ready)
+        take_reply(reply_data);
+      if (replicate_valid && replicate_ready)
+        take_replicate(replicate_data);
+    end
+  end
+
+  // Contexts must time out within a sweep of their timeout
+  always @(posedge tick_clk) begin
+    int bound;
+    if (liveness_check && model_enable && rst_n === 1'b1 && (ticks & 7) == 0) begin
+      for (int id = 0; id < CONTEXTS; id++) begin
+        if (!model_open[id] || model_closing[id] || !model_stamp_valid[id] || model_late_warned[id])
+          continue;
+        // A NACK in the row brings the timeout forward to the holdoff
+        bound = config_timeout;
+        if (model_nack_sure[id] && model_nack[id] != 0 && config_holdoff < config_timeout) begin
+          bound = model_nack_tick[id] + 2 - model_stamp[id];
+          if (bound < config_holdoff)
+            bound = config_holdoff;
+        end
+        bound += (ROWS + 2) * config_scan_interval + 8 + 6 * time_resets;
+        if (ticks - model_stamp[id] > bound) begin
+          model_late_warned[id] = 1'b1;
+          fail($sformatf("context %0d not timed out at age %0d ticks (timeout %0d, interval %0d)", id,
+                         ticks - model_stamp[id], effective_timeout(id), config_scan_interval));
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Test steps
+  // ==========================================================================
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_ticks(int count);
+    int target = ticks + count;
+    while (ticks < target)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_stimulus(int limit = 20000);
+    int start = cycle;
+    while (!stimulus_empty()) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail("stimulus not accepted in time");
+        flush_stimulus();
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit expectations_met();
+    if (expected_words.size() != 0 || expected_reads.size() != 0)
+      return 1'b0;
+    for (int i = 0; i < CONTEXTS; i++)
+      if (model_closing[i] || model_owed[i] != 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Wait for every owed reply and word, then for a quiet period. One process
+  // does the work for every caller, which keeps the compiled bench small.
+  int drain_limit = 20000;
+  int drain_quiet = 200;
+  bit drain_request = 1'b0;
+
+  task automatic drain(int limit = 20000, int quiet = 200);
+    drain_limit = limit;
+    drain_quiet = quiet;
+    drain_request = 1'b1;
+    wait (drain_request == 1'b0);
+  endtask
+
+  initial forever begin
+    int start;
+    wait (drain_request == 1'b1);
+    wait_stimulus(drain_limit);
+    start = cycle;
+    while (!expectations_met() || cycle - last_activity < drain_quiet) begin
+      @(negedge clk);
+      if (cycle - start > drain_limit) begin
+        report_outstanding();
+        break;
+      end
+    end
+    drain_request = 1'b0;
+  end
+
+  function automatic void report_outstanding();
+    int shown = 0;
+    fail($sformatf("drain: %0d expected word(s) and %0d read(s) outstanding", expected_words.size(),
+                   expected_reads.size()));
+    foreach (expected_words[i]) begin
+      if (shown < 8)
+        fail($sformatf("missing reply %h", expected_words[i]));
+      shown++;
+    end
+    for (int i = 0; i < CONTEXTS; i++) begin
+      if (model_closing[i]) begin
+        if (shown < 16)
+          fail($sformatf("missing completion of context %0d (port %0d sequence %0d)", i, model_port[i],
+                         model_sequence[i]));
+        shown++;
+      end
+      if (model_owed[i] != 0) begin
+        if (shown < 16)
+          fail($sformatf("missing re-replication of context %0d", i));
+        shown++;
+      end
+    end
+    expected_words.delete();
+    expected_reads.delete();
+    for (int i = 0; i < CONTEXTS; i++) begin
+      if (model_closing[i])
+        close_context(i);
+      model_owed[i] = 0;
+    end
+  endfunction
+
+  task automatic wait_closed(int id, int limit);
+    int start = cycle;
+    while (model_open[id]) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("context %0d not closed in %0d cycles", id, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data);
+    @(negedge clk);
+    send_request(write_packet(address, data));
+  endtask
+
+  task automatic read_register(logic [11:0] address);
+    @(negedge clk);
+    send_request(read_packet(address));
+  endtask
+
+  task automatic check_counters();
+    drain();
+    for (int i = 0; i < LANES; i++)
+      read_register(REG_LANE0_RECORDS + 12'(i));
+    read_register(REG_OPENS);
+    read_register(REG_COMPLETIONS);
+    read_register(REG_NACK_STATUSES);
+    read_register(REG_REPLICATIONS);
+    read_register(REG_STALE);
+    read_register(REG_ERRORS);
+    read_register(REG_OPEN_COUNT);
+    drain();
+  endtask
+
+  task automatic configure(int interval, int timeout, int holdoff, int limit);
+    write_register(REG_SCAN_INTERVAL, 32'(interval));
+    write_register(REG_TIMEOUT, 32'(timeout));
+    write_register(REG_NACK_HOLDOFF, 32'(holdoff));
+    write_register(REG_RETRY_LIMIT, 32'(limit));
+    wait_stimulus();
+    wait_cycles(4);
+  endtask
+
+  task automatic open_context(int id, logic [63:0] mask, int port = -1, int sequence_number = -1);
+    @(negedge clk);
+    if (port < 0)
+      port = random_range(0, 63);
+    if (sequence_number < 0)
+      sequence_number = next_sequence(id);
+    send_request(open_packet(id, mask, port, sequence_number));
+  endtask
+
+  function automatic int next_sequence(int id);
+    model_next_sequence[id] = (model_next_sequence[id] + 1 + random_range(0, 7)) & 16'hFFFF;
+    return model_next_sequence[id];
+  endfunction
+
+  // Acknowledge every pending branch of an open context
+  task automatic ack_all(int id, int lane = -1);
+    logic [63:0] pending = model_pending[id];
+    for (int branch = 0; branch < branch_count; branch++)
+      if (pending[branch])
+        send_record(lane < 0 ? random_range(0, LANES - 1) : lane,
+                    record_word(id, branch, model_sequence[id], 1'b0));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+  // Core reset of the given length, asserted at a random point of the cycle
+  task automatic core_reset(int length = 4, bit keep_stimulus = 1'b0, real offset_ns = -1.0);
+    @(posedge clk);
+    if (offset_ns < 0.0)
+      offset_ns = real'(random_range(1, 99)) * period_ns / 100.0;
+    #(offset_ns);
+    rst_n = 1'b0;
+    reset_seen = 1'b1;
+    model_reset();
+    if (!keep_stimulus)
+      flush_stimulus();
+    repeat (length) @(posedge clk);
+    #(offset_ns);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    time_base = ticks;
+  endtask
+
+  task automatic timer_reset(real length_ns = 20.0, real offset_ns = -1.0);
+    if (offset_ns < 0.0)
+      offset_ns = real'(random_range(1, 999)) * period_ns / 1000.0;
+    @(posedge clk);
+    #(offset_ns);
+    tick_rst_n = 1'b0;
+    #(length_ns);
+    tick_rst_n = 1'b1;
+    time_resets++;
+  endtask
+
+  task automatic wait_ready();
+    int start = cycle;
+    while (!(request_ready === 1'b1 && lane_ready === 4'hF)) begin
+      @(negedge clk);
+      if (cycle - start > 600) begin
+        fail("ports not ready after reset");
+        return;
+      end
+    end
+  endtask
+
+  // Both resets from power-up, then the init sweep
+  task automatic start_up();
+    rst_n = 1'b0;
+    tick_rst_n = 1'b0;
+    drive_enable = 1'b0;
+    repeat (8) @(posedge clk);
+    #25.0;
+    tick_rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+    reset_seen = 1'b1;
+    model_reset();
+    #0.2;
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    time_base = ticks;
+    drive_enable = 1'b1;
+    wait_ready();
+  endtask
+
+  // ==========================================================================
+  // Random traffic
+  // ==========================================================================
+  bit traffic_stop = 1'b0;
+
+  typedef struct {
+    int open_percent;
+    int zero_mask_percent;
+    int duplicate_percent;
+    int read_percent;
+    int reserved_percent;
+    int stale_percent;
+    int max_branches;
+  } traffic_t;
+
+  function automatic logic [63:0] random_mask(int branches);
+    logic [63:0] mask = '0;
+    for (int i = 0; i < branches; i++)
+      mask[random_range(0, 63)] = 1'b1;
+    return mask;
+  endfunction
+
+  task automatic traffic(int cycles, traffic_t shape);
+    int id;
+    logic [11:0] address;
+    int          stop = cycle + cycles;
+    while (cycle < stop && !traffic_stop) begin
+      @(negedge clk);
+      if (traffic_stop)
+        break;
+      if (request_queue.size() < 2 && random_range(0, 99) < shape.open_percent) begin
+        id = random_range(0, CONTEXTS - 1);
+        if (context_free(id))
+          send_request(open_packet(id, (random_range(0, 99) < shape.zero_mask_percent) ? 64'h0 :
+                                   random_mask(random_range(1, shape.max_branches)),
+                                   random_range(0, 63), next_sequence(id)));
+        else if (model_open[id] && !model_closing[id] && !at_risk(id) && model_hold_until[id] > cycle + 20 &&
+                 random_range(0, 99) < shape.duplicate_percent)
+          send_request(open_packet(id, random_mask(2), random_range(0, 63), random_range(0, 65535)));
+      end
+      if (request_queue.size() < 2 && random_range(0, 99) < shape.read_percent) begin
+        address = 12'(random_range(0, 31));
+        if (random_range(0, 9) == 0)
+          address = 12'(random_range(0, 4095));
+        send_request(read_packet(address));
+      end
+      if (request_queue.size() < 2 && random_range(0, 99) < shape.reserved_percent)
+        send_request(raw_packet(3, random_range(0, 1023), random_mask(3), random_range(0, 63),
+                                random_range(0, 65535)));
+      if (random_range(0, 99) < shape.stale_percent) begin
+        id = random_range(0, CONTEXTS - 1);
+        // Half the sequence range away, so that no open can meet it
+        if (context_free(id))
+          send_record(random_range(0, LANES - 1), record_word(id, random_range(0, 63),
+                                                                 (model_next_sequence[id] + 16'h8000) & 16'hFFFF,
+                                                                 1'(random_range(0, 1))));
+        else if (model_open[id])
+          send_record(random_range(0, LANES - 1), record_word(id, random_range(0, 63),
+                                                                 (model_sequence[id] + 16'h8000) & 16'hFFFF, 1'b0));
+      end
+    end
+  endtask
+
+  function automatic traffic_t default_traffic();
+    traffic_t shape;
+    shape.open_percent = 60;
+    shape.zero_mask_percent = 3;
+    shape.duplicate_percent = 20;
+    shape.read_percent = 4;
+    shape.reserved_percent = 1;
+    shape.stale_percent = 3;
+    shape.max_branches = 6;
+    return shape;
+  endfunction
+
+  // Acknowledge every context still open, for a clean end
+  task automatic close_all();
+    wait_stimulus();
+    wait_cycles(50);
+    for (int id = 0; id < CONTEXTS; id++)
+      if (model_open[id] && !model_closing[id]) begin
+        @(negedge clk);
+        ack_all(id);
+        if (lane_queue[0].size() > 16)
+          wait_stimulus();
+      end
+    drain();
+  endtask
+
+  // ==========================================================================
+  // Workload
+  // ==========================================================================
+  function automatic int workload_id(int index);
+    int position = index % 16;
+    return ((index / 16) % (CONTEXTS / 16)) * 16 + position / 2 + (position % 2) * 8;
+  endfunction
+
+  task automatic test_workload();
+    int window_length = 4096;
+    int window_start = 0;
+    int records_start = 0;
+    int opens_start = 0;
+    int records_end = 0;
+    int opens_end = 0;
+    int index = 0;
+    int id;
+    logic [63:0] mask;
+
+    workload_records = 1'b1;
+    while (index < 600 + window_length) begin
+      @(negedge clk);
+      if (index >= 400 && window_start == 0) begin
+        window_start = cycle;
+        records_start = count_lane[0] + count_lane[1] + count_lane[2] + count_lane[3];
+        opens_start = count_opens;
+      end
+      if (window_start != 0 && cycle == window_start + window_length) begin
+        records_end = count_lane[0] + count_lane[1] + count_lane[2] + count_lane[3];
+        opens_end = count_opens;
+      end
+      if (request_queue.size() < 2) begin
+        id = workload_id(index);
+        if (!context_free(id))
+          fail($sformatf("workload context %0d still open when its ID comes round", id));
+        mask = '0;
+        // One branch per lane, spread over the mask
+        for (int lane = 0; lane < LANES; lane++)
+          mask[lane + LANES * random_range(0, 15)] = 1'b1;
+        send_request(open_packet(id, mask, random_range(0, 63), next_sequence(id)));
+        index++;
+      end
+    end
+    workload_records = 1'b0;
+    drain();
+    $display("FIGURE records_per_cycle %0.3f", real'(records_end - records_start) / real'(window_length));
+    $display("FIGURE contexts_per_cycle %0.3f", real'(opens_end - opens_start) / real'(window_length));
+    $display("FIGURE cycles %0d", window_length);
+    if (records_end - records_start < 4 * window_length - 4)
+      fail($sformatf("sustained %0d records in %0d cycles, below four per cycle", records_end - records_start,
+                     window_length));
+    if (opens_end - opens_start < window_length - 1)
+      fail($sformatf("sustained %0d opens in %0d cycles, below one per cycle", opens_end - opens_start,
+                     window_length));
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Latency
+  // ==========================================================================
+  task automatic test_latency();
+    int best [BANKS][LANES];
+    int worst = 0;
+    int id;
+    int accept_cycle;
+    int latency;
+    int sequence_number;
+    int port;
+
+    configure(256, 32767, 32767, 3);
+    for (int round = 0; round < 3; round++)
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int lane = 0; lane < LANES; lane++) begin
+          id = bank + BANKS * (1 + lane + LANES * round);
+          port = random_range(0, 63);
+          sequence_number = next_sequence(id);
+          open_context(id, 64'h1 << (lane * 7 + bank), port, sequence_number);
+          wait_stimulus();
+          wait_cycles(30);
+          watch_reply = context_reply(REPLY_COMPLETION, id, port, sequence_number, 0);
+          watch_seen_cycle = -1;
+          watch_armed = 1'b1;
+          send_record(lane, record_word(id, lane * 7 + bank, sequence_number, 1'b0));
+          drain(2000, 20);
+          accept_cycle = record_accept_cycle[lane];
+          watch_armed = 1'b0;
+          latency = watch_seen_cycle - accept_cycle;
+          if (watch_seen_cycle < 0) begin
+            fail($sformatf("no completion seen for context %0d", id));
+            latency = 1000;
+          end
+          if (round == 0 || latency < best[bank][lane])
+            best[bank][lane] = latency;
+        end
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int lane = 0; lane < LANES; lane++)
+        if (best[bank][lane] > worst)
+          worst = best[bank][lane];
+    $display("FIGURE ack_to_reply_cycles %0d", worst);
+    if (worst > 12)
+      fail($sformatf("record to reply in %0d cycles, above the specification's 12", worst));
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Idle and first transfer (R4)
+  // ==========================================================================
+  task automatic first_cycle_open(int id, int port, int sequence_number);
+    logic [63:0] mask = 64'h0000_0000_0000_F000;
+    @(negedge clk);
+    send_request(open_packet(id, mask, port, sequence_number));
+    for (int lane = 0; lane < LANES; lane++)
+      send_record(lane, record_word(id, 12 + lane, sequence_number, 1'b0));
+    @(posedge clk);
+    #0.01;
+    if (request_queue.size() != 0 || !stimulus_empty())
+      fail("open and records after idle not accepted in the first cycle");
+  endtask
+
+  task automatic test_idle();
+    traffic_t shape = default_traffic();
+    shape.duplicate_percent = 0;
+    auto_records = 1'b1;
+    traffic(800, shape);
+    close_all();
+    auto_records = 1'b0;
+
+    // Leave a different last packet in every port register
+    open_context(12, 64'h3, 5, 700);
+    wait_stimulus();
+    ack_all(12, 0);
+    send_record(1, record_word(12, 0, 700, 1'b0));
+    send_record(2, record_word(12, 1, 700, 1'b0));
+    send_record(3, record_word(12, 1, 700, 1'b1));
+    drain();
+
+    $display("FIGURE idle_start_ns %0d", int'($realtime));
+    wait_cycles(3000);
+    $display("FIGURE idle_end_ns %0d", int'($realtime));
+    first_cycle_open(37, 21, 16'h5A5A);
+    drain();
+
+    // A read and stale records in the first cycle
+    wait_cycles(3000);
+    @(negedge clk);
+    send_request(read_packet(REG_ID));
+    for (int lane = 0; lane < LANES; lane++)
+      send_record(lane, record_word(100 + lane, lane, 9, 1'b0));
+    @(posedge clk);
+    #0.01;
+    if (!stimulus_empty())
+      fail("read and records after idle not accepted in the first cycle");
+    drain();
+
+    // An open alone, with its record later
+    wait_cycles(3000);
+    first_cycle_open(38, 3, 4);
+    drain();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  // Words presented through the reset must go in the first ready cycle
+  task automatic first_access_after_reset(int variant);
+    int id = 200 + variant;
+    wait (rst_n === 1'b0);
+    wait (rst_n === 1'b1);
+    @(negedge clk);
+    case (variant % 3)
+      0: send_request(read_packet(REG_TIMEOUT));
+      1: send_request(open_packet(id, 64'h1, 1, 77));
+      default: send_request(raw_packet(3, id, 64'h0, 2, 5));
+    endcase
+    for (int lane = 0; lane < LANES; lane++)
+      send_record(lane, record_word(300 + lane, lane, 1, 1'b0));
+    while (!(ready_seen[0] && ready_seen[1] && ready_seen[2] && ready_seen[3] && ready_seen[4]))
+      @(negedge clk);
+    @(negedge clk);
+    if (request_accept_cycle != first_ready_cycle[0])
+      fail($sformatf("request held through the reset taken in cycle %0d, first ready %0d", request_accept_cycle,
+                     first_ready_cycle[0]));
+    for (int lane = 0; lane < LANES; lane++)
+      if (record_accept_cycle[lane] != first_ready_cycle[lane + 1])
+        fail($sformatf("lane %0d record held through the reset taken in cycle %0d, first ready %0d", lane,
+                       record_accept_cycle[lane], first_ready_cycle[lane + 1]));
+    if (variant % 3 == 1) begin
+      @(negedge clk);
+      send_record(variant % LANES, record_word(id, 0, 77, 1'b0));
+    end
+    drain(4000);
+  endtask
+
+  task automatic core_reset_with_access(int variant, real offset_ns = -1.0);
+    fork
+      core_reset(4, 1'b0, offset_ns);
+      first_access_after_reset(variant);
+    join
+  endtask
+
+  task automatic test_resets();
+    traffic_t shape = default_traffic();
+    int time_before;
+
+    // Core reset alone in mid-traffic, with words held at the outputs
+    auto_records = 1'b1;
+    timeouts_live = 1'b1;
+    configure(3, 5, 2, 15);
+    fork
+      traffic(1500, shape);
+      begin
+        wait_cycles(600);
+        replicate_ready_mode = 0;
+        reply_ready_mode = 0;
+        wait_cycles(300);
+        traffic_stop = 1'b1;
+        fork
+          core_reset_with_access(0);
+          begin
+            wait (rst_n === 1'b0);
+            replicate_ready_mode = 1;
+            reply_ready_mode = 1;
+          end
+        join
+      end
+    join
+    traffic_stop = 1'b0;
+    timeouts_live = 1'b0;
+    auto_records = 1'b0;
+    for (int address = REG_SCAN_INTERVAL; address <= REG_RETRY_LIMIT; address++)
+      read_register(12'(address));
+    check_counters();
+
+    // Timer reset alone in mid-traffic: ports and contexts go on
+    auto_records = 1'b1;
+    fork
+      traffic(1200, shape);
+      begin
+        wait_cycles(400);
+        read_register(REG_TIME);
+        timer_reset(20.0);
+        read_register(REG_TIME);
+        wait_cycles(300);
+        read_register(REG_TIME);
+      end
+    join
+    close_all();
+    auto_records = 1'b0;
+    check_counters();
+
+    // Both together, at the minimum lengths
+    auto_records = 1'b1;
+    fork
+      traffic(500, shape);
+      begin
+        wait_cycles(300);
+        traffic_stop = 1'b1;
+        fork
+          core_reset_with_access(1);
+          timer_reset(20.0, 0.1);
+        join
+      end
+    join
+    traffic_stop = 1'b0;
+    auto_records = 1'b0;
+    read_register(REG_TIME);
+    check_counters();
+
+    // Core reset in each cycle of a count crossing from the timer
+    for (int step = 0; step < 16; step++) begin
+      open_context(400 + step, 64'h7, step, step);
+      wait_stimulus();
+      while (cycle - last_tick_cycle != step % 14)
+        @(posedge clk);
+      core_reset_with_access(step + 2, real'(step % 7) * period_ns / 7.0);
+      wait_ticks(3);
+      read_register(REG_TIME);
+      drain();
+    end
+
+    // Timer reset in each cycle and phase of a tick, contexts open
+    for (int id = 0; id < 32; id++)
+      open_context(id * 3, 64'hF0 << (id % 8));
+    wait_stimulus();
+    timeouts_live = 1'b1;
+    for (int step = 0; step < 14; step++) begin
+      read_register(REG_TIME);
+      while (cycle - last_tick_cycle != step)
+        @(posedge clk);
+      timer_reset(20.0, real'(step) * period_ns / 14.0);
+      wait_ticks(4);
+      read_register(REG_TIME);
+      drain(2000, 20);
+    end
+    timeouts_live = 1'b0;
+    close_all();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Backpressure (R8) and a stalled reply path
+  // ==========================================================================
+  task automatic reply_stall_then_ack(int stall_bank, int bank);
+    int id;
+    int start;
+    for (int i = 0; i < 48; i++)
+      open_context(stall_bank + BANKS * (i + 1), 64'h1 << (i % 64));
+    wait_stimulus();
+    wait_cycles(20);
+    reply_ready_mode = 0;
+    @(negedge clk);
+    for (int i = 0; i < 48; i++)
+      ack_all(stall_bank + BANKS * (i + 1), i % LANES);
+    wait_cycles(100);
+    for (int i = 0; i < 2; i++)
+      read_register(REG_ID + 12'(i));
+    wait_cycles(100);
+    id = bank + BANKS * 100;
+    open_context(id, 64'h300, 9, 4242);
+    start = cycle;
+    while (request_queue.size() != 0 && cycle - start < 300)
+      @(negedge clk);
+    if (request_queue.size() != 0) begin
+      $display("note: open of context %0d not accepted while the reply path is stalled", id);
+      reply_ready_mode = 1;
+      wait_stimulus();
+    end
+    @(negedge clk);
+    send_record(1, record_word(id, 8, 4242, 1'b0));
+    send_record(2, record_word(id, 9, 4242, 1'b0));
+    wait_cycles(400);
+    reply_ready_mode = 1;
+    drain();
+    read_register(REG_STALE);
+    drain();
+  endtask
+
+  task automatic test_backpressure();
+    traffic_t shape = default_traffic();
+    shape.max_branches = 12;
+    auto_records = 1'b1;
+    auto_late_percent = 30;
+    auto_late_delay = 700;
+    timeouts_live = 1'b1;
+    configure(3, 30, 12, 15);
+    reply_ready_mode = 2;
+    replicate_ready_mode = 2;
+    for (int phase = 0; phase < 6; phase++) begin
+      reply_ready_percent = (phase * 37) % 90 + 5;
+      replicate_ready_percent = (phase * 53) % 90 + 5;
+      traffic(1500, shape);
+    end
+    reply_ready_mode = 1;
+    replicate_ready_mode = 1;
+    close_all();
+    auto_records = 1'b0;
+    auto_late_percent = 0;
+    timeouts_live = 1'b0;
+    check_counters();
+
+    // Reply path full, reads queued, then an open and its ACK
+    configure(64, 32767, 32767, 3);
+    reply_stall_then_ack(3, 3);
+    reply_stall_then_ack(3, 6);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Errors, duplicate opens (R3) and stale records
+  // ==========================================================================
+  task automatic test_errors();
+    configure(64, 32767, 32767, 3);
+
+    // Duplicate open of a live context
+    open_context(5, 64'h3, 3, 100);
+    wait_stimulus();
+    wait_cycles(20);
+    open_context(5, 64'hFF, 9, 200);
+    wait_stimulus();
+    wait_cycles(20);
+    send_record(0, record_word(5, 0, 200, 1'b0));
+    send_record(1, record_word(5, 0, 100, 1'b0));
+    wait_cycles(20);
+    send_record(2, record_word(5, 1, 100, 1'b0));
+    drain();
+
+    // Duplicate open at every distance from the live context's open
+    for (int gap = 0; gap < 8; gap++) begin
+      open_context(40 + gap, 64'h3, 4, 1000 + gap);
+      repeat (gap) @(negedge clk);
+      send_request(open_packet(40 + gap, 64'h0, 8, 2000 + gap));
+      wait_stimulus();
+      wait_cycles(20);
+      ack_all(40 + gap);
+    end
+    drain();
+
+    // Rejected open must not lend its sequence to a record right behind it
+    for (int offset = -8; offset <= 8; offset++) begin
+      int id = 64 + offset + 8;
+      open_context(id, 64'h7, 11, 500 + offset + 8);
+      wait_stimulus();
+      wait_cycles(20);
+      @(negedge clk);
+      if (offset >= 0) begin
+        send_request(open_packet(id, 64'h1, 12, 900));
+        repeat (offset) @(negedge clk);
+        send_record(0, record_word(id, 0, 500 + offset + 8, 1'b0));
+        send_record(1, record_word(id, 1, 900, 1'b0));
+      end else begin
+        send_record(0, record_word(id, 0, 500 + offset + 8, 1'b0));
+        send_record(1, record_word(id, 1, 900, 1'b0));
+        repeat (-offset) @(negedge clk);
+        send_request(open_packet(id, 64'h1, 12, 900));
+      end
+      wait_stimulus();
+      wait_cycles(30);
+      ack_all(id);
+    end
+    drain();
+
+    // Duplicate open, then its timeout goes to the first port
+    timeouts_live = 1'b1;
+    configure(3, 5, 5, 0);
+    open_context(9, 64'hF0, 33, 0);
+    wait_stimulus();
+    wait_cycles(10);
+    open_context(9, 64'h0F, 34, 1);
+    wait_closed(9, 20000);
+    drain();
+    timeouts_live = 1'b0;
+    configure(64, 32767, 32767, 3);
+
+    // Empty masks
+    open_context(17, 64'h0, 6, 60);
+    open_context(18, 64'h10, 7, 61);
+    wait_stimulus();
+    open_context(18, 64'h0, 8, 62);
+    drain();
+    ack_all(18);
+
+    // Reserved kind, on an open and a closed context
+    @(negedge clk);
+    send_request(raw_packet(3, 18, 64'hFFFF_FFFF_FFFF_FFFF, 63, 65535));
+    send_request(raw_packet(3, 1023, 64'h0, 0, 0));
+    drain();
+
+    // Stale records: closed context, wrong sequence, after completion
+    open_context(21, 64'h6, 2, 300);
+    wait_stimulus();
+    send_record(0, record_word(21, 1, 301, 1'b0));
+    send_record(1, record_word(22, 1, 300, 1'b0));
+    send_record(2, record_word(21, 5, 300, 1'b0));
+    wait_cycles(20);
+    send_record(0, record_word(21, 1, 300, 1'b1));
+    send_record(1, record_word(21, 1, 300, 1'b0));
+    wait_cycles(20);
+    send_record(3, record_word(21, 2, 300, 1'b0));
+    drain();
+    send_record(0, record_word(21, 2, 300, 1'b0));
+    drain();
+
+    // ACK of a branch that is not pending, context stays open
+    open_context(23, 64'h3, 2, 301);
+    wait_stimulus();
+    send_record(0, record_word(23, 7, 301, 1'b0));
+    wait_cycles(100);
+    ack_all(23);
+    drain();
+
+    // Unmapped and read-only registers
+    write_register(12'h007, 32'hFFFF_FFFF);
+    write_register(REG_ID, 32'h0);
+    write_register(REG_OPENS, 32'h1234);
+    write_register(12'hFFF, 32'h5);
+    read_register(12'h007);
+    read_register(12'h00F);
+    read_register(12'h01C);
+    read_register(12'hFFF);
+    read_register(REG_ID);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Registers, clamps and counters
+  // ==========================================================================
+  task automatic test_config();
+    logic [31:0] writes [] = '{32'h0, 32'h2, 32'h3, 32'h100, 32'h101, 32'h1FF, 32'h200, 32'hFFFF_FF05,
+                               32'd60000, 32'd32767, 32'd32768, 32'h1_0005, 32'hFFFF, 32'h10, 32'h1F, 32'h7};
+
+    // Defaults
+    for (int address = 0; address < 32; address++)
+      read_register(12'(address));
+    drain();
+
+    // Clamps
+    for (int address = REG_SCAN_INTERVAL; address <= REG_RETRY_LIMIT; address++)
+      foreach (writes[i]) begin
+        write_register(12'(address), writes[i]);
+        read_register(12'(address));
+      end
+    drain();
+
+    // Writes to read-only and unmapped addresses change nothing
+    for (int address = 0; address < 40; address++)
+      if (!writable(12'(address)))
+        write_register(12'(address), 32'hDEAD_BEEF);
+    write_register(12'h801, 32'h5);
+    for (int address = 0; address < 32; address++)
+      read_register(12'(address));
+    drain();
+
+    // Reads in order, back to back, mixed with opens
+    for (int i = 0; i < 24; i++) begin
+      @(negedge clk);
+      send_request(read_packet(12'(i % 8)));
+      if (i % 3 == 0)
+        send_request(open_packet(i, 64'h0, i, i));
+    end
+    drain();
+
+    // Configuration packets do not delay the open behind them
+    configure(64, 32767, 32767, 3);
+    begin
+      int start;
+      @(negedge clk);
+      for (int i = 0; i < 16; i++) begin
+        send_request(write_packet(REG_RETRY_LIMIT, 32'(i % 4)));
+        send_request(open_packet(500 + i, 64'h1, 1, i));
+        send_request(read_packet(REG_RETRY_LIMIT));
+      end
+      start = cycle;
+      wait_stimulus();
+      if (cycle - start > 48 + 4)
+        fail($sformatf("48 mixed packets took %0d cycles at the request port", cycle - start));
+    end
+    for (int i = 0; i < 16; i++)
+      ack_all(500 + i);
+    drain();
+
+    // TIME advances with the ticks
+    read_register(REG_TIME);
+    wait_ticks(40);
+    read_register(REG_TIME);
+    drain();
+
+    // Counters after a known mix, then during traffic
+    auto_records = 1'b1;
+    traffic(2000, default_traffic());
+    close_all();
+    check_counters();
+    fork
+      traffic(1500, default_traffic());
+      repeat (40) begin
+        wait_cycles(30);
+        for (int address = REG_OPENS; address <= REG_LANE0_RECORDS + 3; address++)
+          if (mapped(12'(address)) && address != REG_STALE)
+            read_register(12'(address));
+      end
+    join
+    close_all();
+    auto_records = 1'b0;
+    check_counters();
+
+    // A core reset restores every default
+    configure(100, 200, 300, 9);
+    core_reset(4);
+    wait_ready();
+    for (int address = 0; address < 32; address++)
+      read_register(12'(address));
+    drain();
+  endtask
+
+  // ==========================================================================
+  // Pipeline hazards: R1, R6, R7
+  // ==========================================================================
+  task automatic test_pipeline();
+    int first;
+    int last;
+    int start;
+    int id;
+
+    configure(256, 32767, 32767, 3);
+
+    // R7: opens to one bank back to back, IDs 0, 8, 1, 9 and so on
+    @(negedge clk);
+    for (int index = 0; index < 256; index++)
+      send_request(open_packet(workload_id(index), 64'h1 << (index % 64), index % 64, index));
+    start = cycle;
+    wait_stimulus();
+    if (cycle - start > 256 + 6)
+      fail($sformatf("256 opens took %0d cycles", cycle - start));
+    for (int index = 0; index < 256; index++) begin
+      if (index % 32 == 0)
+        @(negedge clk);
+      ack_all(workload_id(index), index % LANES);
+    end
+    drain();
+
+    // R1: one reply per cycle from each bank in turn
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int i = 0; i < 48; i++)
+        send_request(open_packet(bank + BANKS * i, 64'h1 << (i % 64), 5, i));
+      wait_stimulus();
+      wait_cycles(20);
+      capture_enable = 1'b1;
+      captured_replies.delete();
+      captured_reply_cycle.delete();
+      @(negedge clk);
+      for (int i = 0; i < 48; i++)
+        send_record(i % LANES, record_word(bank + BANKS * i, i % 64, i, 1'b0));
+      drain();
+      capture_enable = 1'b0;
+      if (captured_replies.size() == 48) begin
+        first = captured_reply_cycle[0];
+        last = captured_reply_cycle[47];
+        if (last - first + 1 > 48 + 6)
+          fail($sformatf("bank %0d gave 48 completions in %0d cycles, not one per cycle", bank, last - first + 1));
+      end else
+        fail($sformatf("%0d completions from bank %0d, expected 48", captured_replies.size(), bank));
+    end
+
+    // R6: repeated last ACK one to five cycles behind the completing one
+    for (int gap = 0; gap < 6; gap++)
+      for (int same_lane = 0; same_lane < 2; same_lane++) begin
+        id = 600 + gap * 2 + same_lane;
+        open_context(id, 64'h20, 1, gap);
+        wait_stimulus();
+        wait_cycles(20);
+        @(negedge clk);
+        send_record(0, record_word(id, 5, gap, 1'b0));
+        send_record(same_lane ? 0 : 1 + gap % 3, record_word(id, 5, gap, 1'b0), gap);
+        wait_cycles(30);
+      end
+    // A one-branch context followed by an ACK of the same branch on every lane
+    for (int gap = 0; gap < 4; gap++) begin
+      id = 640 + gap;
+      open_context(id, 64'h1 << gap, 2, gap);
+      wait_stimulus();
+      wait_cycles(20);
+      @(negedge clk);
+      for (int lane = 0; lane < LANES; lane++)
+        send_record(lane, record_word(id, gap, gap, 1'b0), lane * gap);
+      wait_cycles(30);
+    end
+    drain();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Timeouts: R2, R5, R9 and the scanner cases
+  // ==========================================================================
+  // Seen re-replications of a bank, by row
+  int seen_visit_cycle [CONTEXTS];
+
+  function automatic void note_visits();
+    for (int i = 0; i < CONTEXTS; i++)
+      seen_visit_cycle[i] = 0;
+    foreach (captured_replicates[i]) begin
+      seen_visit_cycle[int'(captured_replicates[i][95:86])] = captured_replicate_cycle[i];
+    end
+  endfunction
+
+  task automatic wait_tick_count(int target);
+    while (ticks < target)
+      @(negedge clk);
+  endtask
+
+  // Basic timeout, holdoff, retry and exhaustion, with late ACKs
+  task automatic timeout_basic();
+    logic [63:0] mask;
+    configure(3, 40, 10, 2);
+    timeouts_live = 1'b1;
+    liveness_check = 1'b1;
+    for (int i = 0; i < 48; i++) begin
+      mask = 64'hF << (i % 60);
+      open_context(i * 21 % CONTEXTS, mask);
+    end
+    wait_stimulus();
+    for (int i = 0; i < 48; i++) begin
+      int id = i * 21 % CONTEXTS;
+      @(negedge clk);
+      case (i % 4)
+        0: send_record(i % LANES, record_word(id, i % 60, model_sequence[id], 1'b0));
+        1: send_record(i % LANES, record_word(id, i % 60 + 1, model_sequence[id], 1'b1));
+        2: ;
+        default: begin
+          send_record(i % LANES, record_word(id, i % 60 + 2, model_sequence[id], 1'b1));
+          send_record((i + 1) % LANES, record_word(id, i % 60 + 2, model_sequence[id], 1'b0));
+        end
+      endcase
+    end
+    // Late ACKs after the first retries
+    wait_ticks(800);
+    for (int i = 0; i < 48; i += 3) begin
+      int id = i * 21 % CONTEXTS;
+      @(negedge clk);
+      if (model_open[id] && !at_risk(id))
+        ack_all(id);
+    end
+    wait_ticks(1600);
+    // ACKs to contexts that are now closed are stale
+    for (int i = 0; i < 48; i++) begin
+      int id = i * 21 % CONTEXTS;
+      @(negedge clk);
+      if (!model_open[id])
+        send_record(i % LANES, record_word(id, i % 60, model_sequence[id], 1'b0));
+    end
+    drain(40000);
+    liveness_check = 1'b0;
+    check_counters();
+  endtask
+
+  // R2: records in every slot around a scanner operation of their row
+  task automatic timeout_scanner_bypass();
+    int probe_row;
+    int target_row;
+    int visit_cycle;
+    int id;
+    int bank;
+    int base;
+
+    core_reset(4);
+    wait_ready();
+    configure(3, 500, 10, 1);
+    timeouts_live = 1'b1;
+    capture_enable = 1'b1;
+    captured_replicates.delete();
+    captured_replicate_cycle.delete();
+
+    // Probes in every row of bank 7, each NACKed, show where the scanner is
+    for (int row = 0; row < ROWS; row++)
+      send_request(open_packet(7 + BANKS * row, 64'h3, 7, row));
+    wait_stimulus();
+    for (int row = 0; row < ROWS; row++)
+      send_record(row % LANES, record_word(7 + BANKS * row, 1, row, 1'b1));
+    wait_stimulus();
+    base = cycle;
+    while (captured_replicates.size() < 2 && cycle - base < 8000)
+      @(negedge clk);
+    if (captured_replicates.size() < 2) begin
+      fail("probe contexts not re-replicated within a sweep");
+        capture_enable = 1'b0;
+      return;
+    end
+    probe_row = int'(captured_replicates[captured_replicates.size() - 1][95:86]) / BANKS;
+    base = captured_replicate_cycle[captured_replicates.size() - 1];
+
+    // Four target rows ahead, banks 0 to 3, each with a NACK for the holdoff
+    target_row = (probe_row + 12) % ROWS;
+    for (int step = 0; step < 4; step++)
+      for (bank = 0; bank < 4; bank++) begin
+        id = bank + BANKS * ((target_row + step) % ROWS);
+        send_request(open_packet(id, 64'hFFFF_FFFF_FFFF_FFFF, 20 + bank, 1000 + step));
+      end
+    wait_stimulus();
+    for (int step = 0; step < 4; step++)
+      for (bank = 0; bank < 4; bank++)
+        send_record(bank, record_word(bank + BANKS * ((target_row + step) % ROWS), 63, 1000 + step, 1'b1));
+    wait_stimulus();
+
+    // A continuous stream of ACKs of other branches around each visit
+    for (int step = 0; step < 4; step++) begin
+      visit_cycle = base + int'(real'((12 + step) * 3) * 10.0 / period_ns);
+      while (cycle < visit_cycle - 30)
+        @(negedge clk);
+      for (int branch = 0; branch < 40; branch++)
+        for (bank = 0; bank < 4; bank++)
+          send_record(bank, record_word(bank + BANKS * ((target_row + step) % ROWS), branch, 1000 + step, 1'b0));
+    end
+    wait_stimulus();
+    note_visits();
+
+    // The next visit must not retry (no NACK since the retry), the one after
+    // exhausts. Around it, NACK streams on two rows, and on the others bursts
+    // of the last 24 ACKs that end at a different cycle for every context.
+    for (int step = 0; step < 4; step++) begin
+      id = BANKS * ((target_row + step) % ROWS);
+      if (seen_visit_cycle[id] == 0) begin
+        fail($sformatf("no re-replication of context %0d at its first visit", id));
+        continue;
+      end
+      visit_cycle = seen_visit_cycle[id] + int'(real'(2 * ROWS * 3) * 10.0 / period_ns);
+      while (cycle < visit_cycle - 40)
+        @(negedge clk);
+      for (bank = 0; bank < 4; bank++) begin
+        id = bank + BANKS * ((target_row + step) % ROWS);
+        if (step < 2) begin
+          for (int slot = 0; slot < 40; slot++)
+            send_record(bank, record_word(id, 48 + slot % 16, 1000 + step, 1'b1), slot);
+        end else begin
+          int finish = visit_cycle - 17 + bank + 4 * (step - 2);
+          for (int branch = 40; branch < branch_count; branch++)
+            send_record(bank, record_word(id, branch, 1000 + step, 1'b0), finish - 63 + branch - cycle);
+        end
+      end
+    end
+    wait_stimulus();
+    wait_ticks(20);
+    drain(80000);
+    capture_enable = 1'b0;
+
+    // No context may be left open by a record behind an exhausting visit
+    for (int step = 0; step < 4; step++)
+      for (bank = 0; bank < 4; bank++) begin
+        id = bank + BANKS * ((target_row + step) % ROWS);
+        if (model_open[id])
+          fail($sformatf("context %0d still open after its exhausting visit", id));
+      end
+    check_counters();
+  endtask
+
+  // R5 and the timer reset case: no timeout earlier than the ticks the core saw
+  task automatic timeout_timer_reset();
+    core_reset(4);
+    wait_ready();
+    configure(3, 500, 500, 3);
+    timeouts_live = 1'b1;
+    liveness_check = 1'b1;
+    for (int id = 0; id < CONTEXTS; id++)
+      send_request(open_packet(id, 64'h1 << (id % 64), id % 64, id));
+    wait_stimulus();
+    // Resets in every phase, then near the timeout
+    for (int step = 0; step < 14; step++) begin
+      wait_ticks(25);
+      timer_reset(20.0 + real'(step) * 0.7, real'(step) * period_ns / 14.0);
+    end
+    wait_ticks(480 - 14 * 27);
+    for (int step = 0; step < 4; step++) begin
+      wait_ticks(5);
+      timer_reset(20.0, real'(step) * period_ns / 4.0);
+    end
+    wait_ticks(500);
+    liveness_check = 1'b0;
+    for (int id = 0; id < CONTEXTS; id++)
+      if (model_open[id] && !at_risk(id))
+        send_record(id % LANES, record_word(id, id % 64, id, 1'b0));
+    drain(40000);
+    check_counters();
+  endtask
+
+  // R9: every row timing out at the shortest interval, re-replication held
+  task automatic timeout_shortest_interval();
+    core_reset(4);
+    wait_ready();
+    configure(3, 1, 1, 15);
+    timeouts_live = 1'b1;
+    replicate_ready_mode = 0;
+    for (int id = 0; id < CONTEXTS; id++)
+      send_request(open_packet(id, 64'h3 << (id % 62), id % 64, id + 7));
+    wait_stimulus();
+    wait_cycles(600);
+    replicate_ready_mode = 2;
+    replicate_ready_percent = 30;
+    wait_cycles(2500);
+    replicate_ready_mode = 1;
+
+    // Free running, every row must be visited within one sweep
+    wait_cycles(100);
+    for (int id = 0; id < CONTEXTS; id++)
+      model_stamp[id] = ticks;
+    liveness_check = 1'b1;
+    wait_ticks((ROWS + 4) * 3 + 16);
+    liveness_check = 1'b0;
+    for (int id = 0; id < CONTEXTS; id++)
+      if (model_open[id] && !at_risk(id))
+        ack_all(id, id % LANES);
+    drain(40000);
+    check_counters();
+  endtask
+
+  // Scanner one cycle behind an open of a row whose last context closed at
+  // its retry limit
+  task automatic timeout_open_before_visit();
+    int probe_row;
+    int target_row;
+    int id;
+    int visit_cycle;
+    int keeper;
+    core_reset(4);
+    wait_ready();
+    configure(3, 5000, 1, 1);
+    timeouts_live = 1'b1;
+    capture_enable = 1'b1;
+    captured_replicates.delete();
+    captured_replicate_cycle.delete();
+
+    // Keepers in bank 7 keep the scanner stepping
+    for (int row = 0; row < ROWS; row += 8)
+      send_request(open_packet(7 + BANKS * row, 64'h1, 1, row));
+    target_row = 60;
+    for (int step = 0; step < 4; step++)
+      for (int bank = 0; bank < 7; bank++)
+        send_request(open_packet(bank + BANKS * (target_row + step), 64'h3, bank, 100 + step));
+    wait_stimulus();
+    for (int step = 0; step < 4; step++)
+      for (int bank = 0; bank < 7; bank++)
+        send_record(bank % LANES, record_word(bank + BANKS * (target_row + step), 0, 100 + step, 1'b1));
+    wait_stimulus();
+
+    // First visit retries, a new NACK makes the second exhaust
+    keeper = cycle + 8000;
+    for (int step = 0; step < 4; step++)
+      for (int bank = 0; bank < 7; bank++) begin
+        id = bank + BANKS * (target_row + step);
+        while (model_retries[id] == 0 && cycle < keeper)
+          @(negedge clk);
+        send_record(bank % LANES, record_word(id, 1, 100 + step, 1'b1));
+      end
+    note_visits();
+    for (int step = 0; step < 4; step++)
+      for (int bank = 0; bank < 7; bank++)
+        while (model_open[bank + BANKS * (target_row + step)] && cycle < keeper + 8000)
+          @(negedge clk);
+    write_register(REG_TIMEOUT, 200);
+
+    // Reopen in the cycles around the third visit
+    for (int step = 0; step < 4; step++) begin
+      visit_cycle = seen_visit_cycle[BANKS * (target_row + step)] + int'(real'(2 * ROWS * 3) * 10.0 / period_ns);
+      while (cycle < visit_cycle - 22 + 7 * step)
+        @(negedge clk);
+      for (int bank = 0; bank < 7; bank++) begin
+        id = bank + BANKS * (target_row + step);
+        send_request(open_packet(id, 64'hC, bank, 200 + step));
+      end
+    end
+    wait_ticks(100);
+    for (int step = 0; step < 4; step++)
+      for (int bank = 0; bank < 7; bank++) begin
+        id = bank + BANKS * (target_row + step);
+        if (!model_open[id])
+          fail($sformatf("context %0d closed by the visit behind its open", id));
+        else
+          ack_all(id);
+      end
+    drain(20000);
+    for (int row = 0; row < ROWS; row += 8)
+      if (model_open[7 + BANKS * row])
+        ack_all(7 + BANKS * row);
+    drain(40000);
+    capture_enable = 1'b0;
+    check_counters();
+  endtask
+
+  // Long TIMEOUT clamped, and the longest interval. The full-length part
+  // takes 460,000 cycles, so it runs only when asked for.
+  bit long_timeout = 1'b0;
+
+  initial
+    long_timeout = $test$plusargs("long_timeout");
+
+  task automatic timeout_long();
+    int closed;
+    core_reset(4);
+    wait_ready();
+    write_register(REG_TIMEOUT, 60000);
+    read_register(REG_TIMEOUT);
+    write_register(REG_NACK_HOLDOFF, 60000);
+    read_register(REG_NACK_HOLDOFF);
+    write_register(REG_SCAN_INTERVAL, 256);
+    read_register(REG_SCAN_INTERVAL);
+    write_register(REG_RETRY_LIMIT, 0);
+    drain();
+    timeouts_live = 1'b1;
+
+    // Scaled: at 256 ticks a step, every visited context times out
+    write_register(REG_TIMEOUT, 30);
+    wait_stimulus();
+    capture_enable = 1'b1;
+    captured_replies.delete();
+    captured_reply_cycle.delete();
+    for (int row = 0; row < ROWS; row++)
+      send_request(open_packet(BANKS * row, 64'h1, 3, row));
+    wait_stimulus();
+    wait_ticks(256 * 4 + 40);
+    if (captured_replies.size() < 3 || captured_replies.size() > 5)
+      fail($sformatf("%0d NACK statuses in four steps of 256 ticks", captured_replies.size()));
+    for (int i = 1; i < captured_replies.size(); i++)
+      if (real'(captured_reply_cycle[i] - captured_reply_cycle[i - 1]) * period_ns < 2540.0 ||
+          real'(captured_reply_cycle[i] - captured_reply_cycle[i - 1]) * period_ns > 2580.0)
+        fail($sformatf("scanner steps %0d cycles apart at an interval of 256 ticks",
+                       captured_reply_cycle[i] - captured_reply_cycle[i - 1]));
+    capture_enable = 1'b0;
+    for (int row = 0; row < ROWS; row++)
+      if (model_open[BANKS * row])
+        ack_all(BANKS * row);
+    drain(40000);
+
+    // Full length: a sweep at 256 ticks a step meets the clamped timeout
+    if (long_timeout) begin
+      write_register(REG_TIMEOUT, 60000);
+      wait_stimulus();
+      for (int row = 0; row < ROWS; row++)
+        send_request(open_packet(1 + BANKS * row, 64'h2, 4, row));
+      wait_stimulus();
+      liveness_check = 1'b1;
+      wait_ticks(32767 + 256 + 8);
+      liveness_check = 1'b0;
+      closed = 0;
+      for (int row = 0; row < ROWS; row++)
+        closed += int'(!model_open[1 + BANKS * row]);
+      if (closed == 0)
+        fail("no context timed out at the clamped TIMEOUT of 32767 ticks with an interval of 256");
+      for (int row = 0; row < ROWS; row++)
+        if (model_open[1 + BANKS * row])
+          ack_all(1 + BANKS * row);
+      drain(40000);
+    end
+    check_counters();
+  endtask
+
+  // Holdoff in every bank, with scanner operations delayed by opens
+  task automatic timeout_holdoff();
+    core_reset(4);
+    wait_ready();
+    configure(3, 4000, 10, 15);
+    for (int id = 0; id < CONTEXTS; id++)
+      send_request(open_packet(id, 64'h3, id % 64, id));
+    wait_stimulus();
+    for (int id = 0; id < CONTEXTS; id++)
+      send_record(id % LANES, record_word(id, 0, id, 1'b1));
+    wait_stimulus();
+    liveness_check = 1'b1;
+
+    // Duplicate opens every cycle take the slots that scanner operations want
+    for (int slot = 0; slot < (ROWS + 16) * 3 * 14; slot++) begin
+      @(negedge clk);
+      if (request_queue.size() < 2)
+        send_request(open_packet(random_range(0, CONTEXTS - 1), 64'h1, 1, 1));
+    end
+    wait_stimulus();
+    liveness_check = 1'b0;
+    for (int id = 0; id < CONTEXTS; id++) begin
+      if (model_retries[id] == 0)
+        fail($sformatf("context %0d with a NACK not retried within a sweep of its holdoff", id));
+      ack_all(id, id % LANES);
+      if (id % 64 == 63)
+        wait_stimulus();
+    end
+    drain(40000);
+    check_counters();
+  endtask
+
+  int part_errors = 0;
+
+  task automatic part_done(string name);
+    $display("part %s: %0d check(s) failed, cycle %0d", name, errors - part_errors, cycle);
+    part_errors = errors;
+  endtask
+
+  task automatic test_timeout();
+    timeouts_live = 1'b1;
+    timeout_basic();
+    part_done("basic");
+    timeout_scanner_bypass();
+    part_done("scanner bypass");
+    timeout_timer_reset();
+    part_done("timer reset");
+    timeout_shortest_interval();
+    part_done("shortest interval");
+    timeout_open_before_visit();
+    part_done("open before visit");
+    timeout_long();
+    part_done("long timeout");
+    timeout_holdoff();
+    part_done("holdoff");
+  endtask
+
+  // ==========================================================================
+  // Directed cases from files
+  // ==========================================================================
+  typedef struct {
+    string       group;
+    bit          is_reply;
+    logic [95:0] word;
+    int          line;
+  } case_expect_t;
+
+  typedef struct {
+    logic [11:0] address;
+    logic [31:0] low;
+    logic [31:0] high;
+    int          line;
+  } case_read_t;
+
+  case_expect_t case_expects [$];
+  case_read_t   case_reads [$];
+  string        case_file;
+
+  function automatic bit find_word(bit is_reply, logic [95:0] word, ref bit used_reply [], ref bit used_replicate []);
+    if (is_reply) begin
+      foreach (captured_replies[i])
+        if (!used_reply[i] && captured_replies[i][45:44] != REPLY_READ && captured_replies[i] == word[45:0]) begin
+          used_reply[i] = 1'b1;
+          return 1'b1;
+        end
+    end else
+      foreach (captured_replicates[i])
+        if (!used_replicate[i] && captured_replicates[i] == word) begin
+          used_replicate[i] = 1'b1;
+          return 1'b1;
+        end
+    return 1'b0;
+  endfunction
+
+  // Returns 1 when every expectation is met; reports misses when asked
+  function automatic bit case_match(bit report);
+    bit used_reply [] = new[captured_replies.size()];
+    bit used_replicate [] = new[captured_replicates.size()];
+    bit saved_reply [];
+    bit saved_replicate [];
+    string groups [$];
+    string alternatives [$];
+    bit ok = 1'b1;
+    bit whole;
+    bit chosen;
+    int read_index = 0;
+    string group;
+
+    // Reads in order
+    foreach (captured_replies[i])
+      if (captured_replies[i][45:44] == REPLY_READ) begin
+        used_reply[i] = 1'b1;
+        if (read_index >= case_reads.size()) begin
+          if (report)
+            fail($sformatf("%s: read reply %h not asked for", case_file, captured_replies[i]));
+          ok = 1'b0;
+        end else if (captured_replies[i][43:32] != case_reads[read_index].address ||
+                     captured_replies[i][31:0] < case_reads[read_index].low ||
+                     captured_replies[i][31:0] > case_reads[read_index].high) begin
+          if (report)
+            fail($sformatf("%s line %0d: read reply %h, expected address %h data %h to %h", case_file,
+                           case_reads[read_index].line, captured_replies[i], case_reads[read_index].address,
+                           case_reads[read_index].low, case_reads[read_index].high));
+          ok = 1'b0;
+        end
+        read_index++;
+      end
+    if (read_index < case_reads.size()) begin
+      if (report)
+        fail($sformatf("%s line %0d: read not answered", case_file, case_reads[read_index].line));
+      ok = 1'b0;
+    end
+
+    // Mandatory lines
+    foreach (case_expects[i])
+      if (case_expects[i].group == "0" && !find_word(case_expects[i].is_reply, case_expects[i].word, used_reply,
+                                                      used_replicate)) begin
+        if (report)
+          fail($sformatf("%s line %0d: expected word %h not seen", case_file, case_expects[i].line,
+                         case_expects[i].word));
+        ok = 1'b0;
+      end
+
+    // Groups, larger alternatives first
+    foreach (case_expects[i]) begin
+      group = case_expects[i].group.substr(0, case_expects[i].group.len() - 2);
+      if (case_expects[i].group != "0" && !listed(groups, group))
+        groups.push_back(group);
+    end
+    foreach (groups[g]) begin
+      alternatives.delete();
+      foreach (case_expects[i])
+        if (case_expects[i].group != "0" &&
+            case_expects[i].group.substr(0, case_expects[i].group.len() - 2) == groups[g] &&
+            !listed(alternatives, case_expects[i].group))
+          alternatives.push_back(case_expects[i].group);
+      for (int a = 0; a < alternatives.size(); a++)
+        for (int b = a + 1; b < alternatives.size(); b++)
+          if (count_lines(alternatives[b]) > count_lines(alternatives[a])) begin
+            group = alternatives[a];
+            alternatives[a] = alternatives[b];
+            alternatives[b] = group;
+          end
+      chosen = 1'b0;
+      foreach (alternatives[a]) begin
+        saved_reply = used_reply;
+        saved_replicate = used_replicate;
+        whole = 1'b1;
+        foreach (case_expects[i])
+          if (case_expects[i].group == alternatives[a] &&
+              !find_word(case_expects[i].is_reply, case_expects[i].word, used_reply, used_replicate))
+            whole = 1'b0;
+        if (whole) begin
+          chosen = 1'b1;
+          break;
+        end
+        used_reply = saved_reply;
+        used_replicate = saved_replicate;
+      end
+      if (!chosen) begin
+        if (report)
+          fail($sformatf("%s: no alternative of group %s seen", case_file, groups[g]));
+        ok = 1'b0;
+      end
+    end
+
+    // Nothing else
+    foreach (used_reply[i])
+      if (!used_reply[i]) begin
+        if (report)
+          fail($sformatf("%s: unexpected reply %h", case_file, captured_replies[i]));
+        ok = 1'b0;
+      end
+    foreach (used_replicate[i])
+      if (!used_replicate[i]) begin
+        if (report)
+          fail($sformatf("%s: unexpected re-replication %h", case_file, captured_replicates[i]));
+        ok = 1'b0;
+      end
+    return ok;
+  endfunction
+
+  function automatic bit listed(string names [$], string name);
+    foreach (names[i])
+      if (names[i] == name)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int count_lines(string group);
+    int total = 0;
+    foreach (case_expects[i])
+      total += int'(case_expects[i].group == group);
+    return total;
+  endfunction
+
+  task automatic case_drain(int limit);
+    int start = cycle;
+    wait_stimulus(limit);
+    while (!case_match(1'b0) && cycle - start < limit)
+      wait_cycles(8);
+    wait_cycles(200);
+    void'(case_match(1'b1));
+    captured_replies.delete();
+    captured_replicates.delete();
+    captured_reply_cycle.delete();
+    captured_replicate_cycle.delete();
+    case_expects.delete();
+    case_reads.delete();
+  endtask
+
+  task automatic wait_port(int lane);
+    if (lane < 0) begin
+      while (request_queue.size() != 0)
+        @(negedge clk);
+    end else
+      while (lane_queue[lane].size() != 0)
+        @(negedge clk);
+  endtask
+
+  task automatic play_case(string file_name);
+    int          file;
+    int          line_number = 0;
+    string       line;
+    string       command;
+    string       text;
+    string       kind;
+    int          fields;
+    int          a, b, c, d, e;
+    logic [63:0] mask;
+    logic [31:0] data;
+    logic [31:0] data_high;
+    case_expect_t expect_entry;
+    case_read_t   read_entry;
+    string       group_text;
+    bit          pending_drain = 1'b0;
+
+    case_file = file_name;
+    file = $fopen(file_name, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open case file %s", file_name));
+      return;
+    end
+
+    // Clean start
+    fork
+      core_reset(4);
+      timer_reset(20.0);
+    join
+    wait_ready();
+    model_enable = 1'b0;
+    capture_enable = 1'b1;
+    reply_ready_mode = 1;
+    replicate_ready_mode = 1;
+    captured_replies.delete();
+    captured_replicates.delete();
+    @(negedge clk);
+
+    while (!$feof(file)) begin
+      line = "";
+      if ($fgets(line, file) == 0)
+        break;
+      line_number++;
+      for (int i = 0; i < line.len(); i++)
+        if (line[i] == "#") begin
+          line = line.substr(0, i - 1);
+          break;
+        end
+      command = "";
+      if ($sscanf(line, "%s", command) != 1)
+        continue;
+      pending_drain = 1'b1;
+      case (command)
+        "open": begin
+          fields = $sscanf(line, "%s %d %h %d %d", text, a, mask, c, d);
+          wait_port(-1);
+          send_request(open_packet(a, mask, c, d));
+        end
+        "write": begin
+          fields = $sscanf(line, "%s %h %h", text, a, data);
+          wait_port(-1);
+          send_request(write_packet(12'(a), data));
+        end
+        "read": begin
+          fields = $sscanf(line, "%s %h %h", text, a, data);
+          wait_port(-1);
+          send_request(read_packet(12'(a)));
+          read_entry.address = 12'(a);
+          read_entry.low = data;
+          read_entry.high = data;
+          read_entry.line = line_number;
+          case_reads.push_back(read_entry);
+        end
+        "read_in": begin
+          fields = $sscanf(line, "%s %h %h %h", text, a, data, data_high);
+          wait_port(-1);
+          send_request(read_packet(12'(a)));
+          read_entry.address = 12'(a);
+          read_entry.low = data;
+          read_entry.high = data_high;
+          read_entry.line = line_number;
+          case_reads.push_back(read_entry);
+        end
+        "raw": begin
+          fields = $sscanf(line, "%s %d %d %h %d %d", text, a, b, mask, d, e);
+          wait_port(-1);
+          send_request(raw_packet(a, b, mask, d, e));
+        end
+        "ack", "nack": begin
+          fields = $sscanf(line, "%s %d %d %d %d", text, a, b, c, d);
+          wait_port(a);
+          send_record(a, record_word(b, c, d, command == "nack"));
+        end
+        "wait": begin
+          fields = $sscanf(line, "%s %d", text, a);
+          wait_cycles(a);
+        end
+        "ticks": begin
+          fields = $sscanf(line, "%s %d", text, a);
+          wait_ticks(a);
+        end
+        "ready": begin
+          fields = $sscanf(line, "%s %s %d", text, kind, a);
+          if (kind == "reply")
+            reply_ready_mode = a;
+          else
+            replicate_ready_mode = a;
+        end
+        "core_reset": begin
+          fields = $sscanf(line, "%s %d", text, a);
+          captured_replies.delete();
+          captured_replicates.delete();
+          core_reset(a);
+          wait_ready();
+          model_enable = 1'b0;
+        end
+        "timer_reset": begin
+          fields = $sscanf(line, "%s %d", text, a);
+          timer_reset(10.0 * a);
+        end
+        "expect": begin
+          fields = $sscanf(line, "%s %s %s %d %d %d %h", text, group_text, kind, a, b, c, mask);
+          expect_entry.group = group_text;
+          expect_entry.line = line_number;
+          expect_entry.is_reply = kind != "replicate";
+          case (kind)
+            "completion":  expect_entry.word = 96'(context_reply(REPLY_COMPLETION, a, b, c, int'(mask)));
+            "nack_status": expect_entry.word = 96'(context_reply(REPLY_NACK_STATUS, a, b, c, int'(mask)));
+            "error":       expect_entry.word = 96'(context_reply(REPLY_ERROR, a, b, c, int'(mask)));
+            "replicate":   expect_entry.word = replicate_word(a, b, c, mask);
+            default: begin
+              fail($sformatf("%s line %0d: unknown expectation %s", file_name, line_number, kind));
+              fields = 0;
+            end
+          endcase
+          if (fields != 7)
+            fail($sformatf("%s line %0d: malformed expectation", file_name, line_number));
+          else
+            case_expects.push_back(expect_entry);
+        end
+        "drain": begin
+          fields = $sscanf(line, "%s %d", text, a);
+          case_drain(a);
+          pending_drain = 1'b0;
+        end
+        default:
+          fail($sformatf("%s line %0d: unknown command %s", file_name, line_number, command));
+      endcase
+    end
+    $fclose(file);
+    if (pending_drain)
+      case_drain(2000);
+    capture_enable = 1'b0;
+    model_enable = 1'b1;
+    reply_ready_mode = 1;
+    replicate_ready_mode = 1;
+  endtask
+
+  task automatic test_directed();
+    int    list;
+    string line;
+    string name;
+    int    played = 0;
+    if ($value$plusargs("case=%s", name)) begin
+      play_case(name);
+      model_reset();
+      return;
+    end
+    list = $fopen("tests/cases/cases.lst", "r");
+    if (list == 0) begin
+      fail("cannot open tests/cases/cases.lst");
+      return;
+    end
+    while (!$feof(list)) begin
+      line = "";
+      name = "";
+      if ($fgets(line, list) == 0)
+        break;
+      if ($sscanf(line, "%s", name) != 1 || name[0] == "#")
+        continue;
+      $display("case %s", name);
+      play_case({"tests/cases/", name});
+      played++;
+    end
+    $fclose(list);
+    if (played == 0)
+      fail("no directed case played");
+    model_reset();
+  endtask
+
+  // ==========================================================================
+  // Random mixed traffic
+  // ==========================================================================
+  task automatic test_random();
+    traffic_t shape = default_traffic();
+    auto_records = 1'b1;
+    auto_late_percent = 10;
+    timeouts_live = 1'b1;
+    configure(3, 60 + seed % 40, 20, 2 + seed % 3);
+    reply_ready_mode = 2;
+    replicate_ready_mode = 2;
+    for (int phase = 0; phase < 8; phase++) begin
+      reply_ready_percent = random_range(10, 100);
+      replicate_ready_percent = random_range(10, 100);
+      shape.open_percent = random_range(20, 90);
+      shape.max_branches = random_range(1, 20);
+      traffic(1500, shape);
+    end
+    reply_ready_mode = 1;
+    replicate_ready_mode = 1;
+    close_all();
+    auto_records = 1'b0;
+    auto_late_percent = 0;
+    check_counters();
+    timeouts_live = 1'b0;
+  endtask
+
+  // Short run for the four-state simulator
+  task automatic test_smoke();
+    read_register(REG_ID);
+    open_context(3, 64'h5, 1, 1);
+    wait_stimulus();
+    ack_all(3);
+    drain();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  initial begin
+    #0.1;
+    start_up();
+    case (test_name)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "idle":         test_idle();
+      "resets":       test_resets();
+      "backpressure": test_backpressure();
+      "timeout":      test_timeout();
+      "errors":       test_errors();
+      "config":       test_config();
+      "pipeline":     test_pipeline();
+      "directed":     test_directed();
+      "random":       test_random();
+      "smoke":        test_smoke();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain();
+    $display("test %s: %0d cycles, %0d ticks", test_name, cycle, ticks);
+    finish_run();
+  end
+
+endmodule
