@@ -12,7 +12,9 @@ Lamphuna-MAA Design Review
 The plan was read by reviewers who had no part in it, with only the
 requirements and the plan in hand. Each finding below was shown with a
 failing case. The fixes are part of the specification. The last column names
-the testbench run (``+test=NAME``) or flow run that covers the finding.
+the testbench runs (``+test=NAME``) and the directed cases of tests/cases/
+that cover the finding. Every one of them passes on the RTL of this
+release.
 
 .. list-table:: Findings of the first review
    :header-rows: 1
@@ -29,55 +31,55 @@ the testbench run (``+test=NAME``) or flow run that covers the finding.
        banks).
      - high
      - 8 entries, derived in the specification, section 5.5.
-     - ``workload``
+     - ``workload``, ``r1_one_bank_replies``
    * - R2
      - A record one cycle behind a scanner operation that exhausts its row
        merges into the old row and raises a second reply.
      - high
      - The two slots behind a scanner operation stay empty.
-     - ``timeout``, ``directed``
+     - ``timeout``, ``r2_last_ack_exhausting_visit``, ``r2_nack_after_retry``
    * - R3
      - A duplicate open of a live context overwrote its sequence and port, so
        its later records were dropped as stale.
      - high
      - The open writes in S3, only when S2 found the row closed.
-     - ``errors``, ``directed``
+     - ``errors``, ``r3_duplicate_open``
    * - R4
      - After a long idle the gated request data register still held the last
        packet, so an old open was replayed.
      - high
      - Input port registers on the ungated clock.
-     - ``idle``
+     - ``idle``, ``r4_first_cycle_after_idle``
    * - R5
      - A timer reset restarted time at zero, so about 92% of open contexts
        looked expired.
      - high
      - The core keeps its own time and holds it during a timer reset.
-     - ``resets``, ``timeout``
+     - ``resets``, ``timeout``, ``r5_timer_reset``
    * - R6
      - A duplicate last ACK one cycle behind the completing one raised a
        second completion from a stale open flag.
      - high
      - Completion needs the selected row open and the written row zero.
-     - ``directed``
+     - ``r6_repeated_last_ack``, ``model_three_updates_one_row``
    * - R7
      - Opens alternating over two banks ran out of 2-entry open queue credits,
        giving 0.67 opens per cycle.
      - high
      - 4-entry open queues, derived in the specification, section 5.2.
-     - ``workload``
+     - ``workload``, ``r7_open_burst``
    * - R8
      - A registered ready on an output port presented a taken reply again, or
        dropped one.
      - medium
      - The incoming ready drives the output register's load enable directly.
-     - ``backpressure``
+     - ``backpressure``, ``r8_reply_ready_toggle``
    * - R9
      - A scanner step waited only for empty re-replication buffers, so a
        counted retry was lost at a short interval.
      - medium
      - A step waits until every bank has retired its operation through S4.
-     - ``timeout``
+     - ``timeout``, ``r9_shortest_interval``
    * - R10
      - The planned core was 60.8% utilized and the macro field did not fit
        the core width at 62%.
@@ -89,7 +91,8 @@ the testbench run (``+test=NAME``) or flow run that covers the finding.
 ================================
 
 A second reading of the plan raised four more cases. Each is settled in the
-specification and has a directed test.
+specification and has a directed test. All four held for the plan as
+written.
 
 .. list-table:: Findings of the second review
    :header-rows: 1
@@ -107,7 +110,7 @@ specification and has a directed test.
      - high
      - The whole context data word is bypassed from S3, only when the open in
        S3 writes it.
-     - ``timeout``, ``directed``
+     - ``timeout``, ``reopen_after_exhaustion``, ``rejected_open_sequence``
    * - R12
      - The timer count and the timer's reset state cross in separate
        synchronizers, so a cleared count seen first made time jump by up to
@@ -115,18 +118,18 @@ specification and has a directed test.
      - high
      - Time advances only on a count exactly one Gray step ahead, and holds
        on any other change.
-     - ``resets``
+     - ``resets``, ``timer_reset_near_timeout``
    * - R13
      - With an unbounded timeout (60,000 ticks) and a 256-tick interval, every
        visit could see an age below the timeout, so a context was never
        answered.
      - medium
      - ``TIMEOUT`` and ``NACK_HOLDOFF`` are clamped to 32,767 ticks.
-     - ``config``, ``timeout``
+     - ``config``, ``timeout``, ``timeout_clamp``
    * - R14
      - An open accepted behind a configuration read waited for a reply stall
        while its ACK arrived and was dropped as stale.
      - high
      - ``request_ready`` reserves open queue and read reply space for every
        packet that the port can hold.
-     - ``backpressure``, ``directed``
+     - ``backpressure``, ``reply_stall_then_ack``
