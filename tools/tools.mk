@@ -73,3 +73,28 @@ synth-equiv: $(SYNTH_DIR)/lamphuna_maa.v
 	    > $$equiv/job.yaml; \
 	cd $$equiv; status=0; eqcheck --config job.yaml > run.log 2>&1 || status=$$?; \
 	tail -1 run.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Equivalence of the routed netlist
+# ----------------------------------------------------------------------------
+
+# The routed netlist has scan: the check holds scan_en at 0 and takes the
+# scan outputs off both sides, since the RTL ties them low.
+ROUTED_NETLIST ?= $(BUILD)/flow/final.v
+
+.PHONY: route-equiv
+route-equiv: $(SYNTH_DIR)/lamphuna_maa.v
+	set -e; equiv=$$(realpath $(SYNTH_DIR))/route_equiv; \
+	rm -rf $$equiv; mkdir -p $$equiv/in; \
+	$(PYTHON) tools/drop_port.py $(ROUTED_NETLIST) $$equiv/in/net.v scan_out; \
+	cp -r $(SYNTH_DIR)/stages $$equiv/in/stages; \
+	. <(sed -n 's/^export \([A-Z_]*\) *:= *\(.*\)$$/\1="\2"/p' $(TECH_DIR)/tech.mk); \
+	$(GATESYN) ref --top lamphuna_maa $$(printf -- '--lib %s ' $$SLOW_LIB_FILES $$TECH_MACRO_LIBS) \
+	    --remove-port scan_out -o $$equiv/in/ref.v --findings $$equiv/in/ref.found \
+	    $$(sed -e 's|//.*||' rtl/files.f) > $$equiv/ref.log 2>&1; \
+	{ cat tools/equiv.yaml; \
+	  echo "constants: {scan_en: 0}"; \
+	  printf "liberty_files: [%s]\n" "$$(printf "'%s', " $$SLOW_LIB_FILES $$TECH_MACRO_LIBS | sed 's/, $$//')"; } \
+	    > $$equiv/job.yaml; \
+	cd $$equiv; status=0; eqcheck --config job.yaml > run.log 2>&1 || status=$$?; \
+	tail -1 run.log; exit $$status
