@@ -189,7 +189,128 @@ its band and back east through the upper half, so that both ends lie near its
 pins on the east edge. Chain 16 holds the ``tick_clk`` flops. The chains are
 listed in ``scan_chains.tsv`` of the flow's output.
 
-7. Checks
+7. Clock tree
+=============
+
+7.1 Structure
+-------------
+
+``clk`` enters on the east edge and feeds one buffered tree of LVT clock
+buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``, with ``BUFx16f`` at the root),
+routed on M4 to M7 and estimated with the resistance and capacitance of M5
+(19 ohm/um against the kit's 51 ohm/um for clock wires). The skew of the
+tree is bounded at 30 ps and the slew at register clock pins is aimed at
+60 ps or less at SS, the sign-off limit at typical.
+
+The 157 clock gates stay where placement put them, beside their registers,
+and no gate drives the root. Each gate's branch is balanced against the
+ungated registers, so the gates themselves are clocked up to about 200 ps ahead of
+the registers. That time is lost only on the gate enables, which come straight
+from registers.
+
+The macros' clock pins (``clk``, ``wclk`` and ``rclk``, 42 pins on 25 macros)
+are taken off the clock before the tree is built, since the tree builder would
+otherwise give them a tree of their own and clock them well ahead of the
+registers. Once the tree stands, each macro gets a copy of the nearest leaf
+buffer of the ungated tree, fed from the same net and placed beside its clock
+pins outside the keep-out, so that a macro is clocked at the latency of the
+registers around it. Hung directly on a leaf net, the macro pins and their
+wire raised that leaf's slew to 369 ps in a trial.
+
+The tree of run route-01 is summarized below (SS, placement parasitics).
+
+=================================  ====================
+Item                               Value
+=================================  ====================
+Registers and gates on ``clk``     31,820 and 157
+Clock buffers                      2,349, and 25 for macros
+Levels                             12
+Latency                            425.8 to 447.0 ps
+Skew of the tree                   21.2 ps
+Skew by the timer, with derates    84.4 ps
+Largest slew at a register         37.2 ps
+Clock wire                         59,100 um
+Gate farthest from its registers   45.9 um from their centre
+=================================  ====================
+
+7.2 Repair after the tree
+-------------------------
+
+Ahead of the tree every switching port gets a buffer of its own
+(``BUFx2``), the cell that the constraints assume outside, since repair had
+left seven ports straight on logic or on a flop. Once the tree is built, the
+constraints are read again, so that every port budget counts from the mean
+clock arrival of the registers. Setup is then repaired with a margin of 10 ps
+at SS. Hold is repaired with the slow and the fast corner loaded, every
+macro's Liberty in both, and a margin of 10 ps, since hold at a parent level
+reads 4 to 6 ps worse than the block alone. Hold repair keeps the setup
+margin of its stage, so that it does not spend the slack that setup repair
+made. The
+macro inputs need 50 ps of hold (55 ps with the 10% derate on their typical
+view), which the repair meets with buffers beside the macro pins. The case
+analysis on ``scan_en`` is lifted for the hold repair, so that the shift paths
+into the scan inputs are padded too. Those take most of the hold buffers
+(11,314 at the tree, 3.1% of the cell area).
+
+8. Routing
+==========
+
+Signals are routed on M2 to M7 and the clock on M4 to M7. M8 and M9 carry
+the supply alone.
+
+8.1 Global routing
+------------------
+
+A share of each layer's capacity is held back for the detailed router, as
+listed below. The congestion map of the placed block shows the north band
+as the tightest region for horizontal wires, since the reply and
+re-replication buses cross it and, over the reply queue and under each M7
+strap, only a few M6 tracks are left. Any reserve on a horizontal layer was
+overrun there by a track, last in the dense reply logic near x = 178 um, so
+only the vertical layers keep one.
+
+=====  ==========  ==========
+Layer  Direction   Held back
+=====  ==========  ==========
+M2     horizontal  0
+M3     vertical    20%
+M4     horizontal  0
+M5     vertical    10%
+M6     horizontal  0
+M7     vertical    10%
+=====  ==========  ==========
+
+The global route must end with no gcell used above its capacity, or the
+stage stops. The router also lists gcells that are exactly full, which are
+counted in the log but do not stop it.
+Slew, capacitance, setup (margin 5 ps) and hold (margin 10 ps) are repaired on
+the global routes, and the changed nets are routed again. Slew and
+capacitance are repaired with the case on ``scan_en`` lifted, because hold
+repair adds buffers to its tree, which repair would otherwise pass by.
+
+8.2 Macro pins
+--------------
+
+Every macro has its signal pins on M4 at its west edge (east edge when
+mirrored), 24 nm wide, at a pitch of three M4 tracks. The supply stripes of
+the macro end 24 nm from each pin on the same track. The RAM macro's M4
+obstruction covers its pins too, so that the router enters each pin along
+M4 from outside, and its pins route clean. The register file macros stop
+their obstruction 0.1 um inside the edge, so the router dropped vias onto
+their pins and left about 300 spacing faults at each. The routing stages
+therefore widen the M4 obstruction of the register file macros over their
+pins in the session's library. The kit's LEF is left unchanged, so the
+sign-off checks see the macros as the kit draws them.
+
+8.3 Fill and detailed routing
+-----------------------------
+
+Decap and filler cells of all three thresholds fill every gap in the rows
+ahead of detailed routing, so that no wire comes too close to the decap
+cells' M1 shapes. The taps stay. The detailed router runs on 8 threads, a
+count that is fixed because its result follows it.
+
+9. Checks
 =========
 
 ``scripts/check_floorplan.py`` holds the placed block to this floorplan in CI.
@@ -206,3 +327,11 @@ It fails on any of the following:
   shorter than 14 um
 * fewer than 17 chains, an empty chain, core chains that differ by more than
   one flop, or a synchronizer stage in a chain
+
+``scripts/check_route.py`` holds the routed block to the routing stage's own
+reports (``6_route.wiring.rpt`` and ``6_route.rpt``). It fails on an unrouted
+net or a router marker unless ``signoff/pending`` lists the block's routing
+item, and on negative setup or hold slack unless it lists the slack item. A
+report that is missing or cannot be read fails the check. ``make
+check-route-selftest`` shows it refusing a hand-written case with one unrouted
+net, two markers and a setup miss.

@@ -18,6 +18,9 @@ Run         Stage       WNS (ps)        TNS (ns)        Hold (ps)       Overflow
 synth-01    synthesis   -43 (estimate)  -1,368 (ideal)  -23 (ideal)     -         -      25,132
 synth-02    synthesis   -92 (estimate)  -1,521 (ideal)  -               -         -      25,475
 place-01    placement   +25.7           0               -               0         -      28,585
+route-01    clock tree  +10.3           0               +10.0           -         -      30,758
+route-01    global      +6.3            0               +10.0           0         -      30,998
+route-01    routing     +4.2            0               +9.8            -         0      30,998
 ==========  ==========  ==============  ==============  ==============  ========  =====  ===========
 
 The area is that of the standard cells and the 25 macros. "Ideal" figures are

@@ -129,6 +129,7 @@ def main():
     parser.add_argument("--slvt-max", type=float, default=0.35)
     parser.add_argument("--gated-min", type=float, default=0.90)
     parser.add_argument("--list", type=Path, help="file for the flops that are not gated")
+    parser.add_argument("--key", help="name of the figure in the summary row")
     parser.add_argument("--row", type=Path, help="summary row to write")
     parser.add_argument("--run", default="", help="name of the run in the summary row")
     arguments = parser.parse_args()
@@ -143,7 +144,7 @@ def main():
               f"{100 * arguments.slvt_max:.0f}%")
         passed = share <= arguments.slvt_max and count["other"] == 0
         figure, limit = f"{100 * share:.1f}%", f"<= {100 * arguments.slvt_max:.0f}%"
-        key = "slvt_share"
+        key = arguments.key or "slvt_share"
     else:
         count, ungated = gated_flops(found)
         flops = sum(count.values())
@@ -155,7 +156,7 @@ def main():
             arguments.list.write_text("".join(f"{name}\t{cell}\t{verdict}\n" for name, cell, verdict in ungated))
         passed = flops > 0 and share >= arguments.gated_min
         figure, limit = f"{100 * share:.1f}%", f">= {100 * arguments.gated_min:.0f}%"
-        key = "gated_flops"
+        key = arguments.key or "gated_flops"
 
     verdict = "pass" if passed else "FAIL"
     if arguments.row:

@@ -115,33 +115,10 @@ def annotated_share(report):
 
 
 # ----------------------------------------------------------------------------
-# Main
+# Analysis and verdict
 # ----------------------------------------------------------------------------
 
-def main():
-    parser = argparse.ArgumentParser(description="Idle against full-load standard-cell power.")
-    parser.add_argument("--simulator", required=True, help="simulator command, sources and options follow")
-    parser.add_argument("--sources", nargs="+", required=True, help="cell models, macro models and bench")
-    parser.add_argument("--netlist", type=Path, required=True)
-    parser.add_argument("--def", dest="layout", type=Path, required=True)
-    parser.add_argument("--sdc", type=Path, required=True)
-    parser.add_argument("--tech", type=Path, required=True)
-    parser.add_argument("--timer", required=True, help="OpenROAD command line that runs a Tcl script")
-    parser.add_argument("--parasitics", choices=["extract", "placement"], default="extract")
-    parser.add_argument("--period-ns", default="0.714")
-    parser.add_argument("--limit", type=float, default=0.15)
-    parser.add_argument("--out", type=Path, required=True)
-    parser.add_argument("--row", type=Path)
-    parser.add_argument("--run", default="")
-    arguments = parser.parse_args()
-
-    for path in [arguments.netlist, arguments.layout, arguments.sdc, arguments.tech] + \
-            [Path(source) for source in arguments.sources]:
-        if not path.exists():
-            sys.exit(f"idle_power: no input {path}")
-    arguments.out.mkdir(parents=True, exist_ok=True)
-    (arguments.out / "harness.sv").write_text(HARNESS)
-
+def record_activity(arguments):
     # Workload: a window of sustained traffic, 1000 cycles after reset
     dump, text = simulate(arguments, "workload", [])
     start, end = window(text, arguments.out / "workload.sim.log")
@@ -159,19 +136,46 @@ def main():
     write_saif(arguments.out / "idle.saif", arguments.netlist, activity, SCOPE.split("."), end - start)
     print(f"idle_power: idle window {start / 1e3:.0f} to {end / 1e3:.0f} ns")
 
-    # Power
-    environment = dict(os.environ,
-                       OWN_TECH=str(arguments.tech), OWN_DEF=str(arguments.layout), OWN_SDC=str(arguments.sdc),
-                       OWN_PARASITICS=arguments.parasitics, OWN_SCOPE=SCOPE.replace(".", "/"),
-                       OWN_OUT=str(arguments.out),
-                       OWN_ACTIVITY=f"workload {arguments.out / 'workload.saif'} idle {arguments.out / 'idle.saif'}")
-    script = Path(__file__).resolve().parent / "idle_power.tcl"
-    with (arguments.out / "power.log").open("w") as stream:
-        status = subprocess.run(shlex.split(arguments.timer) + [str(script)], env=environment,
-                                stdout=stream, stderr=subprocess.STDOUT).returncode
-    if status != 0:
-        sys.exit(f"idle_power: power analysis failed (exit {status}), see {arguments.out / 'power.log'}")
 
+def analyse(arguments):
+    inputs = [arguments.netlist, arguments.layout, arguments.sdc, arguments.tech]
+    if None in inputs or not arguments.simulator or not arguments.timer or not arguments.parasitics:
+        sys.exit("idle_power: --simulator, --sources, --netlist, --def, --sdc, --tech, --timer and --parasitics "
+                 "are needed to analyse")
+    if arguments.parasitics != "placement":
+        inputs.append(Path(arguments.parasitics))
+    for path in inputs + [Path(source) for source in arguments.sources]:
+        if not path.exists():
+            sys.exit(f"idle_power: no input {path}")
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    (arguments.out / "harness.sv").write_text(HARNESS)
+
+    if not arguments.activity:
+        record_activity(arguments)
+    for run in ("workload", "idle"):
+        if not (arguments.out / f"{run}.saif").is_file():
+            sys.exit(f"idle_power: no {run} activity in {arguments.out}")
+
+    # Power, one session a run, side by side
+    script = Path(__file__).resolve().parent / "idle_power.tcl"
+    sessions = []
+    for run in ("workload", "idle"):
+        environment = dict(os.environ, OWN_TECH=str(arguments.tech), OWN_DEF=str(arguments.layout),
+                           OWN_SDC=str(arguments.sdc), OWN_PARASITICS=arguments.parasitics, OWN_RUN=run,
+                           OWN_ACTIVITY=str(arguments.out / f"{run}.saif"), OWN_SCOPE=SCOPE.replace(".", "/"),
+                           OWN_OUT=str(arguments.out))
+        stream = (arguments.out / f"{run}.power.log").open("w")
+        sessions.append((run, stream, subprocess.Popen(shlex.split(arguments.timer) + [str(script)], env=environment,
+                                                       stdout=stream, stderr=subprocess.STDOUT)))
+    for run, stream, session in sessions:
+        status = session.wait()
+        stream.close()
+        if status != 0:
+            sys.exit(f"idle_power: power analysis of {run} failed (exit {status}), "
+                     f"see {arguments.out / f'{run}.power.log'}")
+
+
+def judge(arguments):
     figures = {}
     for run in ("workload", "idle"):
         share = annotated_share(arguments.out / f"{run}.annotation.rpt")
@@ -187,12 +191,40 @@ def main():
     ratio = figures["idle"] / figures["workload"]
     passed = ratio <= arguments.limit
     verdict = "pass" if passed else "FAIL"
-    note = "" if arguments.parasitics == "extract" else ", placement estimate"
+    note = ", placement estimate" if arguments.parasitics == "placement" else ""
     print(f"idle_power_pct {100 * ratio:.1f}% of full load, limit {100 * arguments.limit:.0f}%{note}: {verdict}")
     if arguments.row:
         arguments.row.write_text(f"idle_power_pct\t{100 * ratio:.1f}%{note}\t<= {100 * arguments.limit:.0f}%\t"
                                  f"{verdict}\t{arguments.run}\n")
     sys.exit(0 if passed else 1)
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Idle against full-load standard-cell power.")
+    parser.add_argument("--simulator", help="simulator command, sources and options follow")
+    parser.add_argument("--sources", nargs="+", default=[], help="cell models, macro models and bench")
+    parser.add_argument("--netlist", type=Path)
+    parser.add_argument("--def", dest="layout", type=Path)
+    parser.add_argument("--sdc", type=Path)
+    parser.add_argument("--tech", type=Path)
+    parser.add_argument("--timer", help="OpenROAD command line that runs a Tcl script")
+    parser.add_argument("--parasitics", help="SPEF file, or 'placement' for estimates")
+    parser.add_argument("--period-ns", default="0.714")
+    parser.add_argument("--limit", type=float, default=0.15)
+    parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--reports", action="store_true", help="judge the power reports already in --out")
+    parser.add_argument("--activity", action="store_true", help="take the activity files already in --out")
+    parser.add_argument("--row", type=Path)
+    parser.add_argument("--run", default="")
+    arguments = parser.parse_args()
+
+    if not arguments.reports:
+        analyse(arguments)
+    judge(arguments)
 
 
 if __name__ == "__main__":

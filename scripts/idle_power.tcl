@@ -1,14 +1,14 @@
 # ============================================================================
-# idle_power.tcl : standard-cell power of each activity file
+# idle_power.tcl : standard-cell power of one activity file
 # ============================================================================
 
-foreach name {OWN_TECH OWN_DEF OWN_SDC OWN_PARASITICS OWN_ACTIVITY OWN_SCOPE OWN_OUT} {
+foreach name {OWN_TECH OWN_DEF OWN_SDC OWN_PARASITICS OWN_RUN OWN_ACTIVITY OWN_SCOPE OWN_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "idle_power: $name is not set"
         exit 1
     }
 }
-foreach path [concat $::env(OWN_TECH) $::env(OWN_DEF) $::env(OWN_SDC)] {
+foreach path [list $::env(OWN_TECH) $::env(OWN_DEF) $::env(OWN_SDC) $::env(OWN_ACTIVITY)] {
     if {![file exists $path]} {
         puts "idle_power: no file $path"
         exit 1
@@ -30,34 +30,32 @@ foreach lef [concat $::tech(cell_lefs) $::tech(macro_lefs)] {
 read_def $::env(OWN_DEF)
 source $::tech(platform_dir)/setRC.tcl
 
-set ::clock_tree_built 1
+# The SDC is read as before the tree, so that its port delays name a clock
+# alone and go with it below. Delays tied to a reference pin crash the timer
+# once their clock is gone.
 read_sdc $::env(OWN_SDC)
 
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The kit's RC rules give the top supply layers no resistance; only signal
-# nets are extracted here, so the gap does not matter.
-if {$::env(OWN_PARASITICS) eq "extract"} {
-    extract_parasitics -ext_model_file $::tech(platform_dir)/rcx_patterns.rules
-    write_spef $::env(OWN_OUT)/power.spef
-    read_spef $::env(OWN_OUT)/power.spef
-} else {
+if {$::env(OWN_PARASITICS) eq "placement"} {
     estimate_parasitics -placement
+} else {
+    read_spef $::env(OWN_PARASITICS)
 }
 
+# The timer gives every pin of a clock network the clock's full rate, gated
+# or not. The clocks are removed once the parasitics are in, so that each pin
+# keeps the toggles that the simulation gave it and a stopped clock counts.
+delete_clock [all_clocks]
+
 # ----------------------------------------------------------------------------
-# Power of each run
+# Power of the run
 # ----------------------------------------------------------------------------
 
-foreach {run activity} $::env(OWN_ACTIVITY) {
-    if {![file exists $activity]} {
-        puts "idle_power: no activity file $activity"
-        exit 1
-    }
-    read_saif -scope $::env(OWN_SCOPE) $activity
-    report_activity_annotation > $::env(OWN_OUT)/$run.annotation.rpt
-    report_power -digits 6 > $::env(OWN_OUT)/$run.power.rpt
-    puts "idle_power: $run read"
-}
+set run $::env(OWN_RUN)
+read_saif -scope $::env(OWN_SCOPE) $::env(OWN_ACTIVITY)
+report_activity_annotation > $::env(OWN_OUT)/$run.annotation.rpt
+report_power -digits 6 > $::env(OWN_OUT)/$run.power.rpt
+puts "idle_power: $run done"

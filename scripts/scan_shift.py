@@ -25,9 +25,10 @@ def chain_lengths(listing, count):
     if not listing.is_file():
         sys.exit(f"scan_shift: no chain listing {listing}")
     lengths = Counter()
-    for line in listing.read_text().splitlines()[1:]:
-        if line.strip():
-            lengths[int(line.split("\t")[0])] += 1
+    for line in listing.read_text().splitlines():
+        words = line.split("\t")
+        if words[0].isdigit():
+            lengths[int(words[0])] += 1
     return [lengths[chain] for chain in range(count)]
 
 
@@ -70,6 +71,7 @@ def bench(top, ports, lengths, margin):
   int checked [{count}];
   int wrong [{count}];
   int unknown [{count}];
+  int unknown_high [{count}];
   logic [31:0] state [{count}];
 
   // Each chain gets its own pseudo-random stream. Every flop takes the
@@ -80,6 +82,7 @@ def bench(top, ports, lengths, margin):
       checked[chain] = 0;
       wrong[chain] = 0;
       unknown[chain] = 0;
+      unknown_high[chain] = 0;
     end
     for (int cycle = 0; cycle < {cycles}; cycle++) begin
       for (int chain = 0; chain < {count}; chain++) begin
@@ -96,8 +99,11 @@ def bench(top, ports, lengths, margin):
       for (int chain = 0; chain < {count}; chain++)
         if (length[chain] > 0 && cycle >= length[chain] - 1) begin
           checked[chain]++;
-          if (scan_out[chain] !== 1'b0 && scan_out[chain] !== 1'b1)
+          if (scan_out[chain] !== 1'b0 && scan_out[chain] !== 1'b1) begin
             unknown[chain]++;
+            if (sent[cycle - length[chain] + 1][chain] ^ length[chain][0])
+              unknown_high[chain]++;
+          end
           else if (scan_out[chain] !== (sent[cycle - length[chain] + 1][chain] ^ length[chain][0]))
             wrong[chain]++;
         end
@@ -106,8 +112,8 @@ def bench(top, ports, lengths, margin):
       tick_clk = 1'b0;
     end
     for (int chain = 0; chain < {count}; chain++)
-      $display("SCAN chain %0d length %0d checked %0d wrong %0d unknown %0d", chain, length[chain],
-               checked[chain], wrong[chain], unknown[chain]);
+      $display("SCAN chain %0d length %0d checked %0d wrong %0d unknown %0d high %0d", chain, length[chain],
+               checked[chain], wrong[chain], unknown[chain], unknown_high[chain]);
     $finish;
   end
 endmodule
@@ -148,9 +154,9 @@ def main():
     (arguments.out / "scan.cmd").write_text(shlex.join(command) + "\n")
     with log.open("w") as stream:
         status = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT).returncode
-    results = {int(chain): (int(length), int(checked), int(wrong), int(unknown))
-               for chain, length, checked, wrong, unknown in
-               re.findall(r"^SCAN chain (\d+) length (\d+) checked (\d+) wrong (\d+) unknown (\d+)",
+    results = {int(chain): (int(length), int(checked), int(wrong), int(unknown), int(high))
+               for chain, length, checked, wrong, unknown, high in
+               re.findall(r"^SCAN chain (\d+) length (\d+) checked (\d+) wrong (\d+) unknown (\d+) high (\d+)",
                           log.read_text(), re.M)}
     if status != 0 or len(results) != arguments.count:
         sys.exit(f"scan_shift: the simulation failed (exit {status}), see {log}")
@@ -158,10 +164,14 @@ def main():
     failed = []
     print(f"{'chain':>5} {'flops':>6} {'checked':>8} {'wrong':>6} {'unknown':>8}")
     for chain in range(arguments.count):
-        length, checked, wrong, unknown = results[chain]
+        length, checked, wrong, unknown, high = results[chain]
         print(f"{chain:5d} {length:6d} {checked:8d} {wrong:6d} {unknown:8d}")
         if length == 0:
             failed.append(f"chain {chain} has no flops")
+        elif unknown and unknown == high and not wrong:
+            # An output unknown exactly where a 1 is due points to a second driver holding it low.
+            failed.append(f"chain {chain} reads unknown exactly where a 1 is due, as if a second driver held "
+                          f"scan_out[{chain}] low")
         elif wrong or unknown or checked < arguments.margin:
             failed.append(f"chain {chain} gave {wrong} wrong and {unknown} unknown bits")
     for reason in failed:

@@ -85,7 +85,10 @@ def main():
     print(f"stream_gds: {copied} pin shapes copied from datatype {args.pin_datatype} "
           f"to {args.drawn_datatype}")
 
-    merged.write(args.out)
+    # Written through a temporary name, so the format is given.
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    merged.write(args.out, save)
     print(f"stream_gds: wrote {args.out}")
     return 1 if errors else 0
 

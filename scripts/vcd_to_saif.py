@@ -104,9 +104,9 @@ def read_dump(path, scope, start, end):
 # ----------------------------------------------------------------------------
 
 def saif_name(name):
-    """A netlist name as a SAIF identifier, its special characters escaped."""
+    """A netlist name as the timer finds it in a SAIF file, with its brackets escaped."""
     name = name[1:] if name.startswith("\\") else name
-    return re.sub(r"([^A-Za-z0-9_])", r"\\\1", name)
+    return re.sub(r"([\[\]])", r"\\\1", name)
 
 
 def bits(pins):

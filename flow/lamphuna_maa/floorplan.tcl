@@ -135,11 +135,11 @@ set field_top 0.0
 foreach bank $banks {
     set pair [expr {$bank / 2}]
     if {$bank % 2 == 0} {
-        set back      [expr {$core_left + $pair * $pair_width}]
+        set back      [expr {$core_left + $pair * $pair_width + $macro_back_gap / 2}]
         set orient    MY
         set direction 1
     } else {
-        set back      [expr {$core_left + ($pair + 1) * $pair_width}]
+        set back      [expr {$core_left + ($pair + 1) * $pair_width - $macro_back_gap / 2}]
         set orient    R0
         set direction -1
     }

@@ -26,6 +26,10 @@ set reply_queue_master  fakeregfile_32x46
 set macro_halo_x        2.16
 set macro_halo_y        1.08
 
+# The RAM macros' M4 obstruction is wide metal, which needs 72 nm to the
+# next macro, so neighbouring pairs stand at least that far apart.
+set macro_back_gap      0.072
+
 # ----------------------------------------------------------------------------
 # Rows and taps
 # ----------------------------------------------------------------------------

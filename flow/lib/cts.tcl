@@ -10,11 +10,20 @@ set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Repair left a few ports straight on logic or on a flop, which the sign-off
+# checks refuse, so every switching port gets a buffer of its own.
+buffer_ports -buffer_cell [lindex $::tech(port_buffer) 0]
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Clock wires
 # ----------------------------------------------------------------------------
 
-# The kit's clock wire value (51 ohm/um) is that of the lowest layers. The
-# tree runs on M5 and above, so it is estimated with M5.
+# The kit's clock wire value (51 ohm/um) suits the lowest layers. The tree
+# is routed on M4 to M7, so it is estimated with M5's values (19 ohm/um).
 set_wire_rc -clock -layer $clock_wire_layer
 
 # ----------------------------------------------------------------------------
@@ -175,8 +184,10 @@ dict for {inst pins} $macro_clocks {
         set x [expr {[$macro_box xMin] - $offset - [[$best getMaster] getWidth]}]
     }
 
+    # The buffer and its net are named apart, since a parasitics file reads
+    # a net's inner node as a pin of the instance of the same name.
     set name   "clock_macro_$index"
-    set buffer [odb::dbInst_create $block [$best getMaster] $name]
+    set buffer [odb::dbInst_create $block [$best getMaster] ${name}_buffer]
     set net    [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     foreach iterm [$best getITerms] {
@@ -191,7 +202,7 @@ dict for {inst pins} $macro_clocks {
     }
     $buffer setLocation $x $pin_y
     $buffer setPlacementStatus PLACED
-    puts [format "clock: %s fed by %s, a copy of %s %.1f um away" [$inst getName] $name \
+    puts [format "clock: %s fed by %s, a copy of %s %.1f um away" [$inst getName] [$buffer getName] \
         [$best getName] [expr {double($best_distance) / $micron}]]
     incr index
 }
@@ -218,9 +229,10 @@ repair_timing -setup -setup_margin $cts_setup_margin
 detailed_placement
 
 # The case on scan_en is lifted for hold repair, so that the shift paths
-# into the scan inputs are padded too.
+# into the scan inputs are padded too. The setup margin keeps hold repair
+# from spending the setup slack that the step before it made.
 unset_case_analysis [get_ports $scan_enable_port]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $cts_setup_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
 
 detailed_placement

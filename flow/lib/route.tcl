@@ -37,7 +37,38 @@ check_placement -verbose
 # Detailed routing
 # ----------------------------------------------------------------------------
 
+proc router_markers {report} {
+    set count 0
+    if {[file exists $report]} {
+        set stream [open $report]
+        while {[gets $stream line] >= 0} {
+            if {[string match "violation type:*" $line]} {
+                incr count
+            }
+        }
+        close $stream
+    }
+    return $count
+}
+
+# A further call starts from the wires of the last one, and in trials it
+# cleared most of what the first call left. Calls are repeated while the
+# count of markers falls, three at most.
+set route_rounds 3
 detailed_route -output_drc $report_dir.drc.rpt -verbose 1
+set markers [router_markers $report_dir.drc.rpt]
+set round 1
+puts "route: round $round, $markers router violations"
+while {$markers > 0 && $round < $route_rounds} {
+    detailed_route -output_drc $report_dir.drc.rpt -verbose 1
+    set previous $markers
+    set markers  [router_markers $report_dir.drc.rpt]
+    incr round
+    puts "route: round $round, $markers router violations"
+    if {$markers >= $previous} {
+        break
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Wiring and markers
@@ -54,17 +85,6 @@ foreach net [$block getNets] {
     if {[$net getWire] eq "NULL"} {
         lappend unrouted [$net getName]
     }
-}
-
-set markers 0
-if {[file exists $report_dir.drc.rpt]} {
-    set stream [open $report_dir.drc.rpt]
-    while {[gets $stream line] >= 0} {
-        if {[string match "violation type:*" $line]} {
-            incr markers
-        }
-    }
-    close $stream
 }
 
 set listing [open $report_dir.wiring.rpt w]

@@ -71,30 +71,44 @@ proc walk {flops} {
     return $order
 }
 
-# The scan output was tied low in the netlist. Its tie cell goes once the
-# chain drives the port.
+# The scan output was tied low in the netlist, through a port buffer. Once
+# the chain drives the port, that constant cone (buffers and tie cell) goes,
+# so no cell is left driving a net of the port's name.
+proc drop_constant_cone {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+    }
+    set sources {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match TIE* $master] && ![string match BUF* $master]} {
+            return
+        }
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend sources [$input getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach source $sources {
+        drop_constant_cone $source
+    }
+}
+
 proc drive_output {name net} {
     set bterm [$::block findBTerm $name]
     set old [$bterm getNet]
     $bterm disconnect
     $bterm connect $net
-    if {$old eq "NULL" || [llength [$old getBTerms]] > 0} {
-        return
-    }
-    foreach iterm [$old getITerms] {
-        if {[$iterm isInputSignal]} {
-            return
-        }
-    }
-    foreach iterm [$old getITerms] {
-        set inst [$iterm getInst]
-        if {[string match TIE* [[$inst getMaster] getName]]} {
-            odb::dbInst_destroy $inst
-        }
-    }
-    if {[llength [$old getITerms]] == 0} {
-        odb::dbNet_destroy $old
-    }
+    drop_constant_cone $old
 }
 
 proc stitch {chain flops} {

@@ -1,0 +1,212 @@
+# ============================================================================
+# signoff.mk : own checks and the full sign-off run
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Inputs and outputs
+# ----------------------------------------------------------------------------
+
+OWN_OUT        := $(BUILD)/own_checks
+OWN_ROWS       := $(OWN_OUT)/rows
+OWN_SELFTEST   := $(OWN_OUT)/selftest
+OWN_TIMER      := openroad -no_init -no_splash -threads 4 -exit
+OWN_TECH       := $(BUILD)/tech/tech.tcl
+OWN_LAYOUT     := $(BUILD)/flow/final.def
+OWN_NETLIST    := $(BUILD)/flow/final.v
+OWN_SYNTH      := $(BUILD)/synth/lamphuna_maa.v
+OWN_CHAINS     := $(BUILD)/flow/scan_chains.tsv
+OWN_SPEF       := $(OWN_OUT)/final.spef
+OWN_REPORTS    := $(BUILD)/flow/reports
+OWN_STAGES     := placement=$(OWN_REPORTS)/3_place.rpt clock_tree=$(OWN_REPORTS)/4_cts.rpt \
+                  global_route=$(OWN_REPORTS)/5_global_route.rpt
+OWN_SIGNOFF    := $(BUILD)/signoff/lamphuna_maa
+OWN_VERDICTS   := $(OWN_SIGNOFF)/report.json $(BUILD)/signoff_timing/report.json \
+                  $(BUILD)/signoff_slack/report.json
+OWN_MACROS     := fakeregfile_128x64 fakeram7_128x64 fakeregfile_32x46
+OWN_NO_BUDGET  := clk tick_clk rst_n tick_rst_n scan_en test_mode
+OWN_SETTINGS   := flow/lamphuna_maa/setup.tcl flow/lamphuna_maa/clock.tcl flow/lamphuna_maa/route.tcl
+OWN_CELLS      := $(OWN_OUT)/cells
+OWN_MODELS     := $(OWN_CELLS)/*.v rtl/models/*.sv
+OWN_BENCH      := tb/maa_tb_pkg.sv tb/maa_tb.sv
+
+# Each figure names the layout it came from by file and content hash.
+OWN_RUN         = $(notdir $(OWN_LAYOUT)) $(shell sha256sum $(OWN_LAYOUT) 2>/dev/null | cut -c1-12)
+OWN_SYNTH_RUN   = $(notdir $(OWN_SYNTH)) $(shell sha256sum $(OWN_SYNTH) 2>/dev/null | cut -c1-12)
+
+include tools/signoff_tools.mk
+
+# ----------------------------------------------------------------------------
+# Cell models and parasitics
+# ----------------------------------------------------------------------------
+
+# The kit models RVT cells alone. LVT and SLVT copies are made by renaming,
+# since each cell has the same function in the three flavours.
+OWN_CELL_SOURCE = $(TECH_PLATFORM_DIR)/verilog/stdcell
+
+$(OWN_CELLS)/models.stamp: $(BUILD)/tech/tech.mk
+	@rm -rf $(OWN_CELLS) && mkdir -p $(OWN_CELLS)
+	@for file in $(OWN_CELL_SOURCE)/asap7sc7p5t_*.v $(OWN_CELL_SOURCE)/empty.v; do \
+	    base=$$(basename $$file .v); \
+	    cp $$file $(OWN_CELLS)/$$base.v; \
+	    for flavour in L SL; do \
+	        sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$file > $(OWN_CELLS)/$${base}_$$flavour.v; \
+	    done; \
+	done
+	@touch $@
+
+# Extraction runs only on a routed layout, and again whenever it changes.
+.PHONY: own-extract
+own-extract:
+	@test -f $(OWN_LAYOUT) || { echo "own checks: no routed layout $(OWN_LAYOUT)"; exit 1; }
+	@if [ ! -f $(OWN_SPEF) ] || [ $(OWN_LAYOUT) -nt $(OWN_SPEF) ]; then \
+	    mkdir -p $(OWN_OUT); \
+	    OWN_TECH=$(OWN_TECH) OWN_DEF=$(OWN_LAYOUT) OWN_SPEF=$(OWN_SPEF) \
+	        $(OWN_TIMER) scripts/extract.tcl > $(OWN_OUT)/extract.log 2>&1 \
+	        || { tail -n 5 $(OWN_OUT)/extract.log; exit 1; }; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+.PHONY: own-slvt own-slvt-synth own-gating own-power own-correlation own-drift own-clocks own-scan
+
+own-slvt:
+	@mkdir -p $(OWN_ROWS)
+	$(PYTHON) scripts/check_cells.py $(OWN_NETLIST) --check slvt --cells $(BUILD)/tech/cells.tsv \
+	    --macros $(OWN_MACROS) --row $(OWN_ROWS)/slvt.row --run "$(OWN_RUN)"
+
+own-slvt-synth:
+	@mkdir -p $(OWN_ROWS)
+	$(PYTHON) scripts/check_cells.py $(OWN_SYNTH) --check slvt --key slvt_share_synthesis \
+	    --cells $(BUILD)/tech/cells.tsv --macros $(OWN_MACROS) --row $(OWN_ROWS)/slvt-synth.row \
+	    --run "$(OWN_SYNTH_RUN)"
+
+own-gating:
+	@mkdir -p $(OWN_ROWS)
+	$(PYTHON) scripts/check_cells.py $(OWN_NETLIST) --check gating --cells $(BUILD)/tech/cells.tsv \
+	    --macros $(OWN_MACROS) --list $(OWN_OUT)/ungated_flops.txt --row $(OWN_ROWS)/gating.row \
+	    --run "$(OWN_RUN)"
+
+own-power: own-extract $(OWN_CELLS)/models.stamp
+	@mkdir -p $(OWN_ROWS)
+	$(PYTHON) scripts/idle_power.py --simulator "$(OWN_SIMULATOR)" --sources $(OWN_MODELS) $(OWN_BENCH) \
+	    --netlist $(OWN_NETLIST) --def $(OWN_LAYOUT) --sdc constraints/func.sdc --tech $(OWN_TECH) \
+	    --timer "$(OWN_TIMER)" --parasitics $(OWN_SPEF) --out $(OWN_OUT)/power \
+	    --row $(OWN_ROWS)/power.row --run "$(OWN_RUN)"
+
+own-correlation: own-extract
+	@mkdir -p $(OWN_ROWS)
+	$(PYTHON) scripts/correlate_rc.py --timer "$(OWN_TIMER)" --def $(OWN_LAYOUT) --spef $(OWN_SPEF) \
+	    --sdc constraints/func.sdc --tech $(OWN_TECH) --settings $(OWN_SETTINGS) \
+	    --wire-rc $(TECH_PLATFORM_DIR)/setRC.tcl --out $(OWN_OUT)/correlation \
+	    --row $(OWN_ROWS)/correlation.row --run "$(OWN_RUN)"
+
+own-drift:
+	@mkdir -p $(OWN_ROWS)
+	$(PYTHON) scripts/route_drift.py --stages $(OWN_STAGES) --signoff $(OWN_VERDICTS) \
+	    --rst $(OWN_OUT)/margins.rst --row $(OWN_ROWS)/drift.row --run "$(OWN_RUN)"
+
+own-clocks: own-extract
+	@mkdir -p $(OWN_ROWS)
+	$(PYTHON) scripts/clock_checks.py --timer "$(OWN_TIMER)" --def $(OWN_LAYOUT) --tech $(OWN_TECH) \
+	    --mode func constraints/func.sdc --mode shift constraints/shift.sdc --parasitics $(OWN_SPEF) \
+	    --exclude $(OWN_NO_BUDGET) --out $(OWN_OUT)/clocks \
+	    --row-skew $(OWN_ROWS)/clocks-skew.row --row-slew $(OWN_ROWS)/clocks-slew.row --run "$(OWN_RUN)"
+
+own-scan: $(OWN_CELLS)/models.stamp
+	@mkdir -p $(OWN_ROWS)
+	$(PYTHON) scripts/scan_shift.py --simulator "$(OWN_SIMULATOR)" --sources $(OWN_MODELS) \
+	    --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) --count 17 --out $(OWN_OUT)/scan \
+	    --row $(OWN_ROWS)/scan.row --run "$(notdir $(OWN_NETLIST)), $(OWN_RUN)"
+
+# ----------------------------------------------------------------------------
+# All checks and their table
+# ----------------------------------------------------------------------------
+
+OWN_CHECKS := slvt slvt-synth gating power correlation drift clocks four-state scan
+OWN_EXPECT := slvt=slvt_share slvt-synth=slvt_share_synthesis gating=gated_flops power=idle_power_pct \
+              correlation=capacitance_error_pct drift=route_wns_drift_ps clocks-skew=port_register_skew_ps \
+              clocks-slew=clock_tree_slew_ps four-state=four_state_reset scan=scan_shift
+
+# Every check runs, whatever the one before it gave, and the table shows a
+# check that stopped short of a figure as failed.
+.PHONY: own-checks
+own-checks:
+	@rm -rf $(OWN_ROWS) && mkdir -p $(OWN_ROWS)
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory own-$$check > $(OWN_OUT)/$$check.log 2>&1; then \
+	        echo "own-$$check: pass"; else echo "own-$$check: FAIL, see $(OWN_OUT)/$$check.log"; status=1; fi; \
+	done; \
+	echo; \
+	$(PYTHON) scripts/own_summary.py --rows $(OWN_ROWS) --expect $(OWN_EXPECT) \
+	    --out $(OWN_OUT)/summary.txt || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Self-test on bad cases
+# ----------------------------------------------------------------------------
+
+# Runs a check on its bad case, which must fail with the given text.
+define own_refuses
+	@mkdir -p $(OWN_SELFTEST)
+	@if $(2) > $(OWN_SELFTEST)/$(1).out 2>&1; then \
+	    cat $(OWN_SELFTEST)/$(1).out; echo "$(1) passed a bad case"; exit 1; fi
+	@grep -q "$(3)" $(OWN_SELFTEST)/$(1).out \
+	    || { cat $(OWN_SELFTEST)/$(1).out; echo "$(1) failed, but not on \"$(3)\""; exit 1; }
+	@echo "$(1) refuses its bad case"
+endef
+
+.PHONY: own-checks-selftest
+own-checks-selftest: $(OWN_CELLS)/models.stamp own-four-state-selftest
+	$(call own_refuses,cells_missing,$(PYTHON) scripts/check_cells.py $(OWN_SELFTEST)/none.v --check slvt,no netlist)
+	$(call own_refuses,slvt,$(PYTHON) scripts/check_cells.py tests/cases/own_cells_bad.v --check slvt,slvt_share: FAIL)
+	$(call own_refuses,gating,$(PYTHON) scripts/check_cells.py tests/cases/own_cells_bad.v --check gating,gated_flops: FAIL)
+	@rm -rf $(OWN_SELFTEST)/power && mkdir -p $(OWN_SELFTEST)/power
+	@cp tests/cases/own_power_workload.rpt $(OWN_SELFTEST)/power/workload.power.rpt
+	@cp tests/cases/own_power_idle.rpt $(OWN_SELFTEST)/power/idle.power.rpt
+	@cp tests/cases/own_power.annotation.rpt $(OWN_SELFTEST)/power/workload.annotation.rpt
+	@cp tests/cases/own_power.annotation.rpt $(OWN_SELFTEST)/power/idle.annotation.rpt
+	$(call own_refuses,power,$(PYTHON) scripts/idle_power.py --reports --out $(OWN_SELFTEST)/power,idle_power_pct 40.0%)
+	$(call own_refuses,power_missing,$(PYTHON) scripts/idle_power.py --out $(OWN_SELFTEST)/power_none,are needed)
+	@rm -rf $(OWN_SELFTEST)/correlation && mkdir -p $(OWN_SELFTEST)/correlation
+	@cp tests/cases/own_rc_placement.spef $(OWN_SELFTEST)/correlation/placement.spef
+	@cp tests/cases/own_rc_global_route.spef $(OWN_SELFTEST)/correlation/global_route.spef
+	@cp tests/cases/own_rc_wire_length.txt $(OWN_SELFTEST)/correlation/routed_length.txt
+	@cp tests/cases/own_rc_wire_length.txt $(OWN_SELFTEST)/correlation/global_length.txt
+	$(call own_refuses,correlation,$(PYTHON) scripts/correlate_rc.py --reuse --min-nets 1 \
+	    --spef tests/cases/own_rc_extracted.spef --out $(OWN_SELFTEST)/correlation,global route estimate on M2 is -30.0%)
+	$(call own_refuses,extract_missing,OWN_TECH=$(OWN_TECH) OWN_DEF=$(OWN_SELFTEST)/none.def \
+	    OWN_SPEF=$(OWN_SELFTEST)/none.spef $(OWN_TIMER) scripts/extract.tcl,no file)
+	$(call own_refuses,drift,$(PYTHON) scripts/route_drift.py --stages placement=tests/cases/own_drift_place.rpt \
+	    clock_tree=tests/cases/own_drift_cts.rpt global_route=tests/cases/own_drift_route.rpt \
+	    --signoff tests/cases/own_drift_signoff.json,global route WNS is 65.0 ps from sign-off)
+	$(call own_refuses,clocks,$(PYTHON) scripts/clock_checks.py --timer "$(OWN_TIMER)" \
+	    --def tests/cases/own_clock_skew.v --top own_clock_skew --mode func tests/cases/own_clock_skew.sdc \
+	    --tech $(OWN_TECH) --parasitics none --corners slow --out $(OWN_SELFTEST)/clocks,port registers of clk at slow)
+	@grep -q "clock-tree pins over 5.0 ps" $(OWN_SELFTEST)/clocks.out \
+	    || { echo "clock_checks missed the clock-path slew limit"; exit 1; }
+	$(call own_refuses,scan,$(PYTHON) scripts/scan_shift.py --simulator "$(OWN_SIMULATOR)" \
+	    --sources $(OWN_CELLS)/asap7sc7p5t_SEQ_*.v --netlist tests/cases/own_scan_broken.v \
+	    --top own_scan_broken --chains tests/cases/own_scan_broken.tsv --count 2 --margin 16 \
+	    --out $(OWN_SELFTEST)/scan,chain 1 gave)
+	@echo "every own check refuses its bad case"
+
+# ----------------------------------------------------------------------------
+# Sign-off from a clean checkout
+# ----------------------------------------------------------------------------
+
+# Builds every stage to GDS through the flow's own targets, then runs the
+# sign-off command in full and the own checks. Only a SIGNOFF PASS counts,
+# so an open item on the pending list fails this target too.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory finish
+	@mkdir -p $(OWN_OUT)
+	@status=0; \
+	signoff run signoff/lamphuna_maa.toml --out $(OWN_SIGNOFF) > $(OWN_OUT)/signoff.log 2>&1 || status=1; \
+	tail -n 1 $(OWN_OUT)/signoff.log; \
+	tail -n 1 $(OWN_OUT)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
