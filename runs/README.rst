@@ -21,6 +21,8 @@ place-01    placement   +25.7           0               -               0       
 route-01    clock tree  +10.3           0               +10.0           -         -      30,758
 route-01    global      +6.3            0               +10.0           0         -      30,998
 route-01    routing     +4.2            0               +9.8            -         0      30,998
+route-01    sign-off    +12.2           0               +9.5            -         -      -
+route-01    rerun       -2.7            -0.003          +9.5            0         0      30,998
 ==========  ==========  ==============  ==============  ==============  ========  =====  ===========
 
 The area is that of the standard cells and the 25 macros. "Ideal" figures are

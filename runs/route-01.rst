@@ -158,7 +158,19 @@ WNS at SS, routed                  not extracted    +4.2 ps
 Hold at FF, routed                 not extracted    +9.8 ps
 =================================  ===============  ===============
 
-6. Open items
+6. Last run
+===========
+
+A change to the scan stitching script (the constant cone on each
+``scan_out`` port now goes with its tie cell) re-ran the flow from placement
+once more. That layout routed clean as well, with no marker, no unrouted net
+and no gcell over capacity, but the flow reads setup at -2.7 ps at SS after
+extraction (hold +9.5 ps, clock gate farthest 87.0 um from its registers).
+On the layout above the sign-off setup figure was 8 ps better than the
+flow's, but the sign-off command was not run on this one, and the netlist
+now keeps the port names of ``scan_out``.
+
+7. Open items
 =============
 
 The following failed or were not checked in this run:
@@ -173,6 +185,4 @@ The following failed or were not checked in this run:
 * The kit has no layout for the three macros, so they are empty cells in the
   GDS. The block's pins are on datatype 251 in the kit's layer map, and the
   stream copies them to the drawn datatype.
-* When the netlist is written, the nets once tied to ``scan_out`` keep names
-  that clash with the ports, and the netlist renames them.
 * DRC, LVS, drop and power were not run.
