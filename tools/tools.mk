@@ -83,7 +83,7 @@ synth-equiv: $(SYNTH_DIR)/lamphuna_maa.v
 ROUTED_NETLIST ?= $(BUILD)/flow/final.v
 
 .PHONY: route-equiv
-route-equiv: $(SYNTH_DIR)/lamphuna_maa.v
+route-equiv: $(SYNTH_DIR)/lamphuna_maa.v $(ROUTED_NETLIST)
 	set -e; equiv=$$(realpath $(SYNTH_DIR))/route_equiv; \
 	rm -rf $$equiv; mkdir -p $$equiv/in; \
 	$(PYTHON) tools/drop_port.py $(ROUTED_NETLIST) $$equiv/in/net.v scan_out; \
