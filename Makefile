@@ -37,7 +37,7 @@ ci-function:
 
 ci-layout:
 	$(MAKE) --no-print-directory synth synth-equiv
-	$(MAKE) --no-print-directory route
+	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory check-floorplan check-route
 	signoff run signoff/lamphuna_maa.toml --early $(BUILD)/flow/3_place.def --out $(CI_OUT)/early
 	$(MAKE) --no-print-directory route-equiv
