@@ -11,126 +11,187 @@ Lamphuna-MAA Correlation and Margins
 
 Placement and global routing time the block on estimated wires. Placement
 takes each net's Steiner length at one resistance and capacitance per micron
-(``set_wire_rc``), and global routing takes the length that its routes lay on
-each layer at that layer's values (``set_layer_rc``). Sign-off extracts the
-routed wires with the kit's RC rules instead. The flow starts from the kit's
-values below, with clock nets estimated at the M5 values because the tree is
-routed on M5 and above.
+(``set_wire_rc -signal``), and global routing takes the length that its
+routes lay on each layer at that layer's values (``set_layer_rc``). Sign-off
+extracts the routed wires with the kit's RC rules instead. Clock nets are
+estimated at the M5 values, because the tree is routed on M5 and above.
 
-The kit's layer values in use are listed below, in the Liberty units of the
-kit.
+The flow reads the kit's values and then replaces the layer capacitance with
+the values fitted in section 2 (``wire_layer_rc`` in the block settings).
+The values in use are listed below, in the Liberty units of the kit.
 
-=======  ===================  ====================
-Layer    R (kohm/um)          C (fF/um)
-=======  ===================  ====================
-M2       4.62e-02             0.1845
-M3       3.63e-02             0.1540
-M4       2.03e-02             0.1894
-M5       1.93e-02             0.1716
-M6       1.19e-02             0.1761
-M7       1.25e-02             0.1470
-Signal   3.23e-02             0.1733
-=======  ===================  ====================
+=======  ===================  ==============  ================
+Layer    R (kohm/um)          C kit (fF/um)   C in use (fF/um)
+=======  ===================  ==============  ================
+M2       4.62e-02             0.1845          0.1740
+M3       3.63e-02             0.1540          0.1464
+M4       2.03e-02             0.1894          0.1662
+M5       1.93e-02             0.1716          0.1610
+M6       1.19e-02             0.1761          0.1618
+M7       1.25e-02             0.1470          0.1514
+Signal   3.23e-02             0.1733          0.1733
+=======  ===================  ==============  ================
 
 2. Capacitance Correlation
 ==========================
 
-``make own-correlation`` extracts the final layout as sign-off does and
-estimates the same nets in one session, once from placement and once from a
-fresh global route with the flow's layer adjustments. Every net whose routed
+2.1 Method
+----------
+
+``make own-correlation`` extracts the final layout as sign-off does
+(``scripts/extract.tcl`` with the kit's rules) and compares two estimates of
+the same nets with it. The placement estimate is made on the final layout
+with the flow's wire values. The global-route estimate is the one that the
+flow's global-route stage writes for its own routes after repair
+(``reports/5_global_route.spef``), together with the length of each net on
+each layer (``reports/5_global_route.length.txt``). Every net whose routed
 wire is longer than 20 um is assigned to the layer that holds most of that
 wire. For each layer, the summed estimate of its nets must lie within the
 specification's 10% of their summed extracted capacitance, for both
 estimates. A layer with fewer than 50 such nets is reported but not judged.
 
-The same nets give the values that would make the estimates agree. A
-least-squares fit of each net's extracted capacitance, and of its extracted
-resistance, against its global-route length on each layer gives one value
-per layer. The signal value is the one in use, scaled by the ratio of the
-extracted to the placement-estimated totals. They are written as
-``set_layer_rc`` and ``set_wire_rc -signal`` lines to
-``build/own_checks/correlation/layer_rc.tcl``, from where they can be copied
-into the flow's settings.
+The same nets give the values that would make the global-route estimate
+agree. Note that the estimate of a net is not its route length times the
+layer value, since the estimator splits wires and vias its own way (on the
+run below it is 0.90 of that product, and 0.61 to 1.09 of it by layer). The
+extracted and the estimated totals of each net are therefore both fitted
+against the net's route length on each layer by least squares, and the
+value in use is scaled by the ratio of the two fits. These values are
+written as a ``wire_layer_rc`` list to
+``build/own_checks/correlation/layer_rc.tcl``.
 
-The figures below come from the first final layout of this checkout
-(``final.def`` with content hash ``3062a0c621f1``, the flow run that first
-reached the finish stage, routed without router markers). Of its nets,
-15,870 are longer than 20 um.
+2.2 Kit Values
+--------------
+
+The first measurement was made on the flow's final layout (``final.def``
+with content hash ``03e576c04147``) with the kit's values. Its global-route
+estimate was written by rerunning the global-route stage from that run's
+``4_cts.odb`` with the stage script above, which reproduced the run's
+global-route setup slack (+3.7 ps). Of its nets, 15,829 are longer than
+20 um. The errors of the two estimates are listed below.
 
 =======  ======  ===============  =================  ====================
 Layer    Nets    Extracted (fF)   Placement error    Global-route error
 =======  ======  ===============  =================  ====================
-M2       442     2,100.3          -1.0%              +21.7%
-M3       3,104   17,338.1         +4.4%              +23.8%
-M4       3,857   25,095.0         -0.7%              +12.0%
-M5       3,388   22,468.6         +3.9%              +8.3%
-M6       3,826   35,213.8         -9.2%              +3.7%
-M7       1,253   12,129.1         +4.8%              +8.9%
+M2       455     2,099.6          -0.1%              +15.9%
+M3       3,117   17,244.5         +5.3%              +12.0%
+M4       3,857   25,057.9         -1.0%              +10.2%
+M5       3,348   22,077.1         +3.5%              +2.9%
+M6       3,792   34,948.3         -8.5%              +7.7%
+M7       1,260   12,610.6         +4.2%              +2.6%
 =======  ======  ===============  =================  ====================
 
-The placement estimate meets the limit on every layer, with M6 closest at
--9.2%. The global-route estimate misses it on M2, M3 and M4. Note that this
-estimate comes from the timer's own global router, run on the final
-placement, and not from the flow's router. The two assign layers
-differently, as the lengths below show, and the fresh global routes are 18%
-longer in all. The global-route figures are therefore not yet those of the
-flow's estimate. ``correlate_rc.py`` takes the flow's own estimate with
-``--flow-routes`` once the global-route stage writes it (the SPEF of
-``estimate_parasitics -global_routing -spef_file`` and the file of
-``report_wire_length -global_route``).
+The global-route estimate misses the limit on M2, M3 and M4, and is high
+on every layer. Its routes are 18% longer in all than the routed wires of
+the same nets, and the kit's capacitance does not allow for that. The
+placement estimate meets the limit, with M6 closest at -8.5%.
 
-The lengths of these nets by layer are listed below, in um.
+2.3 Fitted Values
+-----------------
 
-=======  ===========  ===============
-Layer    Routed       Global routes
-=======  ===========  ===============
-M2       57,122       184,288
-M3       110,107      247,920
-M4       155,412      160,568
-M5       137,506      111,218
-M6       152,229      81,975
-M7       67,798       13,587
-=======  ===========  ===============
+The fit to the run above gives the capacitance in use in section 1. The
+kit's resistance is kept. The fit lowered it by 6% on M6 and by 67% on M2,
+but the global routes lay their length differently from the router (36%
+more on M2, 51% more on M3 and 31% less on M5, for 18% more in all), and a
+fitted resistance takes that up instead of describing the metal. Long
+routed nets on M5 and M7 extract at about 19 and 13 ohm/um, close to the
+kit's values. With the fitted capacitance, the estimate of the
+global-route stage, rerun once more from the same ``4_cts.odb``, compares
+with the same extraction as listed below.
 
-The values fitted to the same nets are listed below against those in use,
-in fF and ohm per micron.
+=======  ======  ===============  =================  ====================
+Layer    Nets    Extracted (fF)   Placement error    Global-route error
+=======  ======  ===============  =================  ====================
+M2       454     2,094.5          -0.1%              +6.3%
+M3       3,113   17,225.2         +5.3%              +4.1%
+M4       3,854   25,041.5         -1.0%              +0.7%
+M5       3,344   22,053.3         +3.5%              -2.7%
+M6       3,784   34,852.0         -8.5%              -2.3%
+M7       1,250   12,507.9         +4.1%              -5.3%
+=======  ======  ===============  =================  ====================
 
-=======  ===========  ==========  ===========  ==========
-Layer    C fitted     C in use    R fitted     R in use
-=======  ===========  ==========  ===========  ==========
-M2       0.1094       0.1845      18.61        46.23
-M3       0.1332       0.1540      18.71        36.33
-M4       0.1689       0.1894      14.81        20.31
-M5       0.1330       0.1716      14.45        19.30
-M6       0.1966       0.1761      14.30        11.86
-M7       0.1354       0.1470      12.16        12.53
-Signal   0.1752       0.1733      19.14        32.32
-=======  ===========  ==========  ===========  ==========
+2.4 Flow Run with Fitted Values
+-------------------------------
 
-The layer values rest on the fresh global routes above, so they are not
-taken into the flow. The signal capacitance agrees with the one in use
-within 1.1%. The extracted resistance is 41% below the signal value in use,
-which makes the placement estimate pessimistic on delay.
+The flow was run again from placement to routing with the fitted
+capacitance and the margins of section 3 (``6_route.def`` with content hash
+``c95398629365``), and that layout was extracted as sign-off does. Of its
+nets, 15,907 are longer than 20 um. The errors are listed below.
+
+=======  ======  ===============  =================  ====================
+Layer    Nets    Extracted (fF)   Placement error    Global-route error
+=======  ======  ===============  =================  ====================
+M2       352     1,691.1          -1.1%              +6.0%
+M3       3,094   17,310.8         +4.6%              +4.4%
+M4       3,838   25,094.1         -1.1%              +1.4%
+M5       3,511   23,299.0         +2.3%              -2.2%
+M6       3,811   35,763.8         -9.4%              -0.9%
+M7       1,301   12,956.6         +2.0%              -1.0%
+=======  ======  ===============  =================  ====================
+
+Both estimates meet the limit on every layer. The global-route estimate is
+within 6.0%, and a fit to this run moves no layer value by more than 3%.
+The placement estimate on M6 is the closest to the limit (-9.4%), because
+its single signal value lies below the M6 capacitance. The signal value is
+left as it is, since the value fitted to this run (0.1764 fF/um, 1.8%
+higher) would shift every layer by the same amount.
 
 3. Stage Setup Margins
 ======================
 
 Each stage repairs setup against its own estimate, with a margin that covers
-the drift of that estimate to sign-off. ``make own-drift`` reads the worst
-setup slack of the placement, clock tree and global-route reports and the
-sign-off setup slack, and takes each stage's drift as its slack less the
-sign-off slack. A stage's margin is its drift rounded up to 5 ps, and never
-less than zero. The global-route slack must lie within the specification's
-25 ps of the sign-off slack.
+the optimism of that estimate. The drift of a stage is its worst setup
+slack less the sign-off setup slack, and less the routed slack of the
+flow's own extraction. A stage's margin is the larger drift rounded up to
+5 ps, and never less than zero. The routed figure is taken as well, because
+the route stage's own check reads it and it has read 8 to 9 ps below the
+sign-off figure on both layouts measured so far (+4.2 against +12.2 ps on
+an earlier layout). The global-route slack must lie within the
+specification's 25 ps of the sign-off slack.
 
-The margins in use and the drift measured are listed below. The stage
-slacks are those of the final layout above. No sign-off run has written a
-report for it yet, so the drift is not measured.
+``make own-drift`` reads the stage reports and the sign-off slack from the
+sign-off report. ``scripts/route_drift.py --routed`` adds the routed stage
+report as the second reference.
 
-================  ============  ===========  ===========  ======================
-Stage             Margin (ps)   WNS (ps)     Drift (ps)   Setting
-================  ============  ===========  ===========  ======================
-Placement         0             +23.5        not yet      ``place_setup_margin``
-Clock tree        10            +1.0         not yet      ``cts_setup_margin``
-Global route      5             +0.5         not yet      ``route_setup_margin``
-================  ============  ===========  ===========  ======================
+The drift on ``final.def`` ``03e576c04147`` is listed below. It was measured
+with the kit's wire values and the earlier margins (0, 10 and 5 ps). The
+sign-off slack is the worst path of the sign-off run's own func SS setup
+report on that layout, since no sign-off report has been written for it
+yet.
+
+================  ===========  ==============  ============  ===========
+Stage             WNS (ps)     To sign-off     To routed     Margin (ps)
+================  ===========  ==============  ============  ===========
+Placement         +25.1        +18.8           +27.8         30
+Clock tree        +12.8        +6.5            +15.5         20
+Global route      +3.7         -2.6            +6.4          10
+Routed            -2.7         -9.0
+Sign-off          +6.3
+================  ===========  ==============  ============  ===========
+
+The margins are set as ``place_setup_margin``, ``cts_setup_margin`` and
+``route_setup_margin`` in the block settings. The clock tree and
+global-route margins also bound the setup slack that hold repair may spend
+in those stages.
+
+The flow was then run again from placement to routing with the fitted
+capacitance and these margins, from the ``2_pdn.odb`` of the same run. It
+routed with no open net and no router marker, in 0.3% more cell area. The
+drift of that run is listed below. No sign-off run has read it, so its
+drift is given to the routed figure alone.
+
+================  ===========  ============  =================
+Stage             WNS (ps)     To routed     Margin in use (ps)
+================  ===========  ============  =================
+Placement         +57.6        +52.5         30
+Clock tree        +20.1        +15.0         20
+Global route      +9.9         +4.8          10
+Routed            +5.1
+================  ===========  ============  =================
+
+The routed slack rose from -2.7 to +5.1 ps by the flow's extraction, and
+the global-route slack lies 4.8 ps above it. The clock tree and
+global-route drifts stay within their margins. Placement repair overshoots
+its margin by 25 to 28 ps on both runs, so its drift grew with the margin.
+Its margin is left at 30 ps, because the stages after it repair the paths
+that it leaves short.

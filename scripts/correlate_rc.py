@@ -83,8 +83,12 @@ def read_lengths(path, tool):
     return lengths
 
 
-def kit_values(path):
-    """Layer and signal wire values that the flow sets, in kilo-ohm and fF per micron."""
+def kit_values(path, settings):
+    """Layer and signal wire values that the flow sets, in kilo-ohm and fF per micron.
+
+    The kit's file comes first, and the block settings' wire_layer_rc list
+    replaces its layer values where it gives them.
+    """
     if path is None:
         return {}, None
     if not path.is_file():
@@ -93,7 +97,15 @@ def kit_values(path):
     layers = {layer: (float(capacitance), float(resistance)) for layer, resistance, capacitance in
               re.findall(r"set_layer_rc\s+-layer\s+(M\d)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)", text)}
     signal = re.search(r"set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)", text)
-    return layers, (float(signal.group(2)), float(signal.group(1))) if signal else None
+    signal = (float(signal.group(2)), float(signal.group(1))) if signal else None
+    for path in settings:
+        text = re.sub(r"#.*", "", path.read_text())
+        block = re.search(r"set\s+wire_layer_rc\s+\{(.*?)\}", text, re.S)
+        if block:
+            words = block.group(1).split()
+            for layer, resistance, capacitance in zip(words[0::3], words[1::3], words[2::3]):
+                layers[layer] = (float(capacitance), float(resistance))
+    return layers, signal
 
 
 # ----------------------------------------------------------------------------
@@ -142,7 +154,8 @@ def main():
                 sys.exit(f"correlate_rc: no input {path}")
         environment = dict(os.environ, OWN_TECH=str(arguments.tech), OWN_DEF=str(arguments.layout),
                            OWN_SDC=str(arguments.sdc),
-                           OWN_SETTINGS=" ".join(str(path) for path in arguments.settings), OWN_OUT=str(arguments.out))
+                           OWN_SETTINGS=" ".join(str(path) for path in arguments.settings), OWN_OUT=str(arguments.out),
+                           OWN_FLOW_ROUTES="1" if arguments.flow_routes else "")
         script = Path(__file__).resolve().parent / "correlate_rc.tcl"
         with (arguments.out / "correlate.log").open("w") as stream:
             status = subprocess.run(shlex.split(arguments.timer) + [str(script)], env=environment,
@@ -196,29 +209,40 @@ def main():
                 if abs(error) > arguments.limit:
                     failed.append(f"{label} estimate on {layer} is {100 * error:+.1f}%")
 
-    # Layer values that would make the global-route estimate agree: each
-    # net's extracted total fitted against its global-route length by layer
+    # Layer values that would make the global-route estimate agree. The
+    # estimate of a net is not its length times the layer value, since the
+    # estimator splits wires and vias its own way. The extracted and the
+    # estimated totals are therefore each fitted against the global-route
+    # lengths by layer, and the value in use is scaled by their ratio.
     routes = read_lengths(arguments.flow_routes[1] if arguments.flow_routes
                           else arguments.out / "global_length.txt", "grt")
     fitted = [net for nets in groups.values() for net in nets if net in routes]
     if not fitted:
         sys.exit("correlate_rc: no judged net has a global route")
     used = [layer for layer in LAYERS if any(routes[net].get(layer, 0.0) > 0.0 for net in fitted)]
-    capacitance = fit([(routes[net], extracted[net][0]) for net in fitted], used)
-    resistance = fit([(routes[net], extracted[net][1]) for net in fitted], used)
+    estimate = estimates["global route"]
+    ratios = []
+    for index in (0, 1):
+        extracted_fit = fit([(routes[net], extracted[net][index]) for net in fitted], used)
+        estimated_fit = fit([(routes[net], estimate[net][index]) for net in fitted], used)
+        ratios.append({layer: extracted_fit[layer] / estimated_fit[layer] if estimated_fit[layer] > 0 else float("nan")
+                       for layer in used})
     length_by_layer = {layer: sum(routes[net].get(layer, 0.0) for net in fitted) for layer in used}
-    kit_layers, kit_signal = kit_values(arguments.wire_rc)
+    kit_layers, kit_signal = kit_values(arguments.wire_rc, arguments.settings)
 
     # Liberty units of the kit: kilo-ohm and femtofarad, per micron
-    lines = ["# Layer RC fitted to extraction by scripts/correlate_rc.py", f"# from {arguments.run or arguments.spef}"]
+    lines = ["# Layer RC fitted to extraction by scripts/correlate_rc.py", f"# from {arguments.run or arguments.spef}",
+             "set wire_layer_rc {"]
     print(f"\n{'layer':<6} {'route um':>10} {'C fF/um':>9} {'in use':>8} {'R ohm/um':>9} {'in use':>8}   "
           f"(fitted to extraction)")
     for layer in used:
         kit_c, kit_r = kit_layers.get(layer, (float("nan"), float("nan")))
-        print(f"{layer:<6} {length_by_layer[layer]:10.0f} {capacitance[layer]:9.4f} {kit_c:8.4f} "
-              f"{resistance[layer]:9.2f} {1e3 * kit_r:8.2f}")
-        lines.append(f"set_layer_rc -layer {layer} -resistance {resistance[layer] / 1e3:.5e} "
-                     f"-capacitance {capacitance[layer]:.5e}")
+        capacitance = kit_c * ratios[0][layer]
+        resistance = kit_r * ratios[1][layer]
+        print(f"{layer:<6} {length_by_layer[layer]:10.0f} {capacitance:9.4f} {kit_c:8.4f} "
+              f"{1e3 * resistance:9.2f} {1e3 * kit_r:8.2f}")
+        lines.append(f"    {layer}  {resistance:.5e}  {capacitance:.4f}")
+    lines.append("}")
 
     # The placement estimate has one value for every layer, scaled here by
     # the ratio of extracted to estimated totals over the same nets.
@@ -228,7 +252,7 @@ def main():
         kit_c, kit_r = kit_signal
         print(f"signal  C {kit_c * ratio_c:.4f} fF/um (in use {kit_c:.4f}), "
               f"R {1e3 * kit_r * ratio_r:.2f} ohm/um (in use {1e3 * kit_r:.2f})")
-        lines.append(f"set_wire_rc -signal -resistance {kit_r * ratio_r:.5e} -capacitance {kit_c * ratio_c:.5e}")
+        lines.append(f"# signal wire: -resistance {kit_r * ratio_r:.5e} -capacitance {kit_c * ratio_c:.4f}")
     (arguments.out / "layer_rc.tcl").write_text("\n".join(lines) + "\n")
     print(f"\ncorrelate_rc: fitted layer RC written to {arguments.out / 'layer_rc.tcl'}")
 

@@ -41,6 +41,11 @@ read_sdc $::env(OWN_SDC)
 # ----------------------------------------------------------------------------
 
 source $::tech(platform_dir)/setRC.tcl
+if {[info exists wire_layer_rc]} {
+    foreach {layer resistance capacitance} $wire_layer_rc {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+}
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal [join $::tech(signal_layers) -] -clock [join $::tech(clock_layers) -]
 foreach {layer adjustment} $route_adjustments {
@@ -51,6 +56,13 @@ estimate_parasitics -placement -spef_file $out/placement.spef
 
 # Lengths by layer of the routed wires, taken before the wires go
 report_wire_length -net [get_nets *] -detailed_route -verbose -file $out/routed_length.txt
+
+# The flow's global-route stage writes its own estimate, which is taken
+# when given. A fresh global route here assigns layers differently.
+if {[info exists ::env(OWN_FLOW_ROUTES)] && $::env(OWN_FLOW_ROUTES) ne ""} {
+    puts "correlate_rc: written to $out, global routes from the flow"
+    exit 0
+}
 
 # The global router leaves nets that carry wires alone, so the signal wires
 # are removed from this session's copy of the layout first.

@@ -39,6 +39,7 @@ def main():
     parser = argparse.ArgumentParser(description="Stage setup slack against sign-off.")
     parser.add_argument("--stages", nargs="+", required=True, help="NAME=REPORT for each stage, in flow order")
     parser.add_argument("--signoff", type=Path, nargs="+", required=True, help="report.json files, first wins")
+    parser.add_argument("--routed", type=Path, help="routed stage report, a second reference for the margins")
     parser.add_argument("--judged", default="global route", help="stage held to the limit")
     parser.add_argument("--limit-ps", type=float, default=25.0)
     parser.add_argument("--step-ps", type=float, default=5.0, help="margins are rounded up to this step")
@@ -52,24 +53,34 @@ def main():
         name, _, report = entry.partition("=")
         stages.append((name.replace("_", " "), Path(report), stage_slack(Path(report))))
     report, final, per_mode = signoff_slack(arguments.signoff)
+    routed = stage_slack(arguments.routed) if arguments.routed else None
 
     print(f"sign-off setup WNS {final:+.1f} ps from {report}")
     for name, value in sorted(per_mode.items()):
         print(f"  {name:<20} {value:+.1f} ps")
-    print(f"\n{'stage':<14} {'WNS ps':>8} {'drift ps':>9} {'margin ps':>10}")
+    if routed is not None:
+        print(f"routed setup WNS {routed:+.1f} ps from {arguments.routed}")
+
+    # A margin covers the larger of the drifts to sign-off and to the routed
+    # figure, rounded up to the step.
+    print(f"\n{'stage':<14} {'WNS ps':>8} {'drift ps':>9} {'to routed':>10} {'margin ps':>10}")
     rows = []
     for name, _, slack in stages:
         drift = slack - final
-        margin = max(0.0, math.ceil(drift / arguments.step_ps) * arguments.step_ps)
-        rows.append((name, slack, drift, margin))
-        print(f"{name:<14} {slack:+8.1f} {drift:+9.1f} {margin:10.0f}")
+        to_routed = slack - routed if routed is not None else float("nan")
+        worst = drift if routed is None else max(drift, to_routed)
+        margin = max(0.0, math.ceil(worst / arguments.step_ps) * arguments.step_ps)
+        rows.append((name, slack, drift, to_routed, margin))
+        print(f"{name:<14} {slack:+8.1f} {drift:+9.1f} {to_routed:+10.1f} {margin:10.0f}")
 
     if arguments.rst:
-        border = "=============  ========  ==========  ==========="
-        lines = [border, "Stage          WNS (ps)  Drift (ps)  Margin (ps)", border]
-        for name, slack, drift, margin in rows:
-            lines.append(f"{name.capitalize():<13}  {slack:+8.1f}  {drift:+10.1f}  {margin:11.0f}")
-        lines.append(f"{'Sign-off':<13}  {final:+8.1f}  {'':>10}  {'':>11}")
+        border = "=============  ========  ==========  ===========  ==========="
+        lines = [border, "Stage          WNS (ps)  Drift (ps)  Routed (ps)  Margin (ps)", border]
+        for name, slack, drift, to_routed, margin in rows:
+            lines.append(f"{name.capitalize():<13}  {slack:+8.1f}  {drift:+10.1f}  {to_routed:+11.1f}  {margin:11.0f}")
+        if routed is not None:
+            lines.append(f"{'Routed':<13}  {routed:+8.1f}  {routed - final:+10.1f}  {'':>11}  {'':>11}")
+        lines.append(f"{'Sign-off':<13}  {final:+8.1f}  {'':>10}  {'':>11}  {'':>11}")
         lines.append(border)
         arguments.rst.write_text("\n".join(lines) + "\n")
 

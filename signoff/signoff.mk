@@ -95,10 +95,13 @@ own-power: own-extract $(OWN_CELLS)/models.stamp
 	    --timer "$(OWN_TIMER)" --parasitics $(OWN_SPEF) --out $(OWN_OUT)/power \
 	    --row $(OWN_ROWS)/power.row --run "$(OWN_RUN)"
 
+# The global-route figures are the flow's own estimate, written by its
+# global-route stage for the routes that the router then followed.
 own-correlation: own-extract
 	@mkdir -p $(OWN_ROWS)
 	$(PYTHON) scripts/correlate_rc.py --timer "$(OWN_TIMER)" --def $(OWN_LAYOUT) --spef $(OWN_SPEF) \
 	    --sdc constraints/func.sdc --tech $(OWN_TECH) --settings $(OWN_SETTINGS) \
+	    --flow-routes $(OWN_REPORTS)/5_global_route.spef $(OWN_REPORTS)/5_global_route.length.txt \
 	    --wire-rc $(TECH_PLATFORM_DIR)/setRC.tcl --out $(OWN_OUT)/correlation \
 	    --row $(OWN_ROWS)/correlation.row --run "$(OWN_RUN)"
 

@@ -18,5 +18,5 @@ set macro_clock_port     clk
 # Repair
 # ----------------------------------------------------------------------------
 
-set cts_setup_margin     10
+set cts_setup_margin     20
 set hold_margin          10

@@ -144,6 +144,18 @@ puts "route: $antenna_count antenna violations at global route"
 save_stage
 
 # ----------------------------------------------------------------------------
+# Estimate for correlation
+# ----------------------------------------------------------------------------
+
+# The parasitics and lengths by layer of these routes, which the correlation
+# with sign-off extraction reads. The estimate is written once per corner,
+# with the same wires in both, so the slow corner's copy alone is kept.
+estimate_parasitics -global_routing -spef_file $report_dir.spef
+file rename -force ${report_dir}_slow.spef $report_dir.spef
+file delete ${report_dir}_fast.spef
+report_wire_length -net [get_nets *] -global_route -verbose -file $report_dir.length.txt
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 

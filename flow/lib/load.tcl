@@ -43,6 +43,9 @@ read_sdc $::env(FLOW_SDC)
 # ----------------------------------------------------------------------------
 
 source $::tech(platform_dir)/setRC.tcl
+foreach {layer resistance capacitance} $wire_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
 
 # The kit gives the top supply layers no resistance, which stops drop analysis.
 set_layer_rc -layer M8 -resistance 8.4e-3
