@@ -377,11 +377,23 @@ behind it directly.
 5.7 Latency
 -----------
 
-Without contention a record reaches ``reply_valid`` in 10 cycles: lane port
-register, crossbar register, coalescer entry written, coalescer entry issued,
-S0 to S4, reply arbiter, reply output register. The specification's limit is
-12 cycles, counted from the cycle in which the record is accepted at its lane
-to the first cycle in which ``reply_valid`` carries its reply.
+The specification's limit is 12 cycles, counted from the cycle in which the
+record is accepted at its lane to the first cycle in which ``reply_valid``
+carries its reply. Without contention the block takes 11, spent as listed
+below.
+
+=====  =============================================================
+Cycle  Register that holds the record or its reply
+=====  =============================================================
+0      none: the handshake at the lane port
+1      lane port register
+2      crossbar broadcast register (lane FIFO bypassed when empty)
+3      coalescer staging register, offered to the bank arbiter
+4-8    S0 to S4
+9      completion FIFO head
+10     reply arbiter register
+11     reply output register, ``reply_valid`` high
+=====  =============================================================
 
 6. Clocks, resets and time
 ==========================
@@ -540,14 +552,23 @@ Signal (``maa_bank``)       Dir   Width        Use
 returns one credit pulse per lane FIFO entry released (``credit_return``
 [3:0]), and drives the ``update_*`` signals above.
 
-8.3 Scan
+8.3 RTL freeze
+--------------
+
+The RTL is frozen at commit 671d763, the last change to rtl/. Every later
+change to it needs a reason from a sign-off report, a review or a failing
+test, and is recorded with that reason in its commit.
+
+8.4 Scan
 --------
 
 Scan is mux-D with 17 chains. Chains 0 to 15 are on ``clk`` and chain 16 on
 ``tick_clk``. They are stitched by location after global placement, within
 one clock domain each, and none ends on a synchronizer's first stage. The
 first stages of the synchronizers and the reset synchronizers are not
-scanned.
+scanned. ASAP7 has no scan flop with an asynchronous reset, so the 1,681
+flops that take the core reset asynchronously (valid bits, pointers and
+counters, 5.4% of the flops) stay out of the chains.
 
 9. Model checking
 =================
