@@ -23,7 +23,15 @@ route-01    global      +6.3            0               +10.0           0       
 route-01    routing     +4.2            0               +9.8            -         0      30,998
 route-01    sign-off    +12.2           0               +9.5            -         -      -
 route-01    rerun       -2.7            -0.003          +9.5            0         0      30,998
+corr-01     placement   +57.6           0               -               -         -      -
+corr-01     global      +9.9            0               +10.0           0         -      -
+corr-01     routing     +5.6            0               +9.7            0         0      31,085
+signoff-01  sign-off    met             0               met             -         open   -
 ==========  ==========  ==============  ==============  ==============  ========  =====  ===========
 
-The area is that of the standard cells and the 25 macros. "Ideal" figures are
+Run corr-01 is the flow of commit fa57e34, with the fitted wire capacitance
+and the stage margins of the correlation document. Run signoff-01 is the
+first whole sign-off run, on the layout of route-01's rerun, and its record
+gives the checks that finished. The area is that of the standard cells and
+the 25 macros. "Ideal" figures are
 timed with ideal clocks and wires by fan-out, before any buffering or repair.
