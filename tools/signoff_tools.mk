@@ -21,7 +21,7 @@ OWN_UNKNOWN_TEXT := control output unknown after reset
 .PHONY: own-four-state own-four-state-selftest
 own-four-state:
 	@mkdir -p $(OWN_OUT)/rows
-	@if $(MAKE) --no-print-directory sim-poppy; then verdict=pass; else verdict=FAIL; fi; \
+	@if $(MAKE) --no-print-directory sim-four-state; then verdict=pass; else verdict=FAIL; fi; \
 	unknown=$$(cat $(POPPY_BUILD)/four_state.log $(POPPY_BUILD)/random_start.log 2>/dev/null \
 	    | grep -c "$(OWN_UNKNOWN_TEXT)"); \
 	printf "four_state_reset\t%s unknown after reset\t0, bench passes\t%s\t%s\n" \
@@ -37,7 +37,7 @@ own-four-state-selftest:
 	@cp -r rtl $(OWN_FOUR_STATE_CASE)/rtl
 	@patch -s -d $(OWN_FOUR_STATE_CASE) -p1 < tests/cases/own_reply_valid_unreset.patch
 	@sed -e 's|^rtl/|$(OWN_FOUR_STATE_CASE)/rtl/|' rtl/files.f > $(OWN_FOUR_STATE_CASE)/files.f
-	@if $(MAKE) --no-print-directory sim-poppy POPPY_BUILD=$(OWN_FOUR_STATE_CASE) \
+	@if $(MAKE) --no-print-directory sim-four-state POPPY_BUILD=$(OWN_FOUR_STATE_CASE) \
 	        POPPY_SOURCES="$(patsubst rtl/files.f,$(OWN_FOUR_STATE_CASE)/files.f,$(POPPY_SOURCES))" \
 	        > $(OWN_FOUR_STATE_CASE)/make.log 2>&1; then \
 	    echo "four-state check passed a bad case"; exit 1; \

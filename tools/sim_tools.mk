@@ -13,8 +13,8 @@ POPPY_SOURCES := -f rtl/files.f $(if $(wildcard rtl/models.f),-f rtl/models.f,rt
 # The first run starts every flip-flop and memory unknown, the second from a
 # random two-state value. The bench fails on any unknown ready or valid once
 # rst_n has risen, and poppy exits 1 on any failed assertion.
-.PHONY: sim-poppy
-sim-poppy:
+.PHONY: sim-four-state
+sim-four-state:
 	@mkdir -p $(POPPY_BUILD)
 	@status=0; \
 	$(POPPY) sim $(POPPY_SOURCES) --top maa_tb --seed 1 --threads 4 +test=smoke +period_ns=0.714 \
