@@ -148,7 +148,7 @@ every flip-flop and memory, and the timeout run with ``+long_timeout``, which
 writes 60,000 to ``TIMEOUT`` at an interval of 256 ticks and waits the full
 32,767 ticks (about 460,000 cycles) for a context to time out. That run takes
 longer than the sign-off runs allow, so they carry the scaled form alone.
-``make sim-poppy`` runs a short smoke run in the four-state simulator, from
+``make sim-four-state`` runs a short smoke run in the four-state simulator, from
 unknown and from random flip-flop states, and fails on any unknown ready or
 valid after the reset or any failed assertion.
 
