@@ -26,7 +26,7 @@ route-01    rerun       -2.7            -0.003          +9.5            0       
 corr-01     placement   +57.6           0               -               -         -      -
 corr-01     global      +9.9            0               +10.0           0         -      -
 corr-01     routing     +5.6            0               +9.7            0         0      31,085
-signoff-01  sign-off    met             0               met             -         open   -
+signoff-01  sign-off    +6.3            0               +9.2            -         0      -
 ==========  ==========  ==============  ==============  ==============  ========  =====  ===========
 
 Run corr-01 is the flow of commit fa57e34, with the fitted wire capacitance
