@@ -31,13 +31,13 @@ ci-selftest:
 	python3 model/run_cases.py
 	$(MAKE) --no-print-directory check-floorplan-selftest check-route-selftest
 
-ci-function:
+ci-function: macro-views
 	signoff run signoff/lamphuna_maa.toml --only lock,design,bench,coverage,mutants \
 	    --out $(CI_OUT)/function
 
 ci-layout:
 	$(MAKE) --no-print-directory synth synth-equiv
 	$(MAKE) --no-print-directory finish
-	$(MAKE) --no-print-directory check-floorplan check-route
+	$(MAKE) --no-print-directory check-floorplan check-route macro-views
 	signoff run signoff/lamphuna_maa.toml --early $(BUILD)/flow/3_place.def --out $(CI_OUT)/early
 	$(MAKE) --no-print-directory route-equiv

@@ -26,16 +26,22 @@ sdc = ["constraints/shift.sdc"]
 # Macros
 # ----------------------------------------------------------------------------
 
+# The kit's views with their power groups removed (make macro-views), so that
+# each macro draws the specification's 2 or 1.5 mW in the drop analysis.
+
 [[macro]]
 name = "fakeregfile_128x64"
+lib = { typical = "build/macros/fakeregfile_128x64.lib" }
 model = ["rtl/models/maa_sram_model_fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
+lib = { typical = "build/macros/fakeram7_128x64.lib" }
 model = ["rtl/models/maa_sram_model_fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fakeregfile_32x46"
+lib = { typical = "build/macros/fakeregfile_32x46.lib" }
 model = ["rtl/models/maa_sram_model_fakeregfile_32x46.sv"]
 
 # ----------------------------------------------------------------------------
