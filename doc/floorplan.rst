@@ -310,6 +310,22 @@ ahead of detailed routing, so that no wire comes too close to the decap
 cells' M1 shapes. The taps stay. The detailed router runs on 8 threads, a
 count that is fixed because its result follows it.
 
+8.4 Repair on the routed layout
+-------------------------------
+
+Extraction of the routed layout finds a few nets over the 320 ps slew limit
+of the slow corner that the global-route estimate had met (15 pins of
+8 nets, up to 410 ps, on the layout of commit fa57e34). The stage
+``7_eco`` repairs them on the routed database. It reads the routed stage's
+extraction, locks every placed cell, buffers or resizes the drivers of the
+failing nets with a margin of 10 ps and 10%, legalizes only the new and
+resized cells, and routes again only the nets on those cells. A repaired net
+can make a short scan path faster, so every end that then has less than
+5 ps of hold slack gets one hold buffer ahead of its pin. A general hold
+repair is not used there, because it padded about 2,400 ends that already
+met the margin. The stage ends with its own extraction and report, which
+the final stage takes over.
+
 9. Checks
 =========
 
@@ -328,10 +344,11 @@ It fails on any of the following:
 * fewer than 17 chains, an empty chain, core chains that differ by more than
   one flop, or a synchronizer stage in a chain
 
-``scripts/check_route.py`` holds the routed block to the routing stage's own
-reports (``6_route.wiring.rpt`` and ``6_route.rpt``). It fails on an unrouted
+``scripts/check_route.py`` holds the routed block to the last routing
+stage's own reports (``7_eco.wiring.rpt`` and ``7_eco.rpt``). It fails on an unrouted
 net or a router marker unless ``signoff/pending`` lists the block's routing
-item, and on negative setup or hold slack unless it lists the slack item. A
-report that is missing or cannot be read fails the check. ``make
+item, on negative setup or hold slack unless it lists the slack item, and on
+a slew, capacitance or fanout violator unless it lists the electrical item.
+A report that is missing or cannot be read fails the check. ``make
 check-route-selftest`` shows it refusing a hand-written case with one unrouted
-net, two markers and a setup miss.
+net, two markers, a setup miss and a slew violator.

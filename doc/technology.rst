@@ -37,6 +37,14 @@ The three macros (``fakeregfile_128x64``, ``fakeram7_128x64`` and
 constraints derate their cell delays by 10% early and late, and every timing
 figure that rests on them is an estimate.
 
+The specification fixes the power of each macro for the drop analysis at
+2 mW for a 1R1W macro and 1.5 mW for the single-port macro. The sign-off
+command adds that figure to the power that a macro's view declares, and the
+kit's views declare 7.7 mW for each 1R1W macro of the block. Sign-off
+therefore reads copies of the kit's views with their power groups removed
+(``make macro-views``, written to ``build/macros/``). Their timing, pins and
+area are those of the kit's views, and the layout flow keeps the kit's views.
+
 3. Threshold flavours
 =====================
 

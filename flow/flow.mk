@@ -18,6 +18,7 @@ FLOW_COMMON   := flow/lib/load.tcl $(FLOW_BLOCK)/setup.tcl
 FLOW_IMAGE    := doc/layout.png
 FLOW_CLOCK    := $(FLOW_BLOCK)/clock.tcl
 FLOW_ROUTE    := $(FLOW_BLOCK)/route.tcl
+FLOW_ECO      := $(FLOW_BLOCK)/eco.tcl
 FLOW_VIEWS    := $(BUILD)/views
 IMAGE_TOOL    := openroad
 IMAGE_SCALE   := convert
@@ -98,21 +99,32 @@ $(FLOW_OUT)/6_route.odb: override THREADS := 8
 $(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/6_route.sum
 	$(call run_stage,6_route,$(FLOW_OUT)/5_global_route.odb,route)
 
-$(FLOW_OUT)/final.sum: $(FLOW_OUT)/6_route.odb FORCE
-	$(call content_stamp,$(FLOW_OUT)/6_route.def $(FLOW_TECH) $(FLOW_SDC) $(FLOW_COMMON) \
+# The repair reads the routed stage's own extraction.
+$(FLOW_OUT)/7_eco.sum: $(FLOW_OUT)/6_route.odb FORCE
+	$(call content_stamp,$(FLOW_OUT)/6_route.def $(FLOW_OUT)/6_route.spef $(FLOW_TECH) $(FLOW_SDC) \
+	    $(FLOW_COMMON) $(FLOW_CLOCK) $(FLOW_ROUTE) $(FLOW_ECO) flow/lib/eco.tcl flow/lib/report.tcl)
+
+$(FLOW_OUT)/7_eco.odb: override THREADS := 8
+$(FLOW_OUT)/7_eco.odb: export FLOW_SPEF := $(FLOW_OUT)/6_route.spef
+$(FLOW_OUT)/7_eco.odb: $(FLOW_OUT)/7_eco.sum
+	$(call run_stage,7_eco,$(FLOW_OUT)/6_route.odb,eco)
+
+$(FLOW_OUT)/final.sum: $(FLOW_OUT)/7_eco.odb FORCE
+	$(call content_stamp,$(FLOW_OUT)/7_eco.def $(FLOW_TECH) $(FLOW_SDC) $(FLOW_COMMON) \
 	    flow/lib/finish.tcl flow/lib/report.tcl)
 
 $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v $(FLOW_OUT)/final.spef \
 $(FLOW_OUT)/final.sdc $(FLOW_VIEWS)/$(FLOW_DESIGN).lef &: $(FLOW_OUT)/final.sum
-	$(call run_stage,final,$(FLOW_OUT)/6_route.odb,finish)
+	$(call run_stage,final,$(FLOW_OUT)/7_eco.odb,finish)
 
-.PHONY: floorplan pdn place cts global-route route finish
+.PHONY: floorplan pdn place cts global-route route eco finish
 floorplan:    $(FLOW_OUT)/1_floorplan.odb
 pdn:          $(FLOW_OUT)/2_pdn.odb
 place:        $(FLOW_OUT)/3_place.odb
 cts:          $(FLOW_OUT)/4_cts.odb
 global-route: $(FLOW_OUT)/5_global_route.odb
 route:        $(FLOW_OUT)/6_route.odb
+eco:          $(FLOW_OUT)/7_eco.odb
 finish:       $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds
 
 # ----------------------------------------------------------------------------
@@ -206,11 +218,11 @@ check-floorplan-selftest:
 ROUTE_CHECK = python3 scripts/check_route.py --pending signoff/pending --design $(FLOW_DESIGN)
 
 .PHONY: check-route check-route-selftest
-check-route: $(FLOW_OUT)/6_route.odb
-	$(ROUTE_CHECK) --wiring $(FLOW_OUT)/reports/6_route.wiring.rpt --timing $(FLOW_OUT)/reports/6_route.rpt
+check-route: $(FLOW_OUT)/7_eco.odb
+	$(ROUTE_CHECK) --wiring $(FLOW_OUT)/reports/7_eco.wiring.rpt --timing $(FLOW_OUT)/reports/7_eco.rpt
 
-# The case has an unrouted net, two router markers and a setup miss, none of
-# them pending, so the check must refuse it on all three.
+# The case has an unrouted net, two router markers, a setup miss and a slew
+# violator, none of them pending, so the check must refuse it on all four.
 check-route-selftest:
 	@mkdir -p $(FLOW_OUT)
 	@if python3 scripts/check_route.py --pending tests/cases/route_open.pending --design $(FLOW_DESIGN) \
@@ -218,7 +230,7 @@ check-route-selftest:
 	        > $(FLOW_OUT)/route_selftest.out 2>&1; then \
 	    echo "check_route passed a bad case"; exit 1; \
 	fi
-	@for miss in "unrouted nets" "router violations" "setup slack"; do \
+	@for miss in "unrouted nets" "router violations" "setup slack" "electrical violators"; do \
 	    grep -q "FAIL.*$$miss" $(FLOW_OUT)/route_selftest.out \
 	        || { cat $(FLOW_OUT)/route_selftest.out; echo "check_route missed: $$miss"; exit 1; }; \
 	done

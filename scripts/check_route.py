@@ -43,6 +43,21 @@ def read_timing(path):
     return slacks
 
 
+def read_electrical(path):
+    # Violators listed under the max slew, capacitance and fanout headings
+    text = Path(path).read_text()
+    pins = []
+    heading = None
+    for line in text.splitlines():
+        if re.match(r"^max (slew|capacitance|fanout)$", line):
+            heading = line.split()[1]
+        elif heading and line.endswith("(VIOLATED)"):
+            pins.append(f"{line.split()[0]} ({heading})")
+        elif heading and line and not line.startswith(("Pin", "-", " ")) and "VIOLATED" not in line:
+            heading = None
+    return pins
+
+
 def main():
     parser = argparse.ArgumentParser(description="Fail on routing or slack misses that are not pending.")
     parser.add_argument("--wiring", required=True, help="unrouted nets and router violations")
@@ -55,6 +70,7 @@ def main():
         pending = read_pending(args.pending, args.design)
         wiring = read_wiring(args.wiring)
         slacks = read_timing(args.timing)
+        electrical = read_electrical(args.timing)
     except (OSError, ValueError) as error:
         print(f"check_route: cannot run: {error}")
         return 1
@@ -62,6 +78,7 @@ def main():
     failures = []
     routing_open = f"{args.design}:routing" in pending
     slack_open = f"{args.design}:slack" in pending
+    electrical_open = f"{args.design}:electrical" in pending
 
     if wiring["unrouted"] > 0 and not routing_open:
         names = ", ".join(wiring["nets"][:5])
@@ -71,9 +88,12 @@ def main():
     for side, check in (("max", "setup"), ("min", "hold")):
         if slacks[side] < 0 and not slack_open:
             failures.append(f"{check} slack {slacks[side]:+.1f} ps")
+    if electrical and not electrical_open:
+        failures.append(f"{len(electrical)} electrical violators ({', '.join(electrical[:3])})")
 
     print(f"check_route: {wiring['unrouted']} unrouted nets, {wiring['violations']} router violations, "
-          f"setup {slacks['max']:+.1f} ps, hold {slacks['min']:+.1f} ps")
+          f"setup {slacks['max']:+.1f} ps, hold {slacks['min']:+.1f} ps, "
+          f"{len(electrical)} slew, capacitance or fanout violators")
     for failure in failures:
         print(f"check_route: FAIL {failure}, not in {args.pending}")
     if not failures:
