@@ -11,8 +11,8 @@ Lamphuna-MAA Verification Plan
 
 The top-level testbench ``maa_tb`` drives ``lamphuna_maa`` at its ports only,
 with ``BANKS`` at its default of 8. It is written from the block
-specification and the port behaviour document. Every check is made at the
-ports, and no run looks inside the design.
+specification and the port behaviour document. Every check of the sign-off
+runs is made at the ports, and none of them looks inside the design.
 
 ``clk`` takes its period from ``+period_ns``, and ``tick_clk`` runs at 10 ns
 with a random phase. Inputs change 1 ps after the falling edge of ``clk`` and
@@ -29,9 +29,17 @@ File                        Contents
 ==========================  ===================================================
 ``tb/maa_tb_pkg.sv``        packet and reply formats, register map and clamps
 ``tb/maa_tb.sv``            clocks, drivers, monitors, scoreboard and runs
+``tb/maa_macro_check.sv``   macro pin check, compiled by ``make sim`` only
 ``tb/tb.mk``                Verilator build and the run list (``make sim``)
 ``tests/cases/*.case``      directed cases, format in their README
 ==========================  ===================================================
+
+The macro pin check is bound to every pending, NACK and context data macro
+and to the reply queue macro. It fails a run in which a macro is read or
+written while the bench holds the block idle, which the idle run does for its
+three idle periods of 3,000 cycles. This enforces the idle activity of the
+specification (section 7), which no port shows. The sign-off runs build the
+bench without it, because their bench may not reach inside the design.
 
 2. Scoreboard
 =============
@@ -128,9 +136,12 @@ Run                             Stimulus and checks                             
                                 visit, ``TIMEOUT`` clamped at the longest
                                 interval, the holdoff in every bank with opens in
                                 every cycle delaying the scanner
-``+test=errors``                duplicate open of a live context, a rejected open   R3
+``+test=errors``                duplicate open of a live context, a rejected open   R3, stale
                                 with records around it, reserved kind, empty
-                                masks, stale records, unmapped addresses
+                                masks, stale records, unmapped addresses, eight
+                                copies of a stale ACK and of a stale NACK on
+                                every branch of every bank, met in a coalescer
+                                held by a full completion FIFO
 ``+test=config``                defaults, every clamp, read-only writes, read       registers
                                 order, mixed packets at one a cycle, ``TIME``,
                                 counters at rest and during traffic, reset
@@ -200,9 +211,15 @@ The following is not covered by the bench.
 - The full-length clamped ``TIMEOUT`` in the sign-off runs, which carry the
   clamp read-back and a scaled timeout at the longest interval.
 - Records sent before their open, whose outcome is free.
-- Whether a repeated record that meets its entry in the coalescer counts as
-  stale. The specification leaves this open, so ``STALE`` is checked as a
-  range wherever a record repeats a branch.
+- Whether a repeated record of an open context that meets its entry in the
+  coalescer counts as stale. The specification leaves this open, so
+  ``STALE`` is checked as a range wherever such a record repeats a branch.
+  Repeated records of a closed context are each counted, and the errors run
+  checks that count exactly.
+- A core reset of the first stage of the timer's Gray synchronizer. The core
+  time cannot advance in the first four cycles after a core reset, and by
+  then both stages hold the timer's count, so no port shows whether that
+  stage was reset.
 - The hazard slots of a scanner operation are reached by timing records
   around a visit predicted from earlier visits. A continuous record stream
   covers the slots behind a retry and an exhausting visit, but the last ACK

@@ -618,6 +618,7 @@ module maa_tb;
   logic [45:0] watch_reply = '0;
   bit          watch_armed = 1'b0;
   int          watch_seen_cycle = -1;
+  logic [31:0] stale_seen = '0;
   bit          capture_enable = 1'b0;
   logic [45:0] captured_replies [$];
   logic [95:0] captured_replicates [$];
@@ -651,6 +652,8 @@ module maa_tb;
       captured_replies.push_back(word);
       captured_reply_cycle.push_back(cycle);
     end
+    if (kind == REPLY_READ && word[43:32] == REG_STALE)
+      stale_seen = word[31:0];
     if (!model_enable)
       return;
     case (kind)
@@ -1334,6 +1337,15 @@ module maa_tb;
   // ==========================================================================
   // Idle and first transfer (R4)
   // ==========================================================================
+  // Read by the macro pin check, which only the make runs compile
+  bit macro_quiet = 1'b0;
+
+  task automatic idle_period(int cycles);
+    macro_quiet = 1'b1;
+    wait_cycles(cycles);
+    macro_quiet = 1'b0;
+  endtask
+
   task automatic first_cycle_open(int id, int port, int sequence_number);
     logic [63:0] mask = 64'h0000_0000_0000_F000;
     @(negedge clk);
@@ -1364,13 +1376,13 @@ module maa_tb;
     drain();
 
     $display("FIGURE idle_start_ns %0d", int'($realtime));
-    wait_cycles(3000);
+    idle_period(3000);
     $display("FIGURE idle_end_ns %0d", int'($realtime));
     first_cycle_open(37, 21, 16'h5A5A);
     drain();
 
     // A read and stale records in the first cycle
-    wait_cycles(3000);
+    idle_period(3000);
     @(negedge clk);
     send_request(read_packet(REG_ID));
     for (int lane = 0; lane < LANES; lane++)
@@ -1382,7 +1394,7 @@ module maa_tb;
     drain();
 
     // An open alone, with its record later
-    wait_cycles(3000);
+    idle_period(3000);
     first_cycle_open(38, 3, 4);
     drain();
     check_counters();
@@ -1598,6 +1610,57 @@ module maa_tb;
   // ==========================================================================
   // Errors, duplicate opens (R3) and stale records
   // ==========================================================================
+  // Empty opens to one bank with reply_ready low, until the request port
+  // stops taking them. The bank's completion FIFO is then full, so the bank
+  // issues nothing and its coalescer holds every record that reaches it.
+  task automatic hold_bank(int bank);
+    int opens = 0;
+    int start = cycle;
+    reply_ready_mode = 0;
+    while (cycle - start < 40) begin
+      @(negedge clk);
+      if (request_queue.size() == 0) begin
+        send_request(open_packet(bank + BANKS * (112 + opens % 16), 64'h0, opens % 64, opens));
+        opens++;
+        start = cycle;
+      end
+      if (opens > 200) begin
+        fail($sformatf("bank %0d still takes opens with the reply path stalled", bank));
+        break;
+      end
+    end
+  endtask
+
+  // Copies of one stale record meet in the coalescer, and every copy counts
+  localparam int STALE_COPIES = 8;
+
+  task automatic stale_copies(int bank, bit nack);
+    int          id = bank + BANKS * (96 + int'(nack));
+    int          sequence_number = 16'h5A00 + bank;
+    int          expected = STALE_COPIES * 64;
+    logic [31:0] counted;
+
+    read_register(REG_STALE);
+    drain();
+    counted = stale_seen;
+
+    hold_bank(bank);
+    for (int copy = 0; copy < STALE_COPIES; copy++)
+      for (int branch = 0; branch < 64; branch++)
+        send_record(branch % LANES, record_word(id, (branch + copy) % 64, sequence_number, nack));
+    wait_cycles(200);
+    reply_ready_mode = 1;
+    drain();
+
+    // The bank passes its stale records to the counter one a cycle
+    wait_cycles(expected + 100);
+    read_register(REG_STALE);
+    drain();
+    if (stale_seen - counted != 32'(expected))
+      fail($sformatf("bank %0d: %0d copies of a stale record (NACK %0d) on every branch counted as %0d", bank,
+                     STALE_COPIES, nack, stale_seen - counted));
+  endtask
+
   task automatic test_errors();
     configure(64, 32767, 32767, 3);
 
@@ -1708,6 +1771,13 @@ module maa_tb;
     read_register(12'h01C);
     read_register(12'hFFF);
     read_register(REG_ID);
+    check_counters();
+
+    // Repeated stale records in every bank and on every branch
+    for (int bank = 0; bank < BANKS; bank++) begin
+      stale_copies(bank, 1'b0);
+      stale_copies(bank, 1'b1);
+    end
     check_counters();
   endtask
 

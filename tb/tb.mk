@@ -13,6 +13,10 @@ TB_MODELS    := $(if $(wildcard rtl/models.f),,$(wildcard rtl/models/*.sv) tb/mo
 TB_PERIOD    := 0.714
 TB_THREADS   := 4
 
+# Bound at the macro pins, so kept out of the sign-off runs, whose bench
+# drives the ports alone
+TB_CHECKS    := tb/maa_macro_check.sv
+
 # One word a run, plusargs joined by commas
 TB_RUNS      := test=workload test=latency test=idle test=resets test=backpressure \
                 test=timeout test=errors test=config test=pipeline test=directed \
@@ -29,10 +33,10 @@ TB_BINARY    := $(TB_BUILD)/obj/V$(TB_TOP)
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
-$(TB_BINARY): $(TB_FILES) $(TB_RTL_LISTS) $(TB_MODELS) $(shell cat $(TB_RTL_LISTS) 2>/dev/null)
+$(TB_BINARY): $(TB_FILES) $(TB_CHECKS) $(TB_RTL_LISTS) $(TB_MODELS) $(shell cat $(TB_RTL_LISTS) 2>/dev/null)
 	@mkdir -p $(TB_BUILD)
 	verilator --binary --timing -j $(TB_THREADS) --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
-	    --top-module $(TB_TOP) -Mdir $(TB_BUILD)/obj $(addprefix -f ,$(TB_RTL_LISTS)) $(TB_MODELS) $(TB_FILES) \
+	    --top-module $(TB_TOP) -Mdir $(TB_BUILD)/obj $(addprefix -f ,$(TB_RTL_LISTS)) $(TB_MODELS) $(TB_FILES) $(TB_CHECKS) \
 	    > $(TB_BUILD)/build.log 2>&1 || (tail -40 $(TB_BUILD)/build.log; exit 1)
 
 .PHONY: sim-build
