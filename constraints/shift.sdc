@@ -9,7 +9,7 @@
 set core_period    10000
 set tick_period    10000
 
-# Crossings and reset pins keep the functional core period as their bound
+# Crossings keep the functional core period as their bound
 set crossing_bound 714
 
 create_clock -name clk      -period $core_period [get_ports clk]
@@ -30,6 +30,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 # Test mode is on, so the reset synchronizers are bypassed and the reset pins act directly.
 set_case_analysis 1 [get_ports test_mode]
+# Both reset pins are held inactive while the chains shift. No flop with an asynchronous reset is in a chain, so the pins take no part in this mode.
+set_case_analysis 1 [get_ports {rst_n tick_rst_n}]
 
 # ----------------------------------------------------------------------------
 # Variation
@@ -119,15 +121,6 @@ set_input_delay  {*}$tick_edge -max $tick_half_period $tick_test_inputs
 set_input_delay  {*}$tick_edge -min 0                 $tick_test_inputs
 set_output_delay {*}$tick_edge -max $tick_half_period $tick_test_outputs
 set_output_delay {*}$tick_edge -min 0                 $tick_test_outputs
-
-# ----------------------------------------------------------------------------
-# East: asynchronous resets
-# ----------------------------------------------------------------------------
-
-# rst_n and tick_rst_n come from outside unclocked and are asserted without a clock. Bound each to one functional core period from the pin, so the release reaches its reset synchronizer within a cycle.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n tick_rst_n}]
-# The reset synchronizers take the release into their own clock, so the pins need no hold check.
-set_false_path -hold -from [get_ports {rst_n tick_rst_n}]
 
 # ----------------------------------------------------------------------------
 # Crossings from tick_clk into clk

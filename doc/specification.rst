@@ -408,8 +408,16 @@ asynchronous. ``clk`` must be faster than ``tick_clk``.
 Mode       clk       tick_clk   Held
 =========  ========  =========  ===========================================
 func       714 ps    10 ns      ``scan_en`` = 0, ``test_mode`` = 0
-shift      10 ns     10 ns      ``scan_en`` = 1, ``test_mode`` = 1
+shift      10 ns     10 ns      ``scan_en`` = 1, ``test_mode`` = 1,
+                                ``rst_n`` = 1, ``tick_rst_n`` = 1
 =========  ========  =========  ===========================================
+
+The reset pins are held inactive in shift mode, because no flop with an
+asynchronous reset is in a scan chain. With ``test_mode`` at 1 the reset
+pins bypass their synchronizers and reach every asynchronous pin directly.
+That path is not timed in either mode. On the layout of commit fa57e34 it
+reads 720 ps from ``rst_n`` to the farthest pin at SS, which a tester must
+allow for between a reset release and the first capture.
 
 The only crossings are the Gray-coded timer count (``tick_clk`` to ``clk``),
 the timer's reset state (``tick_clk`` to ``clk``) and the two asynchronous

@@ -84,7 +84,7 @@ reason = "timer reset pin, asserted asynchronously and released through its rese
 scheme = "other"
 from = ["rst_n", "tick_rst_n"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers so that the tester drives the resets, and both pins are held inactive while chains shift"
+reason = "test_mode bypasses the reset synchronizers so that the tester drives the resets; shift mode holds both pins inactive by case analysis, since no flop with an asynchronous reset is in a chain"
 
 # ----------------------------------------------------------------------------
 # Power

@@ -32,95 +32,93 @@ report_worst_slack -min -digits 1
 # ----------------------------------------------------------------------------
 
 # Every cell placed so far is locked, so that legalization moves only the
-# cells that repair adds or resizes, and the wires of the rest stay valid.
-set masters_before [dict create]
+# cells that repair adds, resizes or moves, and the wires of the rest stay.
+set cells_before [dict create]
 foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-if {$violators_before > 0} {
-    remove_fillers
-    global_route -start_incremental
+remove_fillers
+global_route -start_incremental
 
-    unset_case_analysis [get_ports $scan_enable_port]
-    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
-    # A repaired net can speed up a short scan path. Such an end gets a
-    # buffer ahead of its pin, one a round, since a general hold repair here
-    # pads thousands of ends that already meet the margin.
-    set hold_buffer [lindex $::tech(hold_buffers) 0]
-    for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
-        set hold_ends [find_timing_paths -path_delay min -slack_max $eco_hold_margin \
-                           -group_path_count 1000 -endpoint_path_count 1]
-        if {[llength $hold_ends] == 0} {
-            break
-        }
-        foreach end $hold_ends {
-            set pin [get_property $end endpoint]
-            puts "eco: hold [format %.1f [get_property $end slack]] ps at [get_full_name $pin], buffered"
-            insert_buffer -buffer_cell $hold_buffer -load_pins $pin \
-                -buffer_name eco_hold_$round -net_name eco_hold_$round
-        }
+# A repaired net can speed up a short scan path. Such an end gets a buffer
+# ahead of its pin, one a round, since a general hold repair here pads
+# thousands of ends that already meet the margin.
+set hold_buffer [lindex $::tech(hold_buffers) 0]
+for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
+    set hold_ends [find_timing_paths -path_delay min -slack_max $eco_hold_margin \
+                       -group_path_count 1000 -endpoint_path_count 1]
+    if {[llength $hold_ends] == 0} {
+        break
     }
-    set_case_analysis 0 [get_ports $scan_enable_port]
-
-    set changed {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $masters_before $name]
-            || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-            lappend changed $inst
-        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
+    foreach end $hold_ends {
+        set pin [get_property $end endpoint]
+        puts "eco: hold [format %.1f [get_property $end slack]] ps at [get_full_name $pin], buffered"
+        insert_buffer -buffer_cell $hold_buffer -load_pins $pin \
+            -buffer_name eco_hold_$round -net_name eco_hold_$round
     }
-    puts "eco: [llength $changed] cells added or resized"
-
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $masters_before [$inst getName]]} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-    check_placement -verbose
-
-    # Wires of every net on a changed cell are redrawn from new guides.
-    set touched [dict create]
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-                continue
-            }
-            dict set touched [$net getName] $net
-        }
-    }
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "eco: [dict size $touched] nets rerouted"
-
-    global_connect
-    global_route -end_incremental -verbose
-
-    set fill_masters {}
-    foreach master $::tech(fill_cells) {
-        foreach suffix {R L SL} {
-            set name [regsub {_R$} $master _$suffix]
-            if {[[ord::get_db] findMaster $name] ne "NULL"} {
-                lappend fill_masters $name
-            }
-        }
-    }
-    filler_placement $fill_masters
-    global_connect
-    check_placement -verbose
-
-    detailed_route -output_drc $report_dir.drc.rpt -verbose 1
 }
+set_case_analysis 0 [get_ports $scan_enable_port]
+
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now  [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+puts "eco: [llength $changed] cells added, resized or moved"
+
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $cells_before [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+
+# Wires of every net on a changed cell are drawn again from new guides.
+set touched [dict create]
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets routed again"
+
+global_connect
+global_route -end_incremental -verbose
+
+set fill_masters {}
+foreach master $::tech(fill_cells) {
+    foreach suffix {R L SL} {
+        set name [regsub {_R$} $master _$suffix]
+        if {[[ord::get_db] findMaster $name] ne "NULL"} {
+            lappend fill_masters $name
+        }
+    }
+}
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+detailed_route -output_drc $report_dir.drc.rpt -verbose 1
 
 # ----------------------------------------------------------------------------
 # Wiring and markers
