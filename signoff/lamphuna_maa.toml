@@ -80,12 +80,6 @@ from = ["tick_rst_n"]
 modes = ["func"]
 reason = "timer reset pin, asserted asynchronously and released through its reset synchronizer on tick_clk"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "tick_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers so that the tester drives the resets; shift mode holds both pins inactive by case analysis, since no flop with an asynchronous reset is in a chain"
-
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
