@@ -138,10 +138,12 @@ Run                             Stimulus and checks                             
                                 every cycle delaying the scanner
 ``+test=errors``                duplicate open of a live context, a rejected open   R3, stale
                                 with records around it, reserved kind, empty
-                                masks, stale records, unmapped addresses, eight
-                                copies of a stale ACK and of a stale NACK on
-                                every branch of every bank, met in a coalescer
-                                held by a full completion FIFO
+                                masks, stale records, unmapped addresses, then
+                                in every bank four runs (two of ACKs, two of
+                                NACKs) of seven copies of a stale record on each
+                                branch in turn, met in seven coalescer entries
+                                held by a full completion FIFO, with ``STALE``
+                                checked exactly
 ``+test=config``                defaults, every clamp, read-only writes, read       registers
                                 order, mixed packets at one a cycle, ``TIME``,
                                 counters at rest and during traffic, reset
@@ -216,6 +218,12 @@ The following is not covered by the bench.
   ``STALE`` is checked as a range wherever such a record repeats a branch.
   Repeated records of a closed context are each counted, and the errors run
   checks that count exactly.
+- A repeated record in coalescer entry 7 on most branches. Entry 7 has the
+  highest index, so it can take a repeated record in place of the right
+  entry only when that record should open a new one. A run opens seven
+  entries, so entry 7 is checked on the first branch of a run alone. The
+  entry that a run leaves unused holds the last record placed, so an entry
+  that reads the unused one in place of its own is not always shown.
 - A core reset of the first stage of the timer's Gray synchronizer. The core
   time cannot advance in the first four cycles after a core reset, and by
   then both stages hold the timer's count, so no port shows whether that

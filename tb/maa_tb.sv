@@ -1632,33 +1632,55 @@ module maa_tb;
   endtask
 
   // Copies of one stale record meet in the coalescer, and every copy counts
-  localparam int STALE_COPIES = 8;
+  localparam int STALE_COPIES = 7;
+  localparam int STALE_RUNS   = 4;
 
-  task automatic stale_copies(int bank, bit nack);
-    int          id = bank + BANKS * (96 + int'(nack));
-    int          sequence_number = 16'h5A00 + bank;
-    int          expected = STALE_COPIES * 64;
+  // The coalescer takes no record while all eight entries are in use, so a
+  // run fills seven. The copies of one branch arrive in order on one lane,
+  // and copy k finds k entries taken and lands in the next lower free one. An
+  // entry that misses its own bit then takes a second copy, and the count
+  // falls short. A run allocates seven entries and moves the unused entry
+  // down by one, so the two runs of each kind leave different entries unused.
+  task automatic stale_copies(int bank, bit nack, int first);
+    int id = bank + BANKS * (96 + int'(nack));
+    int sequence_number = 16'h5A00 + bank;
+    int lane = (bank + first) % LANES;
+    int start;
+
+    hold_bank(bank);
+    for (int step = 0; step < 64; step++)
+      for (int copy = 0; copy < STALE_COPIES; copy++)
+        send_record(lane, record_word(id, (first + step) % 64, sequence_number, nack));
+    // Seven entries hold every copy, so a held bank must take them all
+    start = cycle;
+    while (lane_queue[lane].size() != 0 && cycle - start < 4000)
+      @(negedge clk);
+    if (lane_queue[lane].size() != 0)
+      fail($sformatf("bank %0d held %0d stale copies back with seven entries in use", bank,
+                     lane_queue[lane].size()));
+    wait_cycles(20);
+    reply_ready_mode = 1;
+    drain(20000, 40);
+  endtask
+
+  task automatic stale_bank(int bank);
+    int          expected = STALE_RUNS * STALE_COPIES * 64;
     logic [31:0] counted;
 
     read_register(REG_STALE);
     drain();
     counted = stale_seen;
 
-    hold_bank(bank);
-    for (int copy = 0; copy < STALE_COPIES; copy++)
-      for (int branch = 0; branch < 64; branch++)
-        send_record(branch % LANES, record_word(id, (branch + copy) % 64, sequence_number, nack));
-    wait_cycles(200);
-    reply_ready_mode = 1;
-    drain();
+    for (int run = 0; run < STALE_RUNS; run++)
+      stale_copies(bank, run[0], (8 * bank + 21 * run) % 64);
 
     // The bank passes its stale records to the counter one a cycle
-    wait_cycles(expected + 100);
+    wait_cycles(STALE_COPIES * 64 + 100);
     read_register(REG_STALE);
     drain();
     if (stale_seen - counted != 32'(expected))
-      fail($sformatf("bank %0d: %0d copies of a stale record (NACK %0d) on every branch counted as %0d", bank,
-                     STALE_COPIES, nack, stale_seen - counted));
+      fail($sformatf("bank %0d: %0d stale copies on every branch counted as %0d", bank, expected / 64,
+                     stale_seen - counted));
   endtask
 
   task automatic test_errors();
@@ -1774,10 +1796,8 @@ module maa_tb;
     check_counters();
 
     // Repeated stale records in every bank and on every branch
-    for (int bank = 0; bank < BANKS; bank++) begin
-      stale_copies(bank, 1'b0);
-      stale_copies(bank, 1'b1);
-    end
+    for (int bank = 0; bank < BANKS; bank++)
+      stale_bank(bank);
     check_counters();
   endtask
 
