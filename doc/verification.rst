@@ -233,3 +233,23 @@ The following is not covered by the bench.
   covers the slots behind a retry and an exhausting visit, but the last ACK
   exactly one slot behind an exhausting visit is reached only if the
   prediction holds within the spread of the eight contexts.
+
+6. Mutants
+==========
+
+The sign-off command draws 30 mutants over all modules and 20 more in
+control logic, and runs the sign-off runs against each. In run signoff-03b
+(commit 2f52f5b) it caught 28 of 30 and 20 of 20. The two survivors are
+listed below with the reason that no sign-off run catches them.
+
+=======================================  ==============================================
+Survivor                                 Reason
+=======================================  ==============================================
+context macro of bank 6 enabled every    the extra reads change the macro's output only
+cycle (``maa_sram_1rw_128x64``, chip     in cycles where nothing uses it, so no port
+enable)                                  shows it. The macro pin check of ``make sim``
+                                         fails it in the idle run, but the sign-off
+                                         bench may not reach inside the design.
+first stage of the Gray synchronizer     not observable at the ports (section 5)
+never reset (``maa_sync``)
+=======================================  ==============================================
