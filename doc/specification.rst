@@ -19,8 +19,16 @@ context has used its retries, a NACK status goes upstream instead.
 
 The block is one flat level, ``lamphuna_maa``, built on ASAP7 with a core
 clock of 1,400 MHz (714 ps) at SS, 0.63 V, 100 C. Its sizing parameter is
-``BANKS`` (8, with 4 accepted). The context ID selects the bank by its low
+``BANKS``, which may be 4 or 8. The context ID selects the bank by its low
 bits and the row by the rest.
+
+``BANKS`` is 4. The requirements plan 8 banks and accept 4 to 8 after trial
+synthesis, and the value nearest the planned 78,000 instances is taken.
+Synthesis at 8 banks gave 119,777 standard cells (run synth-02 and the
+netlist of signoff-03), and at 4 banks 64,525 (run synth-03), because 28,364
+of the 30,848 flip-flops lie in the banks and coalescers. The RTL is frozen
+at 4 banks. The RTL still builds at 8, but no figure in this document or in
+the run records is claimed for 8 unless its run is named.
 
 The following figures set the size of the block.
 

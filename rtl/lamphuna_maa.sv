@@ -3,7 +3,7 @@
 // ============================================================================
 
 module lamphuna_maa #(
-    parameter  int BANKS     = 8,
+    parameter  int BANKS     = 4,
     localparam int BANK_BITS = $clog2(BANKS),
     localparam int ROW_BITS  = 10 - BANK_BITS
 ) (

@@ -4,7 +4,7 @@
 
 module maa_coalescer #(
     parameter  int BANK_INDEX = 0,
-    parameter  int BANKS      = 8,
+    parameter  int BANKS      = 4,
     localparam int BANK_BITS  = $clog2(BANKS),
     localparam int ROW_BITS   = 10 - BANK_BITS
 ) (

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module maa_config #(
-    parameter int BANKS = 8
+    parameter int BANKS = 4
 ) (
     input  logic             clk,
     input  logic             rst_n,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module maa_crossbar #(
-    parameter  int BANKS     = 8,
+    parameter  int BANKS     = 4,
     localparam int BANK_BITS = $clog2(BANKS)
 ) (
     input  logic                   clk,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module maa_replicate_arbiter #(
-    parameter int BANKS = 8
+    parameter int BANKS = 4
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
