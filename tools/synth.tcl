@@ -2,9 +2,9 @@
 # synth.tcl : gatesyn synthesis of lamphuna_maa at the slow corner
 # ============================================================================
 
-lassign $argv out_dir threads
+lassign $argv out_dir threads tech_file
 set root [file normalize [file join [file dirname [info script]] ..]]
-source [file join $root build tech tech.tcl]
+source $tech_file
 set_thread_count $threads
 
 # ----------------------------------------------------------------------------

@@ -38,7 +38,7 @@ $(SYNTH_DIR)/inputs.sha256: synth-inputs $(TECH_DIR)/tech.tcl
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis inputs changed"; fi
 
 $(SYNTH_DIR)/lamphuna_maa.v: $(SYNTH_DIR)/inputs.sha256
-	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) \
+	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(TECH_DIR)/tech.tcl \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-04[012]|PROOF-001' $(SYNTH_DIR)/synth.log || true
 
