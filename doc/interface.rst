@@ -60,7 +60,8 @@ handshake at the block's port.
    * - Case
      - Outcome
    * - Open and a record for it accepted in the same cycle, or the record later
-     - The record is applied to the new context.
+     - The record is applied to the new context, also when other opens of its
+       bank are queued ahead of the open.
    * - Record accepted before its open
      - Order is free: the record may be applied or dropped as stale. A sender
        must not send a record before its open.
@@ -127,4 +128,5 @@ north    ``reply_*``                                    320 ps
 =======  =============================================  ============
 
 Without contention, a record's reply appears at most 12 cycles after the
-record is accepted.
+record is accepted. The bound with scanner operations or opens ahead of the
+record in its bank is given in the specification, section 5.7.

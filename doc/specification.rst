@@ -161,7 +161,8 @@ Addr    Name               Type  Default  Contents
 ======  =================  ====  =======  =======================================
 0x000   ``ID``             RO    note 1   0x4D41 in [31:16], 0x01 in [15:8],
                                           ``BANKS`` in [7:0]
-0x001   ``SCAN_INTERVAL``  RW    64       ticks between scanner steps, 3 to 256
+0x001   ``SCAN_INTERVAL``  RW    64       ticks between scanner steps, 3 to
+                                          16,384 / rows per bank (note 2)
 0x002   ``TIMEOUT``        RW    1000     ticks, 1 to 32,767
 0x003   ``NACK_HOLDOFF``   RW    100      ticks, 1 to 32,767
 0x004   ``RETRY_LIMIT``    RW    3        retries per context, 0 to 15
@@ -174,6 +175,8 @@ Addr    Name               Type  Default  Contents
 0x013   ``REPLICATIONS``   RO    0        re-replication words sent
 0x014   ``STALE``          RO    0        records dropped as stale
 0x015   ``ERRORS``         RO    0        request error replies sent
+0x016   ``SCAN_OVERRUNS``  RO    0        scanner sweeps that overran their
+                                          slack (section 6.3)
 0x018   ``LANE0_RECORDS``  RO    0        records accepted on lane 0
 0x019   ``LANE1_RECORDS``  RO    0        records accepted on lane 1
 0x01A   ``LANE2_RECORDS``  RO    0        records accepted on lane 2
@@ -181,6 +184,8 @@ Addr    Name               Type  Default  Contents
 ======  =================  ====  =======  =======================================
 
 Note 1: the ID register reads 0x4D410108 at 8 banks and 0x4D410104 at 4.
+
+Note 2: the upper bound is 64 at 4 banks and 128 at 8.
 
 A write outside a register's range is clamped to the nearest end of the range
 (bits above the register's width are ignored first: 9 bits for
@@ -260,8 +265,11 @@ open that follows it (section 5.2).
 -----------------
 
 The context ID selects bank ``ID % BANKS`` and row ``ID / BANKS``. Each bank
-holds the three memories below. At 4 banks each memory is two macros, and
-the top row bit selects the macro.
+holds the three memories below. At 4 banks each memory is two macros, which
+form two macro sets of a pending, a NACK and a context data macro each. Row
+bit 0 (ID bit 2) selects the set, so consecutive contexts of a bank alternate
+sets, and row bits 7:1 address the macro. At 8 banks the row addresses the
+single set directly.
 
 ================  ========================  ======================================
 Memory            Macro                     Row contents
@@ -341,9 +349,10 @@ are listed below.
 Stage  Work
 =====  ==========================================================================
 S0     operation register (kind, row, sequence, masks, port)
-S1     read address to all three macros; row compare with S2 and S3, registered
-S2     read data; bypass select from S3 or S4; zero detect of the selected
-       pending row; sequence check; merge
+S1     read address to the macros of the row's set; row compare with S2 and
+       S3, registered
+S2     read data; one-hot select from S3, S4 or either macro set; zero detect
+       of the selected pending row; sequence check; merge
 S3     write pending and NACK rows; zero detect of the written row; completion,
        duplicate-open and timeout decisions; context data write of an open or a
        scanner operation
@@ -353,15 +362,36 @@ S4     completion entry to the bank's 8-entry completion FIFO; re-replication
 
 A write in S3 lands at the same edge as the read of the operation two behind,
 so an operation in S2 takes its rows from S3 when S3 holds the same row,
-else from S4 when S4 holds it, else from the macros. The row compares are made
-in S1 and registered.
+else from S4 when S4 holds it, else from the macros of its set. The row
+compares and the set are known in S1 and registered as four one-hot selects
+(S3, S4, set 0, set 1), so no set multiplexer sits between the macros and the
+S2 select. The zero detect and the sequence check are made on each set's read
+data before the select.
 
-The context data macro is single-port and is written in S3. The arbiter
-therefore leaves the slot two behind an open empty. The operation one behind
-an open takes the whole context data word (port, sequence, timestamp and retry
-count) from S3, and only when the open in S3 writes it. A rejected open in S3
-passes nothing on. A scanner operation decides in S3, after its rows could be
-bypassed, so the arbiter leaves both slots behind it empty.
+The context data macros are single-port and are written in S3. The operation
+one behind an open takes the whole context data word (port, sequence,
+timestamp and retry count) from S3, and only when the open in S3 writes it. A
+rejected open in S3 passes nothing on. A scanner operation decides in S3,
+after its rows could be bypassed, so the arbiter leaves both slots behind it
+empty.
+
+The slot two behind an open is a relief slot. It is given only to an
+operation on the other macro set, because the open will write its set's
+context data macro in S3 while that operation reads in S1. The arbiter takes
+the oldest such operation in this order:
+
+* the head of the open queue, if its row is on the other set (opens keep
+  their order, so no later open is taken)
+* the held scanner operation, if its row is on the other set
+* the coalescer's update, if its row is on the other set and matches no open
+  in the bank's open queue or in the open being written into the queue in
+  that cycle
+
+The last rule keeps a record from passing its own open. Otherwise the record
+would find the row closed and be dropped as stale. If no operation qualifies,
+the slot stays empty. At 8 banks there is one set, so the slot is always
+empty. In each cycle, each set's context data macro takes the S3 row when S3
+holds an open or a scanner operation on that set, else the S1 row.
 
 A completion is raised only when the pending row selected in S2 was not zero
 and the row written in S3 is zero. A record one cycle behind the completing one
@@ -402,6 +432,27 @@ Cycle  Register that holds the record or its reply
 10     reply arbiter register
 11     reply output register, ``reply_valid`` high
 =====  =============================================================
+
+A scanner operation or an open that is issued in the record's bank from two
+cycles before the update is first offered (cycle 3) until the update issues
+counts as contention. A scanner operation takes its slot and blocks the two
+behind it, so it delays the update by at most 3 cycles. An open takes its
+slot and can close the relief slot behind it to an update on its own set, so
+it delays the update by at most 2 cycles. A lone open delays it by at most 1,
+because the slot one behind an open is always free. The latency is therefore
+at most 11 + 3 x (scanner operations) + 2 x (opens) cycles, which gives the
+following bounds for one operation ahead.
+
+=====================================  ==============
+Ahead of the record in its bank        Latency bound
+=====================================  ==============
+nothing                                11 cycles
+one open (its own included)            12 cycles
+one scanner operation                  14 cycles
+=====================================  ==============
+
+The bounds assume that the record is the only entry of its coalescer and that
+no reply waits for the reply arbiter.
 
 6. Clocks, resets and time
 ==========================
@@ -474,13 +525,27 @@ The scanner makes one step every ``SCAN_INTERVAL`` ticks of core time while
 at least one context is open. A step sends one scanner operation to every
 bank for the same row, and moves to the next row. A step waits until every
 bank has retired the previous step's operation through S4 and emptied its
-re-replication buffer. The interval bounds follow from this. At 3 ticks (42
-cycles at the nominal clocks) scanner operations take at most a tenth of a
-bank's slots, because each one costs three. At 256 ticks a sweep of 128 rows
-takes 32,768 ticks, half the timestamp range, so with ``TIMEOUT`` and
-``NACK_HOLDOFF`` at most 32,767 every timed-out context is seen before its age
-wraps. At 4 banks a sweep has 256 rows, so an interval above 128 can miss a
-timeout by up to one wrap of the time. This is a limit of the 4-bank size.
+re-replication buffer, which in practice means waiting on
+``replicate_ready``. A sweep is the run of steps from row 0 to the last row
+of a bank.
+
+The interval bounds follow from this. At 3 ticks (42 cycles at the nominal
+clocks) scanner operations take at most a tenth of a bank's slots, because
+each one costs three. The upper bound is 16,384 ticks divided by the rows per
+bank (64 at 4 banks, 128 at 8), so a sweep without waits takes at most
+16,384 ticks, a quarter of the timestamp range. ``TIMEOUT`` and
+``NACK_HOLDOFF`` are at most 32,767, so a context is seen timed out before its
+age wraps as long as the gap between two visits is at most 32,768 ticks. The
+other 16,384 ticks are left as slack for steps that wait on the banks.
+
+The wait of a step is the number of ticks of core time that pass after its
+interval has elapsed and before the step is taken. The slack of a sweep is
+32,768 - rows per bank x ``SCAN_INTERVAL`` ticks, with the interval in force.
+When the waits of the steps of one sweep add up to more than its slack,
+``SCAN_OVERRUNS`` counts the sweep once, a few cycles after the tick that
+crossed the slack. The sum restarts at zero with the step of the last row.
+In a sweep that overran, a timeout can be missed by up to one wrap of the
+time.
 
 7. Clock gating
 ===============
@@ -502,15 +567,15 @@ test enable of every gate is ``scan_en``.
 The units map onto modules as follows, one module per file in rtl/.
 
 ===========================  ==========================  ==============
-Unit                         Module                      Count (8 banks)
+Unit                         Module                      Count (4 banks)
 ===========================  ==========================  ==============
 top level                    ``lamphuna_maa``            1
 request ingress              ``maa_ingress``             1
 configuration and counters   ``maa_config``              1
 lane port and FIFO           ``maa_lane``                4
 lane-to-bank crossbar        ``maa_crossbar``            1
-coalescer and lane FIFOs     ``maa_coalescer``           8
-bank pipeline and macros     ``maa_bank``                8
+coalescer and lane FIFOs     ``maa_coalescer``           4
+bank pipeline and macros     ``maa_bank``                4
 timeout scanner              ``maa_scanner``             1
 timer and core time          ``maa_timer``               1
 reply arbiter and queue      ``maa_reply_arbiter``       1
@@ -571,9 +636,21 @@ returns one credit pulse per lane FIFO entry released (``credit_return``
 8.3 RTL freeze
 --------------
 
-The RTL is frozen at commit 671d763, the last change to rtl/. Every later
-change to it needs a reason from a sign-off report, a review or a failing
-test, and is recorded with that reason in its commit.
+The RTL is frozen at commit 5313666, which set ``BANKS`` to 4 (section 1).
+Every later change to it needs a reason from a sign-off report, a review or
+a failing test, and is recorded with that reason in its commit. The changes
+after the freeze are listed below.
+
+=============================================  ==============================
+Change                                         Reason
+=============================================  ==============================
+macro set chosen by row bit 0, set select as   review R15 (4-bank slots)
+a one-hot input of the S2 select
+relief slot two behind an open, closed to an   review R15 and R16
+update whose open is queued
+``SCAN_INTERVAL`` bound of 16,384 / rows and   review R18
+the ``SCAN_OVERRUNS`` counter
+=============================================  ==============================
 
 8.4 Scan
 --------
@@ -603,14 +680,23 @@ Model              Size                                         States       Run
 =================  ===========================================  ===========  ========
 context messages   2 branches, 2 sequences, retry limit 1,      39,839       2 s
                    2 clients sharing one ID
-bank, one row      1 row, 2 branches, 2 sequences, 3 held       4,141,965    47 s
-bank, two rows     2 rows, 1 branch, 2 sequences, 3 held        6,472,149    65 s
-bank, 2 x 2        2 rows, 2 branches, 1 sequence, 2 held       2,515,605    25 s
+bank, one row      1 row, 2 branches, 2 sequences, 3 held,      4,164,517    40 s
+                   open queue 1
+bank, two rows     2 rows, 1 branch, 2 sequences, 3 held,       11,528,258   99 s
+                   open queue 2
+bank, 2 x 2        2 rows, 2 branches, 1 sequence, 2 held,      4,559,730    41 s
+                   open queue 1
+bank, relief       2 rows, 1 branch, 1 sequence, 4 held,        7,301,866    41 s
+                   open queue 2
 =================  ===========================================  ===========  ========
 
 "Held" is the number of inputs and operations that the bank may hold at once,
 from the open queue and the coalescer to S4. Replies waiting in the
-completion FIFO are not counted. No error is found in either model.
+completion FIFO are not counted. The bank model numbers its rows, and row
+bit 0 selects the macro set as at 4 banks, so the two rows of a run lie on
+different sets. The relief size is the smallest at which a record can meet
+the relief slot with its own open queued behind another open. No error is
+found in either model.
 
 9.2 Context messages
 --------------------
@@ -635,16 +721,19 @@ ID.
 -----------------
 
 The bank model steps one bank's pipeline cycle by cycle, with the open queue
-(1 entry), the coalescer (2 entries, with the ACK-wins merge), S0 to S4, the
-completion FIFO, the 1-entry re-replication buffer, the scanner handshake,
-and the pending, NACK and context rows. Only the stalls and bypasses of
-section 5.5 are modelled. Each operation is also applied, in issue order, to
-a reference copy of the rows. Every row written in S3, and every reply and
-re-replication decided there, must equal the reference. A row may be opened
-only after its previous context was closed, and closed once. The completion
-FIFO and the re-replication buffer must never overflow, the context data
-macro is never read and written in one cycle, and an input that waits while
-no reply or re-replication is held must issue within 5 cycles.
+(1 or 2 entries), the coalescer (2 entries, with the ACK-wins merge), S0 to
+S4, the completion FIFO, the 1-entry re-replication buffer, the scanner
+handshake, the two macro sets, and the pending, NACK and context rows. Only
+the stalls, bypasses and the relief slot of section 5.5 are modelled. Each
+operation is also applied, in issue order, to a reference copy of the rows.
+Every row written in S3, and every reply and re-replication decided there,
+must equal the reference. A row may be opened only after its previous
+context was closed, and closed once. A record may arrive as soon as its open
+is in the open queue, and it must never be dropped as stale while its own
+open still waits there. The completion FIFO and the re-replication buffer
+must never overflow, the context data macro of a set is never read and
+written in one cycle, and an input that waits while no reply or
+re-replication is held must issue within 5 cycles.
 
 The completion FIFO has 3 entries in the model. Three operations of one row
 must be in flight together for S2 to find the row in both S3 and S4, and
@@ -659,8 +748,13 @@ The bank model leaves out the following:
 * the timestamp and port, which travel in the context word with the
   sequence and the retry count
 * the init sweep, the lane FIFOs, the crossbar and the ingress credits
-* records for rows that the reference holds closed when they arrive (they
-  can still reach a closed row after waiting)
+* records for rows that the reference holds closed and that have no open
+  queued when they arrive (they can still reach a closed row after waiting)
+* the compare of the update's row with the open being written into the open
+  queue, because the model's open enters the queue when it arrives, which is
+  no later than the coalescer can offer its records
+* two rows of one macro set, since every run with two rows has one row per
+  set (a relief run with three rows did not finish within five minutes)
 * a run with two rows, two branches and three operations held at once, which
   did not finish within five minutes
 
@@ -690,10 +784,18 @@ No  Finding or decision
 5   The S2 select takes S3 before S4. Taking S4 first, dropping the S4
     bypass, bypassing a different row, or issuing one slot behind a scanner
     operation each writes a wrong row (section 9.5).
+6   An update in the relief slot can pass its own open. An open of a row on
+    set 0 is in S1, the head of the open queue is another open on set 0,
+    and the open of a set 1 row waits behind it with its record already in
+    the coalescer. The update would issue first, find the row closed and be
+    dropped as stale. The update therefore takes the relief slot only when
+    no open of its row is queued. At 4 banks the case is, in bank 0, opens
+    of IDs 0, 8, 16 and 4 in consecutive cycles with the ACK of ID 4
+    accepted with its open, which must complete ID 4 with no stale record.
 ==  ======================================================================
 
-Each finding has a directed case: ``model_reuse_same_sequence`` (1),
-``model_open_behind_close`` (2), ``model_record_with_open`` (3) and
+Findings 1, 2, 3 and 5 have directed cases: ``model_reuse_same_sequence``
+(1), ``model_open_behind_close`` (2), ``model_record_with_open`` (3) and
 ``model_three_updates_one_row`` (5).
 
 9.5 Model faults
@@ -709,7 +811,8 @@ no S4 bypass                                     one row      pending row differ
 S4 selected before S3                            one row      pending row differs from reference
 S4 bypass of any row                             two rows     pending row differs from reference
 operation one behind a scanner operation         one row      reply differs from reference
-no empty slot two behind an open                 one row      context data read and written
+relief slot given to an operation on any set     relief       context data read and written
+relief slot without the open queue compare       relief       record issued ahead of its own open
 no completion FIFO reservation                   one row      completion FIFO overflow
 completion without the selected row open         one row      read of a closed row's context
 no context word bypass from an open in S3        one row      read of a closed row's context

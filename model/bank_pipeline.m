@@ -7,21 +7,24 @@
 -- ----------------------------------------------------------------------------
 
 -- The model is checked at several sizes, each made by replacing the first
--- four constants below.
+-- five constants below.
 const
   ROW_COUNT        : 2;
   BRANCH_COUNT     : 2;
   SEQUENCE_COUNT   : 2;
-  RETRY_LIMIT      : 1;
+  WORK_LIMIT       : 3;
   OPEN_DEPTH       : 1;
+  RETRY_LIMIT      : 1;
   COALESCER_DEPTH  : 2;
   FIFO_DEPTH       : 3;
   STAGE_COUNT      : 5;
   STALL_LIMIT      : 5;
-  WORK_LIMIT       : 3;
 
+-- Rows are numbered, not symmetric, because the low bit of the row selects
+-- the macro set as at 4 banks.
 type
-  Row       : scalarset(ROW_COUNT);
+  Row       : 0..ROW_COUNT - 1;
+  MacroSet  : 0..1;
   Branch    : scalarset(BRANCH_COUNT);
   Sequence  : scalarset(SEQUENCE_COUNT);
   Retry     : 0..RETRY_LIMIT;
@@ -145,6 +148,11 @@ begin
   return m;
 end;
 
+function setOf(r: Row): MacroSet;
+begin
+  return r % 2;
+end;
+
 function sameReply(a: Reply; b: Reply): boolean;
 begin
   if a.kind != b.kind | a.row != b.row | a.sequence != b.sequence then
@@ -191,6 +199,12 @@ begin
     end;
 
   case UPDATE:
+    -- a record dropped here while its own open still waits was overtaken
+    if !(open & state.context.sequence = op.sequence) then
+      assert !(exists i: 0..OPEN_DEPTH - 1 do
+                 i < openCount & openQueue[i].row = op.row & openQueue[i].sequence = op.sequence
+               end) "record issued ahead of its own open";
+    end;
     if open & state.context.sequence = op.sequence then
       for b: Branch do
         state.pending[b] := state.pending[b] & !op.ack[b];
@@ -251,13 +265,35 @@ begin
   return n;
 end;
 
--- The slot two behind an open and both slots behind a scanner operation
--- stay empty.
+-- Both slots behind a scanner operation stay empty.
 function slotFree(): boolean;
 begin
-  return !(busy[1] & stage[1].kind = OPEN)
-       & !(busy[0] & stage[0].kind = SCAN)
+  return !(busy[0] & stage[0].kind = SCAN)
        & !(busy[1] & stage[1].kind = SCAN);
+end;
+
+-- The slot two behind an open takes only an operation on the other macro
+-- set, and an update only when no open of its row is queued.
+function reliefSlot(): boolean;
+begin
+  return busy[1] & stage[1].kind = OPEN;
+end;
+
+function mayTake(r: Row): boolean;
+begin
+  return !reliefSlot() | setOf(r) != setOf(stage[1].row);
+end;
+
+function openQueued(r: Row): boolean;
+begin
+  return exists i: 0..OPEN_DEPTH - 1 do i < openCount & openQueue[i].row = r end;
+end;
+
+function copiesQueued(r: Row): boolean;
+begin
+  return exists i: 0..OPEN_DEPTH - 1 do
+           i < openCount & openQueue[i].row = r & !isZero(openQueue[i].mask)
+         end;
 end;
 
 -- Every operation can raise a reply, so every one reserves an entry.
@@ -273,7 +309,7 @@ begin
     return false;
   end;
 
-  if openCount > 0 then
+  if openCount > 0 & mayTake(openQueue[0].row) then
     op.kind := OPEN;
     op.row := openQueue[0].row;
     op.sequence := openQueue[0].sequence;
@@ -288,7 +324,7 @@ begin
     return true;
   end;
 
-  if scanHeld then
+  if scanHeld & mayTake(scanRow) then
     op.kind := SCAN;
     op.row := scanRow;
     op.expired := scanExpired;
@@ -298,7 +334,8 @@ begin
     return true;
   end;
 
-  if coalescerCount > 0 then
+  if coalescerCount > 0 & mayTake(coalescer[0].row)
+     & !(reliefSlot() & openQueued(coalescer[0].row)) then
     op.kind := UPDATE;
     op.row := coalescer[0].row;
     op.sequence := coalescer[0].sequence;
@@ -529,7 +566,8 @@ begin
     next[4] := stage[3];
     stageThree(next[4]);
     if next[4].writesContext then
-      assert !busy[1] "context data port written and read in one cycle";
+      assert !(busy[1] & setOf(stage[1].row) = setOf(stage[3].row)
+               & (stage[1].kind = UPDATE | stage[1].kind = SCAN)) "context data port written and read in one cycle";
     end;
 
     write := memory[stage[3].row];
@@ -646,11 +684,13 @@ ruleset row: Row; sequence: Sequence; branch: Branch; choice: 0..2 do
   end;
 end;
 
--- Records come only for rows that the reference holds open, as a branch
--- answers only a copy that it was sent. They can still reach a closed row.
+-- Records come only for rows that the reference holds open or that have an
+-- open queued, as a branch answers only a copy that it was sent, and the
+-- copies go out when the open is accepted. A record can still reach a
+-- closed row.
 ruleset row: Row; sequence: Sequence; branch: Branch; isNack: boolean do
   rule "record arrives"
-    !isZero(reference[row].pending)
+    (!isZero(reference[row].pending) | copiesQueued(row))
     & (work() < WORK_LIMIT & coalescerCount < COALESCER_DEPTH
        | exists i: 0..COALESCER_DEPTH - 1 do
            i < coalescerCount & coalescer[i].row = row & coalescer[i].sequence = sequence

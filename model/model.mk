@@ -7,11 +7,13 @@ MODEL_THREADS  := 4
 RUMUR          := rumur --threads $(MODEL_THREADS) --colour off
 MODEL_CC       := cc -std=c11 -O2 -mcx16
 
-# Bank pipeline sizes: rows, branches, sequences, operations and inputs held
-BANK_SIZES     := same_row two_rows two_by_two
-same_row_SIZE   := 1 2 2 3
-two_rows_SIZE   := 2 1 2 3
-two_by_two_SIZE := 2 2 1 2
+# Bank pipeline sizes: rows, branches, sequences, operations and inputs
+# held, open queue entries
+BANK_SIZES      := same_row two_rows two_by_two relief
+same_row_SIZE   := 1 2 2 3 1
+two_rows_SIZE   := 2 1 2 3 2
+two_by_two_SIZE := 2 2 1 2 1
+relief_SIZE     := 2 1 1 4 2
 
 .PHONY: model model-context model-bank model-reference
 
@@ -46,6 +48,7 @@ $(MODEL_BUILD)/bank_%: model/bank_pipeline.m
 	    -e "s/^  BRANCH_COUNT  *: .*/  BRANCH_COUNT     : $$2;/" \
 	    -e "s/^  SEQUENCE_COUNT  *: .*/  SEQUENCE_COUNT   : $$3;/" \
 	    -e "s/^  WORK_LIMIT  *: .*/  WORK_LIMIT       : $$4;/" \
+	    -e "s/^  OPEN_DEPTH  *: .*/  OPEN_DEPTH       : $$5;/" \
 	    model/bank_pipeline.m > $@.m
 	$(RUMUR) $@.m --output $@.c
 	$(MODEL_CC) -o $@ $@.c -lpthread

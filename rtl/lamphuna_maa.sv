@@ -94,6 +94,7 @@ module lamphuna_maa #(
     logic [BANKS-1:0]    scan_idle;
     logic                scan_valid;
     logic [ROW_BITS-1:0] scan_row;
+    logic                scan_overrun;
 
     maa_timer timer (
         .tick_clk   (tick_clk),
@@ -115,7 +116,8 @@ module lamphuna_maa #(
         .contexts_open (contexts_open),
         .scan_idle     (scan_idle),
         .scan_valid    (scan_valid),
-        .scan_row      (scan_row)
+        .scan_row      (scan_row),
+        .scan_overrun  (scan_overrun)
     );
 
     // ------------------------------------------------------------------------
@@ -187,6 +189,7 @@ module lamphuna_maa #(
         .nack_sent        (nack_sent),
         .error_sent       (error_sent),
         .replication_sent (replication_sent),
+        .scan_overrun     (scan_overrun),
         .stale_record     (stale_record),
         .context_opened   (context_opened),
         .context_closed   (context_closed),

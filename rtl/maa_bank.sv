@@ -83,6 +83,11 @@ module maa_bank #(
         return {1'b0, quad[0]} + {1'b0, quad[1]};
     endfunction
 
+    // Macro set of a row, by its low bit, so consecutive contexts alternate
+    function automatic logic row_set(input logic row_low_bit);
+        return (MACROS == 2) && row_low_bit;
+    endfunction
+
     // Open queue
     logic                open_queue_clk;
     logic [ROW_BITS-1:0] open_queue_row      [OPEN_DEPTH];
@@ -93,6 +98,8 @@ module maa_bank #(
     logic [1:0]          open_read_pointer;
     logic [2:0]          open_count;
     logic                open_pending;
+    logic [OPEN_DEPTH-1:0] open_queue_match;
+    logic                update_queued;
 
     // Scanner operation
     logic                scan_row_clk;
@@ -105,6 +112,11 @@ module maa_bank #(
 
     // Arbiter
     logic                block_slot;
+    logic                relief_slot;
+    logic                relief_set;
+    logic                open_eligible;
+    logic                scan_eligible;
+    logic                update_eligible;
     logic                reply_room;
     logic                issue_allowed;
     logic                issue_open;
@@ -146,6 +158,8 @@ module maa_bank #(
     logic                s1_context_read;
     logic                s1_match_s2;
     logic                s1_match_s3;
+    logic                s1_set;
+    logic [6:0]          s1_address;
 
     // S2
     logic                s2_clk;
@@ -160,18 +174,19 @@ module maa_bank #(
     logic [5:0]          s2_quarter_count [4];
     logic                s2_use_s3;
     logic                s2_use_s4;
-    logic                s2_use_memory;
-    logic [63:0]         pending_read_data;
-    logic [63:0]         nack_read_data;
-    logic [63:0]         context_read_data;
+    logic [MACROS-1:0]   s2_use_memory;
+    logic [63:0]         pending_read_data [MACROS];
+    logic [63:0]         nack_read_data    [MACROS];
+    logic [63:0]         context_read_data [MACROS];
+    logic [MACROS-1:0]   context_from_memory;
     logic [63:0]         selected_pending;
     logic [63:0]         selected_nack;
     logic                context_from_s3;
     logic [41:0]         selected_context;
-    logic                memory_pending_zero;
+    logic [MACROS-1:0]   memory_pending_zero;
     logic                s4_pending_zero;
     logic                pending_zero;
-    logic                memory_sequence_match;
+    logic [MACROS-1:0]   memory_sequence_match;
     logic                s3_sequence_match;
     logic                sequence_match;
     logic [63:0]         applied_pending;
@@ -217,8 +232,8 @@ module maa_bank #(
     logic [63:0]         pending_write_data;
     logic [63:0]         nack_write_data;
     logic [41:0]         context_write_data;
-    logic                context_address_s3;
-    logic [6:0]          context_address;
+    logic                s3_set;
+    logic [6:0]          s3_address;
     logic [1:0]          reply_kind_now;
     logic [11:0]         reply_status_now;
 
@@ -301,6 +316,17 @@ module maa_bank #(
 
     assign open_pending = (open_count != 3'd0);
 
+    // Opens held for the row of the offered update, the one written this
+    // cycle included
+    always_comb begin
+        for (int entry = 0; entry < OPEN_DEPTH; entry++) begin
+            open_queue_match[entry] = ({1'b0, 2'(entry) - open_read_pointer} < open_count)
+                                   && (open_queue_row[entry] == update_row);
+        end
+    end
+
+    assign update_queued = (open_queue_match != '0) || (open_valid && open_row == update_row);
+
     // ------------------------------------------------------------------------
     // Scanner operation hold
     // ------------------------------------------------------------------------
@@ -369,19 +395,31 @@ module maa_bank #(
     // Arbiter
     // ------------------------------------------------------------------------
 
-    // The context data macro is written in S3 and read in S1, so nothing
-    // issues two behind an open. A scanner operation decides in S3, after
-    // the operation behind it would have taken its rows, so nothing issues
-    // one or two behind it.
+    // A scanner operation decides in S3, after the operation behind it
+    // would have taken its rows, so nothing issues one or two behind it
     assign block_slot = (s0_valid && s0_kind == KIND_SCAN)
-                     || (s1_valid && (s1_kind == KIND_OPEN || s1_kind == KIND_SCAN));
+                     || (s1_valid && s1_kind == KIND_SCAN);
+
+    // The context data macro of a set is written in S3 and read in S1, so
+    // the slot two behind an open goes to the oldest operation on the other
+    // set. An update takes it only when no open of its row is queued, so a
+    // record never passes its own open.
+    assign relief_slot = s1_valid && s1_kind == KIND_OPEN;
+    assign relief_set  = !row_set(s1_row[0]);
+
+    assign open_eligible   = open_pending
+                          && (!relief_slot || row_set(open_queue_row[open_read_pointer][0]) == relief_set);
+    assign scan_eligible   = scan_held
+                          && (!relief_slot || row_set(scan_held_row[0]) == relief_set);
+    assign update_eligible = update_valid
+                          && (!relief_slot || (row_set(update_row[0]) == relief_set && !update_queued));
 
     // Every operation in S0 to S4 and every FIFO entry holds a reply slot
     assign reply_room    = !reserved_count[3];
     assign issue_allowed = !init_active && !block_slot && reply_room;
-    assign issue_open    = issue_allowed && open_pending;
-    assign issue_scan    = issue_allowed && !open_pending && scan_held;
-    assign issue_update  = issue_allowed && !open_pending && !scan_held && update_valid;
+    assign issue_open    = issue_allowed && open_eligible;
+    assign issue_scan    = issue_allowed && !open_eligible && scan_eligible;
+    assign issue_update  = issue_allowed && !open_eligible && !scan_eligible && update_eligible;
     assign issue_reserve = issue_open || issue_scan || issue_update;
     assign issue_any     = init_active || issue_reserve;
     assign update_ready  = issue_update;
@@ -396,13 +434,13 @@ module maa_bank #(
             issue_kind = KIND_INIT;
             issue_row  = init_row;
         end
-        else if (open_pending) begin
+        else if (open_eligible) begin
             issue_kind     = KIND_OPEN;
             issue_row      = open_queue_row[open_read_pointer];
             issue_sequence = open_queue_sequence[open_read_pointer];
             issue_mask     = open_queue_mask[open_read_pointer];
         end
-        else if (scan_held) begin
+        else if (scan_eligible) begin
             issue_kind = KIND_SCAN;
             issue_row  = scan_held_row;
         end
@@ -500,49 +538,47 @@ module maa_bank #(
     assign s1_context_read = s1_valid && (s1_kind == KIND_UPDATE || s1_kind == KIND_SCAN);
     assign s1_match_s2     = s2_valid && (s1_row == s2_row);
     assign s1_match_s3     = s3_valid && (s1_row == s3_row);
+    assign s1_set          = row_set(s1_row[0]);
+    assign s1_address      = s1_row[ROW_BITS-1 -: 7];
 
     // ------------------------------------------------------------------------
     // Macros
     // ------------------------------------------------------------------------
 
-    // The slot two behind an open or scanner operation is empty, so the
-    // context address takes the S3 row whenever S3 holds one
-    assign context_address_s3 = s3_valid && (s3_kind == KIND_OPEN || s3_kind == KIND_SCAN);
-    assign context_address    = context_address_s3 ? s3_row[6:0] : s1_row[6:0];
+    assign s3_set     = row_set(s3_row[0]);
+    assign s3_address = s3_row[ROW_BITS-1 -: 7];
 
     for (genvar m = 0; m < MACROS; m++) begin : g_macro
-        logic        read_select;
-        logic        write_select;
-        logic [63:0] pending_data;
-        logic [63:0] nack_data;
-        logic [63:0] context_data;
+        logic       read_select;
+        logic       write_select;
+        logic       context_address_s3;
+        logic [6:0] context_address;
 
-        if (MACROS == 1) begin : g_single
-            assign read_select  = 1'b1;
-            assign write_select = 1'b1;
-        end
-        else begin : g_split
-            assign read_select  = (s1_row[ROW_BITS-1] == (m == 1));
-            assign write_select = (s3_row[ROW_BITS-1] == (m == 1));
-        end
+        assign read_select  = (s1_set == (m == 1));
+        assign write_select = (s3_set == (m == 1));
+
+        // Nothing reads this set two behind an open or scanner operation on
+        // it, so the context address takes the S3 row whenever S3 holds one
+        assign context_address_s3 = s3_valid && (s3_kind == KIND_OPEN || s3_kind == KIND_SCAN) && write_select;
+        assign context_address    = context_address_s3 ? s3_address : s1_address;
 
         maa_sram_1r1w_128x64 pending_memory (
             .clk           (clk),
             .read_enable   (s1_row_read && read_select),
-            .read_address  (s1_row[6:0]),
-            .read_data     (pending_data),
+            .read_address  (s1_address),
+            .read_data     (pending_read_data[m]),
             .write_enable  (pending_write && write_select),
-            .write_address (s3_row[6:0]),
+            .write_address (s3_address),
             .write_data    (pending_write_data)
         );
 
         maa_sram_1r1w_128x64 nack_memory (
             .clk           (clk),
             .read_enable   (s1_row_read && read_select),
-            .read_address  (s1_row[6:0]),
-            .read_data     (nack_data),
+            .read_address  (s1_address),
+            .read_data     (nack_read_data[m]),
             .write_enable  (nack_write && write_select),
-            .write_address (s3_row[6:0]),
+            .write_address (s3_address),
             .write_data    (nack_write_data)
         );
 
@@ -552,20 +588,13 @@ module maa_bank #(
             .read_enable  (s1_context_read && read_select),
             .write_enable (context_write && write_select),
             .address      (context_address),
-            .read_data    (context_data),
+            .read_data    (context_read_data[m]),
             .write_data   ({22'd0, context_write_data})
         );
-    end
 
-    if (MACROS == 1) begin : g_read_single
-        assign pending_read_data = g_macro[0].pending_data;
-        assign nack_read_data    = g_macro[0].nack_data;
-        assign context_read_data = g_macro[0].context_data;
-    end
-    else begin : g_read_split
-        assign pending_read_data = s2_row[ROW_BITS-1] ? g_macro[1].pending_data : g_macro[0].pending_data;
-        assign nack_read_data    = s2_row[ROW_BITS-1] ? g_macro[1].nack_data    : g_macro[0].nack_data;
-        assign context_read_data = s2_row[ROW_BITS-1] ? g_macro[1].context_data : g_macro[0].context_data;
+        // Tested straight from the macro, ahead of the select
+        assign memory_pending_zero[m]   = (pending_read_data[m] == 64'd0);
+        assign memory_sequence_match[m] = (context_read_data[m][SEQUENCE_LSB +: 16] == s2_sequence);
     end
 
     // ------------------------------------------------------------------------
@@ -598,6 +627,7 @@ module maa_bank #(
 
     // A write in S3 lands at the edge that reads the row two behind, so the
     // row comes from S3 one behind, from S4 two behind, else from the macro
+    // set of the row, which is known here and joins the same one-hot select
     always_ff @(posedge s2_clk) begin
         s2_kind       <= s1_kind;
         s2_row        <= s1_row;
@@ -612,33 +642,43 @@ module maa_bank #(
         end
         s2_use_s3     <= s1_match_s2;
         s2_use_s4     <= !s1_match_s2 && s1_match_s3;
-        s2_use_memory <= !s1_match_s2 && !s1_match_s3;
+        for (int m = 0; m < MACROS; m++) begin
+            s2_use_memory[m] <= !s1_match_s2 && !s1_match_s3 && s1_set == (m == 1);
+        end
     end
 
     // Row select
-    assign selected_pending = ({64{s2_use_s3}} & s3_pending)
-                            | ({64{s2_use_s4}} & s4_pending)
-                            | ({64{s2_use_memory}} & pending_read_data);
-    assign selected_nack    = ({64{s2_use_s3}} & s3_nack)
-                            | ({64{s2_use_s4}} & s4_nack)
-                            | ({64{s2_use_memory}} & nack_read_data);
+    always_comb begin
+        selected_pending = ({64{s2_use_s3}} & s3_pending) | ({64{s2_use_s4}} & s4_pending);
+        selected_nack    = ({64{s2_use_s3}} & s3_nack) | ({64{s2_use_s4}} & s4_nack);
+        for (int m = 0; m < MACROS; m++) begin
+            selected_pending = selected_pending | ({64{s2_use_memory[m]}} & pending_read_data[m]);
+            selected_nack    = selected_nack | ({64{s2_use_memory[m]}} & nack_read_data[m]);
+        end
+    end
 
     // Context data comes from S3 only when an open there writes it. A
     // rejected open leaves the live context in the macro.
-    assign context_from_s3  = s2_use_s3 && s3_context_written;
-    assign selected_context = context_from_s3 ? s3_context : context_read_data[41:0];
+    assign context_from_s3 = s2_use_s3 && s3_context_written;
+
+    always_comb begin
+        selected_context = {42{context_from_s3}} & s3_context;
+        for (int m = 0; m < MACROS; m++) begin
+            context_from_memory[m] = !context_from_s3 && row_set(s2_row[0]) == (m == 1);
+            selected_context       = selected_context | ({42{context_from_memory[m]}} & context_read_data[m][41:0]);
+        end
+    end
 
     // Zero detect and sequence check. The macro data is tested directly and
     // the bypassed rows are tested from registers, so the late read data
     // skips the select on its way to the merge.
-    assign memory_pending_zero   = (pending_read_data == 64'd0);
-    assign s4_pending_zero       = (s4_pending == 64'd0);
-    assign pending_zero          = (s2_use_s3 && written_pending_zero)
-                                || (s2_use_s4 && s4_pending_zero)
-                                || (s2_use_memory && memory_pending_zero);
-    assign memory_sequence_match = (context_read_data[SEQUENCE_LSB +: 16] == s2_sequence);
-    assign s3_sequence_match     = (s3_context[SEQUENCE_LSB +: 16] == s2_sequence);
-    assign sequence_match        = context_from_s3 ? s3_sequence_match : memory_sequence_match;
+    assign s4_pending_zero   = (s4_pending == 64'd0);
+    assign pending_zero      = (s2_use_s3 && written_pending_zero)
+                            || (s2_use_s4 && s4_pending_zero)
+                            || ((s2_use_memory & memory_pending_zero) != '0);
+    assign s3_sequence_match = (s3_context[SEQUENCE_LSB +: 16] == s2_sequence);
+    assign sequence_match    = (context_from_s3 && s3_sequence_match)
+                            || ((context_from_memory & memory_sequence_match) != '0);
 
     // Merge
     assign applied_pending = selected_pending & ~s2_mask;
@@ -894,17 +934,23 @@ module maa_bank #(
 
     // verilator lint_off SYNCASYNCNET
     // Context macro port
-    assert property (@(posedge clk) disable iff (!rst_n) !(context_write && s1_context_read));
+    assert property (@(posedge clk) disable iff (!rst_n) !(context_write && s1_context_read && s1_set == s3_set));
 
     // Slot rules behind opens and scanner operations
     assert property (@(posedge clk) disable iff (!rst_n) !(s2_valid && s3_valid && s3_kind == KIND_SCAN));
     assert property (@(posedge clk) disable iff (!rst_n)
-        !(s2_valid && s4_valid && (s4_kind == KIND_OPEN || s4_kind == KIND_SCAN)));
+        !(s2_valid && s4_valid && (s4_kind == KIND_SCAN
+                                || (s4_kind == KIND_OPEN && row_set(s4_row[0]) == row_set(s2_row[0])))));
+
+    // No update passes a queued open of its row
+    assert property (@(posedge clk) disable iff (!rst_n) !(issue_update && open_queue_match != '0));
 
     // Unused context bits of an open row read back as zero
-    assert property (@(posedge clk) disable iff (!rst_n)
-        !(s2_valid && s2_use_memory && (s2_kind == KIND_UPDATE || s2_kind == KIND_SCAN) && !pending_zero)
-        || context_read_data[63:42] == 22'd0);
+    for (genvar m = 0; m < MACROS; m++) begin : g_unused_bits
+        assert property (@(posedge clk) disable iff (!rst_n)
+            !(s2_valid && s2_use_memory[m] && (s2_kind == KIND_UPDATE || s2_kind == KIND_SCAN) && !pending_zero)
+            || context_read_data[m][63:42] == 22'd0);
+    end
 
     // Queue and buffer bounds
     assert property (@(posedge clk) disable iff (!rst_n) reserved_count <= 4'd8);

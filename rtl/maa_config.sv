@@ -21,6 +21,7 @@ module maa_config #(
     input  logic             nack_sent,
     input  logic             error_sent,
     input  logic             replication_sent,
+    input  logic             scan_overrun,
     input  logic [BANKS-1:0] stale_record,
     input  logic [BANKS-1:0] context_opened,
     input  logic [BANKS-1:0] context_closed,
@@ -36,6 +37,7 @@ module maa_config #(
 );
 
     localparam int SUM_BITS = $clog2(BANKS + 1);
+    localparam int ROWS     = 1024 / BANKS;
 
     // Register addresses
     localparam logic [11:0] ADDRESS_ID            = 12'h000;
@@ -51,12 +53,13 @@ module maa_config #(
     localparam logic [11:0] ADDRESS_REPLICATIONS  = 12'h013;
     localparam logic [11:0] ADDRESS_STALE         = 12'h014;
     localparam logic [11:0] ADDRESS_ERRORS        = 12'h015;
+    localparam logic [11:0] ADDRESS_SCAN_OVERRUNS = 12'h016;
     localparam logic [11:0] ADDRESS_LANE0_RECORDS = 12'h018;
 
     // Defaults and limits
     localparam logic [8:0]  SCAN_INTERVAL_RESET = 9'd64;
     localparam logic [8:0]  SCAN_INTERVAL_MIN   = 9'd3;
-    localparam logic [8:0]  SCAN_INTERVAL_MAX   = 9'd256;
+    localparam logic [8:0]  SCAN_INTERVAL_MAX   = 9'(16384 / ROWS);
     localparam logic [14:0] TIMEOUT_RESET       = 15'd1000;
     localparam logic [14:0] HOLDOFF_RESET       = 15'd100;
     localparam logic [3:0]  RETRY_LIMIT_RESET   = 4'd3;
@@ -199,7 +202,7 @@ module maa_config #(
     // Counters
     // ------------------------------------------------------------------------
 
-    localparam int COUNTERS = 10;
+    localparam int COUNTERS = 11;
 
     localparam int OPENS         = 0;
     localparam int COMPLETIONS   = 1;
@@ -208,6 +211,7 @@ module maa_config #(
     localparam int STALE         = 4;
     localparam int ERRORS        = 5;
     localparam int LANE_RECORDS  = 6;
+    localparam int SCAN_OVERRUNS = 10;
 
     logic [COUNTERS-1:0] counter_event;
     logic [31:0]         counter_step  [COUNTERS];
@@ -223,6 +227,7 @@ module maa_config #(
         for (int lane = 0; lane < 4; lane++) begin
             counter_event[LANE_RECORDS + lane] = lane_event[lane];
         end
+        counter_event[SCAN_OVERRUNS] = scan_overrun;
         for (int index = 0; index < COUNTERS; index++) begin
             counter_step[index] = 32'd1;
         end
@@ -306,6 +311,7 @@ module maa_config #(
             ADDRESS_REPLICATIONS:  read_data = counter_value[REPLICATIONS];
             ADDRESS_STALE:         read_data = counter_value[STALE];
             ADDRESS_ERRORS:        read_data = counter_value[ERRORS];
+            ADDRESS_SCAN_OVERRUNS: read_data = counter_value[SCAN_OVERRUNS];
             default: begin
                 for (int lane = 0; lane < 4; lane++) begin
                     if (address == ADDRESS_LANE0_RECORDS + 12'(lane)) begin

@@ -15,29 +15,43 @@ module maa_scanner #(
     input  logic                contexts_open,
     input  logic [BANKS-1:0]    scan_idle,
     output logic                scan_valid,
-    output logic [ROW_BITS-1:0] scan_row
+    output logic [ROW_BITS-1:0] scan_row,
+    output logic                scan_overrun
 );
 
     // A bank drops scan_idle within two cycles of a step, and the idle flags
     // are registered here once more, so they are ignored for this long.
     localparam logic [2:0] SETTLE_CYCLES = 3'd4;
 
-    logic       scanner_clk;
-    logic       banks_idle;
-    logic [8:0] tick_count;
-    logic [2:0] settle;
-    logic       step;
+    // A sweep may take half the timestamp range, steps and waits together
+    localparam logic [16:0] SWEEP_TICKS = 17'd32768;
 
-    assign step = contexts_open
-               && banks_idle
-               && settle == 3'd0
-               && tick_count >= scan_interval;
+    logic        scanner_clk;
+    logic        banks_idle;
+    logic [8:0]  tick_count;
+    logic [2:0]  settle;
+    logic        step;
+    logic        step_due;
+    logic        sweep_end;
+    logic [15:0] sweep_wait;
+    logic [16:0] sweep_ticks;
+    logic        sweep_overrun;
+
+    assign step_due = tick_count >= scan_interval;
+    assign step     = contexts_open
+                   && banks_idle
+                   && settle == 3'd0
+                   && step_due;
+
+    // Ticks of the sweep: every step's interval plus the waits so far
+    assign sweep_end   = step && scan_row == '1;
+    assign sweep_ticks = (17'(scan_interval) << ROW_BITS) + {1'b0, sweep_wait};
 
     // Gates open during reset, so that a clock edge also clears the gated
     // flip-flops when the reset starts low and shows no falling edge.
     maa_clock_gate scanner_gate (
         .clk         (clk),
-        .enable      (contexts_open || scan_valid || !rst_n),
+        .enable      (contexts_open || scan_valid || scan_overrun || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (scanner_clk)
     );
@@ -67,6 +81,35 @@ module maa_scanner #(
             end
             if (scan_valid) begin
                 scan_row <= scan_row + ROW_BITS'(1);
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Sweep overrun
+    // ------------------------------------------------------------------------
+
+    // A tick that passes while a step is due and not taken is waiting time.
+    // The wait stops counting once the sweep has overrun, which bounds it.
+    always_ff @(posedge scanner_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sweep_wait    <= 16'd0;
+            sweep_overrun <= 1'b0;
+            scan_overrun  <= 1'b0;
+        end
+        else begin
+            scan_overrun <= !sweep_overrun && sweep_ticks > SWEEP_TICKS;
+            if (sweep_end) begin
+                sweep_wait    <= 16'd0;
+                sweep_overrun <= 1'b0;
+            end
+            else begin
+                if (time_step && contexts_open && step_due && !step && !sweep_overrun) begin
+                    sweep_wait <= sweep_wait + 16'd1;
+                end
+                if (sweep_ticks > SWEEP_TICKS) begin
+                    sweep_overrun <= 1'b1;
+                end
             end
         end
     end
