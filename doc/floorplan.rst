@@ -16,36 +16,42 @@ is a multiple of 0.432 um (8 placement sites, 9 M5 tracks) and its height a
 multiple of 2.16 um (8 rows, 45 M4 tracks), so that rows, tracks and macros
 share one origin. A margin of 2.16 um separates the core from the die edge.
 
-The figures below are those of the run that placed the block (netlist of
-118,801 instances, 30,848 of them flip-flops).
+The figures below are those of the floorplan stage on the netlist of commit
+5313666 (4 banks, 64,550 instances, 17,232 of them flip-flops, 10,185 um2 of
+standard cells before the scan swap).
 
 =================================  ====================
 Item                               Value
 =================================  ====================
-Standard cells with scan flops     20,018.2 um2
+Standard cells with scan flops     11,347.5 um2
 Macros (25)                        7,485.7 um2
-Taps and endcaps (5,584)           162.8 um2
-Core                               258.336 x 172.800 um
-Aspect ratio                       1.495
-Utilization at floorplan           61.98%
-Die                                262.656 x 177.120 um
+Taps and endcaps (4,488)           130.9 um2
+Core                               214.704 x 142.560 um
+Aspect ratio                       1.506
+Utilization at floorplan           61.96%
+Die                                219.024 x 146.880 um
 =================================  ====================
 
 2. Macro field
 ==============
 
-2.1 Bank pairs
---------------
+2.1 Banks and sets
+------------------
 
-The 24 bank macros form a field across the middle of the core, in four bank
-pairs from west to east. Each bank stacks its pending, NACK and context data
-macros from south to north, and the two banks of a pair share a channel
-between them. The even bank of a pair stands on its west side mirrored (MY),
-so that its pins face east into the channel. The odd bank stands on its east
-side unmirrored (R0), with its pins facing west. Neighbouring pairs meet back
-to back, where no pins are.
+Each of the four banks holds two macro sets, chosen by the low row bit, and
+each set is one pending, one NACK and one context data macro. The flow finds
+the sets by instance name (the bank index after ``banks``, the set index after
+``g_macro``) and stacks each set's macros from south to north in the order
+pending, NACK, context data.
 
-The macros of one bank are listed below.
+The eight sets form a field across the middle of the core, banks 0 to 3 from
+west to east. Set 0 of a bank stands on the bank's west side mirrored (MY),
+so that its pins face east, and set 1 stands on the east side unmirrored
+(R0), with its pins facing west. The bank's pipeline sits in the channel
+between its two sets, where every pin of its six macros is. Neighbouring
+banks meet back to back, where no pins are.
+
+The macros of one set are listed below.
 
 ==================  ======================  ===============  ===========
 Memory              Macro                   Size (um)        Position
@@ -58,51 +64,79 @@ context data        ``fakeram7_128x64``     16.72 x 21.60    north
 2.2 Channel width
 -----------------
 
-The pairs fill the core width and stand flush with the west and east core
-edges. With core width *W*, context macro width *w*\ :sub:`c` and bitmap width
-*w*\ :sub:`b`, a pair is *W*/4 wide, and its channel is
+The banks fill the core width and the field stands flush with the west and
+east core edges. With core width *W*, context macro width *w*\ :sub:`c` and
+bitmap width *w*\ :sub:`b`, a bank is *W*/4 wide, and its channel is
 
     *c* = *W*/4 - 2 *w*\ :sub:`c`
 
 beside the context macros and *c* + 2 (*w*\ :sub:`c` - *w*\ :sub:`b`) beside
-the bitmaps, since the macros of a bank share their back edge. A row piece
+the bitmaps, since the macros of a set share their back edge. A row piece
 beside a macro gets taps only when it is at least 14 um long. A channel
 therefore needs *c* of at least 14 um plus the two keep-outs of 2.16 um,
-18.32 um, which holds for any core wider than 207 um. A gap at the west and
+18.32 um, which holds for any core wider than 207.04 um. A gap at the west and
 east ends of the field would need 16.16 um (14 um and one keep-out) to carry
 tapped rows, which would take about 8 um from each channel, so the field has
 none.
 
-The channel widths of the run are given below.
+The channel widths of the floorplan are given below.
 
 =================================  ==========
 Item                               Value
 =================================  ==========
-Pair width                         64.584 um
-Channel beside context macros      31.144 um
-Channel beside bitmap macros       47.864 um
-Row piece beside context macros    26.824 um
+Bank width                         53.676 um
+Channel beside context macros      20.236 um
+Channel beside bitmap macros       36.956 um
+Row piece beside context macros    15.916 um
+Row area of one channel            2,537 um2
 =================================  ==========
+
+At placement a bank's pipeline takes about 1,135 um2 and its coalescer about
+1,350 um2, 2,485 um2 in all, against 1,780 um2 that a channel holds at the
+placement density of 0.70. The channel therefore takes the pipeline's stages
+S0 to S4 and part of the coalescer, and the bands take the rest (section 2.3).
 
 2.3 Bands and reply queue
 -------------------------
 
-The field stands 55% of the remaining height from the south edge of the core,
-since the south band holds the lane ports, the crossbar, the ingress, the
-configuration unit and the south ends of the coalescers, while the north band
-holds the completion FIFOs and the arbiters. The reply queue macro
-(``fakeregfile_32x46``, 6.08 x 16.80 um, R0) stands on the north edge of the
-field at the middle of the core, where the two middle pairs meet back to
-back.
+The field stands 55% of the remaining height from the south edge of the core.
+The south band holds the lane ports and FIFOs, the crossbar, the bank lane
+FIFOs and the south ends of the coalescers. The north band holds the
+completion FIFOs, the re-replication buffers and both arbiters, the
+re-replication arbiter at its west end beside its pins. The ingress stands
+in bank 0's channel, the configuration unit and the scanner in the upper
+part of bank 1's, and the timer in the north band towards its pins on the
+east edge, since the placer draws each of them towards the banks it feeds.
+
+The reply queue macro (``fakeregfile_32x46``, 6.08 x 16.80 um, R0) stands
+against the north core edge at the middle, with the reply arbiter to its
+west and the reply pins beside it. On the field's north edge, below 7 um of
+rows, it filled most of the north band's height at the middle, where the
+completion FIFOs of the four banks pass to the arbiter, and the tightest
+gcell of the global route stood at its corner (section 2.5).
+
+The bands and the queue are placed as follows.
 
 =================================  ======================
 Item                               Value
 =================================  ======================
-Field                              y 48.384 to 137.184 um
-South band                         46.200 um
-North band                         37.776 um
-Reply queue                        x 128.304 to 134.384 um
+Field                              y 31.728 to 120.528 um
+South band                         29.568 um
+North band                         24.192 um
+Reply queue                        x 106.512 to 112.592 um,
+                                   y 127.824 to 144.624 um
 =================================  ======================
+
+The regions hold the cells below after placement (3_place of the chosen
+floorplan, without taps and macros).
+
+=================  ===============  ===============  ==========
+Region             Rows (um2)       Cells (um2)      Share
+=================  ===============  ===============  ==========
+South band         6,117            3,384            55%
+Channels (4)       10,148           6,238            61%
+North band         4,776            2,124            44%
+=================  ===============  ===============  ==========
 
 2.4 Grid
 --------
@@ -112,13 +146,69 @@ pin column on an M5 track, so its origin lies on the 0.001 um manufacturing
 grid and moves by less than one track from the derived position. The field's
 south edge is rounded up to the track grid.
 
+2.5 Placement and global route
+------------------------------
+
+The floorplan was judged at placement and global route, before detailed
+routing, on the netlist of commit 5313666 and four threads. Each trial ran
+the stages 1_floorplan to 5_global_route, and its figures are those of
+5_global_route at SS with the global-route parasitics. Setup and hold met
+with about 10 ps to spare in every trial, which is the margin that repair
+works to, and no gcell was used above its capacity. The worst setup paths
+end inside a bank's channel, at the macro write and chip enables and the S3
+pending and NACK rows, where logic depth rather than distance sets them, and
+at the lane port registers, within the south port budget.
+
+The trials differ in the share of the die above what the detailed router can
+fill, as estimated by the global router, and in where the placer put the
+units.
+
+=============================  ========  ========  =========  ======  ==========  =========
+Trial                          WNS (ps)  TNS (ps)  Hold (ps)  Usage   Above 100%  Instances
+=============================  ========  ========  =========  ======  ==========  =========
+Queue on field, density 0.62   +10.3     0         +10.3      22.06%  1.7%        83,750
+South band 62%, density 0.62   +11.6     0         +10.3      22.21%  1.5%        82,531
+Queue on field, density 0.70   +10.4     0         +10.1      21.19%  0.5%        83,321
+South band 62%, density 0.70   +9.4      0         +10.2      21.09%  0.7%        83,709
+Queue on north edge, 0.70      +11.9     0         +10.1      21.48%  0.5%        83,503
+Same, reply pins beside queue  +10.0     0         +10.0      20.83%  0.4%        83,470
+=============================  ========  ========  =========  ======  ==========  =========
+
+At a placement density of 0.62, the core utilization, the placer spread every
+unit over the whole core, and 1.7% of the die came out above 100%. At 0.70
+each bank's pipeline stays in its own channel and that share falls to 0.5%.
+A south band of 33.3 um (62% of the height left) changed neither the figures
+nor the placement of the coalescers, so the band share stays at 55%. With the
+queue on the field's north edge the tightest gcell (120%) stood at the
+queue's south-west corner, and with the queue against the north core edge it
+moved to the pins of bank 3's west NACK macro at 117%. Pin placement then put all 48 reply pins over
+the queue, at the middle of their stretch, so their wires had to leave along
+the die margin. With that stretch kept free the pins stand just west of the
+queue, next to the reply arbiter, and the share above 100% falls to 0.4%.
+The floorplan therefore takes a density of 0.70, the queue on the north edge
+and the reply pins beside it (last row).
+
+The chosen floorplan at global route is shown below, with each unit in its
+own colour, the macros outlined and named and the pins marked on the edges
+(``make placement-image``). A cell that synthesis left without a
+hierarchical name takes the unit of the named nets and cells around it.
+Bank 2's coalescer stands partly in the north
+band east of the queue, since the south band under bank 2 is taken by the
+crossbar and the lane FIFOs. Its records pass the crossbar register and
+the bank lane FIFO on the way, and no path into it is among the twenty worst
+of the stage, which end in the bank pipelines (S3 rows and macro enables)
+and the lane port registers, all at 10.0 to 13.1 ps.
+
+.. image:: placement.png
+   :width: 700
+
 3. Keep-outs and taps
 =====================
 
 The rows are cut around every macro with a keep-out of 2.16 um to the east and
 west and 1.08 um to the north and south, so that no cell stands next to a
-macro pin. Macros of one bank abut each other, and the back edges of two
-pairs are less than 0.06 um apart, so no row remains between them.
+macro pin. The macros of one set abut each other, and the back edges of two
+neighbouring banks are 0.072 um apart, so no row remains between them.
 
 Tap cells (``TAPCELL_ASAP7_75t_R``) stand every 50 um in each row, staggered
 by 25 um from row to row, with an endcap at each end of a row piece. Along
@@ -129,7 +219,8 @@ each well a tap therefore follows every 25 um, and no cell is more than about
 =======
 
 Pins on the west and east edges use M4, pins on the north and south edges
-M5. They are placed by edge as follows.
+M5. The field covers the west edge from y 31.7 to 120.5 um, so the west pins
+stand in the west ends of the two bands. They are placed by edge as follows.
 
 ===========================================  ======  =============================================
 Ports                                        Edge    Stretch
@@ -138,7 +229,8 @@ Ports                                        Edge    Stretch
 ``replicate_*``                              west    beside the north band
 ``lane0_*`` to ``lane3_*``                   south   middle 60% of the core, one quarter a lane,
                                                      lane 0 westmost
-``reply_*``                                  north   middle 30% of the core
+``reply_*``                                  north   middle 30% of the core, clear of the reply
+                                                     queue and its keep-out
 ``clk``, ``rst_n``, ``tick_clk``,            east    beside the south band
 ``tick_rst_n``, ``scan_en``, ``test_mode``
 ``scan_in``, ``scan_out`` [0:7] and [16]     east    beside the south band, in chain order
@@ -167,12 +259,14 @@ M9     vertical     1.600       10.8        straps and block pins
 =====  ===========  ==========  ==========  =====================================
 
 Every macro has its supplies on M4 stripes, which the M5 straps cross and
-join by V4 vias in a grid of their own over each macro. The vias between M6
-and M7 have a cut pitch of 0.34 um by 0.08 um, and those between M8 and M9
-of 0.114 um, since the default via arrays break the cut spacing rules of the
-kit there. The kit gives M8 and M9 no resistance, so every stage of the flow
-sets the values of the extraction rules (8.4e-3 and 8.9e-3 in the units of the
-kit's layer settings) before any drop analysis.
+join by V4 vias in a grid of their own over each macro. All 25 macros get
+that grid, the 24 of the field and the reply queue, and the grid check finds
+every shape of VDD and VSS connected. The vias between M6 and M7 have a cut
+pitch of 0.34 um by 0.08 um, and those between M8 and M9 of 0.114 um, since
+the default via arrays break the cut spacing rules of the kit there. The kit
+gives M8 and M9 no resistance, so every stage of the flow sets the values of
+the extraction rules (8.4e-3 and 8.9e-3 in the units of the kit's layer
+settings) before any drop analysis.
 
 6. Scan
 =======
@@ -262,12 +356,13 @@ the supply alone.
 ------------------
 
 A share of each layer's capacity is held back for the detailed router, as
-listed below. The congestion map of the placed block shows the north band
-as the tightest region for horizontal wires, since the reply and
-re-replication buses cross it and, over the reply queue and under each M7
-strap, only a few M6 tracks are left. Any reserve on a horizontal layer was
-overrun there by a track, last in the dense reply logic near x = 178 um, so
-only the vertical layers keep one.
+listed below. Only the vertical layers keep one, since the north band is
+short of horizontal tracks where the reply and re-replication buses cross it
+under the M7 straps. On the floorplan of section 2 (5_global_route, netlist
+of commit 5313666) the global route after repair uses 20.8% of the tracks on M2 to M7, no gcell is used above its
+capacity, and 0.4% of the die is above what the detailed router can fill,
+the tightest gcell at 119% over the back-to-back NACK macros of banks 2
+and 3.
 
 =====  ==========  ==========
 Layer  Direction   Held back
@@ -335,14 +430,24 @@ It fails on any of the following:
 * utilization at floorplan more than 1 point from 62%
 * a port on an edge other than that of section 4, or on a layer above M7
 * signal or clock layers above M7 in the technology set-up
-* a bank macro in the wrong orientation, out of stacking order, off its back
-  edge or out of the west-to-east order, or the reply queue away from the
-  north middle of the field
+* a request or re-replication pin outside its band, or a lane or reply pin
+  outside the middle of its edge
+* a macro set that is incomplete, mirrored other than its set index asks
+  (set 0 MY, set 1 R0), out of stacking order or off its back edge, sets out
+  of the west-to-east order of bank and set, a field more than 0.5 um from
+  the west or east core edge, a channel under 18.32 um beside the context
+  macros, or the reply queue away from the north middle of the core
 * a cell inside a macro keep-out
 * a cell more than 30 um from a tap along either well, or on a row piece
   shorter than 14 um
 * fewer than 17 chains, an empty chain, core chains that differ by more than
   one flop, or a synchronizer stage in a chain
+
+``make check-floorplan-selftest`` shows the check refusing two hand-written
+cases: a lane pin on the north edge, and a macro field with a set 0 macro
+unmirrored, the sets of bank 1 swapped, bank 3's east set off the core edge,
+the reply queue at the west end, a request pin beside the north band and a
+cell in a keep-out.
 
 ``scripts/check_route.py`` holds the routed block to the last routing
 stage's own reports (``7_eco.wiring.rpt`` and ``7_eco.rpt``). It fails on an unrouted

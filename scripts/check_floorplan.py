@@ -157,6 +157,42 @@ def check_pins(layout, signal_layers):
     report(count > 0 and not wrong, f"pin edges and layers of {count} ports, {len(wrong)} wrong")
 
 
+def check_pin_stretches(layout, masters, settings):
+    """West pins beside their band, lane and reply pins at the middle of their edge."""
+    field = field_span(layout, masters, settings)
+    queues = [box(c, masters) for c in layout["components"] if c[1] == settings["reply_queue_master"]]
+    if field is None or len(queues) != 1:
+        report(False, "pin stretches not checked: no macro field or reply queue")
+        return
+    queue_west = queues[0][0] - float(settings["macro_halo_x"])
+    queue_east = queues[0][2] + float(settings["macro_halo_x"])
+    lx, _, ux, _ = layout["die"]
+    middle = (lx + ux) / 2
+    core_width = ux - lx - 2 * float(settings["core_margin"])
+    lane_half = float(settings["lane_span_share"]) * core_width / 2
+    reply_half = float(settings["reply_span_share"]) * core_width / 2
+    field_bottom, field_top = field
+    rules = [
+        ("request_*", lambda p: p["y"] < field_bottom, "beside the south band"),
+        ("replicate_*", lambda p: p["y"] > field_top, "beside the north band"),
+        ("lane*", lambda p: abs(p["x"] - middle) <= lane_half + 0.5, "in the middle of the south edge"),
+        ("reply_*", lambda p: abs(p["x"] - middle) <= reply_half + 0.5, "in the middle of the north edge"),
+        ("reply_*", lambda p: not queue_west < p["x"] < queue_east, "clear of the reply queue"),
+    ]
+    wrong = []
+    count = 0
+    for pattern, rule, place in rules:
+        for pin in layout["pins"]:
+            if fnmatch.fnmatchcase(pin["name"], pattern):
+                count += 1
+                if not rule(pin):
+                    wrong.append(f"pin {pin['name']} at ({pin['x']:.2f}, {pin['y']:.2f}) is not {place}")
+    for line in wrong[:20]:
+        print("      " + line)
+    report(count > 0 and not wrong,
+           f"{count} request, re-replication, lane and reply pins in their stretches, {len(wrong)} wrong")
+
+
 def check_layers(tech, layers):
     bottom, top = tech["signal_layers"].split()
     clock_bottom, clock_top = tech["clock_layers"].split()
@@ -169,6 +205,7 @@ def check_layers(tech, layers):
 
 def macro_roles(layout, masters, settings):
     bank_pattern = re.compile(settings["bank_pattern"])
+    set_pattern = re.compile(settings["set_pattern"])
     roles = {}
     queue = None
     for component in layout["components"]:
@@ -178,44 +215,76 @@ def macro_roles(layout, masters, settings):
             queue = component
             continue
         bank = bank_pattern.search(component[0])
+        macro_set = set_pattern.search(component[0])
         role = [r for r in ("pending", "nack", "context") if re.search(settings[r + "_pattern"], component[0])]
-        if bank and len(role) == 1:
-            roles[(int(bank.group(1)), role[0])] = component
+        if bank and macro_set and len(role) == 1:
+            roles[(int(bank.group(1)), int(macro_set.group(1)), role[0])] = component
         else:
-            report(False, f"macro {component[0]} has no bank or role")
+            report(False, f"macro {component[0]} has no bank, set or role")
     return roles, queue
+
+
+def field_span(layout, masters, settings):
+    """South and north edges of the bank macros, or None without them."""
+    boxes = [box(c, masters) for c in layout["components"]
+             if "BLOCK" in masters[c[1]]["class"] and c[1] != settings["reply_queue_master"]]
+    if not boxes:
+        return None
+    return min(b[1] for b in boxes), max(b[3] for b in boxes)
 
 
 def check_macros(layout, masters, settings):
     roles, queue = macro_roles(layout, masters, settings)
-    banks = sorted({bank for bank, _ in roles})
-    pairs = int(settings["bank_pairs"])
-    report(banks == list(range(2 * pairs)) and len(roles) == 6 * pairs and queue is not None,
-           f"{len(roles)} bank macros in banks {banks} and a reply queue")
+    columns = sorted({(bank, macro_set) for bank, macro_set, _ in roles})
+    banks = sorted({bank for bank, _ in columns})
+    sets = sorted({macro_set for _, macro_set in columns})
+    complete = banks == list(range(len(banks))) and \
+        len(columns) == len(banks) * len(sets) and len(roles) == 3 * len(columns)
+    report(bool(roles) and complete and len(columns) % 2 == 0 and queue is not None,
+           f"{len(roles)} bank macros in {len(columns)} sets of banks {banks}, "
+           f"sets {sets} each, and a reply queue")
     if not roles:
         return
     wrong = []
-    centres = []
-    for bank in banks:
-        expected = "FN" if bank % 2 == 0 else "N"
-        stack = [roles.get((bank, role)) for role in ("pending", "nack", "context")]
+    spans = []
+    margin = float(settings["core_margin"])
+    halo_x = float(settings["macro_halo_x"])
+    lx, _, ux, _ = layout["die"]
+    for index, column in enumerate(columns):
+        bank, macro_set = column
+        # Two sets of a bank form a pair, so the orientation follows the set.
+        west = (macro_set if len(sets) == 2 else bank) % 2 == 0
+        expected = "FN" if west else "N"
+        stack = [roles.get(column + (role,)) for role in ("pending", "nack", "context")]
         if None in stack:
-            wrong.append(f"bank {bank} lacks a macro")
+            wrong.append(f"bank {bank} set {macro_set} lacks a macro")
             continue
         for component in stack:
             if component[4] != expected:
-                wrong.append(f"{component[0]} is {component[4]}, expected {expected}")
+                wrong.append(f"{component[0]} is {component[4]}, expected {expected} for set {macro_set}")
         boxes = [box(c, masters) for c in stack]
         if not (boxes[0][3] <= boxes[1][1] + 1e-3 and boxes[1][3] <= boxes[2][1] + 1e-3):
-            wrong.append(f"bank {bank} is not stacked pending, NACK, context from south to north")
-        back = [b[0] for b in boxes] if bank % 2 == 0 else [b[2] for b in boxes]
+            wrong.append(f"bank {bank} set {macro_set} is not stacked pending, NACK, context "
+                         f"from south to north")
+        back = [b[0] for b in boxes] if west else [b[2] for b in boxes]
         if max(back) - min(back) > 0.1:
-            wrong.append(f"bank {bank} macros do not share their back edge")
-        centres.append(sum(b[0] + b[2] for b in boxes) / 6)
-    if centres != sorted(centres):
-        wrong.append("banks are not in order from west to east")
+            wrong.append(f"bank {bank} set {macro_set} macros do not share their back edge")
+        spans.append((min(b[0] for b in boxes), max(b[2] for b in boxes), column))
+    if [column for _, _, column in sorted(spans)] != [column for _, _, column in spans]:
+        wrong.append("sets are not in order of bank and set from west to east")
+    if spans:
+        west_gap = min(s[0] for s in spans) - (lx + margin)
+        east_gap = (ux - margin) - max(s[1] for s in spans)
+        if max(west_gap, east_gap) > 0.5:
+            wrong.append(f"field stands {west_gap:.2f} um from the west and {east_gap:.2f} um "
+                         f"from the east core edge")
+    least = SHORT_ROW_UM + 2 * halo_x
+    for west_set, east_set in zip(spans[0::2], spans[1::2]):
+        channel = east_set[0] - west_set[1]
+        if channel < least - 1e-3:
+            wrong.append(f"channel between sets {west_set[2]} and {east_set[2]} is {channel:.2f} um, "
+                         f"under {least:.2f} um")
     if queue:
-        lx, _, ux, _ = layout["die"]
         field_top = max(box(c, masters)[3] for c in roles.values())
         queue_box = box(queue, masters)
         middle = (queue_box[0] + queue_box[2]) / 2
@@ -223,7 +292,7 @@ def check_macros(layout, masters, settings):
             wrong.append(f"reply queue {queue[0]} is not north of the field near the middle")
     for line in wrong:
         print("      " + line)
-    report(not wrong, "macro orientation per bank, stacking and order")
+    report(not wrong, "macro orientation by set, stacking, order, flush field, channels and reply queue")
 
 
 def check_keepouts(layout, masters, settings):
@@ -348,6 +417,7 @@ def main():
             check_utilization(read_def(arguments.floorplan), masters, settings)
         else:
             report(False, "utilization not checked: no floorplan DEF")
+        check_pin_stretches(placed, masters, settings)
         check_macros(placed, masters, settings)
         check_keepouts(placed, masters, settings)
         check_taps(placed, masters, settings)

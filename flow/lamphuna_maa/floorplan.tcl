@@ -66,9 +66,11 @@ proc place_on_grid {inst x y orient x_direction} {
 }
 
 # ----------------------------------------------------------------------------
-# Macros by bank
+# Macro sets
 # ----------------------------------------------------------------------------
 
+# A set is one pending, one NACK and one context data macro, named by its
+# bank and its set within the bank.
 set memories [dict create]
 set reply_queue ""
 foreach inst [$block getInsts] {
@@ -80,27 +82,31 @@ foreach inst [$block getInsts] {
         set reply_queue $inst
         continue
     }
-    if {![regexp $bank_pattern $name -> bank]} {
-        error "floorplan: macro $name belongs to no bank"
+    if {![regexp $bank_pattern $name -> bank] || ![regexp $set_pattern $name -> macro_set]} {
+        error "floorplan: macro $name belongs to no bank and set"
     }
     foreach role {pending nack context} {
         if {[regexp [set ${role}_pattern] $name]} {
-            dict set memories $bank $role $inst
+            dict set memories [list $bank $macro_set] $role $inst
         }
     }
 }
 
-set banks [lsort -integer [dict keys $memories]]
-if {[llength $banks] != 2 * $bank_pairs || $reply_queue eq ""} {
-    error "floorplan: expected [expr {2 * $bank_pairs}] banks and a reply queue"
+# Columns run west to east by bank, then by set. Two columns form a pair
+# around one channel, the two sets of one bank (lsort is stable).
+set columns [lsort -integer -index 1 [dict keys $memories]]
+set columns [lsort -integer -index 0 $columns]
+if {[llength $columns] % 2 != 0 || $reply_queue eq ""} {
+    error "floorplan: [llength $columns] macro sets and no even pairing, or no reply queue"
 }
-foreach bank $banks {
+foreach column $columns {
     foreach role {pending nack context} {
-        if {![dict exists $memories $bank $role]} {
-            error "floorplan: bank $bank has no $role macro"
+        if {![dict exists $memories $column $role]} {
+            error "floorplan: set $column has no $role macro"
         }
     }
 }
+set pairs [expr {[llength $columns] / 2}]
 
 proc macro_size {inst} {
     set master [$inst getMaster]
@@ -108,33 +114,34 @@ proc macro_size {inst} {
                  [expr {double([$master getHeight]) / $::micron}]]
 }
 
-set first_bank [lindex $banks 0]
-lassign [macro_size [dict get $memories $first_bank pending]] bitmap_width  pending_height
-lassign [macro_size [dict get $memories $first_bank nack]]    bitmap_width  nack_height
-lassign [macro_size [dict get $memories $first_bank context]] context_width context_height
+set first_column [lindex $columns 0]
+lassign [macro_size [dict get $memories $first_column pending]] bitmap_width  pending_height
+lassign [macro_size [dict get $memories $first_column nack]]    bitmap_width  nack_height
+lassign [macro_size [dict get $memories $first_column context]] context_width context_height
 
 # ----------------------------------------------------------------------------
 # Field
 # ----------------------------------------------------------------------------
 
-# Four pairs fill the core width, flush with the west and east core edges.
-# Each channel is what the pair leaves beside its two context macros.
+# The pairs fill the core width, flush with the west and east core edges.
+# Each channel is what a pair leaves beside its two context macros.
 set core_width   [expr {$core_right - $core_left}]
 set core_height  [expr {$core_top - $core_bottom}]
-set pair_width   [expr {$core_width / $bank_pairs}]
+set pair_width   [expr {$core_width / $pairs}]
 set channel      [expr {$pair_width - 2 * $context_width}]
 set field_height [expr {$pending_height + $nack_height + $context_height}]
 set field_bottom [expr {$core_bottom + $south_band_share * ($core_height - $field_height)}]
 
-puts [format "floorplan: pair %.3f um, channel %.3f um beside context, %.3f um beside bitmaps" \
-    $pair_width $channel [expr {$channel + 2 * ($context_width - $bitmap_width)}]]
+puts [format "floorplan: %d sets in %d pairs, pair %.3f um, channel %.3f um beside context, %.3f um beside bitmaps" \
+    [llength $columns] $pairs $pair_width $channel [expr {$channel + 2 * ($context_width - $bitmap_width)}]]
 
-# The even bank stands mirrored on the pair's west side with its pins facing
-# east, the odd bank unmirrored on the east side with its pins facing west.
+# The west column of a pair stands mirrored with its pins facing east, the
+# east column unmirrored with its pins facing west.
 set field_top 0.0
-foreach bank $banks {
-    set pair [expr {$bank / 2}]
-    if {$bank % 2 == 0} {
+set index 0
+foreach column $columns {
+    set pair [expr {$index / 2}]
+    if {$index % 2 == 0} {
         set back      [expr {$core_left + $pair * $pair_width + $macro_back_gap / 2}]
         set orient    MY
         set direction 1
@@ -145,23 +152,28 @@ foreach bank $banks {
     }
     set y $field_bottom
     foreach role {pending nack context} {
-        set inst [dict get $memories $bank $role]
+        set inst [dict get $memories $column $role]
         lassign [macro_size $inst] width height
         set x [expr {$direction > 0 ? $back : $back - $width}]
         set box [place_on_grid $inst $x $y $orient $direction]
         set y [lindex $box 3]
     }
     set field_top [expr {max($field_top, $y)}]
+    incr index
 }
 
-# The reply queue stands on the field's north edge at the middle, where
-# the two middle pairs meet back to back.
+# The reply queue stands against the north core edge at the middle, beside
+# the reply pins. On the field's north edge it filled most of the band's
+# height there, and the tightest gcell of the global route was at its corner.
 lassign [macro_size $reply_queue] queue_width queue_height
-place_on_grid $reply_queue [expr {$core_left + $core_width / 2 - $queue_width / 2}] \
-    $field_top R0 1
+set queue_box [place_on_grid $reply_queue [expr {$core_left + $core_width / 2 - $queue_width / 2}] \
+    [expr {$core_top - $queue_height - 0.1}] R0 1]
 
 puts [format "floorplan: field from y %.3f to %.3f um, south band %.3f um, north band %.3f um" \
     $field_bottom $field_top [expr {$field_bottom - $core_bottom}] [expr {$core_top - $field_top}]]
+lassign $queue_box queue_left queue_bottom queue_right queue_top
+puts [format "floorplan: reply queue at x %.3f to %.3f um, y %.3f to %.3f um" \
+    $queue_left $queue_right $queue_bottom $queue_top]
 
 # ----------------------------------------------------------------------------
 # Pin edges
@@ -223,9 +235,12 @@ set_io_pin_constraint -pin_names $south_scan -group -order -region [span right {
 set_io_pin_constraint -pin_names $north_scan -group -order -region [span right {*}$north_band]
 set control [concat $control $south_scan $north_scan]
 
+# The reply pins keep off the stretch over the reply queue, so that their
+# wires reach the output registers beside it without a detour.
 set reply_half [expr {$reply_span_share * $core_width / 2}]
 set_io_pin_constraint -pin_names $reply -group \
     -region [span top [expr {$middle - $reply_half}] [expr {$middle + $reply_half}]]
+set pin_exclusions [list [span top [expr {$queue_left - $macro_halo_x}] [expr {$queue_right + $macro_halo_x}]]]
 
 # Each lane keeps its pins together, lane 0 west to lane 3 east.
 set lane_span [expr {$lane_span_share * $core_width}]

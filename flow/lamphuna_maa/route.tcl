@@ -7,9 +7,9 @@
 # ----------------------------------------------------------------------------
 
 # Share of each layer's capacity held back for the detailed router, on the
-# vertical layers alone. The north band is short of horizontal tracks over
-# the reply queue, under the M7 straps and in the dense reply logic near
-# x = 178 um, where a reserve on any horizontal layer was overrun by a track.
+# vertical layers alone. On the 8-bank layout the north band was short of
+# horizontal tracks over the reply queue and under the M7 straps, where a
+# reserve on any horizontal layer was overrun by a track.
 set route_adjustments   {M2 0.00 M3 0.20 M4 0.00 M5 0.10 M6 0.00 M7 0.10}
 
 # ----------------------------------------------------------------------------

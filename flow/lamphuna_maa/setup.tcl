@@ -18,7 +18,7 @@ set south_band_share    0.55
 # ----------------------------------------------------------------------------
 
 set bank_pattern        {banks\W*(\d+)\W}
-set bank_pairs          4
+set set_pattern         {g_macro\W*(\d+)\W}
 set pending_pattern     {pending_memory}
 set nack_pattern        {nack_memory}
 set context_pattern     {context_memory}
@@ -27,7 +27,7 @@ set macro_halo_x        2.16
 set macro_halo_y        1.08
 
 # The RAM macros' M4 obstruction is wide metal, which needs 72 nm to the
-# next macro, so neighbouring pairs stand at least that far apart.
+# next macro, so neighbouring banks stand at least that far apart.
 set macro_back_gap      0.072
 
 # ----------------------------------------------------------------------------
@@ -79,5 +79,8 @@ set wire_layer_rc {
 # Placement
 # ----------------------------------------------------------------------------
 
-set place_density       0.62
+# Above the core utilization on purpose. At 0.62 the placer spread every
+# unit over the whole core, and 1.7% of the die came out above what the
+# detailed router can fill, against 0.5% at 0.70.
+set place_density       0.70
 set place_setup_margin  30

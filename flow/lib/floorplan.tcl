@@ -88,7 +88,12 @@ tapcell -distance $tap_distance \
 # Pins
 # ----------------------------------------------------------------------------
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# A block script may keep stretches of an edge free, as edge:low-high.
+set exclusions {}
+foreach stretch [expr {[info exists pin_exclusions] ? $pin_exclusions : {}}] {
+    lappend exclusions -exclude $stretch
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$exclusions
 
 # ----------------------------------------------------------------------------
 # Utilization
