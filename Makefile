@@ -29,7 +29,7 @@ ci: ci-selftest ci-function ci-layout
 ci-selftest:
 	python3 model/maa_model.py --self-test
 	python3 model/run_cases.py
-	$(MAKE) --no-print-directory check-floorplan-selftest check-route-selftest
+	$(MAKE) --no-print-directory check-floorplan-selftest check-route-selftest views-selftest
 
 ci-function: macro-views
 	signoff run signoff/lamphuna_maa.toml --only lock,design,bench,coverage,mutants \

@@ -147,31 +147,194 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def scripts/stream_gds.py
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Each corner's timing view is written in a session of its own, from a copy
-# of the SDC without the driving cell, which would count into every arc.
-$(FLOW_VIEWS)/view.sdc: $(FLOW_SDC)
+VIEW_DIR       := $(BUILD)/handoff
+VIEW_WORK      := $(VIEW_DIR)/work
+VIEW_COMMITTED := views
+VIEW_MODES     := func shift
+VIEW_CORNERS   := slow typical fast
+VIEW_SUFFIX_slow    := ss
+VIEW_SUFFIX_typical := tt
+VIEW_SUFFIX_fast    := ff
+VIEW_SUFFIXES  := $(foreach corner,$(VIEW_CORNERS),$(VIEW_SUFFIX_$(corner)))
+VIEW_GENERATOR := make views
+VIEW_RUN        = $(LAYOUT_TOOL) -no_init -no_splash -threads 4 -exit
+
+VIEW_LIBS      := $(foreach suffix,$(VIEW_SUFFIXES),$(VIEW_DIR)/$(FLOW_DESIGN)_$(suffix).lib)
+VIEW_SPEFS     := $(foreach suffix,$(VIEW_SUFFIXES),$(VIEW_DIR)/$(FLOW_DESIGN)_$(suffix).spef)
+VIEW_SDCS      := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(FLOW_DESIGN)_$(mode).sdc)
+VIEW_ABSTRACT  := $(VIEW_DIR)/$(FLOW_DESIGN).lef
+VIEW_PINS      := $(VIEW_DIR)/$(FLOW_DESIGN).pins.tsv
+VIEW_COPIES    := $(VIEW_DIR)/$(FLOW_DESIGN).gds $(VIEW_DIR)/$(FLOW_DESIGN).v
+
+# Ports whose timing the views must reproduce, two on each edge
+VIEW_PROBES    := request_valid:clk request_ready:clk lane0_data[32]:clk lane3_ready:clk \
+                  reply_ready:clk reply_data[45]:clk scan_in[0]:clk scan_out[16]:tick_clk
+VIEW_TOLERANCE := 2
+
+# Layers of the abstract, from the block's pin settings and the technology
+# set-up. The keep-out round a pin is the spacing of M4 and M5 to a wide
+# shape, 0.072 um, because the router takes an obstruction as wide. At the
+# end-of-line spacing of 0.04 um a parent left 112 markers at the pins.
+VIEW_PIN_HORIZONTAL = $(shell sed -n 's/^set pin_layer_horizontal *//p' $(FLOW_BLOCK)/setup.tcl)
+VIEW_PIN_VERTICAL   = $(shell sed -n 's/^set pin_layer_vertical *//p' $(FLOW_BLOCK)/setup.tcl)
+VIEW_PIN_CLEARANCE := 0.072
+
+# Runs one session of the layout tool and shows the log's tail on a failure.
+define view_session
+	@mkdir -p $(VIEW_WORK)
+	$(1) $(VIEW_RUN) $(2) > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Liberty
+# ----------------------------------------------------------------------------
+
+# Each corner and mode is written in a session of its own, from a copy of
+# the mode's SDC without the driving cell, which would count into every arc.
+$(VIEW_WORK)/view_%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-VIEW_CORNERS := slow typical fast
-VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(FLOW_VIEWS)/$(FLOW_DESIGN)_$(corner).lib)
+$(VIEW_WORK)/%.lib $(VIEW_WORK)/%.written.sdc $(VIEW_WORK)/%.probes.tsv: $(FLOW_OUT)/final.odb \
+        $(FLOW_OUT)/final.spef $(foreach mode,$(VIEW_MODES),$(VIEW_WORK)/view_$(mode).sdc) \
+        flow/lib/views.tcl flow/lib/load.tcl
+	$(call view_session,FLOW_STAGE=view_$* FLOW_INPUT=$(FLOW_OUT)/final.odb \
+	    FLOW_CORNER=$(lastword $(subst _, ,$*)) FLOW_SDC=$(VIEW_WORK)/view_$(firstword $(subst _, ,$*)).sdc \
+	    VIEW_SPEF=$(FLOW_OUT)/final.spef VIEW_LIB=$(VIEW_WORK)/$*.lib VIEW_SDC_OUT=$(VIEW_WORK)/$*.written.sdc \
+	    VIEW_LIBRARY=$(FLOW_DESIGN)_$(VIEW_SUFFIX_$(lastword $(subst _, ,$*))) \
+	    VIEW_PROBES="$(VIEW_PROBES)" VIEW_PROBE_OUT=$(VIEW_WORK)/$*.probes.tsv,flow/lib/views.tcl,$(VIEW_WORK)/$*.log)
 
-$(FLOW_VIEWS)/$(FLOW_DESIGN)_%.lib: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef $(FLOW_VIEWS)/view.sdc \
-        flow/lib/views.tcl
-	@mkdir -p $(FLOW_OUT)/logs
-	FLOW_STAGE=view_$* FLOW_CORNER=$* FLOW_INPUT=$(FLOW_OUT)/final.odb FLOW_SDC=$(FLOW_VIEWS)/view.sdc \
-	    $(LAYOUT_RUN) flow/lib/views.tcl > $(FLOW_OUT)/logs/view_$*.log 2>&1 \
-	    || { tail -n 30 $(FLOW_OUT)/logs/view_$*.log; exit 1; }
+.PRECIOUS: $(VIEW_WORK)/%.lib $(VIEW_WORK)/%.written.sdc $(VIEW_WORK)/%.probes.tsv $(VIEW_WORK)/view_%.sdc
 
-VIEW_FILES := $(FLOW_DESIGN).gds $(FLOW_DESIGN).v $(FLOW_DESIGN).spef $(FLOW_DESIGN).sdc
+# The hand-off view of a corner holds every arc of both modes, each the
+# worse of the two where both have it.
+define view_liberty
+$(VIEW_DIR)/$(FLOW_DESIGN)_$(VIEW_SUFFIX_$(1)).lib $(VIEW_WORK)/wrapper_$(VIEW_SUFFIX_$(1)).v &: \
+        $(foreach mode,$(VIEW_MODES),$(VIEW_WORK)/$(mode)_$(1).lib) \
+        $(VIEW_WORK)/$(firstword $(VIEW_MODES))_$(1).written.sdc scripts/view_liberty.py
+	$(PYTHON) scripts/view_liberty.py $(foreach mode,$(VIEW_MODES),$(mode)=$(VIEW_WORK)/$(mode)_$(1).lib) \
+	    --derates $(VIEW_WORK)/$(firstword $(VIEW_MODES))_$(1).written.sdc --generator "$(VIEW_GENERATOR)" \
+	    --out $(VIEW_DIR)/$(FLOW_DESIGN)_$(VIEW_SUFFIX_$(1)).lib --wrapper $(VIEW_WORK)/wrapper_$(VIEW_SUFFIX_$(1)).v
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_liberty,$(corner))))
 
-$(FLOW_VIEWS)/$(FLOW_DESIGN).%: $(FLOW_OUT)/final.%
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+
+$(VIEW_WORK)/abstract.lef: $(FLOW_OUT)/final.odb flow/lib/abstract_view.tcl
+	$(call view_session,FLOW_INPUT=$(FLOW_OUT)/final.odb VIEW_RAW_LEF=$@,flow/lib/abstract_view.tcl,$(VIEW_WORK)/abstract.log)
+
+# Signal layers and their cuts are closed over the whole block but for a
+# keep-out around each pin, and the supply layers are left to the chip grid.
+$(VIEW_ABSTRACT) $(VIEW_PINS) &: $(VIEW_WORK)/abstract.lef scripts/view_lef.py $(FLOW_BLOCK)/setup.tcl flow/flow.mk
+	$(PYTHON) scripts/view_lef.py $< --tech-lef $(TECH_LEF) \
+	    --edge-layer west=$(VIEW_PIN_HORIZONTAL) east=$(VIEW_PIN_HORIZONTAL) \
+	    south=$(VIEW_PIN_VERTICAL) north=$(VIEW_PIN_VERTICAL) \
+	    --closed-top $(MAX_ROUTING_LAYER) --supply-layers $(SUPPLY_TOP_LAYERS) \
+	    --clearance $(VIEW_PIN_CLEARANCE) --generator "$(VIEW_GENERATOR)" --out $(VIEW_ABSTRACT) --pins $(VIEW_PINS)
+
+# ----------------------------------------------------------------------------
+# Constraints, layout, netlist and parasitics
+# ----------------------------------------------------------------------------
+
+# Port delays keep their budgets, counted from the mean clock arrival, and
+# constraints on inner cells stay behind in the block.
+$(VIEW_DIR)/$(FLOW_DESIGN)_%.sdc: $(VIEW_WORK)/%_slow.written.sdc constraints/%.sdc $(VIEW_PINS) scripts/view_sdc.py
+	$(PYTHON) scripts/view_sdc.py $< --mode $* --source constraints/$*.sdc --pins $(VIEW_PINS) \
+	    --generator "$(VIEW_GENERATOR)" --out $@
+
+$(VIEW_DIR)/$(FLOW_DESIGN).%: $(FLOW_OUT)/final.%
 	@mkdir -p $(@D)
 	cp -f $< $@
 
+# The kit's extraction rules hold one process corner, so each corner gets
+# the same parasitics.
+$(VIEW_DIR)/$(FLOW_DESIGN)_%.spef: $(FLOW_OUT)/final.spef
+	@mkdir -p $(@D)
+	cp -f $< $@
+
+# The views are built only when they give the block's own port timing and
+# a parent routes clean to every pin.
 .PHONY: views
-views: $(VIEW_LIBS) $(FLOW_VIEWS)/$(FLOW_DESIGN).lef $(addprefix $(FLOW_VIEWS)/,$(VIEW_FILES))
-	@ls -l $(FLOW_VIEWS)
+views: $(VIEW_LIBS) $(VIEW_ABSTRACT) $(VIEW_SDCS) $(VIEW_COPIES) $(VIEW_SPEFS) views-compare views-route
+	@ls -l $(VIEW_DIR)
+
+# The LEF and Liberty views under views/ are refreshed from the last build.
+.PHONY: views-commit
+views-commit: views
+	@mkdir -p $(VIEW_COMMITTED)
+	cp -f $(VIEW_ABSTRACT) $(VIEW_LIBS) $(VIEW_COMMITTED)/
+
+# ----------------------------------------------------------------------------
+# Views against the block
+# ----------------------------------------------------------------------------
+
+# Each Liberty view is timed at the probe ports in a session of its own and
+# must give the block's own setup, hold and output delays.
+$(VIEW_WORK)/check_%.tsv: $(VIEW_DIR)/$(FLOW_DESIGN)_%.lib $(VIEW_DIR)/$(FLOW_DESIGN)_func.sdc flow/lib/view_check.tcl
+	$(call view_session,VIEW_LIB=$< VIEW_WRAPPER=$(VIEW_WORK)/wrapper_$*.v VIEW_WRAPPER_TOP=$(FLOW_DESIGN)_wrapper \
+	    VIEW_SDC=$(VIEW_DIR)/$(FLOW_DESIGN)_func.sdc VIEW_PROBES="$(VIEW_PROBES)" VIEW_PROBE_OUT=$@,\
+	    flow/lib/view_check.tcl,$(VIEW_WORK)/check_$*.log)
+
+VIEW_COMPARE_INPUTS := $(foreach corner,$(VIEW_CORNERS),--corner $(VIEW_SUFFIX_$(corner)) \
+    $(VIEW_WORK)/$(firstword $(VIEW_MODES))_$(corner).probes.tsv $(VIEW_WORK)/check_$(VIEW_SUFFIX_$(corner)).tsv)
+
+.PHONY: views-compare
+views-compare: $(filter %.tsv,$(VIEW_COMPARE_INPUTS)) $(VIEW_PINS) scripts/view_compare.py
+	$(PYTHON) scripts/view_compare.py $(VIEW_COMPARE_INPUTS) --pins $(VIEW_PINS) \
+	    --tolerance $(VIEW_TOLERANCE) --out $(VIEW_DIR)/compare.tsv
+
+# A parent with nothing but the block is routed from its edges to every pin
+# of the abstract, and must leave no router marker.
+VIEW_ROUTE_ENV = VIEW_TECH_LEF=$(TECH_LEF) VIEW_SITE_LEF=$(firstword $(TECH_CELL_LEFS)) \
+    VIEW_TRACKS=$(TECH_PLATFORM_DIR)/openRoad/make_tracks.tcl \
+    VIEW_SIGNAL_LAYERS=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) \
+    VIEW_PIN_HORIZONTAL=$(VIEW_PIN_HORIZONTAL) VIEW_PIN_VERTICAL=$(VIEW_PIN_VERTICAL)
+
+.PHONY: views-route
+views-route: $(VIEW_ABSTRACT) $(VIEW_DIR)/$(FLOW_DESIGN)_ss.lib flow/lib/view_route.tcl
+	$(call view_session,$(VIEW_ROUTE_ENV) VIEW_LEF=$(VIEW_ABSTRACT) VIEW_LIB=$(VIEW_DIR)/$(FLOW_DESIGN)_ss.lib \
+	    VIEW_WRAPPER=$(VIEW_WORK)/wrapper_ss.v VIEW_WRAPPER_TOP=$(FLOW_DESIGN)_wrapper VIEW_CELL=$(FLOW_DESIGN) \
+	    VIEW_DRC=$(VIEW_WORK)/route.drc.rpt,flow/lib/view_route.tcl,$(VIEW_WORK)/route.log)
+	@grep '^view_route:' $(VIEW_WORK)/route.log
+
+# ----------------------------------------------------------------------------
+# Self-test on bad cases
+# ----------------------------------------------------------------------------
+
+# Runs a view script on its bad case, which must fail with the given text.
+define view_refuses
+	@mkdir -p $(VIEW_WORK)
+	@if $(2) > $(VIEW_WORK)/selftest_$(1).out 2>&1; then \
+	    cat $(VIEW_WORK)/selftest_$(1).out; echo "$(1) passed a bad case"; exit 1; fi
+	@grep -q "$(3)" $(VIEW_WORK)/selftest_$(1).out \
+	    || { cat $(VIEW_WORK)/selftest_$(1).out; echo "$(1) failed, but not on \"$(3)\""; exit 1; }
+	@echo "$(1) refuses its bad case"
+endef
+
+# The abstract case has a pin inside the outline and one on the wrong layer,
+# the constraints case a port without a budget, the probe case an output
+# delay 5 ps shorter in the view than in the block, and the routing case
+# obstructions 0.04 um from each pin.
+.PHONY: views-selftest
+views-selftest:
+	$(call view_refuses,view_lef,$(PYTHON) scripts/view_lef.py tests/cases/view_abstract_bad.lef \
+	    --tech-lef $(TECH_LEF) --edge-layer west=M4 east=M4 south=M5 north=M5 --closed-top M7 \
+	    --supply-layers M8 M9 --clearance 0.04 --generator test --out $(VIEW_WORK)/selftest.lef \
+	    --pins $(VIEW_WORK)/selftest.pins.tsv,pin data_in touches 0 edges)
+	@grep -q "pin data_out on M5 at the east edge" $(VIEW_WORK)/selftest_view_lef.out \
+	    || { echo "view_lef missed the pin layer"; exit 1; }
+	$(call view_refuses,view_sdc,$(PYTHON) scripts/view_sdc.py tests/cases/view_constraints_bad.sdc --mode func \
+	    --source tests/cases/view_constraints_bad.sdc --pins tests/cases/view_pins.tsv --generator test \
+	    --out $(VIEW_WORK)/selftest.sdc,port data_out has no max delay)
+	$(call view_refuses,view_compare,$(PYTHON) scripts/view_compare.py \
+	    --corner ss tests/cases/view_probes_block.tsv tests/cases/view_probes_view.tsv \
+	    --pins tests/cases/view_pins.tsv --tolerance 2 --out $(VIEW_WORK)/selftest_compare.tsv,data_out max_delay)
+	$(call view_refuses,view_route,$(VIEW_ROUTE_ENV) VIEW_LEF=tests/cases/view_route_tight.lef \
+	    VIEW_LIB=tests/cases/view_route_tight.lib VIEW_WRAPPER=tests/cases/view_route_tight.v \
+	    VIEW_WRAPPER_TOP=view_route_tight VIEW_CELL=view_case VIEW_DRC=$(VIEW_WORK)/selftest_route.drc.rpt \
+	    $(VIEW_RUN) flow/lib/view_route.tcl,does not route clean)
 
 # ----------------------------------------------------------------------------
 # Pictures
