@@ -20,6 +20,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# Every pin of the clock trees, at every corner (Lamphuna-MAA Floorplan, section 7.2)
+set clock_transition 80
+set_max_transition $clock_transition -clock_path [all_clocks]
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------

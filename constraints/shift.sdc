@@ -22,6 +22,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# Every pin of the clock trees, at every corner (Lamphuna-MAA Floorplan, section 7.2)
+set clock_transition 80
+set_max_transition $clock_transition -clock_path [all_clocks]
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
@@ -30,7 +34,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 # Test mode is on, so the reset synchronizers are bypassed and the reset pins act directly.
 set_case_analysis 1 [get_ports test_mode]
-# Both reset pins are held inactive while the chains shift. No flop with an asynchronous reset is in a chain, so the pins take no part in this mode.
+# Both reset pins are held inactive while the chains shift. With test_mode at 1 each reset synchronizer passes its pin straight on, so no flop in a chain is reset during shift.
 set_case_analysis 1 [get_ports {rst_n tick_rst_n}]
 
 # ----------------------------------------------------------------------------

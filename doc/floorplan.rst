@@ -271,17 +271,76 @@ settings) before any drop analysis.
 6. Scan
 =======
 
+6.1 Scan cells
+--------------
+
 Scan is mux-D. After the netlist is read, every flip-flop with a scan twin in
 the library (``DFFHQN`` to ``SDFH``, ``DFFLQN`` to ``SDFL``, both with the QN
-output) is swapped for it, and its scan enable is tied to ``scan_en``. The
-first stages of the synchronizers and the reset synchronizers stay plain.
-Flip-flops with an asynchronous reset have no scan twin and stay plain too.
+output) is swapped for it, and its scan enable is tied to ``scan_en``.
 
-After global placement the clk flops are cut into 16 bands of equal count from
-south to north, one chain a band. A chain runs west through the lower half of
-its band and back east through the upper half, so that both ends lie near its
-pins on the east edge. Chain 16 holds the ``tick_clk`` flops. The chains are
-listed in ``scan_chains.tsv`` of the flow's output.
+No scan flop of the kit has an asynchronous reset, so each flip-flop with a
+reset or set pin (``DFFASRHQNx1``) keeps its cell and gets a scan mux ahead
+of D. The mux is an ``AO22x1`` that gives ``D & ~scan_en | SI & scan_en``.
+The low phase of the enable comes from one inverter on ``scan_en`` (net
+``scan_enable_low``), whose net placement repair buffers like that of
+``scan_en``. With ``scan_en`` at 0 the mux passes D unchanged, which the
+equivalence proof of the routed netlist relies on, since it holds
+``scan_en`` at 0. The muxed flop keeps its QN output, so it inverts its scan
+input like the scan twins do.
+
+In shift mode the constraints hold ``test_mode``, ``rst_n`` and
+``tick_rst_n`` at 1. Each reset synchronizer drives its domain with stage 2
+OR (``test_mode`` AND the reset pin), so every asynchronous reset stays
+inactive while the chains shift, whatever the synchronizer holds. With
+``test_mode`` at 1 and ``scan_en`` at 0, the reset pins reach the flops
+directly and can be used in capture.
+
+6.2 Flops off the chains
+------------------------
+
+Two groups of flip-flops stay plain and off the chains, matched by name in
+the block settings (``scan_keep``). They are listed below.
+
+=======================================  =====  ==============================================
+Group                                    Flops  Reason
+=======================================  =====  ==============================================
+``timer.gray_sync.stage1``,              17     First synchronizer stages of the tick count and
+``timer.running_sync.stage1``                   of the timer's reset state. They sample
+                                                ``tick_clk`` data in ``clk`` and may go
+                                                metastable, so no chain passes or ends there.
+``core_reset_sync``,                     4      Reset synchronizer stages, reset by the raw pin.
+``timer_reset_sync`` (stages 1 and 2)           A scan value there would drive the asynchronous
+                                                resets of a whole domain in capture.
+=======================================  =====  ==============================================
+
+Every other flip-flop is on a chain, and the scan shift check fails on any
+flip-flop of the netlist that is neither on a chain nor in these groups.
+
+6.3 Chains
+----------
+
+After global placement the ``clk`` flops, swapped and muxed alike, are cut
+into 16 bands of equal count from south to north, one chain a band. A chain
+runs west through the lower half of its band and back east through the upper
+half, so that both ends lie near its pins on the east edge. Chain 16 holds
+the ``tick_clk`` flops. The chains are listed in ``scan_chains.tsv`` of the
+flow's output.
+
+The chains of the 4-bank netlist (64,550 instances, 17,232 flip-flops) are
+summarized below.
+
+=================================  ====================
+Item                               Value
+=================================  ====================
+Flops swapped for a scan twin      15,947
+Flops behind a scan mux            1,264
+Flops off the chains               21
+Chains 0 to 15 (``clk``)           1,073 or 1,074 flops
+Muxed flops in one ``clk`` chain   15 to 275
+Chain 16 (``tick_clk``)            33 flops
+Scan muxes                         1,264 ``AO22``, 165.9 um2
+Cells on ``scan_enable_low`` only  57, 4.8 um2
+=================================  ====================
 
 7. Clock tree
 =============
@@ -293,58 +352,149 @@ listed in ``scan_chains.tsv`` of the flow's output.
 buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``, with ``BUFx16f`` at the root),
 routed on M4 to M7 and estimated with the resistance and capacitance of M5
 (19 ohm/um against the kit's 51 ohm/um for clock wires). The skew of the
-tree is bounded at 30 ps and the slew at register clock pins is aimed at
-60 ps or less at SS, the sign-off limit at typical.
+tree is bounded at 25 ps, and every net of the tree is aimed at 60 ps or
+less at SS with placement estimates, against the limit of section 7.2. The
+builder places a buffer at least every 120 um along the upper levels, since
+the far end of a long net is where its slew grows and a larger driver no
+longer helps.
 
-The 157 clock gates stay where placement put them, beside their registers,
-and no gate drives the root. Each gate's branch is balanced against the
-ungated registers, so the gates themselves are clocked up to about 200 ps ahead of
-the registers. That time is lost only on the gate enables, which come straight
-from registers.
+The clock gates stay where placement put them, beside their registers, and
+no gate drives the root. Each gate's branch is balanced against the ungated
+registers, so the gates themselves are clocked up to about 200 ps ahead of
+the registers. That time is lost only on the gate enables, which come
+straight from registers.
 
 The macros' clock pins (``clk``, ``wclk`` and ``rclk``, 42 pins on 25 macros)
-are taken off the clock before the tree is built, since the tree builder would
-otherwise give them a tree of their own and clock them well ahead of the
-registers. Once the tree stands, each macro gets a copy of the nearest leaf
-buffer of the ungated tree, fed from the same net and placed beside its clock
-pins outside the keep-out, so that a macro is clocked at the latency of the
-registers around it. Hung directly on a leaf net, the macro pins and their
-wire raised that leaf's slew to 369 ps in a trial.
+are taken off the clock before the tree is built, since the tree builder
+would otherwise give them a tree of their own and clock them well ahead of
+the registers. Once the tree stands, each macro gets a copy of the nearest
+leaf buffer of the ungated tree, fed from the same net and placed beside its
+clock pins outside the keep-out, so that a macro is clocked at the latency
+of the registers around it. The slew repair of section 7.3 then sizes each
+copy for its macro, since a register file has two clock pins of 25 fF. In
+the run below the 17 register files end on ``BUFx16f`` and the 8 context
+memories on ``BUFx8``.
 
-The tree of run route-01 is summarized below (SS, placement parasitics).
+The tree of the 4-bank netlist is summarized below (SS, global-route
+parasitics).
 
 =================================  ====================
 Item                               Value
 =================================  ====================
-Registers and gates on ``clk``     31,820 and 157
-Clock buffers                      2,349, and 25 for macros
-Levels                             12
-Latency                            425.8 to 447.0 ps
-Skew of the tree                   21.2 ps
-Skew by the timer, with derates    84.4 ps
-Largest slew at a register         37.2 ps
-Clock wire                         59,100 um
-Gate farthest from its registers   45.9 um from their centre
+Registers and gates on ``clk``     17,197 and 93
+Clock buffers                      1,212, and 25 for macros
+Latency, mean of the registers     350.2 ps
+Latency at the flops               336.5 to 368.1 ps
+Latency at port registers          342.9 to 363.6 ps
+Port registers from the mean       -7.3 to +13.4 ps
+Latency at the macros              354.8 to 376.3 ps
+Gate farthest from its registers   26.1 um from their centre
 =================================  ====================
 
-7.2 Repair after the tree
+7.2 Transition limit
+--------------------
+
+Both constraint files set a transition limit of 80 ps on every pin of the
+clock trees (``set_max_transition -clock_path``), which holds at every corner
+and in both modes. The kit's figures behind it are given below (LVT tree
+buffers, RVT flops and gates).
+
+=============================================  ==========================================
+Item                                           Value
+=============================================  ==========================================
+Clock-pin slew range of flops and gates        5 to 320 ps, table points at 40, 80, 160
+Clock-pin slew range of the macro views        9 to 227 ps, no timing arc depends on it
+``SDFHx1`` clock to QN at SS                   90.9, 101.5 and 116.5 ps at 40, 80 and
+                                               160 ps of clock slew
+Tree buffer output slew, SS over TT            1.45 to 1.51 at the same load
+Load for 80 ps at the output at SS             ``BUFx4`` 25 fF, ``BUFx8`` 48 fF,
+                                               ``BUFx12`` 69 fF, ``BUFx16f`` 88 fF
+Macro clock pin                                25 fF, two on each register file
+=============================================  ==========================================
+
+Sign-off bounds the slew at register clock pins at 60 ps at the typical
+corner. The tree buffers are 1.45 to 1.51 times slower at SS than at TT, so
+that bound is 87 to 90 ps at SS, and 80 ps keeps every pin of the tree, not
+only the register pins, about 10% inside it at the slow corner. The limit is
+also a table point of every flop and gate clock pin, where the tables are
+still dense. Beyond it they step to 160 ps.
+
+The flops' clock-to-output time grows by 0.27 ps for each ps of clock slew
+between 40 and 80 ps at SS. A leaf at the limit against one at 40 ps, the
+slew of most register nets, therefore costs about 11 ps that the tree's
+balance does not see, which is as much of the 25 ps skew bound as slew
+should take.
+
+The limit then sets the drive of the tree. A ``BUFx4`` reaches 80 ps at
+25 fF, so it cannot clock a register file, while a ``BUFx16f`` drives its
+50 fF of clock pins and about 200 um of M5 (0.161 fF/um) within the limit.
+The last layout of 8 banks (``final.def`` be2327c86410) read 161.8 ps at
+``clock_macro_10_buffer/Y`` at SS. That buffer was a ``BUFx4`` copy of a
+leaf buffer, hung on the two clock pins of a ``fakeregfile_128x64``, whose
+pins read 121.5 ps. Ten macro buffers of that layout, all ``BUFx4``, read
+159.7 to 161.8 ps, and the worst tree buffer input read 90.7 ps.
+
+The own clock check reads the slew at every pin of each tree (buffers,
+gates, register clock pins and macro clock pins) at SS, TT and FF in both
+modes, and fails where a pin is over the limit, where a pin has no slew, or
+where a mode's constraints set no limit. The worst slews of the 4-bank tree
+by kind of pin are listed below (global-route parasitics, both modes alike).
+
+======  ========  ========  ========  ========  ==============================
+Corner  Buffers   Gates     Flops     Macros    Worst pin
+======  ========  ========  ========  ========  ==============================
+SS      64.3 ps   64.1 ps   48.9 ps   43.6 ps   ``clkbuf_2_1__f_clk/A``
+TT      60.7 ps   42.0 ps   34.2 ps   32.9 ps   ``clkbuf_2_1__f_clk/A``
+FF      60.3 ps   38.9 ps   27.1 ps   27.7 ps   ``clkbuf_2_1__f_clk/A``
+======  ========  ========  ========  ========  ==============================
+
+The worst pin is the input of a buffer of the second level, at the end of a
+long net, so its slew hardly changes with the corner.
+
+7.3 Repair after the tree
 -------------------------
 
 Ahead of the tree every switching port gets a buffer of its own
 (``BUFx2``), the cell that the constraints assume outside, since repair had
-left seven ports straight on logic or on a flop. Once the tree is built, the
-constraints are read again, so that every port budget counts from the mean
-clock arrival of the registers. Setup is then repaired with a margin of 10 ps
-at SS. Hold is repaired with the slow and the fast corner loaded, every
+left seven ports straight on logic or on a flop.
+
+Once the tree and the macro buffers stand, long clock wires are buffered,
+and every tree buffer whose net reads over the aim of 60 ps anywhere (at its
+output, a buffer, a gate or a macro pin) is sized up the clock buffer list,
+up to ``BUFx16f``, until the net meets the aim. The builder bounds the slew
+at register pins alone, so this step is what holds the macro buffers and the
+upper levels. A net still over the aim with a ``BUFx16f`` is logged, since
+only its wire can then be shortened. Global routes read up to a quarter
+slower than the placement estimate on the long upper nets of the tree
+(61.6 ps against 75.6 ps at one buffer input in a trial without the buffer
+distance), which the aim leaves room for.
+
+The constraints are then read again, so that every port budget counts from
+the mean clock arrival of the registers. Setup is repaired with a margin of
+20 ps at SS. Hold is repaired with the slow and the fast corner loaded, every
 macro's Liberty in both, and a margin of 10 ps, since hold at a parent level
 reads 4 to 6 ps worse than the block alone. Hold repair keeps the setup
 margin of its stage, so that it does not spend the slack that setup repair
-made. The
-macro inputs need 50 ps of hold (55 ps with the 10% derate on their typical
-view), which the repair meets with buffers beside the macro pins. The case
-analysis on ``scan_en`` is lifted for the hold repair, so that the shift paths
-into the scan inputs are padded too. Those take most of the hold buffers
-(11,314 at the tree, 3.1% of the cell area).
+made. The macro inputs need 50 ps of hold (55 ps with the 10% derate on their
+typical view), which the repair meets with buffers beside the macro pins.
+
+The case analysis on ``scan_en`` is lifted for the hold repair, so that the
+shift paths into the scan inputs and the scan muxes are padded too. Setup
+from ``scan_en`` is cut for that step. The enable is static in this mode, and
+its paths into the ``tick_clk`` flops see only 4 ps between the two clocks'
+edges, so a repair that tried to meet them rebuilt and slowed the functional
+paths (setup fell from +22 to -150 ps in a trial).
+
+The figures of the 4-bank netlist at SS are listed below.
+
+================================  ==============  ==============
+Item                              After the tree  Global route
+================================  ==============  ==============
+Worst setup slack                 +22.0 ps        +12.8 ps
+Worst hold slack                  +10.0 ps        +10.2 ps
+Hold buffers                      3,962
+Global-route overflow                             0 gcells
+================================  ==============  ==============
 
 8. Routing
 ==========

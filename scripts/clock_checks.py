@@ -33,11 +33,14 @@ def clock_periods(sdc):
 
 def clock_path_limit(sdc):
     """Slew limit that the SDC sets on clock paths, in ps, or None."""
+    text = sdc.read_text()
+    variables = dict(re.findall(r"^\s*set\s+(\w+)\s+([\d.]+)\s*$", text, re.M))
     limits = []
-    for line in sdc.read_text().splitlines():
+    for line in text.splitlines():
         line = line.split("#")[0]
         if "set_max_transition" in line and "-clock_path" in line:
-            numbers = [word for word in line.split()[1:] if re.fullmatch(r"[\d.]+", word)]
+            words = [variables.get(word[1:], word) if word.startswith("$") else word for word in line.split()[1:]]
+            numbers = [word for word in words if re.fullmatch(r"[\d.]+", word)]
             if not numbers:
                 sys.exit(f"clock_checks: no value in '{line.strip()}' of {sdc}")
             limits.append(float(numbers[0]))
@@ -65,16 +68,22 @@ def run_session(arguments, mode, sdc, corner):
     return mode, corner, table, None
 
 
+KINDS = ["buffer", "gate", "register", "macro"]
+
+
 def read_table(table):
     registers = defaultdict(list)
     slews = []
+    unread = []
     for line in table.read_text().splitlines():
         words = line.split("\t")
         if words[0] == "register":
             registers[words[1]].append((words[2], float(words[3]), words[4] == "1"))
-        elif words[0] == "slew" and words[3] not in ("", "INF"):
-            slews.append((words[1], words[2], float(words[3]), words[5]))
-    return registers, slews
+        elif words[0] == "slew" and words[3] in ("", "INF"):
+            unread.append(words[2])
+        elif words[0] == "slew":
+            slews.append((words[1], words[2], float(words[3]), words[5], words[6]))
+    return registers, slews, unread
 
 
 # ----------------------------------------------------------------------------
@@ -128,7 +137,7 @@ def main():
     for mode, corner, table, _ in results:
         if mode != functional:
             continue
-        registers, _ = read_table(table)
+        registers, _, _ = read_table(table)
         if not registers:
             sys.exit(f"clock_checks: no register arrivals in {table}")
         for clock, entries in sorted(registers.items()):
@@ -155,44 +164,48 @@ def main():
 
     # Clock-tree slews, every mode and corner
     limits = {mode: clock_path_limit(sdc) for mode, sdc in modes}
-    slew_failed = []
+    slew_failed = [f"{sdc} sets no set_max_transition -clock_path" for mode, sdc in modes if limits[mode] is None]
     worst_slew = 0.0
-    print(f"\n{'mode':<7} {'corner':<8} {'pins':>7} {'worst ps':>9} {'limit ps':>9}  worst pin")
+    print(f"\n{'mode':<7} {'corner':<8} {'pins':>7} " + " ".join(f"{kind + ' ps':>11}" for kind in KINDS)
+          + f" {'limit ps':>9}  worst pin")
     for mode, corner, table, _ in results:
-        _, slews = read_table(table)
+        _, slews, unread = read_table(table)
         if not slews:
             sys.exit(f"clock_checks: no clock-tree pins in {table}")
-        clock, pin, slew, cell = max(slews, key=lambda entry: entry[2])
+        if unread:
+            slew_failed.append(f"{len(unread)} clock-tree pins without a slew in {mode} at {corner}, "
+                               f"such as {unread[0]}")
+        clock, pin, slew, cell, _ = max(slews, key=lambda entry: entry[2])
         worst_slew = max(worst_slew, slew)
+        by_kind = []
+        for kind in KINDS:
+            values = [entry[2] for entry in slews if entry[4] == kind]
+            by_kind.append(f"{max(values):11.1f}" if values else f"{'-':>11}")
         limit = limits[mode]
         shown = f"{limit:9.1f}" if limit is not None else "     none"
-        print(f"{mode:<7} {corner:<8} {len(slews):7d} {slew:9.1f} {shown}  {pin} ({cell}, {clock})")
+        print(f"{mode:<7} {corner:<8} {len(slews):7d} " + " ".join(by_kind) + f" {shown}  {pin} ({cell}, {clock})")
         if limit is not None:
             over = [entry for entry in slews if entry[2] > limit]
             if over:
-                slew_failed.append(f"{len(over)} clock-tree pins over {limit:.1f} ps in {mode} at {corner}")
+                slew_failed.append(f"{len(over)} clock-tree pins over {limit:.1f} ps in {mode} at {corner}, "
+                                   f"worst {pin} at {slew:.1f} ps")
                 with (arguments.out / f"slew_over_{mode}_{corner}.txt").open("w") as stream:
-                    stream.writelines(f"{pin}\t{slew:.1f}\t{cell}\t{clock}\n" for clock, pin, slew, cell in over)
+                    stream.writelines(f"{pin}\t{slew:.1f}\t{cell}\t{kind}\t{clock}\n"
+                                      for clock, pin, slew, cell, kind in over)
 
     for reason in skew_failed + slew_failed:
         print(f"clock_checks: {reason}")
     skew_verdict = "FAIL" if skew_failed else "pass"
+    slew_verdict = "FAIL" if slew_failed else "pass"
     judged = [limit for limit in limits.values() if limit is not None]
-    if slew_failed:
-        slew_verdict = "FAIL"
-    elif judged:
-        slew_verdict = "pass"
-    else:
-        slew_verdict = "n/a"
     print(f"clock_checks: port-register skew {worst_skew:.1f} ps: {skew_verdict}")
-    print(f"clock_checks: clock-tree slew {worst_slew:.1f} ps: {slew_verdict}"
-          + ("" if judged else " (no SDC sets set_max_transition -clock_path)"))
+    print(f"clock_checks: clock-tree slew {worst_slew:.1f} ps: {slew_verdict}")
     if arguments.row_skew:
         arguments.row_skew.write_text(f"port_register_skew_ps\t{worst_skew:.1f} ps\t"
                                       f"<= min({arguments.skew_pct:.0f}% period, {arguments.skew_ps:.0f} ps)\t"
                                       f"{skew_verdict}\t{arguments.run}\n")
     if arguments.row_slew:
-        limit_text = f"<= {min(judged):.0f} ps" if judged else "no -clock_path limit in the SDC"
+        limit_text = f"<= {min(judged):.0f} ps" if judged else "no -clock_path limit in an SDC"
         arguments.row_slew.write_text(f"clock_tree_slew_ps\t{worst_slew:.1f} ps\t{limit_text}\t{slew_verdict}\t"
                                       f"{arguments.run}\n")
     sys.exit(1 if skew_failed or slew_failed else 0)

@@ -115,7 +115,16 @@ foreach clock [all_clocks] {
             set instance [$pin instance]
             set cell [get_property $instance ref_name]
             set role [expr {[get_property $pin direction] eq "output" ? "driver" : "load"}]
-            puts $out "slew\t[get_name $clock]\t[get_full_name $pin]\t[get_property $pin slew_max]\t$role\t$cell"
+            if {[string match fake* $cell]} {
+                set kind macro
+            } elseif {[string match ICG* $cell]} {
+                set kind gate
+            } elseif {$role eq "load" && [get_property $pin is_register_clock]} {
+                set kind register
+            } else {
+                set kind buffer
+            }
+            puts $out "slew\t[get_name $clock]\t[get_full_name $pin]\t[get_property $pin slew_max]\t$role\t$cell\t$kind"
             if {$role eq "driver" || [string match fake* $cell]} {
                 continue
             }

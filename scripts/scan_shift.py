@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import re
 import shlex
 import subprocess
@@ -30,6 +31,24 @@ def chain_lengths(listing, count):
         if words[0].isdigit():
             lengths[int(words[0])] += 1
     return [lengths[chain] for chain in range(count)]
+
+
+def chain_members(listing):
+    members = {}
+    for line in listing.read_text().splitlines():
+        words = line.split("\t")
+        if words[0].isdigit() and len(words) == 3:
+            members[words[2]] = int(words[0])
+    return members
+
+
+# Every flop of the netlist by instance name, escapes taken off as in the
+# chain listing, with its cell.
+def netlist_flops(text):
+    flops = {}
+    for cell, name in re.findall(r"^\s*((?:SDF|DFF)\w*)\s+(\\\S+|\w+)\s*\(", text, re.M):
+        flops[name.lstrip("\\")] = cell
+    return flops
 
 
 def top_ports(netlist, top):
@@ -134,6 +153,7 @@ def main():
     parser.add_argument("--chains", type=Path, required=True, help="chain listing: chain, position, instance")
     parser.add_argument("--count", type=int, default=17, help="number of chains the netlist must have")
     parser.add_argument("--margin", type=int, default=64, help="bits checked beyond the longest chain")
+    parser.add_argument("--keep", nargs="*", default=[], help="patterns of the flops that stay off the chains")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--row", type=Path)
     parser.add_argument("--run", default="")
@@ -177,11 +197,31 @@ def main():
     for reason in failed:
         print(f"scan_shift: {reason}")
 
+    # Coverage: a flop is in a chain unless a kept pattern names it
+    flops = netlist_flops(arguments.netlist.read_text())
+    members = chain_members(arguments.chains)
+    muxed = [name for name in members if flops.get(name, "").startswith("DFF")]
+    kept = [name for name in flops if name not in members
+            and any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.keep)]
+    loose = sorted(name for name in flops if name not in members and name not in kept)
+    stale = sorted(name for name in members if name not in flops)
+    print(f"scan_shift: {len(members)} flops in chains, {len(muxed)} of them behind a scan mux, "
+          f"{len(kept)} kept off by pattern")
+    uncovered = []
+    if loose:
+        uncovered.append(f"{len(loose)} flops on no chain, such as {loose[0]}")
+    if stale:
+        uncovered.append(f"{len(stale)} chain flops not in the netlist, such as {stale[0]}")
+    for reason in uncovered:
+        print(f"scan_shift: {reason}")
+    failed += uncovered
+
     verdict = "FAIL" if failed else "pass"
-    good = arguments.count - len({reason.split()[1] for reason in failed})
+    good = arguments.count - len({reason.split()[1] for reason in failed if reason.startswith("chain")})
     print(f"scan_shift: {good} of {arguments.count} chains shift: {verdict}")
     if arguments.row:
-        arguments.row.write_text(f"scan_shift\t{good} of {arguments.count} chains\tall {arguments.count}\t"
+        arguments.row.write_text(f"scan_shift\t{good} of {arguments.count} chains, {len(members)} flops, "
+                                 f"{len(loose)} loose\tall {arguments.count}, none loose\t"
                                  f"{verdict}\t{arguments.run}\n")
     sys.exit(1 if failed else 0)
 

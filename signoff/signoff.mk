@@ -127,11 +127,14 @@ own-clocks: own-extract
 	    --exclude $(OWN_NO_BUDGET) --out $(OWN_OUT)/clocks \
 	    --row-skew $(OWN_ROWS)/clocks-skew.row --row-slew $(OWN_ROWS)/clocks-slew.row --run "$(OWN_RUN)"
 
+# The flops that stay off the chains are those the flow keeps plain.
+OWN_SCAN_KEEP = $(shell sed -n 's/^set scan_keep *{\(.*\)}.*/\1/p' flow/lamphuna_maa/setup.tcl)
+
 own-scan: $(OWN_CELLS)/models.stamp
 	@mkdir -p $(OWN_ROWS)
 	$(PYTHON) scripts/scan_shift.py --simulator "$(OWN_SIMULATOR)" --sources $(OWN_MODELS) \
-	    --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) --count 17 --out $(OWN_OUT)/scan \
-	    --row $(OWN_ROWS)/scan.row --run "$(notdir $(OWN_NETLIST)), $(OWN_RUN)"
+	    --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) --count 17 --keep $(foreach pattern,$(OWN_SCAN_KEEP),'$(pattern)') \
+	    --out $(OWN_OUT)/scan --row $(OWN_ROWS)/scan.row --run "$(notdir $(OWN_NETLIST)), $(OWN_RUN)"
 
 # ----------------------------------------------------------------------------
 # All checks and their table
@@ -200,10 +203,22 @@ own-checks-selftest: $(OWN_CELLS)/models.stamp own-four-state-selftest
 	    --tech $(OWN_TECH) --parasitics none --corners slow --out $(OWN_SELFTEST)/clocks,port registers of clk at slow)
 	@grep -q "clock-tree pins over 5.0 ps" $(OWN_SELFTEST)/clocks.out \
 	    || { echo "clock_checks missed the clock-path slew limit"; exit 1; }
+	$(call own_refuses,clocks_slew,$(PYTHON) scripts/clock_checks.py --timer "$(OWN_TIMER)" \
+	    --def tests/cases/own_clock_slew.v --top own_clock_slew --mode func tests/cases/own_clock_slew.sdc \
+	    --mode shift tests/cases/own_clock_slew_open.sdc --tech $(OWN_TECH) --parasitics none --corners slow \
+	    --out $(OWN_SELFTEST)/clocks_slew,clock-tree pins over 80.0 ps in func at slow)
+	@grep -q "worst macro_buffer/Y" $(OWN_SELFTEST)/clocks_slew.out \
+	    || { echo "clock_checks missed the macro buffer's slew"; exit 1; }
+	@grep -q "own_clock_slew_open.sdc sets no set_max_transition -clock_path" $(OWN_SELFTEST)/clocks_slew.out \
+	    || { echo "clock_checks passed a mode without a clock-path limit"; exit 1; }
 	$(call own_refuses,scan,$(PYTHON) scripts/scan_shift.py --simulator "$(OWN_SIMULATOR)" \
-	    --sources $(OWN_CELLS)/asap7sc7p5t_SEQ_*.v --netlist tests/cases/own_scan_broken.v \
+	    --sources $(OWN_CELLS)/asap7sc7p5t_*.v --netlist tests/cases/own_scan_broken.v \
 	    --top own_scan_broken --chains tests/cases/own_scan_broken.tsv --count 2 --margin 16 \
-	    --out $(OWN_SELFTEST)/scan,chain 1 gave)
+	    --keep '*sync*stage1*' --out $(OWN_SELFTEST)/scan,chain 1 gave)
+	@grep -q "1 flops on no chain, such as loose" $(OWN_SELFTEST)/scan.out \
+	    || { echo "scan_shift missed the flop on no chain"; exit 1; }
+	@if grep -q "chain 0 gave" $(OWN_SELFTEST)/scan.out; then \
+	    echo "scan_shift failed the chain through the scan mux"; exit 1; fi
 	@echo "every own check refuses its bad case"
 
 # ----------------------------------------------------------------------------

@@ -6,17 +6,24 @@
 # Tree
 # ----------------------------------------------------------------------------
 
-set clock_wire_layer     M5
-set clock_max_skew       30
-set clock_sink_slew      60
-set clock_gate_pattern   ICG*
+set clock_wire_layer      M5
+set clock_max_skew        25
+set clock_sink_slew       60
+set clock_gate_pattern    ICG*
+
+# Aim for every net of the tree at placement, below the 80 ps limit of the
+# constraints, since global routes read up to a quarter slower. Wires of
+# the upper levels are broken every 120 um, since their far ends are where
+# the slew grows and no larger driver helps.
+set clock_slew_aim        60
+set clock_buffer_distance 120
 
 # Macro clock pins come off the source net before the tree is built.
-set macro_clock_port     clk
+set macro_clock_port      clk
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
-set cts_setup_margin     20
-set hold_margin          10
+set cts_setup_margin      20
+set hold_margin           10

@@ -53,6 +53,8 @@ set reply_span_share      0.3
 # Synchronizer first stages and reset synchronizers stay plain flops.
 set scan_keep           {*sync*stage1* *reset_sync*}
 set scan_enable_port    scan_en
+set scan_mux_cell       AO22x1_ASAP7_75t_R
+set scan_inverter_cell  INVx2_ASAP7_75t_R
 set scan_core_chains    16
 set scan_core_clock     clk
 set scan_timer_clock    tick_clk

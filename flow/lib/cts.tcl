@@ -50,7 +50,8 @@ puts "clock: [llength $macro_pins] macro clock pins off $macro_clock_port"
 # ----------------------------------------------------------------------------
 
 clock_tree_synthesis -root_buf $::tech(clock_root_buffer) -buf_list $::tech(clock_buffers) \
-    -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew -no_inverters
+    -max_skew $clock_max_skew -max_slew $clock_slew_aim -max_sink_slew $clock_sink_slew \
+    -distance_between_buffers $clock_buffer_distance -no_inverters
 
 # ----------------------------------------------------------------------------
 # Clock gates
@@ -219,20 +220,125 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Repair
+# Clock-tree slew
 # ----------------------------------------------------------------------------
 
+# The builder bounds the slew at register pins alone. A buffer whose net
+# reads over the aim anywhere, at a macro pin, a gate or a buffer further
+# down, is sized up the clock buffer list until the net meets it.
 repair_clock_nets
 estimate_parasitics -placement
+
+set clock_sizes [concat $::tech(clock_buffers) $::tech(clock_root_buffer)]
+
+proc clock_tree_buffers {} {
+    set buffers {}
+    set seen    [dict create]
+    set pending {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend pending [[$source term] net]
+        }
+    }
+    while {[llength $pending] > 0} {
+        set net     [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL" || [dict exists $seen [get_full_name $net]]} {
+            continue
+        }
+        dict set seen [get_full_name $net] 1
+        foreach pin [get_pins -of_objects $net] {
+            if {[get_property $pin direction] eq "output"} {
+                continue
+            }
+            set instance [$pin instance]
+            set cell     [get_property $instance ref_name]
+            if {![string match BUF* $cell] && ![string match ICG* $cell]} {
+                continue
+            }
+            if {[string match BUF* $cell]} {
+                lappend buffers $instance
+            }
+            foreach output [get_pins -of_objects $instance -filter "direction==output"] {
+                lappend pending [$output net]
+            }
+        }
+    }
+    return $buffers
+}
+
+proc net_slew {instance} {
+    set worst 0.0
+    foreach output [get_pins -of_objects $instance -filter "direction==output"] {
+        foreach pin [get_pins -of_objects [$output net]] {
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew ne "INF" && $slew > $worst} {
+                set worst $slew
+            }
+        }
+    }
+    return $worst
+}
+
+set sized 0
+for {set round 0} {$round < 4} {incr round} {
+    set over {}
+    foreach instance [clock_tree_buffers] {
+        if {[net_slew $instance] > $clock_slew_aim} {
+            lappend over $instance
+        }
+    }
+    set changed 0
+    foreach instance $over {
+        set index [lsearch -exact $clock_sizes [get_property $instance ref_name]]
+        if {$index < 0 || $index + 1 >= [llength $clock_sizes]} {
+            continue
+        }
+        replace_cell $instance [lindex $clock_sizes [expr {$index + 1}]]
+        incr changed
+    }
+    if {$changed == 0} {
+        break
+    }
+    incr sized $changed
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+set worst_pin  ""
+set worst_slew 0.0
+set still_over 0
+foreach instance [clock_tree_buffers] {
+    set slew [net_slew $instance]
+    if {$slew > $clock_slew_aim} {
+        incr still_over
+    }
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $instance]
+    }
+}
+puts [format "clock: %d buffers sized up, %d nets still over the aim of %.1f ps, worst %.1f ps behind %s" \
+    $sized $still_over $clock_slew_aim $worst_slew $worst_pin]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
 
 repair_timing -setup -setup_margin $cts_setup_margin
 detailed_placement
 
 # The case on scan_en is lifted for hold repair, so that the shift paths
 # into the scan inputs are padded too. The setup margin keeps hold repair
-# from spending the setup slack that the step before it made.
+# from spending the setup slack that the step before it made. Setup from
+# scan_en is cut for this step. The enable is static in this mode, and its
+# paths into the tick_clk flops see 4 ps between the edges of the two
+# clocks, so the repair would slow the functional paths chasing a setup it
+# can never meet.
 unset_case_analysis [get_ports $scan_enable_port]
+set_false_path -setup -from [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $cts_setup_margin
+unset_path_exceptions -setup -from [get_ports $scan_enable_port]
 set_case_analysis 0 [get_ports $scan_enable_port]
 
 detailed_placement

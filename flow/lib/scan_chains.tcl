@@ -5,11 +5,46 @@
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
+# A flop's scan input is its own SI pin, or B1 of the scan mux that drives
+# its D pin. Timing-driven placement may have put buffers or inverter pairs
+# between the mux and the flop, which are walked back through.
+proc scan_input {flop} {
+    set pin [$flop findITerm SI]
+    if {$pin ne "NULL"} {
+        return $pin
+    }
+    set data [$flop findITerm D]
+    if {$data eq "NULL"} {
+        return ""
+    }
+    set net [$data getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[string match scan_mux_* [$driver getName]]} {
+            return [$driver findITerm B1]
+        }
+        set master [[$driver getMaster] getName]
+        if {![string match BUF* $master] && ![string match INV* $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
 proc scan_flops {clock} {
     set flops {}
     foreach register [all_registers -clock [get_clocks $clock] -edge_triggered -cells] {
         set inst [sta::sta_to_db_inst $register]
-        if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+        if {[scan_input $inst] ne ""} {
             lappend flops $inst
         }
     }
@@ -114,7 +149,7 @@ proc drive_output {name net} {
 proc stitch {chain flops} {
     set previous [port_net "scan_in\[$chain\]"]
     foreach flop $flops {
-        [$flop findITerm SI] connect $previous
+        [scan_input $flop] connect $previous
         set previous [output_net $flop]
     }
     drive_output "scan_out\[$chain\]" $previous
@@ -150,12 +185,23 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
         puts "scan: warning, chain $chain has no scan flops and stays unstitched"
         continue
     }
+    foreach flop $flops {
+        foreach pattern $scan_keep {
+            if {[string match $pattern [$flop getName]]} {
+                error "scan: kept flop [$flop getName] is in chain $chain"
+            }
+        }
+    }
     stitch $chain $flops
     set position 0
+    set muxed    0
     foreach flop $flops {
         puts $listing "$chain\t$position\t[string map {\\ {}} [$flop getName]]"
         incr position
+        if {[$flop findITerm SI] eq "NULL"} {
+            incr muxed
+        }
     }
-    puts "scan: chain $chain, [llength $flops] flops"
+    puts "scan: chain $chain, [llength $flops] flops, $muxed of them behind a scan mux"
 }
 close $listing
