@@ -13,8 +13,10 @@ The plan was read by reviewers who had no part in it, with only the
 requirements and the plan in hand. Each finding below was shown with a
 failing case. The fixes are part of the specification. The last column names
 the testbench runs (``+test=NAME``) and the directed cases of tests/cases/
-that cover the finding. Every one of them passes on the RTL of this
-release.
+that cover the finding. Every check of R1 to R14 passes on the RTL of commit
+5313666 at 4 banks. The runs ``config`` and ``timeout`` and the case
+``timeout_clamp`` also read back the ``SCAN_INTERVAL`` clamp of R18, and fail
+on that RTL for that reason alone (section 3).
 
 .. list-table:: Findings of the first review
    :header-rows: 1
@@ -133,3 +135,73 @@ written.
      - ``request_ready`` reserves open queue and read reply space for every
        packet that the port can hold.
      - ``backpressure``, ``reply_stall_then_ack``
+
+3. Findings of the 4-bank review
+================================
+
+The plan at 4 banks (sizing, floorplan, budgets and throughput) was read
+again after trial synthesis set ``BANKS`` to 4. Five findings were raised.
+The last column gives the runs and cases that cover each, with their outcome
+on the RTL of commit 5313666 (``make sim``). That RTL does not yet carry the
+fixes of R15 to R18, so the figures of R15 are those before the fix, and the
+checks of R16 and R18 that fail there are listed as misses until it does.
+
+.. list-table:: Findings of the 4-bank review
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - At one open and three records per cycle a bank gives half its slots to
+       opens. If the records of a context arrive further apart than the
+       coalescer holds an entry at full load (about 16 cycles), none merge,
+       and the block carries about 2.2 records per cycle.
+     - high
+     - The macro set is chosen by row bit 0 (ID bit 2), and the slot two
+       behind an open goes to the oldest operation on the other set.
+     - ``workload``: 3.996 records and 1.000 contexts per cycle (limits 3.0
+       and 1.0), ACK spacing 15 cycles, merge ratio 2.01, passes.
+       ``pipeline`` with records 24 cycles apart: 2.658 records per cycle,
+       2.481 at the shortest interval, merge ratio 1.00, recorded.
+   * - R16
+     - With that slot, an ACK accepted in the cycle of its open, behind three
+       opens of the other set in the same bank, issues ahead of its open, is
+       dropped as stale and the context later retries.
+     - high
+     - An update takes the slot only when its row matches no entry of the
+       bank's open queue, and opens keep their order.
+     - ``r16_ack_with_open_behind_opens`` (``directed``): one completion,
+       nothing stale. Passes on an RTL that leaves the slot empty, and must
+       be run again with the fix.
+   * - R17
+     - A lone record reaches its bank as a scanner operation issues there, and
+       waits for it and its two empty slots, so its reply leaves 14 cycles
+       after it against a limit of 12.
+     - medium
+     - A scanner operation or an open ahead of the record in its bank counts
+       as contention, and the specification gives the latency for that case.
+     - ``latency``: 11 cycles without contention (limit 12), passes. 14
+       cycles behind a scanner operation, recorded.
+   * - R18
+     - At 4 banks an interval of 128 ticks makes a sweep of 32,768 ticks with
+       no slack, so a step that waits on ``replicate_ready`` lets an age
+       below a 32,767-tick timeout wrap before the next visit.
+     - medium
+     - ``SCAN_INTERVAL`` is clamped to 3 to 64 ticks at 4 banks, leaving half
+       the timestamp range for waits, and ``SCAN_OVERRUNS`` (0x016) counts
+       every sweep whose waits exceed that slack.
+     - ``overrun`` (``make sim``): no timeout missed after waits within the
+       slack, passes. ``SCAN_OVERRUNS`` reads 0 after a sweep that overran,
+       and the interval reads back 256 (``config``, ``timeout``,
+       ``timeout_clamp``), so these fail until the RTL carries the fix.
+   * - R19
+     - The dequeue behind the re-replication output register reaches the
+       far bank's buffer within the west port budget (about 408 ps inside
+       the block).
+     - low
+     - Handled as built, as at 8 banks.
+     - Port budgets of the 4-bank sign-off run, not the bench.

@@ -10,9 +10,11 @@ Lamphuna-MAA Verification Plan
 ============
 
 The top-level testbench ``maa_tb`` drives ``lamphuna_maa`` at its ports only,
-with ``BANKS`` at its default of 8. It is written from the block
-specification and the port behaviour document. Every check of the sign-off
-runs is made at the ports, and none of them looks inside the design.
+with ``BANKS`` at its default of 4. The bench package holds the same size
+(``BANKS``), and every bank, row, sweep length and interval bound of the
+bench is derived from it. The bench is written from the block specification
+and the port behaviour document. Every check of the sign-off runs is made at
+the ports, and none of them looks inside the design.
 
 ``clk`` takes its period from ``+period_ns``, and ``tick_clk`` runs at 10 ns
 with a random phase. Inputs change 1 ps after the falling edge of ``clk`` and
@@ -30,6 +32,7 @@ File                        Contents
 ``tb/maa_tb_pkg.sv``        packet and reply formats, register map and clamps
 ``tb/maa_tb.sv``            clocks, drivers, monitors, scoreboard and runs
 ``tb/maa_macro_check.sv``   macro pin check, compiled by ``make sim`` only
+``tb/maa_bank_probe.sv``    bank slot counts, compiled by ``make sim`` only
 ``tb/tb.mk``                Verilator build and the run list (``make sim``)
 ``tests/cases/*.case``      directed cases, format in their README
 ==========================  ===================================================
@@ -38,8 +41,13 @@ The macro pin check is bound to every pending, NACK and context data macro
 and to the reply queue macro. It fails a run in which a macro is read or
 written while the bench holds the block idle, which the idle run does for its
 three idle periods of 3,000 cycles. This enforces the idle activity of the
-specification (section 7), which no port shows. The sign-off runs build the
-bench without it, because their bench may not reach inside the design.
+specification (section 7), which no port shows. The bank probe counts, at
+every bank's interface, the opens, scanner operations and coalescer updates
+issued and the cycles in which an update waited, during the measurement
+window of the throughput runs. The bench turns them into the merge ratio and
+the bank slot shares. The sign-off runs build the bench without both files,
+because their bench may not reach inside the design, and the throughput runs
+then print that the merge ratio was not measured.
 
 2. Scoreboard
 =============
@@ -91,14 +99,16 @@ is never fewer than the ticks the core saw, so a re-replication or NACK status
 fails when the context's age in these ticks is below its timeout (or its
 holdoff while a NACK may be applied) less 2 ticks. In runs where both output
 ports are always ready, a context that is still open one sweep
-(130 intervals) past its timeout fails as well.
+(``ROWS`` + 2 intervals, 258 at 4 banks) past its timeout fails as well. A
+run that holds ``replicate_ready`` low on purpose adds the ticks it held to
+that bound.
 
 At the ports, the bench checks that every output holds from one rising edge
 of ``clk`` to the next while the inputs change, so that each is driven from a
-flip-flop. It checks that an output word, once valid, stays valid
-and unchanged until it is taken, that no ready or valid is high while
-``rst_n`` is low, that no port becomes ready within 128 cycles of the release
-of ``rst_n``, and that no ready or valid is unknown after the reset.
+flip-flop. It checks that an output word, once valid, stays valid and
+unchanged until it is taken, that no ready or valid is high while ``rst_n`` is
+low, that no port becomes ready within the init sweep (256 cycles at 4 banks)
+after ``rst_n`` rises, and that no ready or valid is unknown after the reset.
 
 3. Runs
 =======
@@ -110,11 +120,14 @@ by ``+seed``, so a run repeats in any simulator.
 ==============================  ==================================================  ============
 Run                             Stimulus and checks                                 Covers
 ==============================  ==================================================  ============
-``+test=workload``              four lanes every cycle and one open every cycle,    R1, R7
-                                IDs 0, 8, 1, 9 and so on, four branches a context,
-                                default registers, 4,096-cycle window
-``+test=latency``               one record at a time on every lane into every       latency
-                                bank, three rounds, best of each pair
+``+test=workload``              four lanes every cycle and one open every cycle,    R1, R7, R15
+                                IDs 0, 4, 1, 5 and so on, four branches a context
+                                with their records 1, 4, 9 and 16 cycles after the
+                                open, default registers, 4,096-cycle window
+``+test=latency``               one record at a time on every lane into every       latency, R17
+                                bank, three rounds, best of each pair, then a lone
+                                record sent at every cycle offset across a
+                                scanner interval of 3 ticks
 ``+test=idle``                  traffic, 3,000 idle cycles, then an open with four  R4
                                 records in the first cycle, a read with stale
                                 records, and an open alone
@@ -142,36 +155,124 @@ Run                             Stimulus and checks                             
                                 in every bank four runs (two of ACKs, two of
                                 NACKs) of seven copies of a stale record on each
                                 branch in turn, met in seven coalescer entries
-                                held by a full completion FIFO, with ``STALE``
-                                checked exactly
-``+test=config``                defaults, every clamp, read-only writes, read       registers
-                                order, mixed packets at one a cycle, ``TIME``,
-                                counters at rest and during traffic, reset
-                                defaults
-``+test=pipeline``              opens back to back to one bank, one completion a    R1, R6, R7
-                                cycle from each bank in turn, repeated last ACK
-                                zero to five cycles behind
-``+test=directed``              every file of ``tests/cases/cases.lst``             R1 to R9
+                                held by a full completion FIFO, then two copies of
+                                a stale ACK or NACK on two lanes in one cycle
+                                behind a first record of the same key, with
+                                ``STALE`` checked exactly
+``+test=config``                defaults, every clamp (``SCAN_INTERVAL`` 3 to 64    registers
+                                at 4 banks), read-only writes, read order, mixed
+                                packets at one a cycle, ``TIME``, counters at rest
+                                and during traffic, reset defaults
+``+test=pipeline``              opens back to back to one bank, one completion a    R1, R6, R7,
+                                cycle from each bank in turn, repeated last ACK     R15
+                                zero to five cycles behind, then the workload with
+                                records 24 cycles apart (1, 25, 49 and 73 cycles
+                                after the open), opens held until their ID is
+                                free, at the longest and the shortest interval
+``+test=directed``              every file of ``tests/cases/cases.lst``             R1 to R9,
+                                                                                    R16
 ``+test=random +seed=N``        mixed traffic with timeouts, exhaustion, random     all
                                 readies, two seeds
 ==============================  ==================================================  ============
 
-``make sim`` adds two runs to these: the resets run from a random start of
-every flip-flop and memory, and the timeout run with ``+long_timeout``, which
-writes 60,000 to ``TIMEOUT`` at an interval of 256 ticks and waits the full
-32,767 ticks (about 460,000 cycles) for a context to time out. That run takes
-longer than the sign-off runs allow, so they carry the scaled form alone.
+``make sim`` adds three runs to these: the resets run from a random start of
+every flip-flop and memory, the timeout run with ``+long_timeout``, which
+writes 60,000 to ``TIMEOUT`` at the longest interval (64 ticks) and waits the
+full 32,767 ticks (about 460,000 cycles) for a context to time out, and the
+overrun run (``+test=overrun``, R18). These take longer than the sign-off runs
+allow, so they carry the scaled timeout alone.
+
+The overrun run sets the longest interval and ``TIMEOUT`` to 32,767, and
+stalls the scanner by holding ``replicate_ready`` low from the first retry
+word of a row whose contexts in every bank were NACKed. The retry words of
+that row fill the output register and the buffers behind it, so the next step
+waits. A sweep at 64 ticks a row takes 16,384 ticks and leaves a slack of
+16,384 ticks. The run first holds the port twice in one sweep for 7,792
+ticks each, with one context open in every other row of bank 1 from the
+start, and checks that every one of them times out once the port is
+released and that ``SCAN_OVERRUNS`` reads 0. After a core reset it holds the
+port twice in one sweep for 8,692 ticks each, so that the waits beyond the
+interval add up to about 17,250 ticks, and checks that ``SCAN_OVERRUNS`` reads
+1 after that sweep and still 1 one sweep later.
+
+On the RTL of commit 5313666 five runs fail, each on the clamp or the
+counter of R18 alone. ``config``, ``timeout``, ``directed`` (case
+``timeout_clamp``) and the long timeout run read ``SCAN_INTERVAL`` back as 256
+where 64 is expected, and the overrun run reads ``SCAN_OVERRUNS`` as 0 where 1
+is expected, because that RTL maps no register at 0x016. These stay in as
+misses until the RTL carries the fix. The sign-off command then fails its
+bench check, and its coverage and mutant checks do not run. On a copy of that
+RTL whose only change is the upper bound of ``SCAN_INTERVAL``, every run of
+``make sim`` passes except the overrun run, which fails on the two reads of
+``SCAN_OVERRUNS`` alone.
 ``make sim-four-state`` runs a short smoke run in the four-state simulator, from
 unknown and from random flip-flop states, and fails on any unknown ready or
 valid after the reset or any failed assertion.
 
 The workload run prints ``FIGURE records_per_cycle`` and
-``FIGURE contexts_per_cycle`` over its window, which must reach 4 and 1, and
-the latency run prints ``FIGURE ack_to_reply_cycles``, which must not exceed
-12. The idle run prints ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``
-around its first idle period.
+``FIGURE contexts_per_cycle`` over its window, which must reach 3.0 and 1.0 at
+4 banks, and the latency run prints ``FIGURE ack_to_reply_cycles``, which must
+not exceed 12. The idle run prints ``FIGURE idle_start_ns`` and
+``FIGURE idle_end_ns`` around its first idle period. The sign-off command
+reads these as ``bench_records_per_cycle`` and so on. Every throughput run
+also prints its ACK spacing (the mean number of cycles from the first to the
+last accepted record of a context), the share of lane cycles in which a lane
+was stalled, and, under ``make sim``, the merge ratio (records per bank
+update) and the bank slot shares. The spread runs and the scanner collision
+are recorded as plain lines, with no limit.
 
-4. Directed cases
+4. Figures
+==========
+
+The figures below come from ``make sim`` on the RTL of commit 5313666
+(``BANKS`` = 4). Shares of bank slots are per bank and cycle, and an open
+takes two slots.
+
+.. list-table:: Throughput and latency at 4 banks
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Run
+     - Records per cycle
+     - Contexts per cycle
+     - ACK spacing (cycles)
+     - Merge ratio
+     - Lanes stalled
+   * - ``workload``
+     - 3.996
+     - 1.000
+     - 15.0
+     - 2.01
+     - 0.1%
+   * - ``pipeline``, spread, interval 64
+     - 2.658
+     - 0.664
+     - 107.1
+     - 1.00
+     - 33.5%
+   * - ``pipeline``, spread, interval 3
+     - 2.481
+     - 0.621
+     - 109.0
+     - 1.00
+     - 38.0%
+
+In the workload run a bank issues 0.250 opens, 0.497 updates and 0.001
+scanner operations per cycle, and an update waits in the other 0.503 of the
+cycles, behind an open or its empty slot. Records of a context merge two to
+an update, so the banks carry every record offered. In the spread runs no
+two records of a context meet in the coalescer, each record costs a slot,
+and opens and updates fill every slot of every bank (0.166 opens and 0.664
+updates, and 0.155 opens, 0.024 scanner operations and 0.620 updates at the
+shortest interval). The lanes then stall in a third of their cycles.
+
+The latency run gives 11 cycles from a record to its reply without
+contention (``FIGURE ack_to_reply_cycles``, limit 12). Of 88 lone records
+sent at every cycle offset across two scanner intervals, the slowest took 14
+cycles, which is the case of a scanner operation issuing in the cycle in
+which the record reaches its bank, followed by its two empty slots.
+
+5. Directed cases
 =================
 
 Each finding of the design review has a case file, and each case of the
@@ -190,22 +291,37 @@ Case                                Outcome checked
 ``r7_open_burst``                   opens two to a bank in a row
 ``r8_reply_ready_toggle``           every reply once under a toggling ready
 ``r9_shortest_interval``            one retry and one NACK status per context
+``r16_ack_with_open_behind_opens``  ACK accepted with its open, behind three opens
+                                    of the other macro set, applied once
 ``reopen_after_exhaustion``         reopened context not timed out
 ``rejected_open_sequence``          rejected open's sequence not applied
 ``timer_reset_near_timeout``        exactly one retry
-``timeout_clamp``                   clamped ``TIMEOUT`` and ``SCAN_INTERVAL``
+``timeout_clamp``                   clamped ``TIMEOUT``, and ``SCAN_INTERVAL`` at 64
 ``reply_stall_then_ack``            completion after the stall, nothing stale
 ``errors_and_stale``                error codes, empty mask, stale counts
 ``scanner_steps_after_retry``       two retries and a NACK status per context
 ==================================  ===================================================
 
-5. Limits of the bench
+6. Limits of the bench
 ======================
 
 The following is not covered by the bench.
 
-- ``BANKS`` at 4, because the bench does not override parameters. R1 at 4
-  banks is therefore not measured.
+- ``BANKS`` at 8, because the bench does not override parameters. The bench
+  package follows the block's default, and no figure at 8 banks comes from
+  this bench.
+- The merge ratio and the bank slot shares in the sign-off runs, whose bench
+  builds without the bank probe. Only ``make sim`` prints them.
+- Which step a held ``replicate_ready`` stalls. The overrun run relies on the
+  retry words of one row in every bank (4 at 4 banks) filling the
+  re-replication path with one left in its bank, which the specification does
+  not fix. The waits are then counted from the first retry word less one
+  interval, and the margin to the slack is about 900 ticks either way.
+- The order of an ACK and its own open inside the bank, which no port shows
+  unless the ACK is dropped. ``r16_ack_with_open_behind_opens`` checks the
+  outcome (one completion, nothing stale) for the sequence that puts the ACK
+  in the slot two behind an open. Played with its ACK 40 cycles ahead of its
+  open, the case fails on the missing completion and on ``STALE``.
 - Counter wrap at 32 bits, which no run of this length reaches.
 - That ``request_ready`` and ``laneN_ready`` do not depend on the valid of
   the same cycle, which is a structural rule and not observed.
@@ -234,22 +350,39 @@ The following is not covered by the bench.
   exactly one slot behind an exhausting visit is reached only if the
   prediction holds within the spread of the eight contexts.
 
-6. Mutants
+7. Mutants
 ==========
 
 The sign-off command draws 30 mutants over all modules and 20 more in
-control logic, and runs the sign-off runs against each. In run signoff-03b
-(commit 2f52f5b) it caught 28 of 30 and 20 of 20. The two survivors are
-listed below with the reason that no sign-off run catches them.
+control logic, and runs the sign-off runs against each. Its mutant and
+coverage checks run only when every sign-off run passes without a mutant,
+which on the RTL of commit 5313666 is not the case (section 3). They were
+therefore run on a copy of that RTL whose only change is the upper bound of
+``SCAN_INTERVAL`` (64 at 4 banks), with the bench of this release
+(``signoff run ... --only bench,coverage,mutants``). Every sign-off run
+passed, the runs took 7.6 s together, coverage reached 100% of lines and
+97.3% of branches, and the mutant check caught 28 of 30 and 19 of 20 (two
+more were proved equivalent and replaced).
 
-=======================================  ==============================================
-Survivor                                 Reason
-=======================================  ==============================================
-context macro of bank 6 enabled every    the extra reads change the macro's output only
-cycle (``maa_sram_1rw_128x64``, chip     in cycles where nothing uses it, so no port
-enable)                                  shows it. The macro pin check of ``make sim``
-                                         fails it in the idle run, but the sign-off
-                                         bench may not reach inside the design.
-first stage of the Gray synchronizer     not observable at the ports (section 5)
+The first draw of that run left a fourth survivor in the coalescer's entry
+match (``same_record`` with its NACK term stuck at 0), under which a repeated
+NACK that meets the held merge of its first copy shares that copy's entry. The
+errors run now sends two copies of one stale record on two lanes in one
+cycle behind a first record of the same key, in every bank, and checks that
+``STALE`` counts three. It catches that mutant. The three survivors are
+listed below with the reason that no run catches them.
+
+=========================================  ==============================================
+Survivor                                   Reason
+=========================================  ==============================================
+first stage of the Gray synchronizer       not observable at the ports (section 6)
 never reset (``maa_sync``)
-=======================================  ==============================================
+reply slot released by init operations     the 4-bit reservation count falls by one for
+(``maa_bank``, ``s4_kind != KIND_INIT``    each of the 256 init operations and wraps back
+stuck at 1)                                to zero before the ports are ready, so no
+                                           operation after the init sweep sees it
+timer advance without the middle running   it differs only when the synchronized timer
+sample (``maa_timer``,                     running flag is low for one cycle between two
+``running_aligned`` stuck at 1)            high ones, which a timer reset of at least
+                                           the specified two ticks never gives
+=========================================  ==============================================

@@ -34,9 +34,10 @@ KIND_RESERVED = 3
 ERROR_DUPLICATE = 1
 ERROR_RESERVED = 2
 
-# address: (name, default, width, low, high), ranges of the writable ones
+# address: (name, default, width, low, high), ranges of the writable ones.
+# The high end of SCAN_INTERVAL depends on the size (interval_limit).
 WRITABLE = {
-    0x001: ("SCAN_INTERVAL", 64, 9, 3, 256),
+    0x001: ("SCAN_INTERVAL", 64, 9, 3, None),
     0x002: ("TIMEOUT", 1000, 16, 1, 32767),
     0x003: ("NACK_HOLDOFF", 100, 16, 1, 32767),
     0x004: ("RETRY_LIMIT", 3, 4, 0, 15),
@@ -49,8 +50,13 @@ COUNTER_ADDRESS = {
     0x013: "replications",
     0x014: "stale",
     0x015: "errors",
+    0x016: "scan_overruns",
 }
 LANE_COUNTER_BASE = 0x018
+
+# A sweep of every row must fit in half the timestamp range, and the other
+# half is left for steps that wait on replicate_ready.
+SWEEP_TICKS = 32768
 
 
 # ----------------------------------------------------------------------------
@@ -136,7 +142,7 @@ TICK = Transaction("tick")
 
 @dataclasses.dataclass(frozen=True)
 class State:
-    banks: int = 8
+    banks: int = 4
     contexts: Tuple[Optional[Context], ...] = (None,) * CONTEXTS
     registers: Tuple[Tuple[int, int], ...] = tuple(
         (address, entry[1]) for address, entry in WRITABLE.items())
@@ -147,6 +153,8 @@ class State:
     timer_held: bool = False
     scan_row: int = 0
     scan_ticks: int = 0
+    scan_wait: int = 0
+    overrun_counted: bool = False
 
     def register(self, address):
         return dict(self.registers)[address]
@@ -159,14 +167,22 @@ class State:
         return CONTEXTS // self.banks
 
     @property
+    def slack(self):
+        return SWEEP_TICKS - self.rows * self.register(0x001)
+
+    @property
     def open_count(self):
         return sum(1 for entry in self.contexts if entry is not None)
 
 
-def reset_state(banks=8):
+def reset_state(banks=4):
     if banks not in (4, 8):
         raise ValueError("BANKS must be 4 or 8")
     return State(banks=banks)
+
+
+def interval_limit(banks):
+    return SWEEP_TICKS // 2 // (CONTEXTS // banks)
 
 
 def _count(state, name, amount=1):
@@ -205,8 +221,10 @@ def _open(state, transaction):
     return _set_context(state, context_id, entry), []
 
 
-def clamp(address, data):
+def clamp(address, data, banks=4):
     _, _, width, low, high = WRITABLE[address]
+    if high is None:
+        high = interval_limit(banks)
     value = data & ((1 << width) - 1)
     return min(max(value, low), high)
 
@@ -214,7 +232,7 @@ def clamp(address, data):
 def _write(state, transaction):
     if transaction.address not in WRITABLE:
         return state, []
-    value = clamp(transaction.address, transaction.data)
+    value = clamp(transaction.address, transaction.data, state.banks)
     registers = tuple((address, value if address == transaction.address else old)
                       for address, old in state.registers)
     return dataclasses.replace(state, registers=registers), []
@@ -349,12 +367,17 @@ def visit(state, context_id):
 
 
 def scan_step(state):
-    """One scanner step: the current row of every bank, then the next row."""
+    """One scanner step: the current row of every bank, then the next row.
+
+    The last row ends the sweep, which clears the sweep's wait."""
     outputs = []
     for bank in range(state.banks):
         state, words = visit(state, state.scan_row * state.banks + bank)
         outputs += words
-    state = dataclasses.replace(state, scan_row=(state.scan_row + 1) % state.rows)
+    row = (state.scan_row + 1) % state.rows
+    state = dataclasses.replace(state, scan_row=row)
+    if row == 0:
+        state = dataclasses.replace(state, scan_wait=0, overrun_counted=False)
     return state, outputs
 
 
@@ -365,6 +388,13 @@ def _tick(state, blocked=False):
     state = dataclasses.replace(state, time=(state.time + 1) & TIME_MASK)
     if state.open_count == 0:
         return dataclasses.replace(state, scan_ticks=0), []
+
+    # A step that is due but waits adds one tick to the sweep's wait, and a
+    # sweep whose wait passes its slack is counted once.
+    if state.scan_ticks >= state.register(0x001) and blocked:
+        state = dataclasses.replace(state, scan_wait=state.scan_wait + 1)
+        if state.scan_wait > state.slack and not state.overrun_counted:
+            state = dataclasses.replace(_count(state, "scan_overruns"), overrun_counted=True)
 
     scan_ticks = min(state.scan_ticks + 1, state.register(0x001))
     if scan_ticks < state.register(0x001) or blocked:
@@ -400,7 +430,7 @@ def step(state, transaction):
     raise ValueError(f"unknown transaction {kind}")
 
 
-def run(transactions, banks=8, state=None):
+def run(transactions, banks=4, state=None):
     state = reset_state(banks) if state is None else state
     outputs = []
     for transaction in transactions:
@@ -464,7 +494,7 @@ def self_test():
     state, words = run([
         write_request(0x001, 3), write_request(0x002, 5),
         write_request(0x004, 1), open_request(0, 0b101, 2, 77),
-    ] + [TICK] * 800)
+    ] + [TICK] * 1700)
     _check("retry then NACK status",
            words == [Replicate(0, 77, 2, 0b101), Reply("nack_status", 0, 2, 77, 1)],
            failures)
@@ -478,11 +508,22 @@ def self_test():
     _check("NACK holdoff re-replicates early",
            words[:1] == [Replicate(8, 5, 1, 0b11)], failures)
 
-    # clamping
+    # clamping, with the longest interval 64 ticks at 4 banks and 128 at 8
     clamped = [clamp(0x001, 0x101), clamp(0x001, 2), clamp(0x002, 0x1_0005),
-               clamp(0x002, 0), clamp(0x003, 0xEA60), clamp(0x004, 0x13)]
+               clamp(0x002, 0), clamp(0x003, 0xEA60), clamp(0x004, 0x13),
+               clamp(0x001, 0x100, banks=8)]
     _check("writes clamp to the register ranges",
-           clamped == [256, 3, 5, 1, 32767, 3], failures)
+           clamped == [64, 3, 5, 1, 32767, 3, 128], failures)
+    state, words = run([read_request(0x000)], banks=8)
+    _check("ID register carries the size", words == [ReadReply(0, 0x4D410108)], failures)
+
+    # waits of steps past the sweep's slack, counted once per sweep
+    stall = [Transaction("tick", blocked=True)]
+    setup = [write_request(0x001, 64), write_request(0x002, 32767), open_request(1, 1, 0, 0)]
+    for beyond, counted in ((16384, 0), (16385, 1)):
+        state, _ = run(setup + [TICK] * 64 + stall * (64 + beyond) + [TICK] * 64 * 300)
+        _check(f"SCAN_OVERRUNS {counted} after a step waits {beyond} ticks past its interval",
+               read_register(state, 0x016) == counted, failures)
 
     # timer reset holds time
     state, _ = run([TICK] * 10 + [Transaction("timer_reset")] + [TICK] * 5

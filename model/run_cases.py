@@ -13,7 +13,6 @@ sys.dont_write_bytecode = True
 import maa_model as model  # noqa: E402
 
 CYCLES_PER_TICK = 10.0 / 0.714
-INIT_CYCLES = 128
 SETTLE_CYCLES = 200
 FINAL_DRAIN = 2000
 CASE_FOLDER = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -145,6 +144,11 @@ class Player:
             context, mask, port, sequence = arguments
             self.apply(model.open_request(int(context), int(mask, 16), int(port), int(sequence)))
             self.advance(1)
+        elif command == "open_ack":
+            context, mask, port, sequence, lane, branch = arguments
+            self.apply(model.open_request(int(context), int(mask, 16), int(port), int(sequence)))
+            self.apply(model.record(int(lane), int(context), int(branch), int(sequence)))
+            self.advance(1)
         elif command == "write":
             self.apply(model.write_request(int(arguments[0], 16), int(arguments[1], 16)))
             self.advance(1)
@@ -174,7 +178,7 @@ class Player:
         elif command == "core_reset":
             self.held = []
             self.apply(model.Transaction("core_reset"))
-            self.advance(int(arguments[0]) + INIT_CYCLES)
+            self.advance(int(arguments[0]) + self.state.rows)
         elif command == "timer_reset":
             self.apply(model.Transaction("timer_reset"))
             self.advance(int(arguments[0]) * CYCLES_PER_TICK)
@@ -212,7 +216,7 @@ def case_list(folder):
 def main():
     parser = argparse.ArgumentParser(description="run the directed cases through the model")
     parser.add_argument("cases", nargs="*", type=pathlib.Path)
-    parser.add_argument("--banks", type=int, default=8)
+    parser.add_argument("--banks", type=int, default=4)
     arguments = parser.parse_args()
 
     paths = arguments.cases or case_list(CASE_FOLDER)

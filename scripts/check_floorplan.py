@@ -133,6 +133,10 @@ def check_utilization(layout, masters, settings):
     report(abs(share - target) <= UTILIZATION_TOLERANCE,
            f"utilization at floorplan {share:.2f}% (target {target:.0f}%, "
            f"core {ux - lx - 2 * margin:.2f} x {uy - ly - 2 * margin:.2f} um)")
+    if "core_size" in settings:
+        width, height = (float(value) for value in settings["core_size"].split())
+        report(abs(ux - lx - 2 * margin - width) < 0.01 and abs(uy - ly - 2 * margin - height) < 0.01,
+               f"core is the fixed outline of {width:.3f} x {height:.3f} um")
 
 
 def check_pins(layout, signal_layers):

@@ -162,6 +162,8 @@ module maa_tb;
   typedef struct {
     logic [97:0] data;
     int          not_before;
+    int          pair_lane;
+    logic [32:0] pair_record;
   } request_item_t;
 
   typedef struct {
@@ -192,6 +194,19 @@ module maa_tb;
     request_item_t item;
     item.data = data;
     item.not_before = cycle + delay;
+    item.pair_lane = -1;
+    item.pair_record = '0;
+    request_queue.push_back(item);
+  endfunction
+
+  // An open presented only in a cycle in which its lane is ready too, with
+  // its record beside it, so that both are accepted at the same edge
+  function automatic void send_paired(logic [97:0] data, int lane, logic [32:0] record);
+    request_item_t item;
+    item.data = data;
+    item.not_before = cycle;
+    item.pair_lane = lane;
+    item.pair_record = record;
     request_queue.push_back(item);
   endfunction
 
@@ -253,6 +268,14 @@ module maa_tb;
     release_scheduled();
     request_valid = drive_enable && request_queue.size() != 0 && cycle >= request_queue[0].not_before;
     request_data  = request_queue.size() != 0 ? request_queue[0].data : '0;
+    if (request_valid && request_queue[0].pair_lane >= 0) begin
+      request_valid = request_ready === 1'b1 && lane_ready[request_queue[0].pair_lane] === 1'b1 &&
+                      lane_queue[request_queue[0].pair_lane].size() == 0;
+      if (request_valid) begin
+        lane_queue[request_queue[0].pair_lane].push_front('{request_queue[0].pair_record, 0});
+        request_queue[0].pair_lane = -1;
+      end
+    end
     for (int i = 0; i < LANES; i++) begin
       lane_valid[i] = drive_enable && lane_queue[i].size() != 0 && cycle >= lane_queue[i][0].not_before;
       lane_data[i]  = lane_queue[i].size() != 0 ? lane_queue[i][0].data : '0;
@@ -278,6 +301,7 @@ module maa_tb;
   int config_timeout       = DEFAULT_TIMEOUT;
   int config_holdoff       = DEFAULT_HOLDOFF;
   int config_retry_limit   = DEFAULT_RETRY_LIMIT;
+  int expected_overruns    = 0;
 
   function automatic logic [31:0] register_value(logic [11:0] address);
     case (address)
@@ -286,6 +310,7 @@ module maa_tb;
       REG_TIMEOUT:       return 32'(config_timeout);
       REG_NACK_HOLDOFF:  return 32'(config_holdoff);
       REG_RETRY_LIMIT:   return 32'(config_retry_limit);
+      REG_SCAN_OVERRUNS: return 32'(expected_overruns);
       default:           return 32'h0;
     endcase
   endfunction
@@ -322,6 +347,7 @@ module maa_tb;
   bit  timeouts_live = 1'b0;
   bit  liveness_check = 1'b0;
   localparam int TICK_SLACK = 2;
+  int stall_allowance = 0;
   localparam int SOFT_WINDOW = 3000;
 
   // Expected replies that no context owns: errors and empty opens
@@ -389,6 +415,7 @@ module maa_tb;
     config_timeout = DEFAULT_TIMEOUT;
     config_holdoff = DEFAULT_HOLDOFF;
     config_retry_limit = DEFAULT_RETRY_LIMIT;
+    expected_overruns = 0;
   endfunction
 
   function automatic int count_of(logic [11:0] address, counts_t counts);
@@ -459,6 +486,18 @@ module maa_tb;
   int workload_lane_delay [LANES] = '{1, 4, 9, 16};
   bit workload_records = 1'b0;
 
+  // Throughput window counts. The bank counts are filled in only by the
+  // bank probe that make sim binds, and stay zero in the sign-off runs.
+  bit       measure_window = 1'b0;
+  int       first_record_cycle [CONTEXTS];
+  longint   spacing_total = 0;
+  int       spacing_contexts = 0;
+  int       lane_stalls = 0;
+  int       probe_updates [BANKS];
+  int       probe_update_waits [BANKS];
+  int       probe_opens [BANKS];
+  int       probe_scans [BANKS];
+
   function automatic void schedule_records(int id, logic [63:0] mask, int sequence_number);
     int lane;
     int delay;
@@ -526,6 +565,7 @@ module maa_tb;
           model_nack_sure[id] = 1'b0;
           model_late_warned[id] = 1'b0;
           model_soft_cycle[id].delete();
+          first_record_cycle[id] = -1;
           if (auto_records || workload_records)
             schedule_records(id, mask, sequence_number);
         end
@@ -583,6 +623,8 @@ module maa_tb;
       stale_high++;
       return;
     end
+    if (first_record_cycle[id] < 0)
+      first_record_cycle[id] = cycle;
     if (at_risk(id))
       stale_high++;
     if (nack) begin
@@ -602,6 +644,10 @@ module maa_tb;
       model_nack[id] &= model_pending[id];
       if (model_pending[id] == 0) begin
         model_closing[id] = 1'b1;
+        if (measure_window) begin
+          spacing_total += cycle - first_record_cycle[id];
+          spacing_contexts++;
+        end
         // A NACK or repeated ACK from another lane may still be applied after
         // the closing ACK, and is then dropped as stale.
         for (int i = 0; i < model_soft_cycle[id].size(); i++)
@@ -884,6 +930,8 @@ module maa_tb;
         void'(request_queue.pop_front());
       end
       for (int i = 0; i < LANES; i++)
+        lane_stalls += int'(measure_window && lane_valid[i] && !lane_ready[i]);
+      for (int i = 0; i < LANES; i++)
         if (lane_valid[i] && lane_ready[i]) begin
           accept_record(i, lane_data[i]);
           void'(lane_queue[i].pop_front());
@@ -909,7 +957,7 @@ module maa_tb;
           if (bound < config_holdoff)
             bound = config_holdoff;
         end
-        bound += (ROWS + 2) * config_scan_interval + 8 + 6 * time_resets;
+        bound += (ROWS + 2) * config_scan_interval + 8 + 6 * time_resets + stall_allowance;
         if (ticks - model_stamp[id] > bound) begin
           model_late_warned[id] = 1'b1;
           fail($sformatf("context %0d not timed out at age %0d ticks (timeout %0d, interval %0d)", id,
@@ -1233,58 +1281,141 @@ module maa_tb;
   // ==========================================================================
   // Workload
   // ==========================================================================
+  // Two consecutive opens to each bank in turn (0, 4, 1, 5 and so on at 4
+  // banks), so that every bank sees the credit round trip of R7
   function automatic int workload_id(int index);
-    int position = index % 16;
-    return ((index / 16) % (CONTEXTS / 16)) * 16 + position / 2 + (position % 2) * 8;
+    int position = index % (2 * BANKS);
+    return ((index / (2 * BANKS)) * 2 * BANKS + position / 2 + (position % 2) * BANKS) % CONTEXTS;
   endfunction
 
-  task automatic test_workload();
+  typedef struct {
+    real records_per_cycle;
+    real contexts_per_cycle;
+    real spacing;
+    real merge_ratio;
+    real stall_percent;
+  } throughput_t;
+
+  // Sustained opens of four-branch contexts, one branch a lane, with the
+  // records of a context delayed per lane. A throttled run waits for an ID to
+  // come free, so its open rate settles at what the banks carry.
+  task automatic sustained_run(string name, int warm_up, bit throttle, output throughput_t result);
     int window_length = 4096;
-    int window_start = 0;
+    int window_start = -1;
     int records_start = 0;
     int opens_start = 0;
     int records_end = 0;
     int opens_end = 0;
     int index = 0;
+    int start = cycle;
     int id;
+    int updates = 0;
+    int update_waits = 0;
+    int opens = 0;
+    int scans = 0;
     logic [63:0] mask;
 
+    spacing_total = 0;
+    spacing_contexts = 0;
+    lane_stalls = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      probe_updates[bank] = 0;
+      probe_update_waits[bank] = 0;
+      probe_opens[bank] = 0;
+      probe_scans[bank] = 0;
+    end
+
     workload_records = 1'b1;
-    while (index < 600 + window_length) begin
+    while (window_start < 0 || cycle < window_start + window_length) begin
       @(negedge clk);
-      if (index >= 400 && window_start == 0) begin
+      if (window_start < 0 && cycle - start >= warm_up) begin
         window_start = cycle;
         records_start = count_lane[0] + count_lane[1] + count_lane[2] + count_lane[3];
         opens_start = count_opens;
-      end
-      if (window_start != 0 && cycle == window_start + window_length) begin
-        records_end = count_lane[0] + count_lane[1] + count_lane[2] + count_lane[3];
-        opens_end = count_opens;
+        measure_window = 1'b1;
       end
       if (request_queue.size() < 2) begin
         id = workload_id(index);
-        if (!context_free(id))
+        if (!context_free(id) && !throttle)
           fail($sformatf("workload context %0d still open when its ID comes round", id));
-        mask = '0;
-        // One branch per lane, spread over the mask
-        for (int lane = 0; lane < LANES; lane++)
-          mask[lane + LANES * random_range(0, 15)] = 1'b1;
-        send_request(open_packet(id, mask, random_range(0, 63), next_sequence(id)));
-        index++;
+        if (context_free(id)) begin
+          mask = '0;
+          for (int lane = 0; lane < LANES; lane++)
+            mask[lane + LANES * random_range(0, 15)] = 1'b1;
+          send_request(open_packet(id, mask, random_range(0, 63), next_sequence(id)));
+          index++;
+        end
       end
     end
+    records_end = count_lane[0] + count_lane[1] + count_lane[2] + count_lane[3];
+    opens_end = count_opens;
+    @(posedge clk);
+    measure_window = 1'b0;
+
+    // Opens still queued get their records too
+    wait_stimulus();
     workload_records = 1'b0;
     drain();
-    $display("FIGURE records_per_cycle %0.3f", real'(records_end - records_start) / real'(window_length));
-    $display("FIGURE contexts_per_cycle %0.3f", real'(opens_end - opens_start) / real'(window_length));
-    $display("FIGURE cycles %0d", window_length);
-    if (records_end - records_start < 4 * window_length - 4)
-      fail($sformatf("sustained %0d records in %0d cycles, below four per cycle", records_end - records_start,
-                     window_length));
-    if (opens_end - opens_start < window_length - 1)
-      fail($sformatf("sustained %0d opens in %0d cycles, below one per cycle", opens_end - opens_start,
-                     window_length));
+
+    for (int bank = 0; bank < BANKS; bank++) begin
+      updates += probe_updates[bank];
+      update_waits += probe_update_waits[bank];
+      opens += probe_opens[bank];
+      scans += probe_scans[bank];
+    end
+    result.records_per_cycle = real'(records_end - records_start) / real'(window_length);
+    result.contexts_per_cycle = real'(opens_end - opens_start) / real'(window_length);
+    result.spacing = spacing_contexts == 0 ? 0.0 : real'(spacing_total) / real'(spacing_contexts);
+    result.merge_ratio = updates == 0 ? 0.0 : real'(records_end - records_start) / real'(updates);
+    result.stall_percent = 100.0 * real'(lane_stalls) / real'(LANES * window_length);
+    $display("%s: %0.3f records and %0.3f contexts per cycle over %0d cycles", name, result.records_per_cycle,
+             result.contexts_per_cycle, window_length);
+    $display("%s: ACK spacing %0.1f cycles from the first to the last record of a context", name,
+             result.spacing);
+    $display("%s: lanes stalled in %0.1f%% of lane cycles", name, result.stall_percent);
+    if (updates == 0)
+      $display("%s: merge ratio not measured, the bank probe is not compiled in", name);
+    else begin
+      $display("%s: merge ratio %0.2f records per bank update", name, result.merge_ratio);
+      $display("%s: bank slots per cycle: opens %0.3f, scanner %0.3f, updates %0.3f, updates waiting %0.3f", name,
+               real'(opens) / real'(BANKS * window_length), real'(scans) / real'(BANKS * window_length),
+               real'(updates) / real'(BANKS * window_length), real'(update_waits) / real'(BANKS * window_length));
+    end
+  endtask
+
+  // Records and new contexts per cycle together, at the locked limits
+  localparam real RECORDS_LIMIT  = 3.0;
+  localparam real CONTEXTS_LIMIT = 1.0;
+
+  task automatic test_workload();
+    throughput_t result;
+    workload_lane_delay = '{1, 4, 9, 16};
+    sustained_run("workload", 400, 1'b0, result);
+    $display("FIGURE records_per_cycle %0.3f", result.records_per_cycle);
+    $display("FIGURE contexts_per_cycle %0.3f", result.contexts_per_cycle);
+    $display("FIGURE cycles %0d", 4096);
+    if (result.records_per_cycle < RECORDS_LIMIT)
+      fail($sformatf("sustained %0.3f records per cycle, below %0.1f", result.records_per_cycle, RECORDS_LIMIT));
+    if (result.contexts_per_cycle < CONTEXTS_LIMIT - 0.001)
+      fail($sformatf("sustained %0.3f contexts per cycle, below %0.1f", result.contexts_per_cycle,
+                     CONTEXTS_LIMIT));
     check_counters();
+  endtask
+
+  // R15: records of a context further apart than the coalescer holds an
+  // entry at full load, so that few of them merge. The figure is recorded,
+  // not held to a limit.
+  task automatic spread_acks();
+    throughput_t result;
+    workload_lane_delay = '{1, 25, 49, 73};
+    for (int shortest = 0; shortest < 2; shortest++) begin
+      configure(shortest ? 3 : MAX_SCAN_INTERVAL, 32767, 32767, 3);
+      sustained_run(shortest ? "spread, shortest interval" : "spread", 3000, 1'b1, result);
+      if (result.records_per_cycle <= 0.0 || result.spacing < 40.0)
+        fail($sformatf("spread run carried %0.3f records per cycle at an ACK spacing of %0.1f cycles",
+                       result.records_per_cycle, result.spacing));
+    end
+    workload_lane_delay = '{1, 4, 9, 16};
   endtask
 
   // ==========================================================================
@@ -1299,7 +1430,7 @@ module maa_tb;
     int sequence_number;
     int port;
 
-    configure(256, 32767, 32767, 3);
+    configure(MAX_SCAN_INTERVAL, 32767, 32767, 3);
     for (int round = 0; round < 3; round++)
       for (int bank = 0; bank < BANKS; bank++)
         for (int lane = 0; lane < LANES; lane++) begin
@@ -1332,6 +1463,55 @@ module maa_tb;
     if (worst > 12)
       fail($sformatf("record to reply in %0d cycles, above the specification's 12", worst));
     check_counters();
+
+    scanner_collision();
+    check_counters();
+  endtask
+
+  // R17: one context open, and its only ACK sent at every cycle offset
+  // across a scanner interval, so that at some offset the ACK reaches its
+  // bank as the scanner operation issues. Each trial opens a new ID.
+  task automatic scanner_collision();
+    int lowest = 1000;
+    int highest = 0;
+    int trials = 0;
+    int id;
+    int port;
+    int sequence_number;
+    int latency;
+    int interval_cycles = int'(3.0 * 10.0 / period_ns) + 2;
+
+    configure(3, 32767, 32767, 3);
+    for (int round = 0; round < 2; round++)
+      for (int offset = 0; offset < interval_cycles; offset++) begin
+        id = 1 + BANKS * (8 + trials % (ROWS - 8));
+        port = random_range(0, 63);
+        sequence_number = next_sequence(id);
+        wait_ticks(1);
+        open_context(id, 64'h1 << (offset % 64), port, sequence_number);
+        wait_stimulus();
+        wait_cycles(20 + offset);
+        watch_reply = context_reply(REPLY_COMPLETION, id, port, sequence_number, 0);
+        watch_seen_cycle = -1;
+        watch_armed = 1'b1;
+        send_record(offset % LANES, record_word(id, offset % 64, sequence_number, 1'b0));
+        drain(2000, 20);
+        watch_armed = 1'b0;
+        if (watch_seen_cycle < 0) begin
+          fail($sformatf("no completion seen for context %0d", id));
+          continue;
+        end
+        latency = watch_seen_cycle - record_accept_cycle[offset % LANES];
+        trials++;
+        if (latency < lowest)
+          lowest = latency;
+        if (latency > highest)
+          highest = latency;
+      end
+    $display("scanner collision: record to reply in %0d cycles behind a scanner operation, %0d without, %0d trials",
+             highest, lowest, trials);
+    if (highest == lowest)
+      fail("no trial met a scanner operation, the collision was not reached");
   endtask
 
   // ==========================================================================
@@ -1683,6 +1863,38 @@ module maa_tb;
                      stale_seen - counted));
   endtask
 
+  // Two copies of one stale record on two lanes in one cycle, behind a
+  // first record of the same key. The coalescer takes them in consecutive
+  // cycles, so the second copy meets the first while its merge is still
+  // held and must take an entry of its own.
+  task automatic stale_pair(int bank, bit nack);
+    int          id = bank + BANKS * (98 + int'(nack));
+    int          sequence_number = 16'h5B00 + bank;
+    logic [31:0] counted;
+
+    read_register(REG_STALE);
+    drain();
+    counted = stale_seen;
+    // The request port stays blocked behind the held bank, so only the lanes
+    // are waited for
+    hold_bank(bank);
+    send_record(0, record_word(id, 0, sequence_number, nack));
+    wait_cycles(10);
+    @(negedge clk);
+    send_record(1, record_word(id, 1, sequence_number, nack));
+    send_record(2, record_word(id, 1, sequence_number, nack));
+    wait_cycles(10);
+    if (lane_queue[0].size() + lane_queue[1].size() + lane_queue[2].size() != 0)
+      fail($sformatf("bank %0d held back three stale records", bank));
+    reply_ready_mode = 1;
+    drain(20000, 40);
+    read_register(REG_STALE);
+    drain();
+    if (stale_seen - counted != 32'd3)
+      fail($sformatf("bank %0d: three stale %s records counted as %0d", bank, nack ? "NACK" : "ACK",
+                     stale_seen - counted));
+  endtask
+
   task automatic test_errors();
     configure(64, 32767, 32767, 3);
 
@@ -1799,6 +2011,12 @@ module maa_tb;
     for (int bank = 0; bank < BANKS; bank++)
       stale_bank(bank);
     check_counters();
+
+    // A repeated record behind a held merge, in every bank
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int nack = 0; nack < 2; nack++)
+        stale_pair(bank, 1'(nack));
+    check_counters();
   endtask
 
   // ==========================================================================
@@ -1900,7 +2118,7 @@ module maa_tb;
     int start;
     int id;
 
-    configure(256, 32767, 32767, 3);
+    configure(MAX_SCAN_INTERVAL, 32767, 32767, 3);
 
     // R7: opens to one bank back to back, IDs 0, 8, 1, 9 and so on
     @(negedge clk);
@@ -1964,6 +2182,9 @@ module maa_tb;
       wait_cycles(30);
     end
     drain();
+    check_counters();
+
+    spread_acks();
     check_counters();
   endtask
 
@@ -2032,6 +2253,8 @@ module maa_tb;
   endtask
 
   // R2: records in every slot around a scanner operation of their row
+  localparam int TARGET_BANKS = BANKS - 1 < LANES ? BANKS - 1 : LANES;
+
   task automatic timeout_scanner_bypass();
     int probe_row;
     int target_row;
@@ -2048,12 +2271,13 @@ module maa_tb;
     captured_replicates.delete();
     captured_replicate_cycle.delete();
 
-    // Probes in every row of bank 7, each NACKed, show where the scanner is
+    // Probes in every row of the last bank, each NACKed, show where the
+    // scanner is
     for (int row = 0; row < ROWS; row++)
-      send_request(open_packet(7 + BANKS * row, 64'h3, 7, row));
+      send_request(open_packet(BANKS - 1 + BANKS * row, 64'h3, 7, row));
     wait_stimulus();
     for (int row = 0; row < ROWS; row++)
-      send_record(row % LANES, record_word(7 + BANKS * row, 1, row, 1'b1));
+      send_record(row % LANES, record_word(BANKS - 1 + BANKS * row, 1, row, 1'b1));
     wait_stimulus();
     base = cycle;
     while (captured_replicates.size() < 2 && cycle - base < 8000)
@@ -2066,16 +2290,17 @@ module maa_tb;
     probe_row = int'(captured_replicates[captured_replicates.size() - 1][95:86]) / BANKS;
     base = captured_replicate_cycle[captured_replicates.size() - 1];
 
-    // Four target rows ahead, banks 0 to 3, each with a NACK for the holdoff
+    // Four target rows ahead in every other bank, one lane a bank, each with
+    // a NACK for the holdoff
     target_row = (probe_row + 12) % ROWS;
     for (int step = 0; step < 4; step++)
-      for (bank = 0; bank < 4; bank++) begin
+      for (bank = 0; bank < TARGET_BANKS; bank++) begin
         id = bank + BANKS * ((target_row + step) % ROWS);
         send_request(open_packet(id, 64'hFFFF_FFFF_FFFF_FFFF, 20 + bank, 1000 + step));
       end
     wait_stimulus();
     for (int step = 0; step < 4; step++)
-      for (bank = 0; bank < 4; bank++)
+      for (bank = 0; bank < TARGET_BANKS; bank++)
         send_record(bank, record_word(bank + BANKS * ((target_row + step) % ROWS), 63, 1000 + step, 1'b1));
     wait_stimulus();
 
@@ -2085,7 +2310,7 @@ module maa_tb;
       while (cycle < visit_cycle - 30)
         @(negedge clk);
       for (int branch = 0; branch < 40; branch++)
-        for (bank = 0; bank < 4; bank++)
+        for (bank = 0; bank < TARGET_BANKS; bank++)
           send_record(bank, record_word(bank + BANKS * ((target_row + step) % ROWS), branch, 1000 + step, 1'b0));
     end
     wait_stimulus();
@@ -2103,7 +2328,7 @@ module maa_tb;
       visit_cycle = seen_visit_cycle[id] + int'(real'(2 * ROWS * 3) * 10.0 / period_ns);
       while (cycle < visit_cycle - 40)
         @(negedge clk);
-      for (bank = 0; bank < 4; bank++) begin
+      for (bank = 0; bank < TARGET_BANKS; bank++) begin
         id = bank + BANKS * ((target_row + step) % ROWS);
         if (step < 2) begin
           for (int slot = 0; slot < 40; slot++)
@@ -2122,7 +2347,7 @@ module maa_tb;
 
     // No context may be left open by a record behind an exhausting visit
     for (int step = 0; step < 4; step++)
-      for (bank = 0; bank < 4; bank++) begin
+      for (bank = 0; bank < TARGET_BANKS; bank++) begin
         id = bank + BANKS * ((target_row + step) % ROWS);
         if (model_open[id])
           fail($sformatf("context %0d still open after its exhausting visit", id));
@@ -2205,23 +2430,23 @@ module maa_tb;
     captured_replicates.delete();
     captured_replicate_cycle.delete();
 
-    // Keepers in bank 7 keep the scanner stepping
+    // Keepers in the last bank keep the scanner stepping
     for (int row = 0; row < ROWS; row += 8)
-      send_request(open_packet(7 + BANKS * row, 64'h1, 1, row));
+      send_request(open_packet(BANKS - 1 + BANKS * row, 64'h1, 1, row));
     target_row = 60;
     for (int step = 0; step < 4; step++)
-      for (int bank = 0; bank < 7; bank++)
+      for (int bank = 0; bank < BANKS - 1; bank++)
         send_request(open_packet(bank + BANKS * (target_row + step), 64'h3, bank, 100 + step));
     wait_stimulus();
     for (int step = 0; step < 4; step++)
-      for (int bank = 0; bank < 7; bank++)
+      for (int bank = 0; bank < BANKS - 1; bank++)
         send_record(bank % LANES, record_word(bank + BANKS * (target_row + step), 0, 100 + step, 1'b1));
     wait_stimulus();
 
     // First visit retries, a new NACK makes the second exhaust
     keeper = cycle + 8000;
     for (int step = 0; step < 4; step++)
-      for (int bank = 0; bank < 7; bank++) begin
+      for (int bank = 0; bank < BANKS - 1; bank++) begin
         id = bank + BANKS * (target_row + step);
         while (model_retries[id] == 0 && cycle < keeper)
           @(negedge clk);
@@ -2229,7 +2454,7 @@ module maa_tb;
       end
     note_visits();
     for (int step = 0; step < 4; step++)
-      for (int bank = 0; bank < 7; bank++)
+      for (int bank = 0; bank < BANKS - 1; bank++)
         while (model_open[bank + BANKS * (target_row + step)] && cycle < keeper + 8000)
           @(negedge clk);
     write_register(REG_TIMEOUT, 200);
@@ -2239,14 +2464,14 @@ module maa_tb;
       visit_cycle = seen_visit_cycle[BANKS * (target_row + step)] + int'(real'(2 * ROWS * 3) * 10.0 / period_ns);
       while (cycle < visit_cycle - 22 + 7 * step)
         @(negedge clk);
-      for (int bank = 0; bank < 7; bank++) begin
+      for (int bank = 0; bank < BANKS - 1; bank++) begin
         id = bank + BANKS * (target_row + step);
         send_request(open_packet(id, 64'hC, bank, 200 + step));
       end
     end
     wait_ticks(100);
     for (int step = 0; step < 4; step++)
-      for (int bank = 0; bank < 7; bank++) begin
+      for (int bank = 0; bank < BANKS - 1; bank++) begin
         id = bank + BANKS * (target_row + step);
         if (!model_open[id])
           fail($sformatf("context %0d closed by the visit behind its open", id));
@@ -2255,8 +2480,8 @@ module maa_tb;
       end
     drain(20000);
     for (int row = 0; row < ROWS; row += 8)
-      if (model_open[7 + BANKS * row])
-        ack_all(7 + BANKS * row);
+      if (model_open[BANKS - 1 + BANKS * row])
+        ack_all(BANKS - 1 + BANKS * row);
     drain(40000);
     capture_enable = 1'b0;
     check_counters();
@@ -2279,11 +2504,12 @@ module maa_tb;
     read_register(REG_NACK_HOLDOFF);
     write_register(REG_SCAN_INTERVAL, 256);
     read_register(REG_SCAN_INTERVAL);
+    write_register(REG_SCAN_INTERVAL, MAX_SCAN_INTERVAL);
     write_register(REG_RETRY_LIMIT, 0);
     drain();
     timeouts_live = 1'b1;
 
-    // Scaled: at 256 ticks a step, every visited context times out
+    // Scaled: at the longest interval, every visited context times out
     write_register(REG_TIMEOUT, 30);
     wait_stimulus();
     capture_enable = 1'b1;
@@ -2292,21 +2518,21 @@ module maa_tb;
     for (int row = 0; row < ROWS; row++)
       send_request(open_packet(BANKS * row, 64'h1, 3, row));
     wait_stimulus();
-    wait_ticks(256 * 4 + 40);
+    wait_ticks(MAX_SCAN_INTERVAL * 4 + 40);
     if (captured_replies.size() < 3 || captured_replies.size() > 5)
-      fail($sformatf("%0d NACK statuses in four steps of 256 ticks", captured_replies.size()));
+      fail($sformatf("%0d NACK statuses in four steps of %0d ticks", captured_replies.size(), MAX_SCAN_INTERVAL));
     for (int i = 1; i < captured_replies.size(); i++)
-      if (real'(captured_reply_cycle[i] - captured_reply_cycle[i - 1]) * period_ns < 2540.0 ||
-          real'(captured_reply_cycle[i] - captured_reply_cycle[i - 1]) * period_ns > 2580.0)
-        fail($sformatf("scanner steps %0d cycles apart at an interval of 256 ticks",
-                       captured_reply_cycle[i] - captured_reply_cycle[i - 1]));
+      if (real'(captured_reply_cycle[i] - captured_reply_cycle[i - 1]) * period_ns < 10.0 * MAX_SCAN_INTERVAL - 20.0 ||
+          real'(captured_reply_cycle[i] - captured_reply_cycle[i - 1]) * period_ns > 10.0 * MAX_SCAN_INTERVAL + 20.0)
+        fail($sformatf("scanner steps %0d cycles apart at an interval of %0d ticks",
+                       captured_reply_cycle[i] - captured_reply_cycle[i - 1], MAX_SCAN_INTERVAL));
     capture_enable = 1'b0;
     for (int row = 0; row < ROWS; row++)
       if (model_open[BANKS * row])
         ack_all(BANKS * row);
     drain(40000);
 
-    // Full length: a sweep at 256 ticks a step meets the clamped timeout
+    // Full length: a sweep at the longest interval meets the clamped timeout
     if (long_timeout) begin
       write_register(REG_TIMEOUT, 60000);
       wait_stimulus();
@@ -2314,13 +2540,14 @@ module maa_tb;
         send_request(open_packet(1 + BANKS * row, 64'h2, 4, row));
       wait_stimulus();
       liveness_check = 1'b1;
-      wait_ticks(32767 + 256 + 8);
+      wait_ticks(32767 + MAX_SCAN_INTERVAL + 8);
       liveness_check = 1'b0;
       closed = 0;
       for (int row = 0; row < ROWS; row++)
         closed += int'(!model_open[1 + BANKS * row]);
       if (closed == 0)
-        fail("no context timed out at the clamped TIMEOUT of 32767 ticks with an interval of 256");
+        fail($sformatf("no context timed out at the clamped TIMEOUT of 32767 ticks with an interval of %0d",
+                       MAX_SCAN_INTERVAL));
       for (int row = 0; row < ROWS; row++)
         if (model_open[1 + BANKS * row])
           ack_all(1 + BANKS * row);
@@ -2384,6 +2611,135 @@ module maa_tb;
     part_done("long timeout");
     timeout_holdoff();
     part_done("holdoff");
+  endtask
+
+  // ==========================================================================
+  // Scanner steps held by replicate_ready (R18)
+  // ==========================================================================
+  // A sweep at the longest interval leaves SWEEP_TICKS - ROWS x interval
+  // ticks of slack for steps that wait, and SCAN_OVERRUNS counts each sweep
+  // whose waits beyond the interval add up to more than that.
+  localparam int SWEEP_SLACK   = SWEEP_TICKS - ROWS * MAX_SCAN_INTERVAL;
+  localparam int VICTIM_BANK   = 1;
+
+  // NACKed contexts in every bank of two rows. Their retry words fill the
+  // output register and the buffers behind it, and at least one stays in
+  // its bank, so the step after the first row waits for replicate_ready.
+  function automatic bit staller_row(int row);
+    return row inside {20, 21, 120, 121};
+  endfunction
+
+  task automatic open_stallers(int row, int sequence_number);
+    for (int offset = 0; offset < 2; offset++)
+      for (int bank = 0; bank < BANKS; bank++)
+        send_request(open_packet(bank + BANKS * (row + offset), 64'h3, 40 + bank, sequence_number));
+    wait_stimulus();
+    wait_cycles(10);
+    for (int offset = 0; offset < 2; offset++)
+      for (int bank = 0; bank < BANKS; bank++)
+        send_record(bank % LANES, record_word(bank + BANKS * (row + offset), 1, sequence_number, 1'b1));
+    wait_stimulus();
+  endtask
+
+  function automatic bit stallers_retried(int row);
+    for (int id = BANKS * row; id < BANKS * (row + 2); id++)
+      if (model_open[id] && model_retries[id] == 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Hold the port from the first retry word for the given ticks
+  task automatic stall_scanner(int row, int stall_ticks);
+    int start = cycle;
+    replicate_ready_mode = 0;
+    while (replicate_valid !== 1'b1 && cycle - start < 40 * MAX_SCAN_INTERVAL * ROWS)
+      @(negedge clk);
+    if (replicate_valid !== 1'b1) begin
+      fail($sformatf("stallers of row %0d never retried", row));
+      replicate_ready_mode = 1;
+      return;
+    end
+    if (int'(replicate_data[95:86]) / BANKS != row)
+      fail($sformatf("first retry word of the stall is for context %0d, not of row %0d", replicate_data[95:86], row));
+    $display("stall at row %0d from tick %0d for %0d ticks", row, ticks, stall_ticks);
+    wait_ticks(stall_ticks);
+    replicate_ready_mode = 1;
+    start = cycle;
+    while (!stallers_retried(row) && cycle - start < 8 * MAX_SCAN_INTERVAL * 15)
+      @(negedge clk);
+    for (int id = BANKS * row; id < BANKS * (row + 2); id++)
+      if (model_open[id])
+        ack_all(id, id % LANES);
+  endtask
+
+  task automatic check_overruns(int expected, string when);
+    expected_overruns = expected;
+    read_register(REG_SCAN_OVERRUNS);
+    drain(40000);
+    $display("SCAN_OVERRUNS %s: expected %0d", when, expected);
+  endtask
+
+  task automatic test_overrun();
+    int limit;
+    int missed = 0;
+    int stall_short = SWEEP_SLACK / 2 - 400;
+    int stall_long  = SWEEP_SLACK / 2 + 500;
+
+    // Waits that add up to less than the slack: nothing counted, and every
+    // context of the victim bank times out once the port is released
+    core_reset(4);
+    wait_ready();
+    timeouts_live = 1'b1;
+    configure(MAX_SCAN_INTERVAL, 32767, 100, 1);
+    read_register(REG_SCAN_INTERVAL);
+    check_overruns(0, "at the start");
+    stall_allowance = 2 * stall_short;
+    for (int row = 0; row < ROWS; row++)
+      if (!staller_row(row))
+        send_request(open_packet(VICTIM_BANK + BANKS * row, 64'h1, 9, row));
+    open_stallers(20, 1);
+    open_stallers(120, 2);
+    liveness_check = 1'b1;
+    stall_scanner(20, stall_short);
+    stall_scanner(120, stall_short);
+    limit = ticks + 32767 + ROWS * MAX_SCAN_INTERVAL + 2 * stall_short;
+    for (int row = 0; row < ROWS; row++)
+      while (!staller_row(row) && model_retries[VICTIM_BANK + BANKS * row] == 0 && ticks < limit)
+        @(negedge clk);
+    liveness_check = 1'b0;
+    for (int row = 0; row < ROWS; row++) begin
+      missed += int'(!staller_row(row) && model_retries[VICTIM_BANK + BANKS * row] == 0);
+      if (model_open[VICTIM_BANK + BANKS * row])
+        ack_all(VICTIM_BANK + BANKS * row, row % LANES);
+      if (row % 32 == 31)
+        wait_stimulus();
+    end
+    if (missed != 0)
+      fail($sformatf("%0d contexts not timed out after the port was released", missed));
+    drain(40000);
+    check_overruns(0, "after two waits below half the slack in one sweep");
+
+    // Waits that add up to more than the slack in one sweep: counted once,
+    // and not again in the next sweep
+    core_reset(4);
+    wait_ready();
+    configure(MAX_SCAN_INTERVAL, 32767, 100, 1);
+    stall_allowance = 2 * stall_long;
+    send_request(open_packet(VICTIM_BANK + BANKS * 200, 64'h1, 9, 200));
+    open_stallers(20, 3);
+    open_stallers(120, 4);
+    stall_scanner(20, stall_long);
+    stall_scanner(120, stall_long);
+    wait_ticks((ROWS - 120) * MAX_SCAN_INTERVAL + 4 * MAX_SCAN_INTERVAL);
+    check_overruns(1, "after the sweep with the long waits");
+    wait_ticks(ROWS * MAX_SCAN_INTERVAL);
+    check_overruns(1, "one sweep later");
+    if (model_open[VICTIM_BANK + BANKS * 200])
+      ack_all(VICTIM_BANK + BANKS * 200);
+    drain(40000);
+    stall_allowance = 0;
+    timeouts_live = 1'b0;
+    check_counters();
   endtask
 
   // ==========================================================================
@@ -2627,6 +2983,13 @@ module maa_tb;
           wait_port(-1);
           send_request(open_packet(a, mask, c, d));
         end
+        "open_ack": begin
+          fields = $sscanf(line, "%s %d %h %d %d %d %d", text, a, mask, c, d, b, e);
+          wait_port(-1);
+          wait_port(b);
+          send_paired(open_packet(a, mask, c, d), b, record_word(a, e, d, 1'b0));
+          wait_port(-1);
+        end
         "write": begin
           fields = $sscanf(line, "%s %h %h", text, a, data);
           wait_port(-1);
@@ -2814,6 +3177,7 @@ module maa_tb;
       "directed":     test_directed();
       "random":       test_random();
       "smoke":        test_smoke();
+      "overrun":      test_overrun();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     drain();

@@ -9,11 +9,11 @@ package maa_tb_pkg;
   // --------------------------------------------------------------------------
   // Sizes
   // --------------------------------------------------------------------------
-  localparam int BANKS        = 8;
+  localparam int BANKS        = 4;
   localparam int CONTEXTS     = 1024;
   localparam int ROWS         = CONTEXTS / BANKS;
   localparam int LANES        = 4;
-  localparam int INIT_CYCLES  = 128;
+  localparam int INIT_CYCLES  = ROWS;
 
   // --------------------------------------------------------------------------
   // Request kinds
@@ -47,10 +47,13 @@ package maa_tb_pkg;
   localparam logic [11:0] REG_REPLICATIONS  = 12'h013;
   localparam logic [11:0] REG_STALE         = 12'h014;
   localparam logic [11:0] REG_ERRORS        = 12'h015;
+  localparam logic [11:0] REG_SCAN_OVERRUNS = 12'h016;
   localparam logic [11:0] REG_LANE0_RECORDS = 12'h018;
 
-  localparam logic [31:0] ID_VALUE              = 32'h4D41_0108;
+  localparam logic [31:0] ID_VALUE              = {16'h4D41, 8'h01, 8'(BANKS)};
   localparam int          DEFAULT_SCAN_INTERVAL = 64;
+  localparam int          SWEEP_TICKS           = 32768;
+  localparam int          MAX_SCAN_INTERVAL     = SWEEP_TICKS / 2 / ROWS;
   localparam int          DEFAULT_TIMEOUT       = 1000;
   localparam int          DEFAULT_HOLDOFF       = 100;
   localparam int          DEFAULT_RETRY_LIMIT   = 3;
@@ -145,7 +148,7 @@ package maa_tb_pkg;
   function automatic logic [31:0] written_value(logic [11:0] address, logic [31:0] data);
     /*verilator no_inline_task*/
     case (address)
-      REG_SCAN_INTERVAL: return 32'(clamp(int'(data[8:0]), 3, 256));
+      REG_SCAN_INTERVAL: return 32'(clamp(int'(data[8:0]), 3, MAX_SCAN_INTERVAL));
       REG_TIMEOUT:       return 32'(clamp(int'(data[15:0]), 1, 32767));
       REG_NACK_HOLDOFF:  return 32'(clamp(int'(data[15:0]), 1, 32767));
       REG_RETRY_LIMIT:   return 32'(data[3:0]);
@@ -160,7 +163,7 @@ package maa_tb_pkg;
 
   function automatic bit mapped(logic [11:0] address);
     /*verilator no_inline_task*/
-    return address inside {[12'h000:12'h006], [12'h010:12'h015], [12'h018:12'h01B]};
+    return address inside {[12'h000:12'h006], [12'h010:12'h016], [12'h018:12'h01B]};
   endfunction
 
   function automatic int ones(logic [63:0] mask);

@@ -13,9 +13,9 @@ TB_MODELS    := $(if $(wildcard rtl/models.f),,$(wildcard rtl/models/*.sv) tb/mo
 TB_PERIOD    := 0.714
 TB_THREADS   := 4
 
-# Bound at the macro pins, so kept out of the sign-off runs, whose bench
-# drives the ports alone
-TB_CHECKS    := tb/maa_macro_check.sv
+# Bound inside the block (macro pins and bank slot counts), so kept out of
+# the sign-off runs, whose bench drives the ports alone
+TB_CHECKS    := tb/maa_macro_check.sv tb/maa_bank_probe.sv
 
 # One word a run, plusargs joined by commas
 TB_RUNS      := test=workload test=latency test=idle test=resets test=backpressure \
@@ -25,8 +25,9 @@ TB_RUNS      := test=workload test=latency test=idle test=resets test=backpressu
 # Random start of every flip-flop and memory, as the netlist runs get
 TB_RANDOM_START_RUNS := test=resets,seed=3
 
-# The clamped TIMEOUT at its full length, too long for the sign-off runs
-TB_LONG_RUNS := test=timeout,long_timeout
+# The clamped TIMEOUT at its full length, and scanner steps held past the
+# sweep's slack, too long for the sign-off runs
+TB_LONG_RUNS := test=timeout,long_timeout test=overrun,watchdog_ns=4000000
 
 TB_BINARY    := $(TB_BUILD)/obj/V$(TB_TOP)
 

@@ -11,6 +11,10 @@ set design              lamphuna_maa
 set core_utilization    0.62
 set core_aspect         1.5
 set core_margin         2.16
+
+# Fixed from the 4-bank placement of commit eee1a31, which sized it at 62%
+# (die 218.592 x 149.040 um)
+set core_size           {214.272 144.720}
 set south_band_share    0.55
 
 # ----------------------------------------------------------------------------

@@ -54,6 +54,14 @@ for {set round 0} {$round < 4} {incr round} {
 }
 set core_height [expr {round(sqrt($core_area / $core_aspect) / $height_step) * $height_step}]
 set core_width  [expr {round($core_area / $core_height / $width_step) * $width_step}]
+puts [format "floorplan: %.3f x %.3f um core at %.0f%% from this netlist" \
+    $core_width $core_height [expr {100 * $core_utilization}]]
+
+# A fixed outline overrides the sizing, so the die stays put as the
+# netlist changes by a few cells.
+if {[info exists core_size]} {
+    lassign $core_size core_width core_height
+}
 
 set die_width  [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
