@@ -166,7 +166,9 @@ VIEW_ABSTRACT  := $(VIEW_DIR)/$(FLOW_DESIGN).lef
 VIEW_PINS      := $(VIEW_DIR)/$(FLOW_DESIGN).pins.tsv
 VIEW_COPIES    := $(VIEW_DIR)/$(FLOW_DESIGN).gds $(VIEW_DIR)/$(FLOW_DESIGN).v
 
-# Ports whose timing the views must reproduce, two on each edge
+# Ports whose timing the views must reproduce, two on each edge, timed in
+# the functional mode alone. In shift every port register with a reset
+# takes its scan input, so no path starts at a functional input.
 VIEW_PROBES    := request_valid:clk request_ready:clk lane0_data[32]:clk lane3_ready:clk \
                   reply_ready:clk reply_data[45]:clk scan_in[0]:clk scan_out[16]:tick_clk
 VIEW_TOLERANCE := 2
@@ -202,7 +204,8 @@ $(VIEW_WORK)/%.lib $(VIEW_WORK)/%.written.sdc $(VIEW_WORK)/%.probes.tsv: $(FLOW_
 	    FLOW_CORNER=$(lastword $(subst _, ,$*)) FLOW_SDC=$(VIEW_WORK)/view_$(firstword $(subst _, ,$*)).sdc \
 	    VIEW_SPEF=$(FLOW_OUT)/final.spef VIEW_LIB=$(VIEW_WORK)/$*.lib VIEW_SDC_OUT=$(VIEW_WORK)/$*.written.sdc \
 	    VIEW_LIBRARY=$(FLOW_DESIGN)_$(VIEW_SUFFIX_$(lastword $(subst _, ,$*))) \
-	    VIEW_PROBES="$(VIEW_PROBES)" VIEW_PROBE_OUT=$(VIEW_WORK)/$*.probes.tsv,flow/lib/views.tcl,$(VIEW_WORK)/$*.log)
+	    VIEW_PROBES="$(if $(filter $(firstword $(VIEW_MODES))_%,$*),$(VIEW_PROBES))" \
+	    VIEW_PROBE_OUT=$(VIEW_WORK)/$*.probes.tsv,flow/lib/views.tcl,$(VIEW_WORK)/$*.log)
 
 .PRECIOUS: $(VIEW_WORK)/%.lib $(VIEW_WORK)/%.written.sdc $(VIEW_WORK)/%.probes.tsv $(VIEW_WORK)/view_%.sdc
 

@@ -86,3 +86,18 @@ reason = "timer reset pin, asserted asynchronously and released through its rese
 
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The committed LEF abstract and Liberty views (make views-commit) must equal
+# those that make views has just built from the routed block.
+
+[[rebuilt]]
+committed = "views/lamphuna_maa.lef"
+built = "build/handoff/lamphuna_maa.lef"
+
+[[rebuilt]]
+committed = "views/lamphuna_maa_*.lib"
+built = "build/handoff/lamphuna_maa_*.lib"

@@ -230,7 +230,7 @@ own-checks-selftest: $(OWN_CELLS)/models.stamp own-four-state-selftest
 # so an open item on the pending list fails this target too.
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory finish macro-views
+	$(MAKE) --no-print-directory finish macro-views views
 	@mkdir -p $(OWN_OUT)
 	@status=0; \
 	signoff run signoff/lamphuna_maa.toml $(SIGNOFF_FLAGS) --out $(OWN_SIGNOFF) > $(OWN_OUT)/signoff.log 2>&1 || status=1; \

@@ -24,15 +24,13 @@ write_sdc $::env(VIEW_SDC_OUT)
 # ----------------------------------------------------------------------------
 
 # The probes replace the budgets of their ports with zero delays, so they
-# run after both views are written.
-if {![info exists ::env(VIEW_PROBES)] || $::env(VIEW_PROBES) eq ""} {
-    return
-}
-
+# run after both views are written. A mode without probes leaves only the
+# header.
+set probe_list [expr {[info exists ::env(VIEW_PROBES)] ? $::env(VIEW_PROBES) : ""}]
 set probes [open $::env(VIEW_PROBE_OUT) w]
 puts $probes "# corner\t$::env(FLOW_CORNER)"
 
-foreach clock {clk tick_clk} {
+foreach clock [expr {$probe_list eq "" ? {} : {clk tick_clk}}] {
     puts $probes "mean_arrival\t$clock\t[format %.2f [mean_clock_arrival $clock]]"
 }
 
@@ -51,7 +49,7 @@ proc worst_path {direction delay port} {
     return [lindex $paths 0]
 }
 
-foreach probe $::env(VIEW_PROBES) {
+foreach probe $probe_list {
     lassign [split $probe :] name clock
     set port [get_ports $name]
     set period [get_property [get_clocks $clock] period]
