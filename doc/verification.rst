@@ -64,6 +64,15 @@ sequence and retry count. A context closes in the model only when its closing
 reply is taken at the reply port, and the bench opens an ID again only after
 that.
 
+The random traffic sends a duplicate open only to a live context that still
+has a pending branch with no ACK queued at a lane, and never while another
+open of that ID waits. The records of the context are then held back until
+the open is accepted, so the open meets the context open and is answered
+with a request error, however long ``request_ready`` stays low. Only a retry
+limit can still close the context first, so the run fails as a bench fault
+if such an open is accepted on a context one retry from its limit a holdoff
+(or a timeout, if shorter) or more after it was sent.
+
 Replies that no context owns, request errors and completions of empty opens,
 are kept as a multiset of expected words. Read replies are matched in request
 order. Every reply or re-replication word that the model does not expect
@@ -81,6 +90,8 @@ Case                                           Accepted
 =============================================  ===============================================
 NACK, or repeated ACK, applied after the        ``STALE`` may count it
 closing ACK from another lane
+NACK accepted after the ACK of its branch,      NACK row set first, the holdoff then bounds
+from another lane                               the context's age at the next visit
 last ACK and a visit that exhausts              completion or NACK status, exactly one
 last ACK and a visit with retries left          completion with retry count n or n + 1, and the
                                                 word of retry n + 1 then follows

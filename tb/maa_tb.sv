@@ -226,10 +226,17 @@ module maa_tb;
     end
   endfunction
 
+  // A duplicate open of a live context is answered with a request error only
+  // if it reaches the bank before the last ACK, so the records of a context
+  // stay in the schedule while a duplicate open of it waits at the request
+  // port.
+  bit duplicate_waiting [CONTEXTS];
+  int duplicate_tick    [CONTEXTS];
+
   function automatic void release_scheduled();
     record_item_t item;
     for (int i = 0; i < scheduled_records.size(); i++)
-      if (scheduled_records[i].due <= cycle) begin
+      if (scheduled_records[i].due <= cycle && !duplicate_waiting[int'(scheduled_records[i].data[32:23])]) begin
         item.data = scheduled_records[i].data;
         item.not_before = 0;
         lane_queue[scheduled_records[i].lane].push_back(item);
@@ -250,6 +257,8 @@ module maa_tb;
   function automatic void flush_stimulus();
     request_queue.delete();
     scheduled_records.delete();
+    for (int i = 0; i < CONTEXTS; i++)
+      duplicate_waiting[i] = 1'b0;
     for (int i = 0; i < LANES; i++)
       lane_queue[i].delete();
   endfunction
@@ -385,7 +394,6 @@ module maa_tb;
   int      reply_low_cycle = -100000;
   int      record_accept_cycle [LANES];
   int      request_accept_cycle = 0;
-  int      model_hold_until [CONTEXTS];
 
   function automatic void model_reset();
     for (int i = 0; i < CONTEXTS; i++) begin
@@ -502,7 +510,6 @@ module maa_tb;
     int lane;
     int delay;
     int late;
-    model_hold_until[id] = cycle;
     for (int branch = 0; branch < branch_count; branch++) begin
       if (!mask[branch])
         continue;
@@ -514,8 +521,6 @@ module maa_tb;
       late = (random_range(0, 99) < auto_late_percent) ? auto_late_delay : 0;
       delay = random_range(1, auto_record_delay) + late;
       lane = random_range(0, LANES - 1);
-      if (cycle + delay > model_hold_until[id])
-        model_hold_until[id] = cycle + delay;
       if (random_range(0, 99) < auto_nack_percent)
         send_record(random_range(0, LANES - 1), record_word(id, branch, sequence_number, 1'b1), random_range(1, delay));
       send_record(lane, record_word(id, branch, sequence_number, 1'b0), delay);
@@ -532,10 +537,20 @@ module maa_tb;
     int          sequence_number = int'(data[15:0]);
     logic [11:0] address  = data[95:84];
     read_expect_t entry;
+    bit          duplicate = 1'b0;
+    int          waited    = 0;
     last_activity = cycle;
     request_accept_cycle = cycle;
     if (kind != KIND_READ && kind != KIND_WRITE)
       last_context_activity = cycle;
+
+    // Release held records
+    if (kind == KIND_OPEN && duplicate_waiting[id]) begin
+      duplicate_waiting[id] = 1'b0;
+      duplicate = 1'b1;
+      waited = ticks - duplicate_tick[id];
+    end
+
     if (!model_enable)
       return;
     case (kind)
@@ -544,6 +559,13 @@ module maa_tb;
         if (model_open[id]) begin
           if (model_closing[id])
             fail($sformatf("bench: open of context %0d while it may be closing", id));
+
+          // The retries can run out no sooner than one timeout, or holdoff,
+          // after the open was sent
+          if (duplicate && at_risk(id) &&
+              waited + TICK_SLACK >= (config_holdoff < config_timeout ? config_holdoff : config_timeout))
+            fail($sformatf("bench: open of context %0d accepted %0d ticks after it was sent, while its retries may run out",
+                           id, waited));
           expected_words.push_back(context_reply(REPLY_ERROR, id, port, sequence_number, 1));
         end else if (mask == 0)
           expected_words.push_back(context_reply(REPLY_COMPLETION, id, port, sequence_number, 0));
@@ -619,6 +641,14 @@ module maa_tb;
       stale_high++;
       return;
     end
+
+    // A NACK can pass the ACK of its branch from another lane and reach the
+    // row first, where it brings the next visit forward to the holdoff
+    if (nack && (model_pending[id] & bit_mask) == 0 && (model_mask[id] & bit_mask) != 0) begin
+      model_nack_seen[id] = 1'b1;
+      model_last_nack[id] = cycle;
+    end
+
     if (model_closing[id]) begin
       stale_high++;
       return;
@@ -713,6 +743,12 @@ module maa_tb;
           fail($sformatf("read reply for address %h, expected %h (order)", word[43:32], entry.address));
           return;
         end
+
+        // A record or open taken while the read waits may reach the counters
+        // before the read or after it, so the read is no longer exact
+        if (last_context_activity >= entry.accept_cycle)
+          entry.quiet = 1'b0;
+
         if (entry.exact) begin
           if (word[31:0] !== entry.value)
             fail($sformatf("read of %h returned %h, expected %h", entry.address, word[31:0], entry.value));
@@ -1211,8 +1247,30 @@ module maa_tb;
     return mask;
   endfunction
 
+  // A second open queued behind a first one of the same ID is taken as a
+  // duplicate only if it reaches the bank before the first context closes,
+  // so traffic sends no open of an ID while one waits.
+  function automatic bit open_queued(int id);
+    foreach (request_queue[i])
+      if (request_queue[i].data[97:96] == KIND_OPEN && int'(request_queue[i].data[95:86]) == id)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Every pending branch has an ACK at a lane, past the reach of the hold
+  function automatic bit acks_released(int id);
+    logic [63:0] acked = '0;
+    for (int lane = 0; lane < LANES; lane++)
+      foreach (lane_queue[lane][i])
+        if (int'(lane_queue[lane][i].data[32:23]) == id && int'(lane_queue[lane][i].data[16:1]) == model_sequence[id] &&
+            !lane_queue[lane][i].data[0])
+          acked[lane_queue[lane][i].data[22:17]] = 1'b1;
+    return (model_pending[id] & ~acked) == 0;
+  endfunction
+
   task automatic traffic(int cycles, traffic_t shape);
     int id;
+    bit waiting;
     logic [11:0] address;
     int          stop = cycle + cycles;
     while (cycle < stop && !traffic_stop) begin
@@ -1221,13 +1279,17 @@ module maa_tb;
         break;
       if (request_queue.size() < 2 && random_range(0, 99) < shape.open_percent) begin
         id = random_range(0, CONTEXTS - 1);
-        if (context_free(id))
+        waiting = open_queued(id);
+        if (!waiting && context_free(id))
           send_request(open_packet(id, (random_range(0, 99) < shape.zero_mask_percent) ? 64'h0 :
                                    random_mask(random_range(1, shape.max_branches)),
                                    random_range(0, 63), next_sequence(id)));
-        else if (model_open[id] && !model_closing[id] && !at_risk(id) && model_hold_until[id] > cycle + 20 &&
-                 random_range(0, 99) < shape.duplicate_percent)
+        else if (!waiting && model_open[id] && !model_closing[id] && !at_risk(id) && !acks_released(id) &&
+                 random_range(0, 99) < shape.duplicate_percent) begin
           send_request(open_packet(id, random_mask(2), random_range(0, 63), random_range(0, 65535)));
+          duplicate_waiting[id] = 1'b1;
+          duplicate_tick[id] = ticks;
+        end
       end
       if (request_queue.size() < 2 && random_range(0, 99) < shape.read_percent) begin
         address = 12'(random_range(0, 31));
