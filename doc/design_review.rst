@@ -13,10 +13,8 @@ The plan was read by reviewers who had no part in it, with only the
 requirements and the plan in hand. Each finding below was shown with a
 failing case. The fixes are part of the specification. The last column names
 the testbench runs (``+test=NAME``) and the directed cases of tests/cases/
-that cover the finding. Every check of R1 to R14 passes on the RTL of commit
-5313666 at 4 banks. The runs ``config`` and ``timeout`` and the case
-``timeout_clamp`` also read back the ``SCAN_INTERVAL`` clamp of R18, and fail
-on that RTL for that reason alone (section 3).
+that cover the finding. Every check of R1 to R14 passes on the RTL and
+testbench of commit afe270b at 4 banks (``make sim``).
 
 .. list-table:: Findings of the first review
    :header-rows: 1
@@ -142,9 +140,8 @@ written.
 The plan at 4 banks (sizing, floorplan, budgets and throughput) was read
 again after trial synthesis set ``BANKS`` to 4. Five findings were raised.
 The last column gives the runs and cases that cover each, with their outcome
-on the RTL of commit 5313666 (``make sim``). That RTL does not yet carry the
-fixes of R15 to R18, so the figures of R15 are those before the fix, and the
-checks of R16 and R18 that fail there are listed as misses until it does.
+on the RTL and testbench of commit afe270b (``make sim``), which carry the
+fixes of R15 to R18.
 
 .. list-table:: Findings of the 4-bank review
    :header-rows: 1
@@ -163,10 +160,11 @@ checks of R16 and R18 that fail there are listed as misses until it does.
      - high
      - The macro set is chosen by row bit 0 (ID bit 2), and the slot two
        behind an open goes to the oldest operation on the other set.
-     - ``workload``: 3.996 records and 1.000 contexts per cycle (limits 3.0
-       and 1.0), ACK spacing 15 cycles, merge ratio 2.01, passes.
-       ``pipeline`` with records 24 cycles apart: 2.658 records per cycle,
-       2.481 at the shortest interval, merge ratio 1.00, recorded.
+     - ``workload``: 4.000 records and 1.000 contexts per cycle (limits 3.0
+       and 1.0), ACK spacing 15 cycles, merge ratio 1.58, passes.
+       ``pipeline`` with spread ACKs (spacing 93 cycles): 3.034 records per
+       cycle, 2.773 at the shortest interval, merge ratio 1.00, recorded
+       (2.658 and 2.481 without the relief slot). Fixed.
    * - R16
      - With that slot, an ACK accepted in the cycle of its open, behind three
        opens of the other set in the same bank, issues ahead of its open, is
@@ -175,8 +173,9 @@ checks of R16 and R18 that fail there are listed as misses until it does.
      - An update takes the slot only when its row matches no entry of the
        bank's open queue, and opens keep their order.
      - ``r16_ack_with_open_behind_opens`` (``directed``): one completion,
-       nothing stale. Passes on an RTL that leaves the slot empty, and must
-       be run again with the fix.
+       nothing stale, passes with the relief slot. The bank model checks the
+       same rule (section 9 of the specification), and fails with the
+       open-queue compare left out. Fixed.
    * - R17
      - A lone record reaches its bank as a scanner operation issues there, and
        waits for it and its two empty slots, so its reply leaves 14 cycles
@@ -185,7 +184,8 @@ checks of R16 and R18 that fail there are listed as misses until it does.
      - A scanner operation or an open ahead of the record in its bank counts
        as contention, and the specification gives the latency for that case.
      - ``latency``: 11 cycles without contention (limit 12), passes. 14
-       cycles behind a scanner operation, recorded.
+       cycles behind a scanner operation, the bound that the specification
+       gives, recorded. Handled by the specification.
    * - R18
      - At 4 banks an interval of 128 ticks makes a sweep of 32,768 ticks with
        no slack, so a step that waits on ``replicate_ready`` lets an age
@@ -195,9 +195,9 @@ checks of R16 and R18 that fail there are listed as misses until it does.
        the timestamp range for waits, and ``SCAN_OVERRUNS`` (0x016) counts
        every sweep whose waits exceed that slack.
      - ``overrun`` (``make sim``): no timeout missed after waits within the
-       slack, passes. ``SCAN_OVERRUNS`` reads 0 after a sweep that overran,
-       and the interval reads back 256 (``config``, ``timeout``,
-       ``timeout_clamp``), so these fail until the RTL carries the fix.
+       slack, ``SCAN_OVERRUNS`` reads 1 after the sweep that overran, and the
+       interval reads back 64 (``config``, ``timeout``, ``timeout_clamp``),
+       passes. Fixed.
    * - R19
      - The dequeue behind the re-replication output register reaches the
        far bank's buffer within the west port budget (about 408 ps inside

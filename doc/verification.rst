@@ -206,16 +206,8 @@ port twice in one sweep for 8,692 ticks each, so that the waits beyond the
 interval add up to about 17,250 ticks, and checks that ``SCAN_OVERRUNS`` reads
 1 after that sweep and still 1 one sweep later.
 
-On the RTL of commit 5313666 five runs fail, each on the clamp or the
-counter of R18 alone. ``config``, ``timeout``, ``directed`` (case
-``timeout_clamp``) and the long timeout run read ``SCAN_INTERVAL`` back as 256
-where 64 is expected, and the overrun run reads ``SCAN_OVERRUNS`` as 0 where 1
-is expected, because that RTL maps no register at 0x016. These stay in as
-misses until the RTL carries the fix. The sign-off command then fails its
-bench check, and its coverage and mutant checks do not run. On a copy of that
-RTL whose only change is the upper bound of ``SCAN_INTERVAL``, every run of
-``make sim`` passes except the overrun run, which fails on the two reads of
-``SCAN_OVERRUNS`` alone.
+Every run of ``make sim`` passes on the RTL of commit afe270b, the overrun
+and long timeout runs included.
 ``make sim-four-state`` runs a short smoke run in the four-state simulator, from
 unknown and from random flip-flop states, and fails on any unknown ready or
 valid after the reset or any failed assertion.
@@ -235,8 +227,8 @@ are recorded as plain lines, with no limit.
 4. Figures
 ==========
 
-The figures below come from ``make sim`` on the RTL of commit 5313666
-(``BANKS`` = 4). Shares of bank slots are per bank and cycle, and an open
+The figures below come from ``make sim`` on the RTL and testbench of commit
+afe270b (``BANKS`` = 4), which carries the relief slot. Shares of bank slots are per bank and cycle, and an open
 takes two slots.
 
 .. list-table:: Throughput and latency at 4 banks
@@ -250,32 +242,35 @@ takes two slots.
      - Merge ratio
      - Lanes stalled
    * - ``workload``
-     - 3.996
+     - 4.000
      - 1.000
      - 15.0
-     - 2.01
-     - 0.1%
+     - 1.58
+     - 0.0%
    * - ``pipeline``, spread, interval 64
-     - 2.658
-     - 0.664
-     - 107.1
+     - 3.034
+     - 0.759
+     - 93.1
      - 1.00
-     - 33.5%
+     - 24.1%
    * - ``pipeline``, spread, interval 3
-     - 2.481
-     - 0.621
-     - 109.0
+     - 2.773
+     - 0.694
+     - 102.3
      - 1.00
-     - 38.0%
+     - 30.7%
 
-In the workload run a bank issues 0.250 opens, 0.497 updates and 0.001
-scanner operations per cycle, and an update waits in the other 0.503 of the
-cycles, behind an open or its empty slot. Records of a context merge two to
-an update, so the banks carry every record offered. In the spread runs no
-two records of a context meet in the coalescer, each record costs a slot,
-and opens and updates fill every slot of every bank (0.166 opens and 0.664
-updates, and 0.155 opens, 0.024 scanner operations and 0.620 updates at the
-shortest interval). The lanes then stall in a third of their cycles.
+In the workload run a bank issues 0.250 opens, 0.634 updates and 0.001
+scanner operations per cycle, and an update waits in the other 0.366 of the
+cycles. Records of a context merge 1.58 to an update, so the banks carry
+every record offered. In the spread runs no two records of a context meet in
+the coalescer, and each record costs a slot. Opens and updates then fill
+every slot of every bank (0.190 opens and 0.759 updates, and 0.173 opens,
+0.024 scanner operations and 0.693 updates at the shortest interval), and the
+lanes stall in a quarter to a third of their cycles. The relief slot raised
+the spread figure from 2.658 to 3.034 records per cycle (2.481 to 2.773 at
+the shortest interval), against the same testbench on the RTL of commit
+5313666, which left the slot two behind an open empty.
 
 The latency run gives 11 cycles from a record to its reply without
 contention (``FIGURE ack_to_reply_cycles``, limit 12). Of 88 lone records
