@@ -9,28 +9,33 @@ Lamphuna-MAA Floorplan
 1. Outline
 ==========
 
-The block is one flat level with a 1.5:1 core, wider than tall. The core is
-sized by the flow from the netlist it is given: the cells (with their scan
-flops), the taps and the macros make up 62% of the core area. The core width
+The block is one flat level with a 1.5:1 core, wider than tall. The core was
+sized by the flow from the netlist: the cells (with their scan flops and scan
+multiplexers), the taps and the macros make up 62% of the core area. That
+size, 214.272 x 144.720 um from the netlist of commit eee1a31, is now fixed
+in the block settings (``core_size``), so the die stays put as the netlist
+changes by a few cells, and the floorplan check holds the core to it. The
+flow still prints the size that the netlist would give. The core width
 is a multiple of 0.432 um (8 placement sites, 9 M5 tracks) and its height a
 multiple of 2.16 um (8 rows, 45 M4 tracks), so that rows, tracks and macros
 share one origin. A margin of 2.16 um separates the core from the die edge.
 
-The figures below are those of the floorplan stage on the netlist of commit
+The figures below are those of the first sizing, on the netlist of commit
 5313666 (4 banks, 64,550 instances, 17,232 of them flip-flops, 10,185 um2 of
-standard cells before the scan swap).
+standard cells before the scan swap), and of the fixed outline on the
+netlist of commit 0ff3f27 (65,059 instances, with the scan multiplexers).
 
-=================================  ====================
-Item                               Value
-=================================  ====================
-Standard cells with scan flops     11,347.5 um2
-Macros (25)                        7,485.7 um2
-Taps and endcaps (4,488)           130.9 um2
-Core                               214.704 x 142.560 um
-Aspect ratio                       1.506
-Utilization at floorplan           61.96%
-Die                                219.024 x 146.880 um
-=================================  ====================
+=================================  ====================  ====================
+Item                               First sizing          Fixed outline
+=================================  ====================  ====================
+Standard cells with scan cells     11,347.5 um2          11,620.9 um2
+Macros (25)                        7,485.7 um2           7,485.7 um2
+Taps and endcaps                   130.9 um2 (4,488)     132.6 um2 (4,546)
+Core                               214.704 x 142.560 um  214.272 x 144.720 um
+Aspect ratio                       1.506                 1.481
+Utilization at floorplan           61.96%                62.04%
+Die                                219.024 x 146.880 um  218.592 x 149.040 um
+=================================  ====================  ====================
 
 2. Macro field
 ==============

@@ -11,17 +11,18 @@ Lamphuna-MAA Integration Notes
 
 ``lamphuna_maa`` is handed to chip integration as one hard macro on ASAP7. It
 is clocked by ``clk`` (714 ps) and ``tick_clk`` (10 ns), runs in the modes
-``func`` and ``shift``, and holds 25 SRAM macros. Its function and ports are
-given in the Lamphuna-MAA Block Specification and in Lamphuna-MAA Port and
-Register Behaviour.
+``func`` and ``shift``, and holds 25 SRAM macros. Each of its four banks
+holds two macro sets of three macros, and one more macro holds the reply
+queue. Its function and ports are given in the Lamphuna-MAA Block
+Specification and in Lamphuna-MAA Port and Register Behaviour.
 
-The block is being resized from 8 banks to 4, and the 4-bank layout has not
-been routed yet. Every figure below that comes from a layout is marked
-``8-bank:`` and is taken from the last routed 8-bank layout (``final.def``
-with content hash be2327c86410, the layout of run signoff-03). These figures
-only show what each view and table holds, and they are to be replaced from
-the 4-bank layout by the commands of section 12. Figures without the mark
-come from the specification and hold at either size.
+The layout figures are those of the routed 4-bank layout, ``final.def`` with
+content hash 5a6f86c1ab1f, built from the flow inputs of commit 0ff3f27. Each
+figure names the command or run that made it, and section 12 gives the
+command behind each. The static drop, the block power and the clock arrival
+at the port registers come from the whole sign-off run signoff-04 on the same
+layout. The idle power has been measured on the last 8-bank layout alone and
+is marked as such. Figures without a source come from the specification.
 
 2. Hand-off views
 =================
@@ -59,8 +60,18 @@ Each Liberty view is written in a session that loads its corner alone, from
 the mode's constraints without ``set_driving_cell``, so that no corner's
 clock-to-output and no outside driver enters another view. The views of both
 modes are merged, and each arc is the worse of the two modes where both have
-it. The ``shift`` view has no arc that the ``func`` view lacks (8-bank: 0 arcs
-added, 2 arcs of ``rst_n`` and ``tick_rst_n`` in ``func`` only).
+it. On final.def 5a6f86c1ab1f, ``make views`` reports the merge as follows.
+
+* The ``shift`` view adds 4 arcs, the setup and hold of ``scan_in[13]`` and
+  ``scan_in[14]``. Their chains begin at a synchronizer's second stage, which
+  takes its scan input through a scan mux, and ``func`` holds that mux on D.
+* Twelve arcs are in ``func`` alone. These are the setup and hold of
+  ``request_valid`` and the four ``laneN_valid`` inputs, whose port registers
+  take the reset asynchronously and sit behind a scan mux that ``shift``
+  turns to the scan input, and the setup of ``rst_n`` and ``tick_rst_n``,
+  which ``shift`` holds.
+* At FF the hold of ``scan_in[3]`` and ``scan_in[4]`` is worse in ``shift``
+  and is taken from that view.
 
 The timer writes the clock-to-output and clock tree arcs without the 5%
 derate of the constraints, while it keeps the derate in the input checks.
@@ -82,13 +93,16 @@ crossing) and the derates stay in the block.
 -----------
 
 The outline is a rectangle with its origin at its lower left corner. Its
-figures are given below.
+figures are given below. The die is that of the LEF abstract (``make views``
+on final.def 5a6f86c1ab1f), and the core that of signoff-04 on the same
+layout (check ``placement``). The core has been fixed in the flow since
+commit 0ff3f27.
 
 ===========================  ==============================
 Item                         Value
 ===========================  ==============================
-Die                          8-bank: 267.84 x 179.28 um
-Core                         8-bank: 263.52 x 174.96 um
+Die                          218.592 x 149.04 um
+Core                         214.272 x 144.720 um
 Core margin on every edge    2.16 um
 ===========================  ==============================
 
@@ -98,24 +112,29 @@ Core margin on every edge    2.16 um
 Every signal pin is a 0.024 um wide rectangle that reaches 0.084 um into the
 outline from its edge. Pins on the west and east edges are on M4, pins on the
 north and south edges on M5, on a pitch of 0.096 um (two tracks) within a
-group. Positions count along the edge from the south or west corner. The
-groups are listed below, and ``lamphuna_maa.pins.tsv`` gives every pin.
+group. Positions count along the edge from the south or west corner, to the
+pin's centre. The groups are listed below, as the abstract of ``make views``
+on final.def 5a6f86c1ab1f gives them, and ``lamphuna_maa.pins.tsv`` gives
+every pin.
 
-====================================  =====  =====  =====  ============================
+====================================  =====  =====  =====  ========================
 Ports                                 Edge   Layer  Pins   Stretch along the edge
-====================================  =====  =====  =====  ============================
-``request_*``                         west   M4     100    8-bank: 16.524 to 48.396 um
-``replicate_*``                       west   M4     98     8-bank: 139.500 to 161.676 um
-``lane0_*``                           south  M5     35     8-bank: 91.116 to 94.380 um
-``lane1_*``                           south  M5     35     8-bank: 114.924 to 118.188 um
-``lane2_*``                           south  M5     35     8-bank: 135.084 to 138.348 um
-``lane3_*``                           south  M5     35     8-bank: 173.484 to 176.748 um
-``reply_*``                           north  M5     48     8-bank: 129.612 to 134.124 um
-``clk``, resets, ``scan_en``,         east   M4     24     8-bank: 46.188 to 48.396 um
+====================================  =====  =====  =====  ========================
+``request_*``                         west   M4     100    22.284 to 31.788 um
+``replicate_*``                       west   M4     98     122.892 to 132.204 um
+``lane0_*``                           south  M5     35     73.836 to 77.100 um
+``lane1_*``                           south  M5     35     105.996 to 109.260 um
+``lane2_*``                           south  M5     35     138.156 to 141.420 um
+``lane3_*``                           south  M5     35     170.220 to 173.484 um
+``reply_*``                           north  M5     48     116.268 to 120.780 um
+``clk``, resets, ``scan_en``,         east   M4     24     29.580 to 31.788 um
 ``test_mode``, ``scan_*`` [0:7]
 and [16]
-``scan_*`` [8:15]                     east   M4     16     8-bank: 145.740 to 147.180 um
-====================================  =====  =====  =====  ============================
+``scan_*`` [8:15]                     east   M4     16     127.116 to 128.556 um
+====================================  =====  =====  =====  ========================
+
+The edges hold 198 pins on the west, 140 on the south, 48 on the north and
+40 on the east, 426 in all.
 
 3.3 Obstructions
 ----------------
@@ -127,11 +146,12 @@ each pin, the spacing of both layers to a wide shape, because the router
 takes an obstruction as wide. The chip router then reaches a pin along its
 layer from outside the outline. ``make views-route`` routes a parent that
 holds only the block from its edges to every pin and fails on any router
-marker (8-bank: 426 nets, 0 markers). With a keep-out of 0.04 um the same
-parent left 8-bank: 112 markers at the pins. M8 and M9 carry no
-obstruction, since they hold only the supply pins, and are left to the chip
-grid. With chip signals on M1 to M7, as the technology set-up has them, no
-chip signal can cross the block, and feedthroughs must go around it.
+marker (426 nets and 0 markers on final.def 5a6f86c1ab1f). With an abstract
+written with a keep-out of 0.04 um, the same parent left 44 markers at the
+pins of that layout. M8 and M9 carry no obstruction, since they hold only the
+supply pins, and are left to the chip grid. With chip signals on M1 to M7, as
+the technology set-up has them, no chip signal can cross the block, and
+feedthroughs must go around it.
 
 4. Power
 ========
@@ -141,16 +161,17 @@ chip signal can cross the block, and feedthroughs must go around it.
 
 The supply pins ``VDD`` and ``VSS`` are the block's top straps, 1.6 um wide
 on a pitch of 10.8 um for each net. The straps are listed below, with
-positions from the block's origin.
+positions from the block's origin, as the LEF abstract of ``make views`` on
+final.def 5a6f86c1ab1f gives them.
 
-=====  =====  ==========  ============================  ============================
-Net    Layer  Direction   Straps                        Extent
-=====  =====  ==========  ============================  ============================
-VDD    M9     vertical    8-bank: 24, x = 6.66 + 10.8k  8-bank: y 2.151 to 177.129
-VSS    M9     vertical    8-bank: 25, x = 4.06 + 10.8k  8-bank: y 2.151 to 177.129
-VDD    M8     horizontal  8-bank: 16, y = 6.66 + 10.8k  8-bank: x 2.16 to 265.68
-VSS    M8     horizontal  8-bank: 16, y = 4.06 + 10.8k  8-bank: x 2.16 to 265.68
-=====  =====  ==========  ============================  ============================
+=====  =====  ==========  ====================  ====================
+Net    Layer  Direction   Straps                Extent
+=====  =====  ==========  ====================  ====================
+VDD    M9     vertical    20, x = 6.66 + 10.8k  y 2.151 to 146.889
+VSS    M9     vertical    20, x = 4.06 + 10.8k  y 2.151 to 146.889
+VDD    M8     horizontal  13, y = 6.66 + 10.8k  x 2.16 to 216.432
+VSS    M8     horizontal  14, y = 4.06 + 10.8k  x 2.16 to 216.432
+=====  =====  ==========  ====================  ====================
 
 Each value is the lower or left edge of a strap. Below M8 the block's grid
 runs on M7, M6 and M5 straps to the M1 and M2 rails, and M5 straps reach
@@ -176,18 +197,20 @@ The drop of the block is measured at the typical corner, with the workload
 of the testbench at the signed-off period and the specification's macro
 powers, and with every M9 strap held at the supply. The limit of 3% per rail
 is shared between the block and the chip, since their drops add. The
-figures are listed below.
+figures come from the ``ir`` and ``power`` checks of signoff-04 and are
+listed below.
 
 =====  ======================  ======================  =======================
 Net    Drop in the block       Share of the 3% limit   Left for the chip grid
 =====  ======================  ======================  =======================
-VDD    8-bank: 1.13%, 7.9 mV   8-bank: 38%             8-bank: 1.87%, 13.1 mV
-VSS    8-bank: 1.22%, 8.5 mV   8-bank: 41%             8-bank: 1.78%, 12.5 mV
+VDD    0.98%, 6.9 mV           33%                     2.02%, 14.1 mV
+VSS    0.92%, 6.4 mV           31%                     2.08%, 14.6 mV
 =====  ======================  ======================  =======================
 
-The worst point is at the east end of the macro field (8-bank: beside the
-NACK macro of bank 7). At that power the block draws 8-bank: 91.8 mW, of
-which 8-bank: 46.0 mW are the macros' stated power (an estimate).
+The worst point of VDD is at the reply queue macro on the north edge
+(x 109.3 um, y 138.5 um), and that of VSS at the clock buffer of the NACK
+macro of bank 1, set 0 (x 67.0 um, y 97.2 um). At that workload the block
+draws 82.4 mW, of which 46.0 mW are the macros' stated power (an estimate).
 
 5. Clocks
 =========
@@ -205,32 +228,42 @@ shortest and longest path as the clock tree arcs of each clock pin.
 ========================================  ===============  ===============  ===============
 Item                                      SS               TT               FF
 ========================================  ===============  ===============  ===============
-``clk`` mean arrival, all registers       8-bank: 382.2    8-bank: 289.8    8-bank: 236.7
-``clk`` mean arrival, port registers      8-bank: 403.3    8-bank: 303.8    8-bank: 246.9
-``clk`` skew of the port registers        8-bank: 18.3     8-bank: 11.5     8-bank: 10.7
-``clk`` clock tree path, shortest         8-bank: 340.1    8-bank: 256.5    8-bank: 208.7
-``clk`` clock tree path, longest          8-bank: 491.9    8-bank: 364.3    8-bank: 291.4
-``tick_clk`` mean arrival, all registers  8-bank: 87.7     8-bank: 68.5     8-bank: 57.6
-``tick_clk`` clock tree path              8-bank: 81.3     8-bank: 63.4     8-bank: 53.2
-                                          to 94.2          to 73.6          to 62.0
+``clk`` mean arrival, all registers       316.7            236.2            190.5
+``clk`` mean arrival, port registers      337.6            250.1            200.5
+``clk`` skew of the port registers        23.0             17.7             14.0
+``clk`` clock tree path, shortest         282.1            210.5            168.9
+``clk`` clock tree path, longest          371.2            277.3            223.3
+``tick_clk`` mean arrival, all registers  92.0             70.2             57.7
+``tick_clk`` clock tree path              85.6 to 98.5     65.4 to 75.1     53.5 to 61.9
 ========================================  ===============  ===============  ===============
 
-All figures are in ps, at a clock pin slew of 0 ps. The longest ``clk`` path
-ends at an SRAM clock pin. The shortest paths include the early derate and
-the longest the late derate.
+All figures are in ps, at a clock pin slew of 0 ps. The mean arrivals of all
+registers come from ``make views-compare`` and the clock tree paths from the
+Liberty views, both of ``make views`` on final.def 5a6f86c1ab1f. The port
+register figures come from the ``clocks`` check of signoff-04, in ``func``.
+The longest ``clk`` path ends at an SRAM clock pin, that of a context data
+macro in bank 0. The shortest paths include the early derate and the longest
+the late derate.
+
+Inside the block every pin of both trees is held to a transition of 80 ps at
+every corner and in both modes (Lamphuna-MAA Floorplan, section 7.2). That
+limit belongs to the block's own constraints and is not part of the
+boundary constraints. Sign-off bounds the slew at the register clock pins
+at 60 ps at TT, where signoff-04 read 34.2 ps.
 
 5.2 Balancing
 -------------
 
 The chip must deliver ``clk`` to the block's pin earlier than to the chip
 registers that exchange data with the block, by the block's mean arrival
-(8-bank: 382 ps at SS). The block's tree is built from LVT buffers
-(``BUFx4`` to ``BUFx16f``), and the chip's tree to those registers should use
-the same flavour so that the two track over the corners. A tree builder
-that reads the clock tree arcs of a macro can balance against the views
-directly. ``tick_clk`` is asynchronous to ``clk`` inside the block and needs
-no balance against it. The scan ports on ``tick_clk`` (``scan_in[16]`` and
-``scan_out[16]``) are timed against its mean arrival (8-bank: 88 ps at SS).
+(317 ps at SS, ``make views`` on final.def 5a6f86c1ab1f). The block's tree is
+built from LVT buffers (``BUFx4`` to ``BUFx16f``), and the chip's tree to
+those registers should use the same flavour so that the two track over the
+corners. A tree builder that reads the clock tree arcs of a macro can
+balance against the views directly. ``tick_clk`` is asynchronous to ``clk``
+inside the block and needs no balance against it. The scan ports on
+``tick_clk`` (``scan_in[16]`` and ``scan_out[16]``) are timed against its
+mean arrival (92 ps at SS).
 
 6. Port timing
 ==============
@@ -268,51 +301,55 @@ Inputs show the setup and hold at the port against ``clk`` at the clock pin,
 and outputs the longest and shortest delay from the clock pin. The figures
 are taken with no outside delay, no clock uncertainty, an ideal input slew
 and a load of 4 fF, in the ``func`` mode. ``scan_out[16]`` is timed against
-``tick_clk``.
+``tick_clk``. The figures come from ``make views-compare`` on final.def
+5a6f86c1ab1f.
 
-==============  =====  =========  ==============  ==============  ==============  ==============  ==============  ==============
-Port            Edge   Check      SS view         SS block        TT view         TT block        FF view         FF block
-==============  =====  =========  ==============  ==============  ==============  ==============  ==============  ==============
-request_valid   west   setup      8-bank: -146.2  8-bank: -146.2  8-bank: -131.6  8-bank: -131.6  8-bank: -120.1  8-bank: -120.1
-request_valid   west   hold       8-bank: 265.6   8-bank: 265.6   8-bank: 212.8   8-bank: 212.8   8-bank: 184.8   8-bank: 184.8
-request_ready   west   max delay  8-bank: 677.6   8-bank: 677.1   8-bank: 497.3   8-bank: 496.9   8-bank: 396.0   8-bank: 395.4
-request_ready   west   min delay  8-bank: 583.6   8-bank: 583.6   8-bank: 431.3   8-bank: 431.6   8-bank: 342.9   8-bank: 343.1
-lane0_data[32]  south  setup      8-bank: -172.1  8-bank: -172.1  8-bank: -153.3  8-bank: -153.3  8-bank: -132.5  8-bank: -132.5
-lane0_data[32]  south  hold       8-bank: 273.2   8-bank: 273.2   8-bank: 220.8   8-bank: 220.8   8-bank: 190.7   8-bank: 190.7
-lane3_ready     south  max delay  8-bank: 553.1   8-bank: 552.4   8-bank: 409.1   8-bank: 409.0   8-bank: 328.3   8-bank: 327.9
-lane3_ready     south  min delay  8-bank: 473.2   8-bank: 473.4   8-bank: 355.2   8-bank: 355.4   8-bank: 286.4   8-bank: 286.7
-reply_ready     north  setup      8-bank: -85.8   8-bank: -85.8   8-bank: -81.4   8-bank: -81.4   8-bank: -73.0   8-bank: -73.0
-reply_ready     north  hold       8-bank: 304.8   8-bank: 304.8   8-bank: 235.0   8-bank: 235.0   8-bank: 195.5   8-bank: 195.5
-reply_data[45]  north  max delay  8-bank: 559.6   8-bank: 558.9   8-bank: 409.5   8-bank: 409.2   8-bank: 325.2   8-bank: 324.8
-reply_data[45]  north  min delay  8-bank: 476.0   8-bank: 476.2   8-bank: 352.5   8-bank: 352.6   8-bank: 281.2   8-bank: 281.3
-scan_in[0]      east   setup      8-bank: -146.3  8-bank: -146.3  8-bank: -134.7  8-bank: -134.7  8-bank: -124.3  8-bank: -124.3
-scan_in[0]      east   hold       8-bank: 250.4   8-bank: 250.4   8-bank: 209.5   8-bank: 209.5   8-bank: 185.2   8-bank: 185.2
-scan_out[16]    east   max delay  8-bank: 342.1   8-bank: 341.8   8-bank: 239.7   8-bank: 239.6   8-bank: 182.3   8-bank: 182.2
-scan_out[16]    east   min delay  8-bank: 291.5   8-bank: 291.7   8-bank: 206.7   8-bank: 206.7   8-bank: 157.0   8-bank: 157.0
-==============  =====  =========  ==============  ==============  ==============  ==============  ==============  ==============
+==============  =====  =========  =========  =========  =========  =========  =========  =========
+Port            Edge   Check      SS view    SS block   TT view    TT block   FF view    FF block
+==============  =====  =========  =========  =========  =========  =========  =========  =========
+request_valid   west   setup      -51.7      -51.7      -63.7      -63.7      -66.0      -66.0
+request_valid   west   hold       182.7      182.7      148.7      148.7      131.0      131.0
+request_ready   west   max delay  613.6      612.9      446.0      445.9      350.3      349.9
+request_ready   west   min delay  524.9      525.1      384.1      384.2      302.1      302.4
+lane0_data[32]  south  setup      -136.4     -136.4     -117.3     -117.3     -100.7     -100.7
+lane0_data[32]  south  hold       226.3      226.3      181.1      181.1      155.0      155.0
+lane3_ready     south  max delay  487.3      487.1      353.7      353.5      277.9      277.6
+lane3_ready     south  min delay  415.5      415.7      305.5      305.7      241.9      242.1
+reply_ready     north  setup      -1.4       -1.4       -23.4      -23.4      -23.5      -23.5
+reply_ready     north  hold       235.6      235.6      178.4      178.4      149.0      149.0
+reply_data[45]  north  max delay  499.7      499.0      360.4      360.2      281.4      281.1
+reply_data[45]  north  min delay  423.4      423.5      308.2      308.4      241.9      242.0
+scan_in[0]      east   setup      -143.6     -143.6     -117.8     -117.8     -102.2     -102.2
+scan_in[0]      east   hold       232.2      232.2      181.9      181.9      153.2      153.2
+scan_out[16]    east   max delay  323.2      323.0      227.0      226.9      172.3      172.2
+scan_out[16]    east   min delay  280.2      280.3      196.2      196.2      148.7      148.7
+==============  =====  =========  =========  =========  =========  =========  =========  =========
 
 All figures are in ps. The inputs agree exactly. The outputs differ by up to
-8-bank: 0.7 ps, always in the safe direction, because the views' delay tables
-have few load points around the 4 fF load. ``make
-views-compare`` fails when a difference exceeds 2 ps.
+0.7 ps, always in the safe direction, because the views' delay tables have
+few load points around the 4 fF load. ``make views-compare`` fails when a
+difference exceeds 2 ps.
 
 6.3 Loads and drivers
 ---------------------
 
 The block was closed with a ``BUFx2_ASAP7_75t_R`` driving every input and a
 load of 4 fF on every output. Every switching port has a buffer of its own
-inside the block. The pin capacitances of the SS view are listed below.
+inside the block. The pin capacitances of the SS view (``make views`` on
+final.def 5a6f86c1ab1f) are listed below.
 
 ===============================  =============================
 Ports                            Capacitance at SS
 ===============================  =============================
-data and handshake inputs        8-bank: 0.67 to 2.88 fF
-``request_data[29]``             8-bank: 16.86 fF
-``clk``, ``tick_clk``            8-bank: 3.85 fF, 3.39 fF
-``rst_n``, ``tick_rst_n``        8-bank: 3.71 fF, 0.72 fF
-``scan_en``, ``test_mode``       8-bank: 3.50 fF, 11.03 fF
-outputs, own pin                 8-bank: 0.19 to 3.97 fF
+data and handshake inputs        0.69 to 1.45 fF
+``clk``, ``tick_clk``            3.68 fF, 2.79 fF
+``rst_n``, ``tick_rst_n``        2.62 fF, 0.82 fF
+``scan_en``, ``test_mode``       1.79 fF, 21.20 fF
+outputs, own pin                 0.19 to 0.54 fF
 ===============================  =============================
+
+``test_mode`` is held in both modes and has no buffer of its own. It drives
+the bypass gates of the two reset synchronizers directly, over a long wire.
 
 Outputs may drive up to 92 fF and every pin accepts a slew of up to 320 ps,
 the limits of the views' tables.
@@ -336,7 +373,7 @@ Reset           Minimum length           Covers
 ==============  =======================  ==========================================
 
 After ``rst_n`` rises, every bank clears its bitmap macros in an init sweep
-of 256 cycles at 4 banks (128 at 8). No port is ready, and no output is
+of 256 cycles. No port is ready, and no output is
 valid, while ``rst_n`` is low or the sweep runs. A timer reset alone touches
 no port and no context. The core time holds until the timer counts again.
 
@@ -355,10 +392,16 @@ shift      10 ns      1            1                      held at 1
 =========  =========  ===========  =====================  =====================
 
 With ``test_mode`` at 1 the reset pins bypass their synchronizers and reach
-every asynchronous pin directly. That path is timed in neither mode, and
-reads 720 ps at SS from ``rst_n`` to the farthest pin (layout of commit
-fa57e34, 8 banks). A tester must allow that time between a reset release in
-test mode and the first capture.
+every asynchronous pin directly. A pin at 1 then keeps its domain out of
+reset whatever its synchronizer holds, and a pin at 0 resets the domain. The
+flops with an asynchronous reset are on the scan chains, so both reset pins
+must be held at 1 while the chains shift. With ``scan_en`` at 0 the pins can
+be used in capture.
+
+The bypass path is timed in neither mode. On final.def 5a6f86c1ab1f it reads
+638 ps at SS from ``rst_n`` to the farthest asynchronous pin, with
+``test_mode`` set to 1 in the ``func`` constraints. A tester must allow that
+time between a reset release in test mode and the first capture.
 
 8. Scan
 =======
@@ -367,47 +410,56 @@ Scan is mux-D with 17 chains, shifted at 100 MHz with ``scan_en`` and
 ``test_mode`` high and both resets held at 1. Chain *n* runs from
 ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 15 hold the ``clk`` flops and
 are shifted by ``clk``, and chain 16 holds the timer's flops and is shifted
-by ``tick_clk``. The chains are listed below.
+by ``tick_clk``. The chains are listed below, with their lengths from
+``scan_chains.tsv`` of the flow that made final.def 5a6f86c1ab1f.
 
-========  ============  =====================  ==================  ================
-Chains    Clock         Flops a chain          Pins on the east    Inverts
-                                               edge
-========  ============  =====================  ==================  ================
-0 to 7    ``clk``       8-bank: 1,864 or       beside the south    8-bank: those of
-                        1,865                  band                odd length
-8 to 15   ``clk``       8-bank: 1,864 or       beside the north    8-bank: those of
-                        1,865                  band                odd length
-16        ``tick_clk``  8-bank: 33             beside the south    8-bank: yes
-                                               band
-========  ============  =====================  ==================  ================
+========  ============  ===============  ==================  ========
+Chains    Clock         Flops a chain    Pins on the east    Inverts
+                                         edge
+========  ============  ===============  ==================  ========
+0 to 7    ``clk``       1,077            beside the south    yes
+                                         band
+8 to 15   ``clk``       1,077            beside the north    yes
+                                         band
+16        ``tick_clk``  33               beside the south    yes
+                                         band
+========  ============  ===============  ==================  ========
 
 Every scan flop captures the inverse of its scan input, so a chain of odd
-length inverts. A load takes as many cycles as the longest chain (8-bank:
-1,865, or 18.65 us at 10 ns). The 1,681 flops with an asynchronous reset
-(8-bank count), the synchronizers' first stages and the reset synchronizers
-are in no chain. ``build/flow/scan_chains.tsv`` lists every chain in shift order.
+length inverts, and every chain of this layout is odd. A load takes as many
+cycles as the longest chain (1,077, or 10.77 us at 10 ns).
+
+The 1,314 flops with an asynchronous reset are on the chains, each behind a
+scan mux ahead of its D input (Lamphuna-MAA Floorplan, section 6.1). Only the
+21 synchronizer stages are in no chain: the 17 first stages of the timer's
+synchronizers and the 4 stages of the two reset synchronizers.
+``build/flow/scan_chains.tsv`` lists every chain in shift order.
 
 9. Idle power
 =============
 
 With no traffic and no open context only the timer, the synchronizers, the
 input port registers of the request and lane ports and the clock gate
-enables are clocked. Every other register sits behind a clock gate (8-bank:
-94.9% of the flops), whose test enable is ``scan_en``. The figures below are
-those of the standard cells at the typical corner, with the testbench's
-workload and an idle window of the same length.
+enables are clocked. Every other register sits behind a clock gate, whose
+test enable is ``scan_en``. The own gating check finds 94.1% of the flops
+gated on final.def 5a6f86c1ab1f (16,274 of 17,286).
 
-==================  ====================  ====================
-Item                Full load             Idle
-==================  ====================  ====================
-Standard cells      8-bank: 50.2 mW       8-bank: 6.8 mW
-Idle share                                8-bank: 13.6% (limit 15%)
-==================  ====================  ====================
+The idle power has not yet been measured on the 4-bank layout. The figures
+below are those of the last 8-bank layout (final.def be2327c86410, own power
+check after signoff-03), for the standard cells at the typical corner, with
+the testbench's workload and an idle window of the same length.
+
+==================  ======================  ==========================
+Item                Full load, 8 banks      Idle, 8 banks
+==================  ======================  ==========================
+Standard cells      50.2 mW                 6.8 mW
+Idle share                                  13.6% (limit 15%)
+==================  ======================  ==========================
 
 The SRAM macros' power is left out of the share. The kit's views declare
-about 7.7 mW for each 1R1W macro whatever its activity (8-bank: 161.7 mW of
-macros at full load and 161.5 mW idle), so that figure measures neither
-state.
+about 7.7 mW for each 1R1W macro whatever its activity (161.7 mW of macros at
+full load and 161.5 mW idle on the 8-bank layout), so that figure measures
+neither state.
 
 10. SRAM views
 ==============
@@ -438,20 +490,19 @@ The known limitations at hand-off are listed below.
 ==============================================  ================================================
 Limitation                                      Figure
 ==============================================  ================================================
-Figures of this document are of the 8-bank      4-bank layout not yet routed or signed off
-layout
-Test-mode reset bypass untimed                  720 ps from ``rst_n`` at SS (commit fa57e34)
+Idle power measured on the 8-bank layout only   13.6% idle share there (limit 15%)
+Test-mode reset bypass untimed                  638 ps from ``rst_n`` at SS (final.def
+                                                5a6f86c1ab1f)
 SRAM timing and power are estimates             typical views, 10% derate, 2 and 1.5 mW
 SPEF files of the three corners are one         one process corner in the kit's rules
 extraction
-Views' output delays rest on a derate scaling   0.95 and 1.05, within 8-bank: 0.7 ps of the
-                                                block
+Views' output delays rest on a derate scaling   0.95 and 1.05, within 0.7 ps of the block
 ``scan_en`` and ``test_mode`` have no arcs      held in both modes
-One input with a long wire to its buffer        ``request_data[29]``, 8-bank: 16.86 fF
+``test_mode`` drives a long wire unbuffered     21.20 fF at SS
 No chip signal can cross the block              M1 to M7 closed, M8 and M9 supply only
-Scanner interval at 4 banks                     above 128 ticks a timeout can be missed by up
-                                                to one wrap of the time (Lamphuna-MAA Block
-                                                Specification, section 6.3)
+Scanner sweep that overruns its slack           a timeout can be missed by up to one wrap of
+                                                the time, counted in ``SCAN_OVERRUNS``
+                                                (Lamphuna-MAA Block Specification, section 6.3)
 Throughput at 4 banks                           about three records per cycle, against four
                                                 at 8 banks
 ==============================================  ================================================
@@ -466,6 +517,8 @@ commands below, run from the repository's root after ``make finish``.
 Figures                                     Command and file
 ==========================================  ===================================================
 routing to the pins                         ``make views-route``
+markers at a keep-out of 0.04 um            ``make views-route VIEW_PIN_CLEARANCE=0.04`` on
+                                            a fresh abstract
 outline, pin map, supply straps             ``make views``: summary lines of ``view_lef``,
                                             ``build/handoff/lamphuna_maa.pins.tsv`` and
                                             ``lamphuna_maa.lef``
@@ -480,6 +533,10 @@ static drop, block power                    ``signoff run signoff/lamphuna_maa.t
                                             ``report.json``
 die and core size                           ``lamphuna_maa.lef`` (die), sign-off check
                                             ``placement`` (core)
+test-mode reset bypass                      the timer at SS on ``build/flow/final.odb`` and
+                                            its extraction, ``constraints/func.sdc`` with
+                                            ``test_mode`` set to 1, ``report_checks -from
+                                            rst_n`` in the asynchronous group
 idle share, cell power                      ``make own-power``
 gated flops                                 ``make own-gating``
 chain lengths                               ``build/flow/scan_chains.tsv``

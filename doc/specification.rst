@@ -471,12 +471,13 @@ shift      10 ns     10 ns      ``scan_en`` = 1, ``test_mode`` = 1,
                                 ``rst_n`` = 1, ``tick_rst_n`` = 1
 =========  ========  =========  ===========================================
 
-The reset pins are held inactive in shift mode, because no flop with an
-asynchronous reset is in a scan chain. With ``test_mode`` at 1 the reset
-pins bypass their synchronizers and reach every asynchronous pin directly.
-That path is not timed in either mode. On the layout of commit fa57e34 it
-reads 720 ps from ``rst_n`` to the farthest pin at SS, which a tester must
-allow for between a reset release and the first capture.
+The reset pins are held inactive in shift mode, because the flops with an
+asynchronous reset are in the scan chains behind a scan multiplexer and must
+not be reset while they shift. With ``test_mode`` at 1 the reset pins bypass
+their synchronizers and reach every asynchronous pin directly. That path is
+not timed in either mode. On the 4-bank layout of signoff-04 it reads 638 ps
+from ``rst_n`` to the farthest pin at SS, which a tester must allow for
+between a reset release and the first capture.
 
 The only crossings are the Gray-coded timer count (``tick_clk`` to ``clk``),
 the timer's reset state (``tick_clk`` to ``clk``) and the two asynchronous
@@ -659,9 +660,10 @@ Scan is mux-D with 17 chains. Chains 0 to 15 are on ``clk`` and chain 16 on
 ``tick_clk``. They are stitched by location after global placement, within
 one clock domain each, and none ends on a synchronizer's first stage. The
 first stages of the synchronizers and the reset synchronizers are not
-scanned. ASAP7 has no scan flop with an asynchronous reset, so the 1,681
-flops that take the core reset asynchronously (valid bits, pointers and
-counters, 5.4% of the flops) stay out of the chains.
+scanned (21 flops). ASAP7 has no scan flop with an asynchronous reset, so
+each of the 1,314 flops that take a reset asynchronously (valid bits,
+pointers and counters) is scanned through a multiplexer ahead of its D pin,
+which ``scan_en`` selects. The floorplan document gives the cells.
 
 9. Model checking
 =================
