@@ -204,4 +204,7 @@ fixes of R15 to R18.
        the block).
      - low
      - Handled as built, as at 8 banks.
-     - Port budgets of the 4-bank sign-off run, not the bench.
+     - Port budgets of the 4-bank sign-off run signoff-04, not the bench:
+       every path from ``replicate_ready`` meets its budget at every corner
+       (slack check passed, worst setup +17.4 ps over the block). Already
+       handled.

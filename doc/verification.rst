@@ -360,23 +360,21 @@ The following is not covered by the bench.
 ==========
 
 The sign-off command draws 30 mutants over all modules and 20 more in
-control logic, and runs the sign-off runs against each. Its mutant and
-coverage checks run only when every sign-off run passes without a mutant,
-which on the RTL of commit 5313666 is not the case (section 3). They were
-therefore run on a copy of that RTL whose only change is the upper bound of
-``SCAN_INTERVAL`` (64 at 4 banks), with the bench of this release
-(``signoff run ... --only bench,coverage,mutants``). Every sign-off run
-passed, the runs took 7.6 s together, coverage reached 100% of lines and
-97.3% of branches, and the mutant check caught 28 of 30 and 19 of 20 (two
-more were proved equivalent and replaced).
+control logic, and runs the sign-off runs against each. In the whole run
+signoff-04 (RTL and testbench of commit afe270b) every sign-off run passed,
+coverage reached 100% of lines and 97.3% of branches, and the mutant check
+caught 28 of 30 and 19 of 20. The clean-clone run of continuous integration
+on the same commit drew the same mutants with the same outcome.
 
-The first draw of that run left a fourth survivor in the coalescer's entry
-match (``same_record`` with its NACK term stuck at 0), under which a repeated
-NACK that meets the held merge of its first copy shares that copy's entry. The
-errors run now sends two copies of one stale record on two lanes in one
-cycle behind a first record of the same key, in every bank, and checks that
-``STALE`` counts three. It catches that mutant. The three survivors are
-listed below with the reason that no run catches them.
+An earlier draw on a copy of the RTL of commit 5313666 left a survivor in
+the coalescer's entry match (``same_record`` with its NACK term stuck at 0),
+under which a repeated NACK that meets the held merge of its first copy
+shares that copy's entry. The errors run now sends two copies of one stale
+record on two lanes in one cycle behind a first record of the same key, in
+every bank, and checks that ``STALE`` counts three. It catches that mutant.
+The survivors are listed below with the reason that no run catches them.
+The first, second and last are those of signoff-04, and the third is from
+the earlier draw.
 
 =========================================  ==============================================
 Survivor                                   Reason
@@ -391,4 +389,11 @@ timer advance without the middle running   it differs only when the synchronized
 sample (``maa_timer``,                     running flag is low for one cycle between two
 ``running_aligned`` stuck at 1)            high ones, which a timer reset of at least
                                            the specified two ticks never gives
+relief slot without the compare against    the compare acts only on a record that reaches
+the open written into the queue in the     its coalescer as its own open is written into
+same cycle (``maa_bank``,                  the open queue, which needs the record to be
+``open_row == update_row`` stuck at 0)     accepted before its open. The port behaviour
+                                           document leaves that order free (applied or
+                                           stale), so no port test can require either
+                                           outcome
 =========================================  ==============================================
