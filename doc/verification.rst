@@ -362,7 +362,7 @@ The following is not covered by the bench.
 The sign-off command draws 30 mutants over all modules and 20 more in
 control logic, and runs the sign-off runs against each. In the whole run
 signoff-04 (RTL and testbench of commit afe270b) every sign-off run passed,
-coverage reached 100% of lines and 97.3% of branches, and the mutant check
+coverage reached 99.8% of lines and 97.0% of branches, and the mutant check
 caught 28 of 30 and 19 of 20. The clean-clone run of continuous integration
 on the same commit drew the same mutants with the same outcome.
 
