@@ -195,3 +195,52 @@ global-route drifts stay within their margins. Placement repair overshoots
 its margin by 25 to 28 ps on both runs, so its drift grew with the margin.
 Its margin is left at 30 ps, because the stages after it repair the paths
 that it leaves short.
+
+4. The 4-Bank Block
+===================
+
+4.1 Capacitance
+---------------
+
+``make own-correlation`` ran on the 4-bank layout of signoff-04
+(``final.def`` with content hash ``5a6f86c1ab1f``), with the fitted
+capacitance of section 1 and the same method. Its errors are listed below.
+
+=======  ======  ===============  =================  ====================
+Layer    Nets    Extracted (fF)   Placement error    Global-route error
+=======  ======  ===============  =================  ====================
+M2       146     658.2            +8.1%              +9.0%
+M3       1,732   9,881.6          +6.5%              +6.0%
+M4       2,315   14,340.3         +1.0%              +2.4%
+M5       1,902   12,293.4         +5.1%              -2.8%
+M6       2,575   21,981.7         -4.2%              +1.8%
+M7       549     5,069.8          +7.1%              +0.8%
+=======  ======  ===============  =================  ====================
+
+Both estimates meet the limit on every layer, the worst being M2 at +9.0%.
+A fit to this run would lower the M2 capacitance by 10%, to 0.1557 fF/um,
+and move no other layer by more than 2.5%. M2 carries the fewest long nets
+(146), since the short block leaves less M2 over 20 um than the 8-bank one
+did, so the values in use are kept.
+
+4.2 Stage Margins
+-----------------
+
+``make own-drift`` on the same run read the stage reports against the
+sign-off setup slack (+17.4 ps at func SS), and ``scripts/route_drift.py
+--routed`` against the flow's own routed slack (+11.3 ps). The rule of
+section 3 then gives the margins below.
+
+================  ===========  ==============  ============  =====================
+Stage             WNS (ps)     To sign-off     To routed     Margin (ps), was
+================  ===========  ==============  ============  =====================
+Placement         +50.2        +32.8           +38.9         40, was 30
+Clock tree        +25.3        +7.9            +14.0         15, was 20
+Global route      +13.9        -3.5            +2.6          5, was 10
+Routed            +11.3        -6.1
+Sign-off          +17.4
+================  ===========  ==============  ============  =====================
+
+The global-route slack lies 3.5 ps from the sign-off slack, against the
+specification's 25 ps. The margins were set in the block settings and the
+block was laid out again, which is run signoff-05.

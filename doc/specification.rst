@@ -24,8 +24,8 @@ bits and the row by the rest.
 
 ``BANKS`` is 4. The requirements plan 8 banks and accept 4 to 8 after trial
 synthesis, and the value nearest the planned 78,000 instances is taken.
-Synthesis at 8 banks gave 119,777 standard cells (run synth-02 and the
-netlist of signoff-03), and at 4 banks 64,525 (run synth-03), because 28,364
+Synthesis at 8 banks gave 119,777 standard cells (the netlist of
+signoff-03, run synth-03), and at 4 banks 64,525 (run synth-03), because 28,364
 of the 30,848 flip-flops lie in the banks and coalescers. The RTL is frozen
 at 4 banks. The RTL still builds at 8, but no figure in this document or in
 the run records is claimed for 8 unless its run is named.
