@@ -25,5 +25,5 @@ set macro_clock_port      clk
 # Repair
 # ----------------------------------------------------------------------------
 
-set cts_setup_margin      20
+set cts_setup_margin      15
 set hold_margin           10

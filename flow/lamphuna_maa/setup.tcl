@@ -89,4 +89,4 @@ set wire_layer_rc {
 # unit over the whole core, and 1.7% of the die came out above what the
 # detailed router can fill, against 0.5% at 0.70.
 set place_density       0.70
-set place_setup_margin  30
+set place_setup_margin  40
