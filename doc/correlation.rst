@@ -244,3 +244,42 @@ Sign-off          +17.4
 The global-route slack lies 3.5 ps from the sign-off slack, against the
 specification's 25 ps. The margins were set in the block settings and the
 block was laid out again, which is run signoff-05.
+
+4.3 Final Run
+-------------
+
+The layout of signoff-05 (``final.def`` with content hash ``d13053f7cba9``)
+is the final one. Its capacitance errors are listed below.
+
+=======  ======  ===============  =================  ====================
+Layer    Nets    Extracted (fF)   Placement error    Global-route error
+=======  ======  ===============  =================  ====================
+M2       183     793.0            +6.1%              +9.5%
+M3       1,633   9,262.7          +5.3%              +4.9%
+M4       2,322   14,284.8         +0.8%              +2.0%
+M5       1,929   12,651.7         +3.7%              -3.2%
+M6       2,589   22,183.9         -5.3%              +1.8%
+M7       554     5,135.5          +8.1%              +0.9%
+=======  ======  ===============  =================  ====================
+
+Every layer meets the limit, and M2 is again the closest, at +9.5%. Its
+drift with the new margins is listed below, against the sign-off setup
+slack (+18.3 ps) and the flow's routed slack (+14.6 ps).
+
+================  ===========  ==============  ============  =================
+Stage             WNS (ps)     To sign-off     To routed     Margin in use (ps)
+================  ===========  ==============  ============  =================
+Placement         +70.5        +52.2           +55.9         40
+Clock tree        +16.8        -1.5            +2.2          15
+Global route      +10.9        -7.4            -3.7          5
+Routed            +14.6        -3.7
+Sign-off          +18.3
+================  ===========  ==============  ============  =================
+
+The global-route slack lies 7.4 ps from the sign-off slack (limit 25 ps).
+The clock tree and global-route margins now cover their drift with room to
+spare. The placement drift grew with its margin again, because placement
+repair ends 20 to 31 ps above its margin (+50.2 ps at 30, +70.5 ps at 40),
+so a margin set from that drift would only chase the overshoot. The margins are therefore left at 40, 15 and 5 ps, and the
+routed slack rose from +11.3 to +14.6 ps and the sign-off slack from +17.4
+to +18.3 ps with them.

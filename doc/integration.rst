@@ -17,12 +17,12 @@ queue. Its function and ports are given in the Lamphuna-MAA Block
 Specification and in Lamphuna-MAA Port and Register Behaviour.
 
 The layout figures are those of the routed 4-bank layout, ``final.def`` with
-content hash 5a6f86c1ab1f, built from the flow inputs of commit 0ff3f27. Each
+content hash d13053f7cba9, built from the flow inputs of commit 34bf13e. Each
 figure names the command or run that made it, and section 12 gives the
-command behind each. The static drop, the block power and the clock arrival
-at the port registers come from the whole sign-off run signoff-04 on the same
-layout. The idle power has been measured on the last 8-bank layout alone and
-is marked as such. Figures without a source come from the specification.
+command behind each. The static drop, the block power, the clock arrival at
+the port registers and the idle power come from the whole sign-off run
+signoff-05 on the same layout. Figures without a source come from the
+specification.
 
 2. Hand-off views
 =================
@@ -60,7 +60,7 @@ Each Liberty view is written in a session that loads its corner alone, from
 the mode's constraints without ``set_driving_cell``, so that no corner's
 clock-to-output and no outside driver enters another view. The views of both
 modes are merged, and each arc is the worse of the two modes where both have
-it. On final.def 5a6f86c1ab1f, ``make views`` reports the merge as follows.
+it. On final.def d13053f7cba9, ``make views`` reports the merge as follows.
 
 * The ``shift`` view adds 4 arcs, the setup and hold of ``scan_in[13]`` and
   ``scan_in[14]``. Their chains begin at a synchronizer's second stage, which
@@ -70,8 +70,8 @@ it. On final.def 5a6f86c1ab1f, ``make views`` reports the merge as follows.
   take the reset asynchronously and sit behind a scan mux that ``shift``
   turns to the scan input, and the setup of ``rst_n`` and ``tick_rst_n``,
   which ``shift`` holds.
-* At FF the hold of ``scan_in[3]`` and ``scan_in[4]`` is worse in ``shift``
-  and is taken from that view.
+* No arc that both modes have is worse in ``shift`` at any corner, so every
+  shared arc is taken from ``func``.
 
 The timer writes the clock-to-output and clock tree arcs without the 5%
 derate of the constraints, while it keeps the derate in the input checks.
@@ -94,7 +94,7 @@ crossing) and the derates stay in the block.
 
 The outline is a rectangle with its origin at its lower left corner. Its
 figures are given below. The die is that of the LEF abstract (``make views``
-on final.def 5a6f86c1ab1f), and the core that of signoff-04 on the same
+on final.def d13053f7cba9), and the core that of signoff-05 on the same
 layout (check ``placement``). The core has been fixed in the flow since
 commit 0ff3f27.
 
@@ -114,7 +114,7 @@ outline from its edge. Pins on the west and east edges are on M4, pins on the
 north and south edges on M5, on a pitch of 0.096 um (two tracks) within a
 group. Positions count along the edge from the south or west corner, to the
 pin's centre. The groups are listed below, as the abstract of ``make views``
-on final.def 5a6f86c1ab1f gives them, and ``lamphuna_maa.pins.tsv`` gives
+on final.def d13053f7cba9 gives them, and ``lamphuna_maa.pins.tsv`` gives
 every pin.
 
 ====================================  =====  =====  =====  ========================
@@ -146,7 +146,7 @@ each pin, the spacing of both layers to a wide shape, because the router
 takes an obstruction as wide. The chip router then reaches a pin along its
 layer from outside the outline. ``make views-route`` routes a parent that
 holds only the block from its edges to every pin and fails on any router
-marker (426 nets and 0 markers on final.def 5a6f86c1ab1f). With an abstract
+marker (426 nets and 0 markers on final.def d13053f7cba9). With an abstract
 written with a keep-out of 0.04 um, the same parent left 44 markers at the
 pins of that layout. M8 and M9 carry no obstruction, since they hold only the
 supply pins, and are left to the chip grid. With chip signals on M1 to M7, as
@@ -162,7 +162,7 @@ feedthroughs must go around it.
 The supply pins ``VDD`` and ``VSS`` are the block's top straps, 1.6 um wide
 on a pitch of 10.8 um for each net. The straps are listed below, with
 positions from the block's origin, as the LEF abstract of ``make views`` on
-final.def 5a6f86c1ab1f gives them.
+final.def d13053f7cba9 gives them.
 
 =====  =====  ==========  ====================  ====================
 Net    Layer  Direction   Straps                Extent
@@ -197,20 +197,20 @@ The drop of the block is measured at the typical corner, with the workload
 of the testbench at the signed-off period and the specification's macro
 powers, and with every M9 strap held at the supply. The limit of 3% per rail
 is shared between the block and the chip, since their drops add. The
-figures come from the ``ir`` and ``power`` checks of signoff-04 and are
+figures come from the ``ir`` and ``power`` checks of signoff-05 and are
 listed below.
 
 =====  ======================  ======================  =======================
 Net    Drop in the block       Share of the 3% limit   Left for the chip grid
 =====  ======================  ======================  =======================
-VDD    0.98%, 6.9 mV           33%                     2.02%, 14.1 mV
-VSS    0.92%, 6.4 mV           31%                     2.08%, 14.6 mV
+VDD    0.99%, 6.9 mV           33%                     2.01%, 14.1 mV
+VSS    0.90%, 6.3 mV           30%                     2.10%, 14.7 mV
 =====  ======================  ======================  =======================
 
 The worst point of VDD is at the reply queue macro on the north edge
-(x 109.3 um, y 138.5 um), and that of VSS at the clock buffer of the NACK
-macro of bank 1, set 0 (x 67.0 um, y 97.2 um). At that workload the block
-draws 82.4 mW, of which 46.0 mW are the macros' stated power (an estimate).
+(x 109.3 um, y 138.5 um), and that of VSS at the NACK macro of bank 3, set 1,
+near the east edge (x 212.2 um, y 83.1 um). At that workload the block draws
+83.6 mW, of which 46.0 mW are the macros' stated power (an estimate).
 
 5. Clocks
 =========
@@ -228,42 +228,42 @@ shortest and longest path as the clock tree arcs of each clock pin.
 ========================================  ===============  ===============  ===============
 Item                                      SS               TT               FF
 ========================================  ===============  ===============  ===============
-``clk`` mean arrival, all registers       316.7            236.2            190.5
-``clk`` mean arrival, port registers      337.6            250.1            200.5
-``clk`` skew of the port registers        23.0             17.7             14.0
-``clk`` clock tree path, shortest         282.1            210.5            168.9
-``clk`` clock tree path, longest          371.2            277.3            223.3
-``tick_clk`` mean arrival, all registers  92.0             70.2             57.7
-``tick_clk`` clock tree path              85.6 to 98.5     65.4 to 75.1     53.5 to 61.9
+``clk`` mean arrival, all registers       313.8            236.3            191.9
+``clk`` mean arrival, port registers      330.8            248.1            200.9
+``clk`` skew of the port registers        14.3             10.7             10.3
+``clk`` clock tree path, shortest         275.7            207.9            168.8
+``clk`` clock tree path, longest          356.3            270.1            222.3
+``tick_clk`` mean arrival, all registers  84.7             65.7             55.0
+``tick_clk`` clock tree path              78.6 to 90.7     60.9 to 70.5     50.9 to 59.0
 ========================================  ===============  ===============  ===============
 
 All figures are in ps, at a clock pin slew of 0 ps. The mean arrivals of all
 registers come from ``make views-compare`` and the clock tree paths from the
-Liberty views, both of ``make views`` on final.def 5a6f86c1ab1f. The port
-register figures come from the ``clocks`` check of signoff-04, in ``func``.
-The longest ``clk`` path ends at an SRAM clock pin, that of a context data
-macro in bank 0. The shortest paths include the early derate and the longest
+Liberty views, both of ``make views`` on final.def d13053f7cba9. The port
+register figures come from the ``clocks`` check of signoff-05, in ``func``.
+The longest ``clk`` path ends at a register of bank 2, in the row counter of
+its init sweep. The shortest paths include the early derate and the longest
 the late derate.
 
 Inside the block every pin of both trees is held to a transition of 80 ps at
 every corner and in both modes (Lamphuna-MAA Floorplan, section 7.2). That
 limit belongs to the block's own constraints and is not part of the
 boundary constraints. Sign-off bounds the slew at the register clock pins
-at 60 ps at TT, where signoff-04 read 34.2 ps.
+at 60 ps at TT, where signoff-05 read 28.6 ps.
 
 5.2 Balancing
 -------------
 
 The chip must deliver ``clk`` to the block's pin earlier than to the chip
 registers that exchange data with the block, by the block's mean arrival
-(317 ps at SS, ``make views`` on final.def 5a6f86c1ab1f). The block's tree is
+(314 ps at SS, ``make views`` on final.def d13053f7cba9). The block's tree is
 built from LVT buffers (``BUFx4`` to ``BUFx16f``), and the chip's tree to
 those registers should use the same flavour so that the two track over the
 corners. A tree builder that reads the clock tree arcs of a macro can
 balance against the views directly. ``tick_clk`` is asynchronous to ``clk``
 inside the block and needs no balance against it. The scan ports on
 ``tick_clk`` (``scan_in[16]`` and ``scan_out[16]``) are timed against its
-mean arrival (92 ps at SS).
+mean arrival (85 ps at SS).
 
 6. Port timing
 ==============
@@ -302,31 +302,31 @@ and outputs the longest and shortest delay from the clock pin. The figures
 are taken with no outside delay, no clock uncertainty, an ideal input slew
 and a load of 4 fF, in the ``func`` mode. ``scan_out[16]`` is timed against
 ``tick_clk``. The figures come from ``make views-compare`` on final.def
-5a6f86c1ab1f.
+d13053f7cba9.
 
 ==============  =====  =========  =========  =========  =========  =========  =========  =========
 Port            Edge   Check      SS view    SS block   TT view    TT block   FF view    FF block
 ==============  =====  =========  =========  =========  =========  =========  =========  =========
-request_valid   west   setup      -51.7      -51.7      -63.7      -63.7      -66.0      -66.0
-request_valid   west   hold       182.7      182.7      148.7      148.7      131.0      131.0
-request_ready   west   max delay  613.6      612.9      446.0      445.9      350.3      349.9
-request_ready   west   min delay  524.9      525.1      384.1      384.2      302.1      302.4
-lane0_data[32]  south  setup      -136.4     -136.4     -117.3     -117.3     -100.7     -100.7
-lane0_data[32]  south  hold       226.3      226.3      181.1      181.1      155.0      155.0
-lane3_ready     south  max delay  487.3      487.1      353.7      353.5      277.9      277.6
-lane3_ready     south  min delay  415.5      415.7      305.5      305.7      241.9      242.1
-reply_ready     north  setup      -1.4       -1.4       -23.4      -23.4      -23.5      -23.5
-reply_ready     north  hold       235.6      235.6      178.4      178.4      149.0      149.0
-reply_data[45]  north  max delay  499.7      499.0      360.4      360.2      281.4      281.1
-reply_data[45]  north  min delay  423.4      423.5      308.2      308.4      241.9      242.0
-scan_in[0]      east   setup      -143.6     -143.6     -117.8     -117.8     -102.2     -102.2
-scan_in[0]      east   hold       232.2      232.2      181.9      181.9      153.2      153.2
-scan_out[16]    east   max delay  323.2      323.0      227.0      226.9      172.3      172.2
-scan_out[16]    east   min delay  280.2      280.3      196.2      196.2      148.7      148.7
+request_valid   west   setup      -64.7      -64.7      -73.3      -73.3      -73.5      -73.5
+request_valid   west   hold       192.5      192.5      155.3      155.3      137.1      137.1
+request_ready   west   max delay  621.2      620.5      448.7      448.5      350.5      350.1
+request_ready   west   min delay  527.8      527.8      387.3      387.4      303.7      303.9
+lane0_data[32]  south  setup      -106.2     -106.2     -101.7     -101.7     -91.7      -91.7
+lane0_data[32]  south  hold       200.2      200.2      167.6      167.6      148.3      148.3
+lane3_ready     south  max delay  525.9      525.2      378.2      378.1      294.9      294.6
+lane3_ready     south  min delay  441.8      441.8      323.3      323.5      254.8      254.9
+reply_ready     north  setup      6.7        6.7        -13.1      -13.1      -19.2      -19.2
+reply_ready     north  hold       226.6      226.6      173.5      173.5      146.9      146.9
+reply_data[45]  north  max delay  495.8      495.1      358.6      358.4      281.5      281.2
+reply_data[45]  north  min delay  418.0      418.0      305.6      305.7      241.5      241.6
+scan_in[0]      east   setup      -110.5     -110.5     -100.4     -100.4     -92.1      -92.1
+scan_in[0]      east   hold       204.7      204.7      167.5      167.5      145.9      145.9
+scan_out[16]    east   max delay  312.8      312.6      219.0      218.9      165.8      165.7
+scan_out[16]    east   min delay  270.2      270.3      189.1      189.2      143.0      143.1
 ==============  =====  =========  =========  =========  =========  =========  =========  =========
 
 All figures are in ps. The inputs agree exactly. The outputs differ by up to
-0.7 ps, always in the safe direction, because the views' delay tables have
+0.74 ps, always in the safe direction, because the views' delay tables have
 few load points around the 4 fF load. ``make views-compare`` fails when a
 difference exceeds 2 ps.
 
@@ -336,20 +336,22 @@ difference exceeds 2 ps.
 The block was closed with a ``BUFx2_ASAP7_75t_R`` driving every input and a
 load of 4 fF on every output. Every switching port has a buffer of its own
 inside the block. The pin capacitances of the SS view (``make views`` on
-final.def 5a6f86c1ab1f) are listed below.
+final.def d13053f7cba9) are listed below.
 
 ===============================  =============================
 Ports                            Capacitance at SS
 ===============================  =============================
-data and handshake inputs        0.69 to 1.45 fF
-``clk``, ``tick_clk``            3.68 fF, 2.79 fF
-``rst_n``, ``tick_rst_n``        2.62 fF, 0.82 fF
-``scan_en``, ``test_mode``       1.79 fF, 21.20 fF
-outputs, own pin                 0.19 to 0.54 fF
+data and handshake inputs        0.69 to 1.44 fF
+``clk``, ``tick_clk``            2.82 fF, 3.30 fF
+``rst_n``, ``tick_rst_n``        3.17 fF, 0.79 fF
+``scan_en``, ``test_mode``       3.44 fF, 1.71 fF
+outputs, own pin                 0.17 to 1.15 fF
 ===============================  =============================
 
-``test_mode`` is held in both modes and has no buffer of its own. It drives
-the bypass gates of the two reset synchronizers directly, over a long wire.
+``test_mode`` is held in both modes and has no input buffer of its own. Its
+pin drives two cells placed beside it: the bypass gate of the ``tick_rst_n``
+synchronizer, and a buffer inserted by timing repair, which drives the long
+wire to the bypass gate of the ``rst_n`` synchronizer.
 
 Outputs may drive up to 92 fF and every pin accepts a slew of up to 320 ps,
 the limits of the views' tables.
@@ -398,8 +400,8 @@ flops with an asynchronous reset are on the scan chains, so both reset pins
 must be held at 1 while the chains shift. With ``scan_en`` at 0 the pins can
 be used in capture.
 
-The bypass path is timed in neither mode. On final.def 5a6f86c1ab1f it reads
-638 ps at SS from ``rst_n`` to the farthest asynchronous pin, with
+The bypass path is timed in neither mode. On final.def d13053f7cba9 it reads
+687 ps at SS from ``rst_n`` to the farthest asynchronous pin, with
 ``test_mode`` set to 1 in the ``func`` constraints. A tester must allow that
 time between a reset release in test mode and the first capture.
 
@@ -411,7 +413,7 @@ Scan is mux-D with 17 chains, shifted at 100 MHz with ``scan_en`` and
 ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 15 hold the ``clk`` flops and
 are shifted by ``clk``, and chain 16 holds the timer's flops and is shifted
 by ``tick_clk``. The chains are listed below, with their lengths from
-``scan_chains.tsv`` of the flow that made final.def 5a6f86c1ab1f.
+``scan_chains.tsv`` of the flow that made final.def d13053f7cba9.
 
 ========  ============  ===============  ==================  ========
 Chains    Clock         Flops a chain    Pins on the east    Inverts
@@ -442,24 +444,24 @@ With no traffic and no open context only the timer, the synchronizers, the
 input port registers of the request and lane ports and the clock gate
 enables are clocked. Every other register sits behind a clock gate, whose
 test enable is ``scan_en``. The own gating check finds 94.1% of the flops
-gated on final.def 5a6f86c1ab1f (16,274 of 17,286).
+gated on final.def d13053f7cba9 (16,274 of 17,286).
 
-The idle power has not yet been measured on the 4-bank layout. The figures
-below are those of the last 8-bank layout (final.def be2327c86410, own power
-check after signoff-03), for the standard cells at the typical corner, with
-the testbench's workload and an idle window of the same length.
+The idle power of the standard cells is given below, at the typical corner,
+for the testbench's workload and for an idle window of the same length. The
+figures come from the own power check of signoff-05 on final.def
+d13053f7cba9.
 
 ==================  ======================  ==========================
-Item                Full load, 8 banks      Idle, 8 banks
+Item                Full load               Idle
 ==================  ======================  ==========================
-Standard cells      50.2 mW                 6.8 mW
-Idle share                                  13.6% (limit 15%)
+Standard cells      42.2 mW                 4.6 mW
+Idle share                                  10.9% (limit 15%)
 ==================  ======================  ==========================
 
 The SRAM macros' power is left out of the share. The kit's views declare
-about 7.7 mW for each 1R1W macro whatever its activity (161.7 mW of macros at
-full load and 161.5 mW idle on the 8-bank layout), so that figure measures
-neither state.
+nearly the same macro power whatever the activity (161.9 mW of macros at full
+load and 161.5 mW idle in the same check), so that figure measures neither
+state.
 
 10. SRAM views
 ==============
@@ -490,21 +492,24 @@ The known limitations at hand-off are listed below.
 ==============================================  ================================================
 Limitation                                      Figure
 ==============================================  ================================================
-Idle power measured on the 8-bank layout only   13.6% idle share there (limit 15%)
-Test-mode reset bypass untimed                  638 ps from ``rst_n`` at SS (final.def
-                                                5a6f86c1ab1f)
+Test-mode reset bypass untimed                  687 ps from ``rst_n`` at SS (final.def
+                                                d13053f7cba9)
 SRAM timing and power are estimates             typical views, 10% derate, 2 and 1.5 mW
 SPEF files of the three corners are one         one process corner in the kit's rules
 extraction
-Views' output delays rest on a derate scaling   0.95 and 1.05, within 0.7 ps of the block
+Views' output delays rest on a derate scaling   0.95 and 1.05, within 0.74 ps of the block
 ``scan_en`` and ``test_mode`` have no arcs      held in both modes
-``test_mode`` drives a long wire unbuffered     21.20 fF at SS
+``test_mode`` has no input buffer of its own    1.71 fF at SS, a bypass gate and a repair
+                                                buffer at the pin
 No chip signal can cross the block              M1 to M7 closed, M8 and M9 supply only
 Scanner sweep that overruns its slack           a timeout can be missed by up to one wrap of
                                                 the time, counted in ``SCAN_OVERRUNS``
                                                 (Lamphuna-MAA Block Specification, section 6.3)
-Throughput at 4 banks                           about three records per cycle, against four
-                                                at 8 banks
+Throughput at 4 banks                           4.0 records per cycle in the workload, whose
+                                                records of a context arrive within 15 cycles;
+                                                3.0 when they are spread beyond the
+                                                coalescer's residence (testbench, commit
+                                                afe270b)
 ==============================================  ================================================
 
 12. Sources of the figures
