@@ -475,7 +475,7 @@ The reset pins are held inactive in shift mode, because the flops with an
 asynchronous reset are in the scan chains behind a scan multiplexer and must
 not be reset while they shift. With ``test_mode`` at 1 the reset pins bypass
 their synchronizers and reach every asynchronous pin directly. That path is
-not timed in either mode. On the 4-bank layout of signoff-04 it reads 638 ps
+not timed in either mode. On the 4-bank layout of signoff-05 it reads 687 ps
 from ``rst_n`` to the farthest pin at SS, which a tester must allow for
 between a reset release and the first capture.
 
