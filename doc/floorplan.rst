@@ -456,6 +456,17 @@ FF      60.3 ps   38.9 ps   27.1 ps   27.7 ps   ``clkbuf_2_1__f_clk/A``
 The worst pin is the input of a buffer of the second level, at the end of a
 long net, so its slew hardly changes with the corner.
 
+On the routed and extracted layout of signoff-05 (``final.def``
+d13053f7cba9) the own check read the slews below, the same in both modes.
+
+======  ========  ========  ========  ========  ==============================
+Corner  Buffers   Gates     Flops     Macros    Worst pin
+======  ========  ========  ========  ========  ==============================
+SS      61.3 ps   61.3 ps   40.8 ps   39.4 ps   ``clkbuf_0__018890_/A``
+TT      48.1 ps   39.8 ps   28.0 ps   28.5 ps   ``clkbuf_2_0_0_clk/A``
+FF      46.9 ps   29.0 ps   22.0 ps   23.0 ps   ``clkbuf_2_0_0_clk/A``
+======  ========  ========  ========  ========  ==============================
+
 7.3 Repair after the tree
 -------------------------
 
