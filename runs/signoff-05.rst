@@ -73,3 +73,16 @@ fewer repairs, and the port registers' skew fell by a third. The drift of
 this run is within the new margins after the clock tree and at global route
 (the correlation document, section 4.3), so the margins stay. The three
 surviving mutants are those of signoff-04.
+
+4. Release run
+==============
+
+``signoff run signoff/lamphuna_maa.toml --release -j 4`` ran afterwards in
+the same clone on the same layout, in 55 minutes. It found nothing open:
+
+.. code-block:: text
+
+   SIGNOFF PASS lamphuna_maa: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The record check compared the run's 21 figures with ``runs/signoff.csv`` of
+signoff-05 and passed. Lock was not applicable there for the reason above.
