@@ -76,3 +76,7 @@ min = 1.0
 [[goal]]
 figure = "bench_ack_to_reply_cycles"   # latency run, worst case without contention
 max = 12
+
+[[goal]]
+figure = "die_area_um2"                # 1.5:1 outline at 62% utilization, 4 banks: 218.592 x 149.04 um
+max = 32600
