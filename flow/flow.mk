@@ -71,7 +71,8 @@ $(FLOW_OUT)/2_pdn.odb: $(FLOW_OUT)/2_pdn.sum
 
 $(FLOW_OUT)/3_place.sum: $(FLOW_OUT)/2_pdn.odb FORCE
 	$(call content_stamp,$(FLOW_OUT)/2_pdn.def $(FLOW_TECH) $(FLOW_SDC) $(FLOW_COMMON) \
-	    flow/lib/place.tcl flow/lib/scan_chains.tcl flow/lib/report.tcl)
+	    flow/lib/place.tcl flow/lib/scan_chains.tcl flow/lib/spares.tcl $(FLOW_BLOCK)/spares.tcl \
+	    flow/lib/report.tcl)
 
 $(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/3_place.sum
 	$(call run_stage,3_place,$(FLOW_OUT)/2_pdn.odb,place)
@@ -260,7 +261,8 @@ $(VIEW_DIR)/$(FLOW_DESIGN)_%.spef: $(FLOW_OUT)/final.spef
 # The views are built only when they give the block's own port timing and
 # a parent routes clean to every pin.
 .PHONY: views
-views: $(VIEW_LIBS) $(VIEW_ABSTRACT) $(VIEW_SDCS) $(VIEW_COPIES) $(VIEW_SPEFS) views-compare views-route
+views: $(VIEW_LIBS) $(VIEW_ABSTRACT) $(VIEW_SDCS) $(VIEW_COPIES) $(VIEW_SPEFS) views-compare views-route \
+       views-macro-paths
 	@ls -l $(VIEW_DIR)
 
 # The LEF and Liberty views under views/ are refreshed from the last build.
@@ -302,6 +304,21 @@ views-route: $(VIEW_ABSTRACT) $(VIEW_DIR)/$(FLOW_DESIGN)_ss.lib flow/lib/view_ro
 	    VIEW_DRC=$(VIEW_WORK)/route.drc.rpt,flow/lib/view_route.tcl,$(VIEW_WORK)/route.log)
 	@grep '^view_route:' $(VIEW_WORK)/route.log
 
+# The timer leaves the derate out of the views' output arcs, which is
+# scaled in again for cells. A port path that starts or ends at a macro
+# would take the macro's own derate, so no such path may exist.
+VIEW_MACRO_ENV = FLOW_TECH=$(FLOW_TECH) VIEW_NETLIST=$(FLOW_OUT)/final.v VIEW_TOP=$(FLOW_DESIGN)
+
+.PHONY: views-macro-paths
+views-macro-paths: $(FLOW_OUT)/final.v flow/lib/view_macro_paths.tcl
+	@mkdir -p $(VIEW_WORK)
+	@for mode in $(VIEW_MODES); do \
+	    $(VIEW_MACRO_ENV) VIEW_MODE=$$mode VIEW_SDC=constraints/$$mode.sdc \
+	        VIEW_REPORT=$(VIEW_DIR)/macro_paths_$$mode.txt $(VIEW_RUN) flow/lib/view_macro_paths.tcl \
+	        > $(VIEW_WORK)/macro_paths_$$mode.log 2>&1 || { tail -n 20 $(VIEW_WORK)/macro_paths_$$mode.log; exit 1; }; \
+	    grep '^view_macro_paths:' $(VIEW_WORK)/macro_paths_$$mode.log; \
+	done
+
 # ----------------------------------------------------------------------------
 # Self-test on bad cases
 # ----------------------------------------------------------------------------
@@ -319,7 +336,8 @@ endef
 # The abstract case has a pin inside the outline and one on the wrong layer,
 # the constraints case a port without a budget, the probe case an output
 # delay 5 ps shorter in the view than in the block, and the routing case
-# obstructions 0.04 um from each pin.
+# obstructions 0.04 um from each pin, and the macro case a port read
+# straight from a macro.
 .PHONY: views-selftest
 views-selftest:
 	$(call view_refuses,view_lef,$(PYTHON) scripts/view_lef.py tests/cases/view_abstract_bad.lef \
@@ -338,6 +356,10 @@ views-selftest:
 	    VIEW_LIB=tests/cases/view_route_tight.lib VIEW_WRAPPER=tests/cases/view_route_tight.v \
 	    VIEW_WRAPPER_TOP=view_route_tight VIEW_CELL=view_case VIEW_DRC=$(VIEW_WORK)/selftest_route.drc.rpt \
 	    $(VIEW_RUN) flow/lib/view_route.tcl,does not route clean)
+	$(call view_refuses,view_macro_paths,FLOW_TECH=$(FLOW_TECH) VIEW_NETLIST=tests/cases/view_macro_port.v \
+	    VIEW_TOP=view_macro_port VIEW_MODE=func VIEW_SDC=tests/cases/view_macro_port.sdc \
+	    VIEW_REPORT=$(VIEW_WORK)/selftest_macro_paths.txt $(VIEW_RUN) flow/lib/view_macro_paths.tcl,\
+	    port path at a macro: queue/rdata_out)
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -387,8 +409,9 @@ check-floorplan: $(FLOW_OUT)/3_place.odb
 
 # The first case has a lane pin on the north edge. The second has a set 0
 # macro unmirrored, the sets of bank 1 swapped, bank 3's set 1 off the east
-# edge, the reply queue at the west end, a request pin beside the north band
-# and a cell in a keep-out. The check must refuse both on each fault.
+# edge, the reply queue at the west end, a request pin beside the north band,
+# a cell in a keep-out and spares in one corner alone. The check must refuse
+# both on each fault.
 FLOORPLAN_FIELD_CASE := tests/cases/floorplan_macro_field.def
 FLOORPLAN_FIELD_MISSES := \
     "nack_memory.macro is N, expected FN for set 0" \
@@ -397,7 +420,8 @@ FLOORPLAN_FIELD_MISSES := \
     "channel between sets (3, 0) and (3, 1)" \
     "reply queue reply_arbiter.queue.macro is not north of the field near the middle" \
     "pin request_valid at .* is not beside the south band" \
-    "inside the keep-out of"
+    "inside the keep-out of" \
+    "in the north band is .* um from the nearest spare"
 
 check-floorplan-selftest: $(FLOW_TECH)
 	@mkdir -p $(FLOW_OUT)
@@ -416,6 +440,21 @@ check-floorplan-selftest: $(FLOW_TECH)
 	        || { cat $(FLOW_OUT)/floorplan_field_selftest.out; echo "check_floorplan missed: $$miss"; exit 1; }; \
 	done
 	@echo "check_floorplan refuses both bad cases"
+
+# ----------------------------------------------------------------------------
+# Repair cells by cause
+# ----------------------------------------------------------------------------
+
+# Each stage records the cells that its repair steps left in. Leakage is
+# read from the typical views, the corner of the power check.
+BUFFER_STAGES := place=3_place cts=4_cts global_route=5_global_route eco=7_eco
+
+.PHONY: buffer-causes
+buffer-causes: $(FLOW_OUT)/final.v scripts/buffer_causes.py
+	$(PYTHON) scripts/buffer_causes.py $(FLOW_OUT)/final.v --cells $(BUILD)/tech/cells.tsv \
+	    --repairs $(foreach stage,$(BUFFER_STAGES),$(firstword $(subst =, ,$(stage)))=$(FLOW_OUT)/reports/$(lastword $(subst =, ,$(stage))).repairs.tsv) \
+	    --liberty $(TYPICAL_LIB_FILES) --run "final.def $$(sha256sum $(FLOW_OUT)/final.def | cut -c1-12)" \
+	    | tee $(FLOW_OUT)/reports/buffer_causes.txt
 
 # ----------------------------------------------------------------------------
 # Route check

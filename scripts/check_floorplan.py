@@ -371,6 +371,65 @@ def check_taps(layout, masters, settings):
            f"under {SHORT_ROW_UM} um ({len(far)} far, {len(short)} on short rows)")
 
 
+def check_spares(layout, masters, settings, chains_path):
+    """Every point of the bands and channels lies within reach of a spare cell."""
+    prefix = settings["spare_prefix"] + "_"
+    reach = float(settings["spare_reach"])
+    spares = [((b[0] + b[2]) / 2, (b[1] + b[3]) / 2)
+              for b in (box(c, masters) for c in layout["components"] if c[0].startswith(prefix))]
+    roles, _ = macro_roles(layout, masters, settings)
+    span = field_span(layout, masters, settings)
+    if not spares or not roles or span is None:
+        report(False, f"spare cells not checked: {len(spares)} spare cells, "
+                      f"{len(roles)} bank macros")
+        return
+    margin = float(settings["core_margin"])
+    lx, ly, ux, uy = layout["die"]
+    core = (lx + margin, ly + margin, ux - margin, uy - margin)
+    field_bottom, field_top = span
+
+    # Regions: the two bands over the core width, and each channel up the field
+    regions = [("south band", core[0], core[1], core[2], field_bottom),
+               ("north band", core[0], field_top, core[2], core[3])]
+    columns = {}
+    for (bank, macro_set, _), component in roles.items():
+        left, _, right, _ = box(component, masters)
+        low, high = columns.get((bank, macro_set), (right, left))
+        columns[(bank, macro_set)] = (min(low, left), max(high, right))
+    for bank in sorted({bank for bank, _ in columns}):
+        if (bank, 0) in columns and (bank, 1) in columns:
+            regions.append((f"channel of bank {bank}", columns[(bank, 0)][1], field_bottom,
+                            columns[(bank, 1)][0], field_top))
+
+    step = 2.0
+    worst = (0.0, "", 0.0, 0.0)
+    uncovered = []
+    for name, x0, y0, x1, y1 in regions:
+        x = x0
+        while x <= x1 + 1e-6:
+            y = y0
+            while y <= y1 + 1e-6:
+                distance = min(((x - sx) ** 2 + (y - sy) ** 2) ** 0.5 for sx, sy in spares)
+                if distance > worst[0]:
+                    worst = (distance, name, x, y)
+                if distance > reach and (not uncovered or uncovered[-1][0] != name):
+                    uncovered.append((name, x, y, distance))
+                y += step
+            x += step
+    for name, x, y, distance in uncovered:
+        print(f"      point x {x:.1f} y {y:.1f} um in the {name} is {distance:.1f} um from the nearest spare")
+
+    on_chains = []
+    if chains_path:
+        for line in Path(chains_path).read_text().splitlines()[1:]:
+            instance = line.split("\t")[-1]
+            if instance.startswith(prefix):
+                on_chains.append(instance)
+    report(not uncovered and not on_chains,
+           f"{len(spares)} spare cells, every point of {len(regions)} bands and channels within "
+           f"{reach} um of one (worst {worst[0]:.1f} um in the {worst[1]}), {len(on_chains)} on scan chains")
+
+
 def check_chains(path, settings):
     chains = {}
     for line in Path(path).read_text().splitlines()[1:]:
@@ -425,6 +484,7 @@ def main():
         check_macros(placed, masters, settings)
         check_keepouts(placed, masters, settings)
         check_taps(placed, masters, settings)
+        check_spares(placed, masters, settings, arguments.chains)
 
     if arguments.chains:
         check_chains(arguments.chains, settings)

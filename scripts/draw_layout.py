@@ -28,6 +28,7 @@ UNITS += [
     ("control", "ingress, configuration, scanner and timer", "#00a3a3"),
     ("arbiters", "reply and re-replication arbiters", "#d62728"),
     ("clock", "clock tree", "#111111"),
+    ("spare", "spare cells", "#ff00ff"),
     ("repair", "repair and port buffers", "#9a9a9a"),
     ("other", "not attributed", "#e0d8c8"),
 ]
@@ -42,6 +43,7 @@ PREFIXES += [
     (re.compile(r"(reply_arbiter|replicate_arbiter)\."), "arbiters"),
 ]
 CLOCK_NAME = re.compile(r"^(clkbuf|clkload|cts|clk_|clock_)", re.I)
+SPARE_NAME = re.compile(r"^spare_")
 SYNTHESIS_NAME = re.compile(r"^_\d+_$")
 PHYSICAL_MASTER = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
@@ -116,6 +118,8 @@ def attribute(components, nets, masters):
             units[name] = unit
         elif CLOCK_NAME.match(name):
             units[name] = "clock"
+        elif SPARE_NAME.match(name):
+            units[name] = "spare"
         elif not SYNTHESIS_NAME.match(name):
             units[name] = "repair"
         else:

@@ -205,8 +205,10 @@ def main():
             and any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.keep)]
     loose = sorted(name for name in flops if name not in members and name not in kept)
     stale = sorted(name for name in members if name not in flops)
+    first_match = [next(p for p in arguments.keep if fnmatch.fnmatchcase(name, p)) for name in kept]
+    by_pattern = ", ".join(f"{first_match.count(pattern)} {pattern}" for pattern in arguments.keep)
     print(f"scan_shift: {len(members)} flops in chains, {len(muxed)} of them behind a scan mux, "
-          f"{len(kept)} kept off by pattern")
+          f"{len(kept)} kept off by pattern ({by_pattern or 'none'})")
     uncovered = []
     if loose:
         uncovered.append(f"{len(loose)} flops on no chain, such as {loose[0]}")

@@ -127,8 +127,10 @@ own-clocks: own-extract
 	    --exclude $(OWN_NO_BUDGET) --out $(OWN_OUT)/clocks \
 	    --row-skew $(OWN_ROWS)/clocks-skew.row --row-slew $(OWN_ROWS)/clocks-slew.row --run "$(OWN_RUN)"
 
-# The flops that stay off the chains are those the flow keeps plain.
-OWN_SCAN_KEEP = $(shell sed -n 's/^set scan_keep *{\(.*\)}.*/\1/p' flow/lamphuna_maa/setup.tcl)
+# The flops that stay off the chains are those the flow keeps plain, and
+# the spare flops, whose clock is tied low.
+OWN_SCAN_KEEP = $(shell sed -n 's/^set scan_keep *{\(.*\)}.*/\1/p' flow/lamphuna_maa/setup.tcl) \
+                $(shell sed -n 's/^set spare_prefix *\([a-z_]*\).*/\1/p' flow/lamphuna_maa/setup.tcl)_*
 
 own-scan: $(OWN_CELLS)/models.stamp
 	@mkdir -p $(OWN_ROWS)

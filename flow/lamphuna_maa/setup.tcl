@@ -90,3 +90,29 @@ set wire_layer_rc {
 # detailed router can fill, against 0.5% at 0.70.
 set place_density       0.70
 set place_setup_margin  40
+
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+
+# About 1% of the placed cells, in sets no more than about 30 um from any
+# point of the bands and channels. The kit has no multiplexer cell, so
+# AO22 with a spare inverter on its select serves as one.
+set spare_prefix        spare
+set spare_reach         30
+set spare_band_sets     5
+set spare_channel_sets  3
+set spare_row_cells     12
+set spare_tie_fanout    21
+set spare_mix {
+    INVx2_ASAP7_75t_R       8
+    BUFx4_ASAP7_75t_R       2
+    NAND2x1_ASAP7_75t_R     4
+    NOR2x1_ASAP7_75t_R      4
+    AOI21x1_ASAP7_75t_R     2
+    OAI21x1_ASAP7_75t_R     2
+    AOI22x1_ASAP7_75t_R     2
+    OAI22x1_ASAP7_75t_R     2
+    AO22x1_ASAP7_75t_R      2
+    SDFHx1_ASAP7_75t_R      4
+}

@@ -15,7 +15,9 @@ set micron [$block getDbUnitsPerMicron]
 
 # Repair left a few ports straight on logic or on a flop, which the sign-off
 # checks refuse, so every switching port gets a buffer of its own.
+record_repairs start
 buffer_ports -buffer_cell [lindex $::tech(port_buffer) 0]
+record_repairs buffer_ports
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -325,7 +327,9 @@ puts [format "clock: %d buffers sized up, %d nets still over the aim of %.1f ps,
 # Repair
 # ----------------------------------------------------------------------------
 
+record_repairs clock_tree
 repair_timing -setup -setup_margin $cts_setup_margin
+record_repairs repair_timing_setup
 detailed_placement
 
 # The case on scan_en is lifted for hold repair, so that the shift paths
@@ -338,6 +342,7 @@ detailed_placement
 unset_case_analysis [get_ports $scan_enable_port]
 set_false_path -setup -from [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $cts_setup_margin
+record_repairs repair_timing_hold
 unset_path_exceptions -setup -from [get_ports $scan_enable_port]
 set_case_analysis 0 [get_ports $scan_enable_port]
 

@@ -41,8 +41,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+record_repairs start
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+record_repairs repair_design
 
 # A repaired net can speed up a short scan path. Such an end gets a buffer
 # ahead of its pin, one a round, since a general hold repair here pads
@@ -62,6 +64,7 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
     }
 }
 set_case_analysis 0 [get_ports $scan_enable_port]
+record_repairs hold_buffers
 
 set changed {}
 foreach inst [$block getInsts] {

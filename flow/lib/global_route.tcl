@@ -112,15 +112,19 @@ estimate_parasitics -global_routing
 
 # Repair skips the nets of a port under case analysis, and hold repair has
 # buffered the scan_en tree since placement, so the case is lifted here too.
+record_repairs start
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
+record_repairs repair_design
 
 repair_timing -setup -setup_margin $route_setup_margin
+record_repairs repair_timing_setup
 
 unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
+record_repairs repair_timing_hold
 
 detailed_placement
 check_placement -verbose

@@ -63,6 +63,36 @@ if {[file extension $::env(FLOW_INPUT)] ne ".v"} {
 }
 
 # ----------------------------------------------------------------------------
+# Repair record
+# ----------------------------------------------------------------------------
+
+# Each repair step lists the cells that it left in, so that the repair
+# cells of the final layout can be traced to their cause.
+proc record_repairs {step} {
+    set path $::env(FLOW_OUT)/reports/$::env(FLOW_STAGE).repairs.tsv
+    if {![info exists ::recorded_cells]} {
+        file mkdir [file dirname $path]
+        set channel [open $path w]
+        puts $channel "step\tinstance\tcell"
+        close $channel
+        set ::recorded_cells [dict create]
+        foreach inst [[ord::get_db_block] getInsts] {
+            dict set ::recorded_cells [$inst getName] 1
+        }
+        return
+    }
+    set channel [open $path a]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::recorded_cells $name]} {
+            dict set ::recorded_cells $name 1
+            puts $channel "$step\t$name\t[[$inst getMaster] getName]"
+        }
+    }
+    close $channel
+}
+
+# ----------------------------------------------------------------------------
 # Stage output
 # ----------------------------------------------------------------------------
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# place.tcl : global placement, scan stitching, repair and legalization
+# place.tcl : global placement, scan, spares, repair and legalization
 # ============================================================================
 
 source [file dirname [info script]]/load.tcl
@@ -8,9 +8,13 @@ source [file dirname [info script]]/load.tcl
 # Global placement
 # ----------------------------------------------------------------------------
 
+record_repairs start
 global_placement -timing_driven -routability_driven -density $place_density
+record_repairs global_placement
 
 source [file dirname [info script]]/scan_chains.tcl
+source [file dirname [info script]]/spares.tcl
+record_repairs spares
 
 # ----------------------------------------------------------------------------
 # Repair and legalization
@@ -22,9 +26,11 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
+record_repairs repair_design
 detailed_placement
 
 repair_timing -setup -setup_margin $place_setup_margin
+record_repairs repair_timing_setup
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan_macro_field.def : macro field and pins with six faults
+# floorplan_macro_field.def : macro field and pins with seven faults
 # ============================================================================
 
 VERSION 5.8 ;
@@ -8,7 +8,7 @@ BUSBITCHARS "[]" ;
 DESIGN lamphuna_maa ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 219024 146880 ) ;
-COMPONENTS 26 ;
+COMPONENTS 28 ;
     - banks\[0\].pipeline.g_macro\[0\].context_memory.macro fakeram7_128x64 + FIXED ( 2216 98928 ) FN ;
     - banks\[0\].pipeline.g_macro\[0\].nack_memory.macro fakeregfile_128x64 + FIXED ( 2224 65328 ) FN ;
     - banks\[0\].pipeline.g_macro\[0\].pending_memory.macro fakeregfile_128x64 + FIXED ( 2224 31728 ) FN ;
@@ -35,6 +35,8 @@ COMPONENTS 26 ;
     - banks\[3\].pipeline.g_macro\[1\].pending_memory.macro fakeregfile_128x64 + FIXED ( 200464 31728 ) N ;
     - reply_arbiter.queue.macro fakeregfile_32x46 + FIXED ( 20000 120528 ) N ;
     - _000001_ INVx1_ASAP7_75t_R + PLACED ( 11000 40000 ) N ;
+    - spare_south_0_inv_0 INVx2_ASAP7_75t_R + PLACED ( 20000 17064 ) N ;
+    - spare_south_0_nand2_0 NAND2x1_ASAP7_75t_R + PLACED ( 20324 17064 ) N ;
 END COMPONENTS
 PINS 5 ;
     - request_valid + NET request_valid + DIRECTION INPUT + USE SIGNAL
