@@ -304,7 +304,8 @@ directly and can be used in capture.
 ------------------------
 
 Two groups of flip-flops stay plain and off the chains, matched by name in
-the block settings (``scan_keep``). They are listed below.
+the block settings (``scan_keep``), and the spare flip-flops of section 10
+stay off the chains too. They are listed below.
 
 =======================================  =====  ==============================================
 Group                                    Flops  Reason
@@ -316,6 +317,9 @@ Group                                    Flops  Reason
 ``core_reset_sync``,                     4      Reset synchronizer stages, reset by the raw pin.
 ``timer_reset_sync`` (stages 1 and 2)           A scan value there would drive the asynchronous
                                                 resets of a whole domain in capture.
+``spare_*`` (``SDFHx1``)                 88     Spare flops, every input and the clock tied
+                                                low. They are inserted after the chains are
+                                                stitched and take no part in any mode.
 =======================================  =====  ==============================================
 
 Every other flip-flop is on a chain, and the scan shift check fails on any
@@ -609,12 +613,14 @@ It fails on any of the following:
   shorter than 14 um
 * fewer than 17 chains, an empty chain, core chains that differ by more than
   one flop, or a synchronizer stage in a chain
+* a point of the bands or channels more than 30 um from a spare cell, or a
+  spare flop on a chain
 
 ``make check-floorplan-selftest`` shows the check refusing two hand-written
 cases: a lane pin on the north edge, and a macro field with a set 0 macro
 unmirrored, the sets of bank 1 swapped, bank 3's east set off the core edge,
-the reply queue at the west end, a request pin beside the north band and a
-cell in a keep-out.
+the reply queue at the west end, a request pin beside the north band, a
+cell in a keep-out and spare cells in the south-west corner alone.
 
 ``scripts/check_route.py`` holds the routed block to the last routing
 stage's own reports (``7_eco.wiring.rpt`` and ``7_eco.rpt``). It fails on an unrouted
@@ -624,3 +630,101 @@ a slew, capacitance or fanout violator unless it lists the electrical item.
 A report that is missing or cannot be read fails the check. ``make
 check-route-selftest`` shows it refusing a hand-written case with one unrouted
 net, two markers, a setup miss and a slew violator.
+
+10. Spare cells
+===============
+
+A later fix in the metal layers alone needs cells already placed near the
+logic that it changes. The block carries 22 sets of spare cells, 792 cells
+in all, which is 1% of the 80,094 placed cells of signoff-05.
+
+10.1 Mix
+--------
+
+A metal fix most often inverts or gates a condition, changes a select or an
+enable, adds a register stage, or drives a rerouted net. Each set therefore
+holds the cells listed below. The kit has no multiplexer cell, so an
+``AO22x1`` with a spare inverter on its select serves as one, as in the scan
+muxes of section 6.1.
+
+====================  =====  ==============================================
+Cell                  Count  Use
+====================  =====  ==============================================
+``INVx2``             8      inversion, and the select of a multiplexer
+``BUFx4``             2      a rerouted long net, or hold on a changed path
+``NAND2x1``           4      two-input conditions
+``NOR2x1``            4      two-input conditions
+``AOI21x1``           2      a condition added to an enable
+``OAI21x1``           2      a condition added to an enable
+``AOI22x1``           2      a changed select
+``OAI22x1``           2      a changed select
+``AO22x1``            2      a 2:1 multiplexer
+``SDFHx1``            4      a register stage or a state bit
+``TIELOx1``           4      ties of the set's 84 inputs, 21 each at most
+====================  =====  ==============================================
+
+Every input, the flops' clock and scan pins included, is tied low, and every
+output is left open, so the spares never switch. The flops are off the clock
+tree and the chains. A fix connects a spare flop's clock pin to the nearest
+leaf net of the tree and its scan enable to ``scan_en``. The cells and their
+tie nets are marked don't-touch, so no repair step resizes, moves or
+removes them. The placement log notes their tie nets as held in that way.
+
+10.2 Sites
+----------
+
+Each band holds 5 sets, spread across the core width at a pitch of 42.9 um,
+and each bank channel holds 3 sets, spread up the field at a pitch of
+29.6 um. A point of a band is then at most 21.4 um across and half the
+band's height (15.4 um in the south, 12.6 um in the north) from a set, and
+a point of a channel at most 14.8 um along and 10 to 18 um across. The
+middle site of the north band falls on the reply queue and moves to its
+west side. The sets are placed after global placement and scan stitching,
+centred on their sites in rows of 12 cells, and legalized with the rest.
+On final.def e2d3e9994493 the floorplan check finds every point of the
+bands and channels within 25.3 um of a spare cell (the worst is in the north
+band beside the reply queue), against the 30 um that the check allows.
+
+11. Repair cells by cause
+=========================
+
+Every repair step of the flow records the cells that it leaves in
+(``reports/STAGE.repairs.tsv``), and ``make buffer-causes`` traces each
+repair cell of the final layout to its step. A hold buffer is sorted by the
+pins that its chain of buffers finally reaches: a macro input, a scan input
+(an ``SI`` pin or the scan input of a scan mux), or else a register, and the
+last are split by whether the chain starts at an input port. Leakage is that
+of the typical views, the corner of the power check. The breakdown of
+final.def e2d3e9994493, with 80,950 placed cells (fill and taps aside),
+12,870 um2 of cell area and 84.5 uW of cell leakage at TT, is given below.
+
+==============================================  ======  =====  ========  ========
+Cause                                           Cells   Share  Area um2  Leak. nW
+==============================================  ======  =====  ========  ========
+hold at macro inputs                            1,047   1.3%   86.2      231
+hold of shift paths                             2,210   2.7%   174.3     348
+hold at input ports (minimum external delay 0)  903     1.1%   81.2      177
+hold between registers                          1,496   1.8%   121.5     248
+setup, buffers and inverters                    1,098   1.4%   77.4      4,132
+setup, remapped logic                           614     0.8%   70.1      2,809
+slew, capacitance and fanout, buffers           4,376   5.4%   345.2     18,427
+ties added for fanout                           1,471   1.8%   64.3      1
+port buffers                                    419     0.5%   31.4      120
+clock tree buffers                              1,266   1.6%   212.2     5,759
+all                                             14,900  18.4%  1,263.8   32,253
+==============================================  ======  =====  ========  ========
+
+The hold buffers (5,656) are 7% of the cells but a small part of the
+leakage, since they are RVT ``BUFx2`` to ``BUFx4``. Shift paths take the
+largest share of them, because the chains are stitched by location and a
+flop often feeds the scan input of a neighbour through a short wire that
+needs padding at FF. The largest leakage is in the buffers that the placer's
+own slew, capacitance and fanout repair inserts during timing-driven global
+placement (4,353 of the 4,376). 911 of them are SLVT and 636 LVT, and
+together they hold 57% of the repair cells' leakage and 22% of the block's.
+A recovery job would look there first, by sizing them down or swapping their
+threshold where slack allows. The ties added for fanout give each group of
+tied pins a tie of its own, and cost area alone. The picture of the units
+(``doc/units.png``) counts every cell that synthesis did not name as a repair
+cell, so its figure also holds the scan muxes and the remapped logic.
+

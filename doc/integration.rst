@@ -153,6 +153,39 @@ supply pins, and are left to the chip grid. With chip signals on M1 to M7, as
 the technology set-up has them, no chip signal can cross the block, and
 feedthroughs must go around it.
 
+3.4 Spare cells
+---------------
+
+The block holds 22 sets of 36 spare cells for fixes in the metal layers
+(Lamphuna-MAA Floorplan, section 10). Each set holds 8 ``INVx2``, 2 ``BUFx4``,
+4 ``NAND2x1``, 4 ``NOR2x1``, 2 each of ``AOI21x1``, ``OAI21x1``, ``AOI22x1``,
+``OAI22x1`` and ``AO22x1``, 4 ``SDFHx1`` and 4 ``TIELOx1``, all RVT. Every
+input is tied low, the flops' clock included, and every output is open. A
+cell is named ``spare_SITE_KIND_N``, for example ``spare_bank2_1_nand2_3``,
+and its tie net ``spare_SITE_low_N``. The sites are listed below with the
+box that their cells cover on final.def e2d3e9994493.
+
+=================  =======================  ===============================
+Sites              Region                   Cells between (um)
+=================  =======================  ===============================
+``south_0`` to     south band, 5 sets       y 17.0 to 19.4, at x 21.4 to
+``south_4``        west to east             28.9, 64.5 to 72.2, 107.5 to
+                                            114.2, 150.5 to 156.5 and 193.4
+                                            to 199.2
+``north_0`` to     north band, 5 sets       y 132.8 to 135.8, at x 21.9 to
+``north_4``        west to east             28.7, 64.3 to 72.1, 98.2 to
+                                            103.0, 150.9 to 158.0 and 193.3
+                                            to 199.6
+``bankB_0`` to     channel of bank B,       x 26.6 to 34.5 (bank 0), 80.6 to
+``bankB_2``        3 sets south to north    88.5 (bank 1), 134.1 to 141.7
+                                            (bank 2) and 187.7 to 195.2
+                                            (bank 3), at y 47.0 to 49.4,
+                                            76.7 to 79.1 and 106.4 to 108.3
+=================  =======================  ===============================
+
+Every point of the bands and channels lies within 25.3 um of a spare cell.
+The spare flops are on no scan chain and on no clock net.
+
 4. Power
 ========
 
@@ -433,8 +466,9 @@ cycles as the longest chain (1,077, or 10.77 us at 10 ns).
 
 The 1,314 flops with an asynchronous reset are on the chains, each behind a
 scan mux ahead of its D input (Lamphuna-MAA Floorplan, section 6.1). Only the
-21 synchronizer stages are in no chain: the 17 first stages of the timer's
-synchronizers and the 4 stages of the two reset synchronizers.
+21 synchronizer stages and the 88 spare flops (section 3.4) are in no chain.
+The synchronizer stages are the 17 first stages of the timer's synchronizers
+and the 4 stages of the two reset synchronizers.
 ``build/flow/scan_chains.tsv`` lists every chain in shift order.
 
 9. Idle power
@@ -481,8 +515,27 @@ The following figures rest on these views and are estimates:
 * the block's power and static drop, which take each 1R1W macro at 2 mW and
   the single-port macro at 1.5 mW
 
-No port's path passes through a macro, so the port arcs of the views do not
-rest on them.
+No port's path starts or ends at a macro, so the port arcs of the views do
+not rest on the macros' views, and the derate scaling of section 2 holds for
+every arc. ``make views`` checks this on the routed netlist in each mode, and
+fails on any path from an input port to a macro pin or from a macro pin to
+an output port. Its report on final.def e2d3e9994493 reads as follows.
+
+.. code-block:: text
+
+   func: 25 macros, 258 input ports, 166 output ports; 0 input paths end at
+   a macro, 0 output paths start at one (controls: 1026 paths from inputs,
+   332 to outputs)
+   shift: 25 macros, 258 input ports, 166 output ports; 0 input paths end at
+   a macro, 0 output paths start at one (controls: 962 paths from inputs,
+   332 to outputs)
+
+The controls are the same search without the macros, which must find paths,
+so that a search that reads nothing cannot pass. The reply queue's read
+address comes from a register, so ``reply_ready`` reaches the queue's read
+pointer but not the macro within the cycle. ``make views-selftest`` shows the
+check failing on a small netlist whose output is read straight from a reply
+queue macro.
 
 11. Known limitations
 =====================
@@ -545,4 +598,8 @@ test-mode reset bypass                      the timer at SS on ``build/flow/fina
 idle share, cell power                      ``make own-power``
 gated flops                                 ``make own-gating``
 chain lengths                               ``build/flow/scan_chains.tsv``
+port paths at a macro                       ``make views-macro-paths``:
+                                            ``build/handoff/macro_paths_{func,shift}.txt``
+spare sites, cover of the bands             ``make check-floorplan``, and the spare cells
+                                            of ``build/flow/final.def``
 ==========================================  ===================================================
