@@ -30,6 +30,7 @@ ci-selftest:
 	python3 model/maa_model.py --self-test
 	python3 model/run_cases.py
 	$(MAKE) --no-print-directory check-floorplan-selftest check-route-selftest views-selftest
+	$(MAKE) --no-print-directory sim-relief-mutant
 
 ci-function: macro-views
 	signoff run signoff/lamphuna_maa.toml --only lock,design,bench,coverage,mutants \

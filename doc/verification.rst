@@ -32,7 +32,7 @@ File                        Contents
 ``tb/maa_tb_pkg.sv``        packet and reply formats, register map and clamps
 ``tb/maa_tb.sv``            clocks, drivers, monitors, scoreboard and runs
 ``tb/maa_macro_check.sv``   macro pin check, compiled by ``make sim`` only
-``tb/maa_bank_probe.sv``    bank slot counts, compiled by ``make sim`` only
+``tb/maa_bank_probe.sv``    slot counts and update order, ``make sim`` only
 ``tb/tb.mk``                Verilator build and the run list (``make sim``)
 ``tests/cases/*.case``      directed cases, format in their README
 ==========================  ===================================================
@@ -45,9 +45,25 @@ specification (section 7), which no port shows. The bank probe counts, at
 every bank's interface, the opens, scanner operations and coalescer updates
 issued and the cycles in which an update waited, during the measurement
 window of the throughput runs. The bench turns them into the merge ratio and
-the bank slot shares. The sign-off runs build the bench without both files,
-because their bench may not reach inside the design, and the throughput runs
-then print that the merge ratio was not measured.
+the bank slot shares.
+
+The bank probe also checks the order of updates and opens in every bank, in
+every run. It keeps the rows of the bank's open queue from the opens written
+into it and issued from it. A run fails when an update issues while an open
+of its row is queued, or when it issues in the relief slot (two behind an
+issued open) while an open of its row is being written into the queue. The
+second rule is the relief slot rule of the specification (section 5.5).
+Outside the relief slot an update may pass an open that is being written,
+because its record was then accepted before the open, and the port behaviour
+document leaves that order free. The probe also counts the updates that meet
+the relief slot in the cycle in which their open is written. With
+``+relief_expected`` a run of one case prints that count and fails when it is
+zero, or when the probe is not compiled in, so the check cannot go idle
+unnoticed if the case timing drifts.
+
+The sign-off runs build the bench without both files, because their bench
+may not reach inside the design, and the throughput runs then print that the
+merge ratio was not measured.
 
 2. Scoreboard
 =============
@@ -186,12 +202,15 @@ Run                             Stimulus and checks                             
                                 readies, two seeds
 ==============================  ==================================================  ============
 
-``make sim`` adds three runs to these: the resets run from a random start of
+``make sim`` adds four runs to these: the resets run from a random start of
 every flip-flop and memory, the timeout run with ``+long_timeout``, which
 writes 60,000 to ``TIMEOUT`` at the longest interval (64 ticks) and waits the
-full 32,767 ticks (about 460,000 cycles) for a context to time out, and the
-overrun run (``+test=overrun``, R18). These take longer than the sign-off runs
-allow, so they carry the scaled timeout alone.
+full 32,767 ticks (about 460,000 cycles) for a context to time out, the
+overrun run (``+test=overrun``, R18), and the relief case run. The long
+timeout and overrun runs take longer than the sign-off runs allow, so those
+carry the scaled timeout alone. The relief case run plays
+``relief_record_before_open`` alone with ``+relief_expected``, so that the
+bank probe watches it (section 5).
 
 The overrun run sets the longest interval and ``TIMEOUT`` to 32,767, and
 stalls the scanner by holding ``replicate_ready`` low from the first retry
@@ -206,8 +225,17 @@ port twice in one sweep for 8,692 ticks each, so that the waits beyond the
 interval add up to about 17,250 ticks, and checks that ``SCAN_OVERRUNS`` reads
 1 after that sweep and still 1 one sweep later.
 
-Every run of ``make sim`` passes on the RTL of commit afe270b, the overrun
-and long timeout runs included.
+Every run of ``make sim`` passes on the RTL of commit afe270b, the overrun,
+long timeout and relief case runs included.
+
+``make sim-relief-mutant`` copies ``rtl/`` into the build folder, sets the
+compare of the offered update's row with the open being written into the
+open queue to 0 in the copy of ``maa_bank.sv``, and builds the bench with the
+bank probe against that copy. It then plays ``relief_record_before_open``
+and passes only when the probe's relief slot check fails the run. The target
+fails if the change does not apply to exactly one line, if the run passes,
+or if the run fails without that check.
+
 ``make sim-four-state`` runs a short smoke run in the four-state simulator, from
 unknown and from random flip-flop states, and fails on any unknown ready or
 valid after the reset or any failed assertion.
@@ -299,6 +327,9 @@ Case                                Outcome checked
 ``r9_shortest_interval``            one retry and one NACK status per context
 ``r16_ack_with_open_behind_opens``  ACK accepted with its open, behind three opens
                                     of the other macro set, applied once
+``relief_record_before_open``       ACK one cycle ahead of its open, offered in the
+                                    relief slot as the open is written, one
+                                    completion and one stale record
 ``reopen_after_exhaustion``         reopened context not timed out
 ``rejected_open_sequence``          rejected open's sequence not applied
 ``timer_reset_near_timeout``        exactly one retry
@@ -307,6 +338,23 @@ Case                                Outcome checked
 ``errors_and_stale``                error codes, empty mask, stale counts
 ``scanner_steps_after_retry``       two retries and a NACK status per context
 ==================================  ===================================================
+
+In ``relief_record_before_open`` an open of one macro set issues in a bank,
+and an ACK of a row of the other set is accepted two cycles after that
+open, one cycle ahead of its own open. The coalescer offers the ACK in the
+relief slot two behind the first open, in the cycle in which its own open is
+written into the open queue. The outcome of a record accepted before its
+open is free, so the case sends the same branch again 30 cycles after the
+open. Whichever ACK is applied, the context completes once and ``STALE``
+counts one record. The sequence is played in banks 1, 2 and 3, and the first
+open is on set 0 in the first two and on set 1 in the third. The ports give
+the same words whether or not the bank compares the update with the open
+being written, so a missing compare is caught by the bank probe under
+``make sim`` (section 1) and not by the case itself. The case is listed in
+``cases.lst``, so the directed run checks its port outcome in the sign-off
+runs, and the relief case run of ``make sim`` (section 3) plays it once more
+with the probe watching. Continuous integration runs ``make
+sim-relief-mutant``.
 
 6. Limits of the bench
 ======================
@@ -327,7 +375,8 @@ The following is not covered by the bench.
   unless the ACK is dropped. ``r16_ack_with_open_behind_opens`` checks the
   outcome (one completion, nothing stale) for the sequence that puts the ACK
   in the slot two behind an open. Played with its ACK 40 cycles ahead of its
-  open, the case fails on the missing completion and on ``STALE``.
+  open, the case fails on the missing completion and on ``STALE``. Under
+  ``make sim`` the bank probe checks that order in every run.
 - Counter wrap at 32 bits, which no run of this length reaches.
 - That ``request_ready`` and ``laneN_ready`` do not depend on the valid of
   the same cycle, which is a structural rule and not observed.
@@ -366,15 +415,33 @@ coverage reached 99.8% of lines and 97.0% of branches, and the mutant check
 caught 28 of 30 and 19 of 20. The clean-clone run of continuous integration
 on the same commit drew the same mutants with the same outcome.
 
+The mutant run on the release candidate (``--only bench,coverage,mutants``)
+was repeated after the relief case and the bank probe's order check were
+added (sections 1 and 5). Its sign-off runs build without the probe, and
+its results are listed below.
+
+======================  ============================================
+Result                  Mutant run on the release candidate
+======================  ============================================
+sign-off runs           12 of 12 pass
+line coverage           99.76% (833 of 835)
+branch coverage         96.98% (289 of 298)
+mutants, all modules    28 of 30 caught, 1 more proved equivalent
+mutants, control logic  19 of 20 caught, 1 more proved equivalent
+======================  ============================================
+
+It left three survivors, the first, second and last of the table below,
+which are those of signoff-04.
+
 An earlier draw on a copy of the RTL of commit 5313666 left a survivor in
 the coalescer's entry match (``same_record`` with its NACK term stuck at 0),
 under which a repeated NACK that meets the held merge of its first copy
 shares that copy's entry. The errors run now sends two copies of one stale
 record on two lanes in one cycle behind a first record of the same key, in
 every bank, and checks that ``STALE`` counts three. It catches that mutant.
-The survivors are listed below with the reason that no run catches them.
-The first, second and last are those of signoff-04, and the third is from
-the earlier draw.
+The survivors are listed below with the reason that no sign-off run
+catches them. The first, second and last are those of signoff-04, and the
+third is from the earlier draw.
 
 =========================================  ==============================================
 Survivor                                   Reason
@@ -395,5 +462,23 @@ same cycle (``maa_bank``,                  the open queue, which needs the recor
 ``open_row == update_row`` stuck at 0)     accepted before its open. The port behaviour
                                            document leaves that order free (applied or
                                            stale), so no port test can require either
-                                           outcome
+                                           outcome. The bank probe catches it under
+                                           ``make sim-relief-mutant``, outside the
+                                           sign-off runs
 =========================================  ==============================================
+
+The relief slot compare cannot be reached from the ports by a record
+accepted with or after its open. An open is written into its bank's open
+queue in the second cycle after its handshake, behind the request port
+register and the dispatch register. A record is offered to its bank no
+earlier than the third cycle after its handshake, behind the lane port,
+crossbar and staging registers (specification, section 5.7), and a record that merges into a held coalescer entry is offered one cycle
+later still. A record that the compare holds back was therefore accepted at
+least one cycle before its open, and either outcome is allowed for it. The
+only other effect of the missing compare is that such an update issues
+earlier, in a relief slot that would otherwise stay empty. Under ``make sim-relief-mutant`` the probe fails the relief case in
+all three banks, first with the line below.
+
+::
+
+    bank 1: update of row 1 issued in the relief slot as its open is written

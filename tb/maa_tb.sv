@@ -506,6 +506,11 @@ module maa_tb;
   int       probe_opens [BANKS];
   int       probe_scans [BANKS];
 
+  // Updates that met the relief slot as their open was written into the
+  // open queue, counted by the bank probe
+  bit       probe_compiled = 1'b0;
+  int       probe_relief_meets [BANKS];
+
   function automatic void schedule_records(int id, logic [63:0] mask, int sequence_number);
     int lane;
     int delay;
@@ -3157,9 +3162,22 @@ module maa_tb;
     string line;
     string name;
     int    played = 0;
+    int    relief_meets = 0;
     if ($value$plusargs("case=%s", name)) begin
       play_case(name);
       model_reset();
+
+      // The relief case must still reach its slot, or the probe's order
+      // check has nothing to judge
+      if ($test$plusargs("relief_expected")) begin
+        foreach (probe_relief_meets[bank])
+          relief_meets += probe_relief_meets[bank];
+        $display("directed: %0d update(s) met the relief slot as their open was written", relief_meets);
+        if (!probe_compiled)
+          fail("relief slot meetings asked for, but the bank probe is not compiled in");
+        else if (relief_meets == 0)
+          fail("no update met the relief slot as its open was written");
+      end
       return;
     end
     list = $fopen("tests/cases/cases.lst", "r");

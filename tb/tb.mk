@@ -29,6 +29,10 @@ TB_RANDOM_START_RUNS := test=resets,seed=3
 # sweep's slack, too long for the sign-off runs
 TB_LONG_RUNS := test=timeout,long_timeout test=overrun,watchdog_ns=4000000
 
+# An ACK offered in the relief slot as its own open is written. The ports
+# show the same words either way, so only the bank probe judges the order.
+TB_RELIEF_CASE := tests/cases/relief_record_before_open.case
+
 TB_BINARY    := $(TB_BUILD)/obj/V$(TB_TOP)
 
 # ----------------------------------------------------------------------------
@@ -72,8 +76,40 @@ sim: $(TB_BINARY)
 	    run_one $$run $$(echo +$$run | sed 's/,/ +/g'); \
 	    printf "%-28s %-5s %6d ms, full length\n" $$run $$verdict $$milliseconds; \
 	done; \
+	run_one relief_case +test=directed +case=$(TB_RELIEF_CASE) +relief_expected; \
+	printf "%-28s %-5s %6d ms, bank probe order\n" relief_case $$verdict $$milliseconds; \
 	printf "sign-off runs: %d ms together; %d run(s) failed\n" $$total $$failed; \
 	grep -h "^FIGURE" $(TB_BUILD)/*.log | sort -u; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Relief slot mutant
+# ----------------------------------------------------------------------------
+# The relief case is played against a copy of the RTL whose compare of the
+# offered update with the open written in the same cycle is stuck at 0. The
+# target fails unless the probe's order check fails that run.
+RELIEF_MUTANT     := $(BUILD)/relief_mutant
+RELIEF_MUTANT_RTL := $(RELIEF_MUTANT)/rtl
+
+.PHONY: sim-relief-mutant
+sim-relief-mutant:
+	@rm -rf $(RELIEF_MUTANT)
+	@mkdir -p $(RELIEF_MUTANT)
+	@cp -r rtl $(RELIEF_MUTANT_RTL)
+	@sed -i 's/(open_valid \&\& open_row == update_row)/(open_valid \&\& 1'"'"'b0)/' $(RELIEF_MUTANT_RTL)/maa_bank.sv
+	@diff rtl/maa_bank.sv $(RELIEF_MUTANT_RTL)/maa_bank.sv | grep '^>' | tee $(RELIEF_MUTANT)/change.txt
+	@test $$(wc -l < $(RELIEF_MUTANT)/change.txt) -eq 1 || { echo "relief mutant: change not applied once"; exit 1; }
+	@sed 's|^rtl/|$(RELIEF_MUTANT_RTL)/|' rtl/files.f > $(RELIEF_MUTANT)/files.f
+	@$(MAKE) --no-print-directory sim-build TB_BUILD=$(RELIEF_MUTANT)/tb TB_RTL_LISTS=$(RELIEF_MUTANT)/files.f \
+	    TB_MODELS="$(patsubst rtl/%,$(RELIEF_MUTANT_RTL)/%,$(TB_MODELS))"
+	@$(RELIEF_MUTANT)/tb/obj/V$(TB_TOP) +test=directed +case=$(TB_RELIEF_CASE) \
+	    +verilator+error+limit+1000 +period_ns=$(TB_PERIOD) \
+	    > $(RELIEF_MUTANT)/run.log 2>&1; \
+	grep -m 1 "in the relief slot as its open is written" $(RELIEF_MUTANT)/run.log; \
+	if [ "$$(grep -v '^- ' $(RELIEF_MUTANT)/run.log | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "relief mutant: run passed, not caught"; exit 1; fi; \
+	if ! grep -q "in the relief slot as its open is written" $(RELIEF_MUTANT)/run.log; then \
+	    echo "relief mutant: run failed without the probe's order check"; exit 1; fi; \
+	echo "relief mutant: caught by the bank probe"
 
 include tools/sim_tools.mk
