@@ -68,17 +68,18 @@ set scan_timer_clock    tick_clk
 # ----------------------------------------------------------------------------
 
 # Layer values in kilo-ohm and fF per micron, which replace the kit's. The
-# capacitance is fitted to sign-off extraction of final.def 03e576c04147 on
-# nets over 20 um, against the global-route estimate of the same routes.
-# The kit's resistance is kept, because a fitted one takes up where the
-# global routes lay their length rather than the resistance of the metal.
+# capacitance is fitted to sign-off extraction of the 4-bank final.def
+# e2d3e9994493 on nets over 20 um, against the global-route estimate of the
+# same routes. The kit's resistance is kept, because a fitted one takes up
+# where the global routes lay their length rather than the resistance of
+# the metal.
 set wire_layer_rc {
-    M2  4.62311e-02  0.1740
-    M3  3.63251e-02  0.1464
-    M4  2.03083e-02  0.1662
-    M5  1.93005e-02  0.1610
-    M6  1.18619e-02  0.1618
-    M7  1.25311e-02  0.1514
+    M2  4.62311e-02  0.1646
+    M3  3.63251e-02  0.1421
+    M4  2.03083e-02  0.1671
+    M5  1.93005e-02  0.1587
+    M6  1.18619e-02  0.1578
+    M7  1.25311e-02  0.1525
 }
 
 # ----------------------------------------------------------------------------
