@@ -7,7 +7,7 @@
 # ----------------------------------------------------------------------------
 
 set clock_wire_layer      M5
-set clock_max_skew        25
+set clock_max_skew        20
 set clock_sink_slew       60
 set clock_gate_pattern    ICG*
 
