@@ -681,7 +681,7 @@ a point of a channel at most 14.8 um along and 10 to 18 um across. The
 middle site of the north band falls on the reply queue and moves to its
 west side. The sets are placed after global placement and scan stitching,
 centred on their sites in rows of 12 cells, and legalized with the rest.
-On final.def 95846472945e the floorplan check finds every point of the
+On final.def 359bf40afb02 the floorplan check finds every point of the
 bands and channels within 25.0 um of a spare cell (the worst is in the north
 band beside the reply queue), against the 30 um that the check allows.
 
@@ -695,33 +695,33 @@ pins that its chain of buffers finally reaches: a macro input, a scan input
 (an ``SI`` pin or the scan input of a scan mux), or else a register, and the
 last are split by whether the chain starts at an input port. Leakage is that
 of the typical views, the corner of the power check. The breakdown of
-final.def 95846472945e, with 81,240 placed cells (fill and taps aside),
-12,904 um2 of cell area and 69.7 uW of cell leakage at TT, is given below.
+final.def 359bf40afb02, with 80,827 placed cells (fill and taps aside),
+12,859 um2 of cell area and 73.8 uW of cell leakage at TT, is given below.
 
 ==============================================  ======  =====  ========  ========
 Cause                                           Cells   Share  Area um2  Leak. nW
 ==============================================  ======  =====  ========  ========
-hold at macro inputs                            981     1.2%   80.0      207
-hold of shift paths                             2,261   2.8%   179.3     359
-hold at input ports (minimum external delay 0)  1,005   1.2%   84.7      177
-hold between registers                          1,604   2.0%   135.2     298
-setup, buffers and inverters                    1,505   1.9%   108.5     3,745
-setup, remapped logic                           687     0.8%   82.8      2,849
-slew, capacitance and fanout, buffers           4,094   5.0%   317.2     10,672
+hold at macro inputs                            736     0.9%   61.7      196
+hold of shift paths                             2,100   2.6%   165.7     331
+hold at input ports (minimum external delay 0)  904     1.1%   78.9      169
+hold between registers                          1,622   2.0%   131.1     266
+setup, buffers and inverters                    1,566   1.9%   108.2     4,065
+setup, remapped logic                           845     1.0%   101.3     3,887
+slew, capacitance and fanout, buffers           4,112   5.1%   313.4     11,306
 ties added for fanout                           1,463   1.8%   64.0      1
-port buffers                                    419     0.5%   32.2      170
-clock tree buffers                              1,252   1.5%   220.4     6,052
-all                                             15,271  18.8%  1,304.3   24,530
+port buffers                                    419     0.5%   32.8      110
+clock tree buffers                              1,248   1.5%   220.4     6,089
+all                                             15,015  18.6%  1,277.5   26,420
 ==============================================  ======  =====  ========  ========
 
-The hold buffers (5,851) are 7% of the cells but a small part of the
+The hold buffers (5,362) are 7% of the cells but a small part of the
 leakage, since they are RVT ``BUFx2`` to ``BUFx4``. Shift paths take the
 largest share of them, because the chains are stitched by location and a
 flop often feeds the scan input of a neighbour through a short wire that
 needs padding at FF. The largest leakage is in the buffers that the placer's
 own slew, capacitance and fanout repair inserts during timing-driven global
-placement (4,064 of the 4,094). 555 of them are SLVT and 783 LVT, and
-together they hold 44% of the repair cells' leakage and 15% of the block's.
+placement (4,077 of the 4,112). 591 of them are SLVT and 798 LVT, and
+together they hold 43% of the repair cells' leakage and 15% of the block's.
 A recovery job would look there first, by sizing them down or swapping their
 threshold where slack allows. The ties added for fanout give each group of
 tied pins a tie of its own, and cost area alone. The picture of the units

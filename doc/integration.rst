@@ -163,21 +163,21 @@ The block holds 22 sets of 36 spare cells for fixes in the metal layers
 input is tied low, the flops' clock included, and every output is open. A
 cell is named ``spare_SITE_KIND_N``, for example ``spare_bank2_1_nand2_3``,
 and its tie net ``spare_SITE_low_N``. The sites are listed below with the
-box that their cells cover on final.def 95846472945e.
+box that their cells cover on final.def 359bf40afb02.
 
 =================  =======================  ===============================
 Sites              Region                   Cells between (um)
 =================  =======================  ===============================
 ``south_0`` to     south band, 5 sets       y 17.0 to 19.2, at x 21.9 to
-``south_4``        west to east             28.9, 64.6 to 71.3, 107.8 to
+``south_4``        west to east             28.9, 64.6 to 71.3, 107.6 to
                                             115.2, 150.3 to 157.5 and 193.8
                                             to 199.0
-``north_0`` to     north band, 5 sets       y 133.4 to 136.1, at x 22.1 to
-``north_4``        west to east             28.6, 64.1 to 71.6, 98.3 to
-                                            104.0, 150.2 to 157.1 and 193.3
-                                            to 199.5
-``bankB_0`` to     channel of bank B,       x 26.6 to 34.2 (bank 0), 80.5 to
-``bankB_2``        3 sets south to north    87.7 (bank 1), 133.7 to 142.2
+``north_0`` to     north band, 5 sets       y 133.7 to 136.6, at x 22.1 to
+``north_4``        west to east             28.6, 64.1 to 71.6, 98.4 to
+                                            103.6, 150.2 to 157.2 and 193.3
+                                            to 199.1
+``bankB_0`` to     channel of bank B,       x 26.6 to 34.2 (bank 0), 80.6 to
+``bankB_2``        3 sets south to north    87.7 (bank 1), 133.9 to 142.2
                                             (bank 2) and 187.5 to 195.2
                                             (bank 3), at y 46.4 to 49.4,
                                             76.4 to 78.6 and 106.4 to 108.5
@@ -519,7 +519,7 @@ No port's path starts or ends at a macro, so the port arcs of the views do
 not rest on the macros' views, and the derate scaling of section 2 holds for
 every arc. ``make views`` checks this on the routed netlist in each mode, and
 fails on any path from an input port to a macro pin or from a macro pin to
-an output port. Its report on final.def 95846472945e reads as follows.
+an output port. Its report on final.def 359bf40afb02 reads as follows.
 
 .. code-block:: text
 
