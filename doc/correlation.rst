@@ -17,18 +17,19 @@ extracts the routed wires with the kit's RC rules instead. Clock nets are
 estimated at the M5 values, because the tree is routed on M5 and above.
 
 The flow reads the kit's values and then replaces the layer capacitance with
-the values fitted in section 2 (``wire_layer_rc`` in the block settings).
-The values in use are listed below, in the Liberty units of the kit.
+the values fitted in section 2, refitted on the 4-bank layout in section 4.4
+(``wire_layer_rc`` in the block settings). The values in use are listed
+below, in the Liberty units of the kit.
 
 =======  ===================  ==============  ================
 Layer    R (kohm/um)          C kit (fF/um)   C in use (fF/um)
 =======  ===================  ==============  ================
-M2       4.62e-02             0.1845          0.1740
-M3       3.63e-02             0.1540          0.1464
-M4       2.03e-02             0.1894          0.1662
-M5       1.93e-02             0.1716          0.1610
-M6       1.19e-02             0.1761          0.1618
-M7       1.25e-02             0.1470          0.1514
+M2       4.62e-02             0.1845          0.1646
+M3       3.63e-02             0.1540          0.1421
+M4       2.03e-02             0.1894          0.1671
+M5       1.93e-02             0.1716          0.1587
+M6       1.19e-02             0.1761          0.1578
+M7       1.25e-02             0.1470          0.1525
 Signal   3.23e-02             0.1733          0.1733
 =======  ===================  ==============  ================
 
@@ -283,3 +284,60 @@ repair ends 20 to 31 ps above its margin (+50.2 ps at 30, +70.5 ps at 40),
 so a margin set from that drift would only chase the overshoot. The margins are therefore left at 40, 15 and 5 ps, and the
 routed slack rose from +11.3 to +14.6 ps and the sign-off slack from +17.4
 to +18.3 ps with them.
+
+4.4 Release Layout
+------------------
+
+The spare cells of the release moved the layout (``final.def``
+e2d3e9994493), and on it the global-route estimate of the M2 nets read
++11.5% against extraction, over the limit, with the values fitted on the
+8-bank layout. M2 has the fewest long nets of any layer (208 there), and its
+error had grown from +9.0% to +9.5% over the two runs before. The
+capacitance was therefore refitted by the method of section 2.3 to that
+layout's extraction, as listed below. The resistance stays the kit's.
+
+=======  ===================  ===================
+Layer    C before (fF/um)     C refitted (fF/um)
+=======  ===================  ===================
+M2       0.1740               0.1646
+M3       0.1464               0.1421
+M4       0.1662               0.1671
+M5       0.1610               0.1587
+M6       0.1618               0.1578
+M7       0.1514               0.1525
+=======  ===================  ===================
+
+The release layout (``final.def`` 359bf40afb02) was laid out with these
+values and with the clock tree's skew bound at 20 ps. The own correlation
+check of signoff-06 gives the errors below on it.
+
+=======  ======  ===============  =================  ====================
+Layer    Nets    Extracted (fF)   Placement error    Global-route error
+=======  ======  ===============  =================  ====================
+M2       234     972.4            +7.6%              +6.9%
+M3       1,675   9,147.1          +6.0%              +3.0%
+M4       2,258   13,690.8         +1.4%              +1.2%
+M5       1,982   12,450.6         +5.5%              -2.7%
+M6       2,610   22,138.2         -4.8%              +0.1%
+M7       602     5,441.2          +6.9%              +0.2%
+=======  ======  ===============  =================  ====================
+
+Every layer meets the limit, and the worst is M2 at +7.6% in placement. Its
+drift against the sign-off setup slack of signoff-06 (+17.4 ps at func SS)
+and the flow's routed slack (+13.3 ps) is listed below.
+
+================  ===========  ==============  ============  =================
+Stage             WNS (ps)     To sign-off     To routed     Margin in use (ps)
+================  ===========  ==============  ============  =================
+Placement         +60.5        +43.1           +47.2         40
+Clock tree        +18.7        +1.3            +5.4          15
+Global route      +11.1        -6.3            -2.2          5
+Routed            +13.3        -4.1
+Sign-off          +17.4
+================  ===========  ==============  ============  =================
+
+The global-route slack lies 6.3 ps from the sign-off slack (limit 25 ps).
+The clock tree and global-route margins still cover their drift, and the
+placement drift is again the overshoot of placement repair that section
+4.3 describes, so the margins stay at 40, 15 and 5 ps.
+

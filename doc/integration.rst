@@ -17,11 +17,11 @@ queue. Its function and ports are given in the Lamphuna-MAA Block
 Specification and in Lamphuna-MAA Port and Register Behaviour.
 
 The layout figures are those of the routed 4-bank layout, ``final.def`` with
-content hash d13053f7cba9, built from the flow inputs of commit 34bf13e. Each
+content hash 359bf40afb02, built from the flow inputs of commit e2fda4b. Each
 figure names the command or run that made it, and section 12 gives the
 command behind each. The static drop, the block power, the clock arrival at
 the port registers and the idle power come from the whole sign-off run
-signoff-05 on the same layout. Figures without a source come from the
+signoff-06 on the same layout. Figures without a source come from the
 specification.
 
 2. Hand-off views
@@ -60,7 +60,7 @@ Each Liberty view is written in a session that loads its corner alone, from
 the mode's constraints without ``set_driving_cell``, so that no corner's
 clock-to-output and no outside driver enters another view. The views of both
 modes are merged, and each arc is the worse of the two modes where both have
-it. On final.def d13053f7cba9, ``make views`` reports the merge as follows.
+it. On final.def 359bf40afb02, ``make views`` reports the merge as follows.
 
 * The ``shift`` view adds 4 arcs, the setup and hold of ``scan_in[13]`` and
   ``scan_in[14]``. Their chains begin at a synchronizer's second stage, which
@@ -70,8 +70,9 @@ it. On final.def d13053f7cba9, ``make views`` reports the merge as follows.
   take the reset asynchronously and sit behind a scan mux that ``shift``
   turns to the scan input, and the setup of ``rst_n`` and ``tick_rst_n``,
   which ``shift`` holds.
-* No arc that both modes have is worse in ``shift`` at any corner, so every
-  shared arc is taken from ``func``.
+* Of the arcs that both modes have, only the minimum pulse width of ``clk``
+  at SS is worse in ``shift``, and is taken from there. Every other shared
+  arc is taken from ``func``.
 
 The timer writes the clock-to-output and clock tree arcs without the 5%
 derate of the constraints, while it keeps the derate in the input checks.
@@ -94,7 +95,7 @@ crossing) and the derates stay in the block.
 
 The outline is a rectangle with its origin at its lower left corner. Its
 figures are given below. The die is that of the LEF abstract (``make views``
-on final.def d13053f7cba9), and the core that of signoff-05 on the same
+on final.def 359bf40afb02), and the core that of signoff-06 on the same
 layout (check ``placement``). The core has been fixed in the flow since
 commit 0ff3f27.
 
@@ -114,7 +115,7 @@ outline from its edge. Pins on the west and east edges are on M4, pins on the
 north and south edges on M5, on a pitch of 0.096 um (two tracks) within a
 group. Positions count along the edge from the south or west corner, to the
 pin's centre. The groups are listed below, as the abstract of ``make views``
-on final.def d13053f7cba9 gives them, and ``lamphuna_maa.pins.tsv`` gives
+on final.def 359bf40afb02 gives them, and ``lamphuna_maa.pins.tsv`` gives
 every pin.
 
 ====================================  =====  =====  =====  ========================
@@ -146,7 +147,7 @@ each pin, the spacing of both layers to a wide shape, because the router
 takes an obstruction as wide. The chip router then reaches a pin along its
 layer from outside the outline. ``make views-route`` routes a parent that
 holds only the block from its edges to every pin and fails on any router
-marker (426 nets and 0 markers on final.def d13053f7cba9). With an abstract
+marker (426 nets and 0 markers on final.def 359bf40afb02). With an abstract
 written with a keep-out of 0.04 um, the same parent left 44 markers at the
 pins of that layout. M8 and M9 carry no obstruction, since they hold only the
 supply pins, and are left to the chip grid. With chip signals on M1 to M7, as
@@ -195,7 +196,7 @@ The spare flops are on no scan chain and on no clock net.
 The supply pins ``VDD`` and ``VSS`` are the block's top straps, 1.6 um wide
 on a pitch of 10.8 um for each net. The straps are listed below, with
 positions from the block's origin, as the LEF abstract of ``make views`` on
-final.def d13053f7cba9 gives them.
+final.def 359bf40afb02 gives them.
 
 =====  =====  ==========  ====================  ====================
 Net    Layer  Direction   Straps                Extent
@@ -230,7 +231,7 @@ The drop of the block is measured at the typical corner, with the workload
 of the testbench at the signed-off period and the specification's macro
 powers, and with every M9 strap held at the supply. The limit of 3% per rail
 is shared between the block and the chip, since their drops add. The
-figures come from the ``ir`` and ``power`` checks of signoff-05 and are
+figures come from the ``ir`` and ``power`` checks of signoff-06 and are
 listed below.
 
 =====  ======================  ======================  =======================
@@ -261,35 +262,35 @@ shortest and longest path as the clock tree arcs of each clock pin.
 ========================================  ===============  ===============  ===============
 Item                                      SS               TT               FF
 ========================================  ===============  ===============  ===============
-``clk`` mean arrival, all registers       313.8            236.3            191.9
-``clk`` mean arrival, port registers      330.8            248.1            200.9
-``clk`` skew of the port registers        14.3             10.7             10.3
-``clk`` clock tree path, shortest         275.7            207.9            168.8
-``clk`` clock tree path, longest          356.3            270.1            222.3
-``tick_clk`` mean arrival, all registers  84.7             65.7             55.0
-``tick_clk`` clock tree path              78.6 to 90.7     60.9 to 70.5     50.9 to 59.0
+``clk`` mean arrival, all registers       338.0            251.9            203.0
+``clk`` port registers, farthest from     23.7             16.2             11.9
+the mean of all registers
+``clk`` clock tree path, shortest         303.1            224.5            179.4
+``clk`` clock tree path, longest          395.5            293.6            235.7
+``tick_clk`` mean arrival, all registers  85.2             66.2             55.3
+``tick_clk`` clock tree path              79.2 to 91.5     61.5 to 71.0     51.3 to 59.5
 ========================================  ===============  ===============  ===============
 
-All figures are in ps, at a clock pin slew of 0 ps. The mean arrivals of all
-registers come from ``make views-compare`` and the clock tree paths from the
-Liberty views, both of ``make views`` on final.def d13053f7cba9. The port
-register figures come from the ``clocks`` check of signoff-05, in ``func``.
-The longest ``clk`` path ends at a register of bank 2, in the row counter of
-its init sweep. The shortest paths include the early derate and the longest
-the late derate.
+All figures are in ps, at a clock pin slew of 0 ps. The mean arrivals come
+from ``make views-compare`` and the clock tree paths from the Liberty views,
+both of ``make views`` on final.def 359bf40afb02. The port register figures
+come from the ``clocks`` check of signoff-06, in ``func``, against the
+command's limit of 35.7 ps. The shortest paths include the early derate and
+the longest the late derate.
 
 Inside the block every pin of both trees is held to a transition of 80 ps at
 every corner and in both modes (Lamphuna-MAA Floorplan, section 7.2). That
 limit belongs to the block's own constraints and is not part of the
 boundary constraints. Sign-off bounds the slew at the register clock pins
-at 60 ps at TT, where signoff-05 read 28.6 ps.
+at 60 ps at TT, where signoff-06 read 33.0 ps. The own clock check read
+71.8 ps at the worst tree pin at SS.
 
 5.2 Balancing
 -------------
 
 The chip must deliver ``clk`` to the block's pin earlier than to the chip
 registers that exchange data with the block, by the block's mean arrival
-(314 ps at SS, ``make views`` on final.def d13053f7cba9). The block's tree is
+(338 ps at SS, ``make views`` on final.def 359bf40afb02). The block's tree is
 built from LVT buffers (``BUFx4`` to ``BUFx16f``), and the chip's tree to
 those registers should use the same flavour so that the two track over the
 corners. A tree builder that reads the clock tree arcs of a macro can
@@ -335,31 +336,31 @@ and outputs the longest and shortest delay from the clock pin. The figures
 are taken with no outside delay, no clock uncertainty, an ideal input slew
 and a load of 4 fF, in the ``func`` mode. ``scan_out[16]`` is timed against
 ``tick_clk``. The figures come from ``make views-compare`` on final.def
-d13053f7cba9.
+359bf40afb02.
 
 ==============  =====  =========  =========  =========  =========  =========  =========  =========
 Port            Edge   Check      SS view    SS block   TT view    TT block   FF view    FF block
 ==============  =====  =========  =========  =========  =========  =========  =========  =========
-request_valid   west   setup      -64.7      -64.7      -73.3      -73.3      -73.5      -73.5
-request_valid   west   hold       192.5      192.5      155.3      155.3      137.1      137.1
-request_ready   west   max delay  621.2      620.5      448.7      448.5      350.5      350.1
-request_ready   west   min delay  527.8      527.8      387.3      387.4      303.7      303.9
-lane0_data[32]  south  setup      -106.2     -106.2     -101.7     -101.7     -91.7      -91.7
-lane0_data[32]  south  hold       200.2      200.2      167.6      167.6      148.3      148.3
-lane3_ready     south  max delay  525.9      525.2      378.2      378.1      294.9      294.6
-lane3_ready     south  min delay  441.8      441.8      323.3      323.5      254.8      254.9
-reply_ready     north  setup      6.7        6.7        -13.1      -13.1      -19.2      -19.2
-reply_ready     north  hold       226.6      226.6      173.5      173.5      146.9      146.9
-reply_data[45]  north  max delay  495.8      495.1      358.6      358.4      281.5      281.2
-reply_data[45]  north  min delay  418.0      418.0      305.6      305.7      241.5      241.6
-scan_in[0]      east   setup      -110.5     -110.5     -100.4     -100.4     -92.1      -92.1
-scan_in[0]      east   hold       204.7      204.7      167.5      167.5      145.9      145.9
-scan_out[16]    east   max delay  312.8      312.6      219.0      218.9      165.8      165.7
-scan_out[16]    east   min delay  270.2      270.3      189.1      189.2      143.0      143.1
+request_valid   west   setup      -81.3      -81.3      -81.7      -81.7      -80.1      -80.1
+request_valid   west   hold       197.8      197.8      163.9      163.9      140.0      140.0
+request_ready   west   max delay  682.0      681.3      483.0      482.8      372.8      372.4
+request_ready   west   min delay  580.8      581.0      418.3      418.5      323.6      323.8
+lane0_data[32]  south  setup      -117.5     -117.5     -113.4     -113.4     -104.5     -104.5
+lane0_data[32]  south  hold       217.8      217.8      180.2      180.2      159.4      159.4
+lane3_ready     south  max delay  535.2      534.6      385.1      384.9      300.2      299.9
+lane3_ready     south  min delay  453.4      453.6      331.0      331.2      260.5      260.6
+reply_ready     north  setup      -21.7      -21.7      -31.0      -31.0      -28.7      -28.7
+reply_ready     north  hold       251.3      251.3      187.8      187.8      153.9      153.9
+reply_data[45]  north  max delay  511.7      511.1      368.7      368.5      288.1      287.8
+reply_data[45]  north  min delay  435.0      435.0      315.7      315.8      248.3      248.4
+scan_in[0]      east   setup      -139.8     -139.8     -117.7     -117.7     -103.8     -103.8
+scan_in[0]      east   hold       234.1      234.1      185.5      185.5      157.2      157.2
+scan_out[16]    east   max delay  322.7      322.4      225.6      225.5      170.7      170.6
+scan_out[16]    east   min delay  273.5      273.8      193.0      193.0      146.6      146.7
 ==============  =====  =========  =========  =========  =========  =========  =========  =========
 
 All figures are in ps. The inputs agree exactly. The outputs differ by up to
-0.74 ps, always in the safe direction, because the views' delay tables have
+0.72 ps, always in the safe direction, because the views' delay tables have
 few load points around the 4 fF load. ``make views-compare`` fails when a
 difference exceeds 2 ps.
 
@@ -369,16 +370,16 @@ difference exceeds 2 ps.
 The block was closed with a ``BUFx2_ASAP7_75t_R`` driving every input and a
 load of 4 fF on every output. Every switching port has a buffer of its own
 inside the block. The pin capacitances of the SS view (``make views`` on
-final.def d13053f7cba9) are listed below.
+final.def 359bf40afb02) are listed below.
 
 ===============================  =============================
 Ports                            Capacitance at SS
 ===============================  =============================
-data and handshake inputs        0.69 to 1.44 fF
-``clk``, ``tick_clk``            2.82 fF, 3.30 fF
-``rst_n``, ``tick_rst_n``        3.17 fF, 0.79 fF
-``scan_en``, ``test_mode``       3.44 fF, 1.71 fF
-outputs, own pin                 0.17 to 1.15 fF
+data and handshake inputs        0.68 to 1.24 fF
+``clk``, ``tick_clk``            3.23 fF, 2.79 fF
+``rst_n``, ``tick_rst_n``        2.93 fF, 1.01 fF
+``scan_en``, ``test_mode``       1.90 fF, 4.89 fF
+outputs, own pin                 0.19 to 1.04 fF
 ===============================  =============================
 
 ``test_mode`` is held in both modes and has no input buffer of its own. Its
@@ -433,8 +434,8 @@ flops with an asynchronous reset are on the scan chains, so both reset pins
 must be held at 1 while the chains shift. With ``scan_en`` at 0 the pins can
 be used in capture.
 
-The bypass path is timed in neither mode. On final.def d13053f7cba9 it reads
-687 ps at SS from ``rst_n`` to the farthest asynchronous pin, with
+The bypass path is timed in neither mode. On final.def 359bf40afb02 it reads
+662 ps at SS from ``rst_n`` to the farthest asynchronous pin, with
 ``test_mode`` set to 1 in the ``func`` constraints. A tester must allow that
 time between a reset release in test mode and the first capture.
 
@@ -446,7 +447,7 @@ Scan is mux-D with 17 chains, shifted at 100 MHz with ``scan_en`` and
 ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 15 hold the ``clk`` flops and
 are shifted by ``clk``, and chain 16 holds the timer's flops and is shifted
 by ``tick_clk``. The chains are listed below, with their lengths from
-``scan_chains.tsv`` of the flow that made final.def d13053f7cba9.
+``scan_chains.tsv`` of the flow that made final.def 359bf40afb02.
 
 ========  ============  ===============  ==================  ========
 Chains    Clock         Flops a chain    Pins on the east    Inverts
@@ -477,13 +478,14 @@ and the 4 stages of the two reset synchronizers.
 With no traffic and no open context only the timer, the synchronizers, the
 input port registers of the request and lane ports and the clock gate
 enables are clocked. Every other register sits behind a clock gate, whose
-test enable is ``scan_en``. The own gating check finds 94.1% of the flops
-gated on final.def d13053f7cba9 (16,274 of 17,286).
+test enable is ``scan_en``. The own gating check finds 93.7% of the flops
+gated on final.def 359bf40afb02 (16,274 of 17,374, the 88 spare flops
+counted as ungated).
 
 The idle power of the standard cells is given below, at the typical corner,
 for the testbench's workload and for an idle window of the same length. The
-figures come from the own power check of signoff-05 on final.def
-d13053f7cba9.
+figures come from the own power check of signoff-06 on final.def
+359bf40afb02.
 
 ==================  ======================  ==========================
 Item                Full load               Idle
@@ -545,14 +547,14 @@ The known limitations at hand-off are listed below.
 ==============================================  ================================================
 Limitation                                      Figure
 ==============================================  ================================================
-Test-mode reset bypass untimed                  687 ps from ``rst_n`` at SS (final.def
-                                                d13053f7cba9)
+Test-mode reset bypass untimed                  662 ps from ``rst_n`` at SS (final.def
+                                                359bf40afb02)
 SRAM timing and power are estimates             typical views, 10% derate, 2 and 1.5 mW
 SPEF files of the three corners are one         one process corner in the kit's rules
 extraction
-Views' output delays rest on a derate scaling   0.95 and 1.05, within 0.74 ps of the block
+Views' output delays rest on a derate scaling   0.95 and 1.05, within 0.72 ps of the block
 ``scan_en`` and ``test_mode`` have no arcs      held in both modes
-``test_mode`` has no input buffer of its own    1.71 fF at SS, a bypass gate and a repair
+``test_mode`` has no input buffer of its own    4.89 fF at SS, a bypass gate and a repair
                                                 buffer at the pin
 No chip signal can cross the block              M1 to M7 closed, M8 and M9 supply only
 Scanner sweep that overruns its slack           a timeout can be missed by up to one wrap of
@@ -562,7 +564,7 @@ Throughput at 4 banks                           4.0 records per cycle in the wor
                                                 records of a context arrive within 15 cycles;
                                                 3.0 when they are spread beyond the
                                                 coalescer's residence (testbench, commit
-                                                afe270b)
+                                                e2fda4b)
 ==============================================  ================================================
 
 12. Sources of the figures

@@ -225,8 +225,9 @@ port twice in one sweep for 8,692 ticks each, so that the waits beyond the
 interval add up to about 17,250 ticks, and checks that ``SCAN_OVERRUNS`` reads
 1 after that sweep and still 1 one sweep later.
 
-Every run of ``make sim`` passes on the RTL of commit afe270b, the overrun,
-long timeout and relief case runs included.
+Every run of ``make sim`` passes on the release commit e2fda4b, the overrun,
+long timeout and relief case runs included, and ``make sim-relief-mutant``
+catches the mutant there.
 
 ``make sim-relief-mutant`` copies ``rtl/`` into the build folder, sets the
 compare of the offered update's row with the open being written into the
@@ -256,7 +257,8 @@ are recorded as plain lines, with no limit.
 ==========
 
 The figures below come from ``make sim`` on the RTL and testbench of commit
-afe270b (``BANKS`` = 4), which carries the relief slot. Shares of bank slots are per bank and cycle, and an open
+afe270b (``BANKS`` = 4), which carries the relief slot, and ``make sim`` on
+the release commit e2fda4b gave the same figures. Shares of bank slots are per bank and cycle, and an open
 takes two slots.
 
 .. list-table:: Throughput and latency at 4 banks
@@ -415,13 +417,14 @@ coverage reached 99.8% of lines and 97.0% of branches, and the mutant check
 caught 28 of 30 and 19 of 20. The clean-clone run of continuous integration
 on the same commit drew the same mutants with the same outcome.
 
-The mutant run on the release candidate (``--only bench,coverage,mutants``)
-was repeated after the relief case and the bank probe's order check were
-added (sections 1 and 5). Its sign-off runs build without the probe, and
-its results are listed below.
+A mutant run (``--only bench,coverage,mutants``) was repeated after the
+relief case and the bank probe's order check were added (sections 1 and 5),
+and the whole run signoff-06 on the release commit e2fda4b drew the same
+mutants with the same outcome. Its sign-off runs build without the probe,
+and its results are listed below.
 
 ======================  ============================================
-Result                  Mutant run on the release candidate
+Result                  signoff-06 (commit e2fda4b)
 ======================  ============================================
 sign-off runs           12 of 12 pass
 line coverage           99.76% (833 of 835)
