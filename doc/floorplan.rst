@@ -361,8 +361,12 @@ Cells on ``scan_enable_low`` only  57, 4.8 um2
 buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``, with ``BUFx16f`` at the root),
 routed on M4 to M7 and estimated with the resistance and capacitance of M5
 (19 ohm/um against the kit's 51 ohm/um for clock wires). The skew of the
-tree is bounded at 25 ps, and every net of the tree is aimed at 60 ps or
+tree is bounded at 20 ps, and every net of the tree is aimed at 60 ps or
 less at SS with placement estimates, against the limit of section 7.2. The
+bound was 25 ps until the release layout, where it let two leaves at the
+west end put five port registers 34 to 36 ps after the mean arrival at SS
+(final.def 95846472945e). At 20 ps the worst port register is 23.3 ps from
+the mean, and the mean insertion is 21 ps longer. The
 builder places a buffer at least every 120 um along the upper levels, since
 the far end of a long net is where its slew grows and a larger driver no
 longer helps.
@@ -431,8 +435,7 @@ still dense. Beyond it they step to 160 ps.
 The flops' clock-to-output time grows by 0.27 ps for each ps of clock slew
 between 40 and 80 ps at SS. A leaf at the limit against one at 40 ps, the
 slew of most register nets, therefore costs about 11 ps that the tree's
-balance does not see, which is as much of the 25 ps skew bound as slew
-should take.
+balance does not see, which is more than half of the 20 ps skew bound.
 
 The limit then sets the drive of the tree. A ``BUFx4`` reaches 80 ps at
 25 fF, so it cannot clock a register file, while a ``BUFx16f`` drives its
@@ -505,14 +508,15 @@ its paths into the ``tick_clk`` flops see only 4 ps between the two clocks'
 edges, so a repair that tried to meet them rebuilt and slowed the functional
 paths (setup fell from +22 to -150 ps in a trial).
 
-The figures of the 4-bank netlist at SS are listed below.
+The figures of the release layout at SS (the flow of commit e2fda4b, which
+made final.def 359bf40afb02) are listed below.
 
 ================================  ==============  ==============
 Item                              After the tree  Global route
 ================================  ==============  ==============
-Worst setup slack                 +22.0 ps        +12.8 ps
-Worst hold slack                  +10.0 ps        +10.2 ps
-Hold buffers                      3,962
+Worst setup slack                 +18.7 ps        +11.1 ps
+Worst hold slack                  +10.0 ps        +10.0 ps
+Hold buffers inserted             3,833
 Global-route overflow                             0 gcells
 ================================  ==============  ==============
 
