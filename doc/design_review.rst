@@ -208,3 +208,61 @@ fixes of R15 to R18.
        every path from ``replicate_ready`` meets its budget at every corner
        (slack check passed, worst setup +17.4 ps over the block). Already
        handled.
+
+4. Findings of the release 1.1 review
+=====================================
+
+The plan for release 1.1, a change in the metal layers alone on the spare
+cells of release 1.0, was read for faults at limits, errors and mode changes
+and against the spare-cell budget. No fault was found in the frozen keep
+list, the register set or the spare cells near the configuration unit and
+the scanner. Three findings were raised, and their fixes are the scanner
+pause of the specification (sections 3 and 6.4). The runs in the last column
+use the patched RTL, and their outcomes are not yet recorded here.
+
+.. list-table:: Findings of the release 1.1 review
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R20
+     - With the defaults, the next row holds a context that has used its 3
+       retries and whose timestamp is 200 ticks old. If a pause stopped only
+       the steps, a pause of 1 ms (100,000 ticks) resumed at 64 would find
+       the context at an age of (200 + 100,000) mod 65,536 = 34,664, close it
+       with a NACK status and count its late ACKs as stale. A pause of 65,400
+       ticks would have left it alone, so the outcome depends on the pause
+       length modulo the time range, and a context with retries left loses
+       one.
+     - high
+     - While ``SCAN_INTERVAL`` is 0 the core time holds, as during a timer
+       reset, and the scanner takes no new step, so ages freeze.
+     - ``pause``: a pause longer than the 16-bit time range with contexts past
+       their timeout and one with no retries left, none retried or closed
+       before the resume plus its remaining age. Also a pause written while a
+       step waits on ``replicate_ready``, a pause at the last row of a sweep,
+       and a core reset and a timer reset during a pause.
+   * - R21
+     - With the time running through a pause, the sum of a sweep's waits was
+       judged with the interval in force at its end. A 28,000-tick pause
+       resumed at an interval of 3 hid a sweep of about 34,900 ticks, and one
+       resumed at 64 from 3 counted a sweep of about 24,000.
+     - medium
+     - The held time of R20 adds no waits during a pause, so a pause never
+       counts, and a sweep that spans one is judged as at release 1.0.
+     - ``pause``: ``SCAN_OVERRUNS`` unchanged after a long pause. ``overrun``
+       on the patched RTL.
+   * - R22
+     - Release 1.0 masks a ``SCAN_INTERVAL`` write to 9 bits and clamps 0 to
+       3, so a release 1.0 driver that writes 0x400 gets 3. A pause keyed on
+       the low 9 bits would stop timeouts for good on the same write.
+     - low
+     - A write pauses only when bits [15:0] of its data are all zero, and
+       every other value is masked and clamped as at release 1.0. The
+       release notes state that 0 no longer clamps to 3.
+     - ``revision``: writes of 0, 1, 2, 3, 64, 65, 0x1FF, 0x200 and 0x400,
+       each read back, and the ``ID`` read (0x4D410204).

@@ -28,7 +28,9 @@ high with its data unchanged until it is taken.
 =======================
 
 The reply or word that each request produces is listed below. Packet formats
-and the status field are given in the specification, section 2.
+and the status field are given in the specification, section 2. The rules of
+this document hold for releases 1.0 and 1.1, except where a rule names its
+release.
 
 =============================================  =================================================
 Request                                        Outcome
@@ -41,6 +43,9 @@ record, context open, sequence equal           applied; completion when the last
 record, context closed or sequence different   dropped, ``STALE`` counts it, no reply
 configuration read                             one read reply with the address and data
 configuration write                            register written (clamped), no reply
+``SCAN_INTERVAL`` written with 0               stored as 3 at release 1.0 and as 0 at
+                                               release 1.1, which pauses the scanner
+                                               (section 6), no reply
 reserved kind                                  request error, code 2
 timeout with retries left                      re-replication word with the pending branches
 timeout with no retries left                   NACK status, context closed
@@ -91,6 +96,26 @@ handshake at the block's port.
    * - Configuration write during traffic
      - Operations that reach their bank or the scanner after the write use the
        new value. Which of the operations in flight see it is free.
+   * - Write of 0 to ``SCAN_INTERVAL`` as a scanner step becomes due
+       (release 1.1)
+     - Whether that step is taken is free. A step that is taken completes and
+       sends its re-replication words and NACK statuses. No later step is
+       taken until the pause ends.
+   * - Write of 0 to ``SCAN_INTERVAL`` while a step waits on
+       ``replicate_ready`` (release 1.1)
+     - The waiting step is not taken. Words already held at the port or in the
+       banks are sent once ``replicate_ready`` rises.
+   * - Open accepted as a pause starts or ends (release 1.1)
+     - Its timestamp is either the held time or the running time, and which
+       one is free.
+   * - Core reset during a pause (release 1.1)
+     - The reset ends the pause, since ``SCAN_INTERVAL`` returns to 64.
+       ``TIME`` restarts at zero and every context is dropped, as for any core
+       reset.
+   * - Timer reset during a pause (release 1.1)
+     - ``TIME`` keeps the held value. It resumes from that value by single
+       steps once the pause has ended and the timer runs again, whichever
+       comes later.
    * - Configuration read of a counter during traffic
      - The value lies between the counts before and after the read's packet
        leaves the request port register, within the events in flight.
@@ -110,8 +135,34 @@ handshake at the block's port.
 
 Registers, counters, their addresses, defaults and ranges are given in the
 specification, section 3. A read returns the register value at the time the
-read leaves the request port register. The counters' events are defined there
-too.
+read leaves the request port register, so a read that follows a write in
+request order returns the value that the write stored. The counters' events
+are defined there too.
+
+``ID`` reads 0x4D410104 at release 1.0 and 0x4D410204 at release 1.1, with
+4 banks. Bits [15:8] hold the revision, 0x01 or 0x02.
+
+A write to ``SCAN_INTERVAL`` keeps bits [8:0] of its data and clamps them to
+3 to 64 at 4 banks. At release 1.1 a write whose data bits [15:0] are all
+zero is the exception. It stores 0 and pauses the scanner (section 6). The
+values read back after a write at 4 banks are listed below.
+
+================  ===============  ===============
+Data written      Release 1.0      Release 1.1
+================  ===============  ===============
+0                 3                0, paused
+1                 3                3
+2                 3                3
+3                 3                3
+64                64               64
+65                64               64
+0x1FF             64               64
+0x200             3                3
+0x400             3                3
+0x00010000        3                0, paused
+================  ===============  ===============
+
+At 8 banks the upper bound is 128, so 65 reads 65 and 0x1FF reads 128.
 
 5. Timing at the ports
 ======================
@@ -130,3 +181,45 @@ north    ``reply_*``                                    320 ps
 Without contention, a record's reply appears at most 12 cycles after the
 record is accepted. The bound with scanner operations or opens ahead of the
 record in its bank is given in the specification, section 5.7.
+
+6. Scanner pause
+================
+
+At release 1.1 a write of 0 to ``SCAN_INTERVAL`` pauses the scanner until a
+write of another value or a core reset. During a pause ``SCAN_INTERVAL``
+reads 0, and every read of ``TIME`` that follows the write of 0 in request
+order returns the same value, the held time. Ages of open contexts do not
+grow, so no context times out because of a pause, however long it lasts.
+Release 1.0 has no pause.
+
+Opens, records and configuration packets are handled as outside a pause.
+Opens accepted during the pause take the held time as their timestamp. Every
+counter counts as outside a pause, and a pause never makes ``SCAN_OVERRUNS``
+count. The replies and words that can be sent during a pause are listed
+below.
+
+==============================  ==============================================
+Output                          During a pause
+==============================  ==============================================
+completion                      yes, for an applied record or an open with an
+                                empty mask
+request error                   yes, for a duplicate open or a reserved kind
+configuration read reply        yes
+re-replication word             only for a visit made before the pause
+NACK status                     only for a visit made before the pause
+==============================  ==============================================
+
+A visit made before the pause includes the one step that may meet the write
+of 0 (section 3). Its words, and any that were waiting at the outputs, are
+sent as the ports take them. Each is for a context whose age had reached
+``TIMEOUT``, or ``NACK_HOLDOFF`` after a NACK, at that visit. No other
+context gets a re-replication word or a NACK status until the pause ends.
+
+A write of a nonzero value ends the pause and is stored as in section 4.
+``TIME`` then advances by one for each tick of ``tick_clk`` that the core
+sees after the write, starting from the held value. The ticks of the pause are
+never added. The scanner goes on at the row after its last step. Its next
+step comes when the ticks of core time since the last step, those before the
+pause included, reach the new interval. A context whose age at the held time
+is A therefore has age A + n at its next visit, where n is the number of
+ticks since the resume.

@@ -46,6 +46,13 @@ Sustained records per cycle            4            about 3
 Sustained new contexts per cycle       1            1
 =====================================  ===========  =========================
 
+This specification covers releases 1.0 and 1.1 of the block. Release 1.1 is
+made in the metal layers alone, on the spare cells placed in release 1.0, and
+changes two registers. A write of 0 to ``SCAN_INTERVAL`` pauses the scanner
+and holds the core time (section 6.4), and ``ID`` carries revision 0x02
+(section 3). A rule that differs between the two releases names the release
+that it belongs to. Every other rule holds for both.
+
 2. Ports
 ========
 
@@ -159,10 +166,11 @@ default and clears every counter.
 ======  =================  ====  =======  =======================================
 Addr    Name               Type  Default  Contents
 ======  =================  ====  =======  =======================================
-0x000   ``ID``             RO    note 1   0x4D41 in [31:16], 0x01 in [15:8],
-                                          ``BANKS`` in [7:0]
+0x000   ``ID``             RO    note 1   0x4D41 in [31:16], revision in
+                                          [15:8], ``BANKS`` in [7:0]
 0x001   ``SCAN_INTERVAL``  RW    64       ticks between scanner steps, 3 to
-                                          16,384 / rows per bank (note 2)
+                                          16,384 / rows per bank, or 0 for a
+                                          pause at release 1.1 (note 2)
 0x002   ``TIMEOUT``        RW    1000     ticks, 1 to 32,767
 0x003   ``NACK_HOLDOFF``   RW    100      ticks, 1 to 32,767
 0x004   ``RETRY_LIMIT``    RW    3        retries per context, 0 to 15
@@ -183,18 +191,36 @@ Addr    Name               Type  Default  Contents
 0x01B   ``LANE3_RECORDS``  RO    0        records accepted on lane 3
 ======  =================  ====  =======  =======================================
 
-Note 1: the ID register reads 0x4D410108 at 8 banks and 0x4D410104 at 4.
+Note 1: the revision is 0x01 at release 1.0 and 0x02 at release 1.1. With 4
+banks the ID register reads 0x4D410104 at release 1.0 and 0x4D410204 at
+release 1.1 (0x4D410108 and 0x4D410208 with 8 banks).
 
 Note 2: the upper bound is 64 at 4 banks and 128 at 8.
+
+The two releases differ in the registers as follows, at 4 banks.
+
+=========================================  =====================  ===========================
+Item                                       Release 1.0            Release 1.1
+=========================================  =====================  ===========================
+``ID``                                     0x4D410104             0x4D410204
+``SCAN_INTERVAL`` written with data bits   stored as 3            stored as 0, which pauses
+[15:0] all zero                                                   the scanner (section 6.4)
+``SCAN_INTERVAL`` written with any other   bits [8:0] kept, then  as release 1.0
+value                                      clamped to 3 to 64
+=========================================  =====================  ===========================
 
 A write outside a register's range is clamped to the nearest end of the range
 (bits above the register's width are ignored first: 9 bits for
 ``SCAN_INTERVAL``, 16 for ``TIMEOUT`` and ``NACK_HOLDOFF``, 4 for
-``RETRY_LIMIT``). ``TIMEOUT`` and ``NACK_HOLDOFF`` are bounded by half the
-timestamp range, so that an age of at least the bound is seen at some visit
-(section 6.3). Counters are 32 bits wide and wrap. A counter counts a reply or
-a word when it is transferred at its port, a record when it is accepted at its
-lane and a stale record when its bank drops it.
+``RETRY_LIMIT``). The one exception is a ``SCAN_INTERVAL`` write at release
+1.1 whose data bits [15:0] are all zero (0 or 0x00010000, for example), which
+is stored as 0 without a clamp. A value whose low 9 bits alone are zero, such
+as 0x200 or 0x400, is clamped to 3 at both releases. ``TIMEOUT`` and
+``NACK_HOLDOFF`` are bounded by half the timestamp range, so that an age of at
+least the bound is seen at some visit (section 6.3). Counters are 32 bits wide
+and wrap. A counter counts a reply or a word when it is transferred at its
+port, a record when it is accepted at its lane and a stale record when its
+bank drops it.
 
 4. Operation
 ============
@@ -248,6 +274,14 @@ re-replicated: a re-replication word carries its pending row as branch mask,
 the NACK row is cleared, the retry count is incremented and the timestamp is
 set to the current time. A timed-out context whose retry count equals (or
 exceeds) the limit is closed: both rows are cleared and a NACK status is sent.
+
+At release 1.1 software can pause timeouts by writing 0 to
+``SCAN_INTERVAL``. The scanner then takes no new step and the core time
+holds, so ages freeze and no context times out, is retried or is closed
+because of the pause, however long it lasts. A write of a nonzero interval or
+a core reset ends the pause, and the scanner goes on from the row where it
+stopped (section 6.4). At release 1.0 a write of 0 is clamped to 3 and there
+is no pause.
 
 4.4 Configuration
 -----------------
@@ -511,6 +545,10 @@ count advances by one step again.
 Time then resumes from where it held, so open contexts never look older than
 they are. Ports and contexts are not affected.
 
+At release 1.1 a core reset ends a scanner pause, because it loads
+``SCAN_INTERVAL`` with 64, and a timer reset during a pause leaves the held
+time as it is (section 6.4).
+
 6.3 Time and the scanner
 ------------------------
 
@@ -520,15 +558,19 @@ by one tick when the sampled count is exactly one Gray step ahead of the last
 sample. It holds for any other change, which follows only from a timer reset
 or a capture during one, and the new sample is taken as the last. Because
 ``clk`` is faster than ``tick_clk``, the sampled count moves at most one step
-between samples in normal operation.
+between samples in normal operation. At release 1.1 the time also holds while
+``SCAN_INTERVAL`` is 0, and the last sample still follows the count then
+(section 6.4).
 
-The scanner makes one step every ``SCAN_INTERVAL`` ticks of core time while
-at least one context is open. A step sends one scanner operation to every
-bank for the same row, and moves to the next row. A step waits until every
-bank has retired the previous step's operation through S4 and emptied its
-re-replication buffer, which in practice means waiting on
-``replicate_ready``. A sweep is the run of steps from row 0 to the last row
-of a bank.
+The scanner makes one step every ``SCAN_INTERVAL`` ticks of core time while at
+least one context is open, and at release 1.1 only while the interval is not
+zero. A step is due when the ticks of core time counted since the previous step
+reach the interval in force, so a new interval applies to the step that is
+waiting. A step sends one scanner operation to every bank for the same row,
+and moves to the next row. A step waits until every bank has retired the
+previous step's operation through S4 and emptied its re-replication buffer,
+which in practice means waiting on ``replicate_ready``. A sweep is the run of
+steps from row 0 to the last row of a bank.
 
 The interval bounds follow from this. At 3 ticks (42 cycles at the nominal
 clocks) scanner operations take at most a tenth of a bank's slots, because
@@ -546,7 +588,70 @@ When the waits of the steps of one sweep add up to more than its slack,
 ``SCAN_OVERRUNS`` counts the sweep once, a few cycles after the tick that
 crossed the slack. The sum restarts at zero with the step of the last row.
 In a sweep that overran, a timeout can be missed by up to one wrap of the
-time.
+time. Because the core time holds during a pause at release 1.1, a pause adds
+nothing to the sum (section 6.4).
+
+6.4 Scanner pause
+-----------------
+
+At release 1.1 a write to ``SCAN_INTERVAL`` whose data bits [15:0] are all
+zero stores 0 and pauses the scanner. The pause lets the switch firmware stop
+timeouts during a fabric reconfiguration, while re-replication is held off,
+without closing, retrying or losing any open context. It lasts until a write
+of any other value or a core reset. Release 1.0 has no pause, since it clamps
+such a write to 3.
+
+While the interval is 0 the scanner takes no new step, and the core time does
+not advance after the edge that stores the write, just as while the timer
+domain is in reset. A step that is due but still waits for the banks is not
+taken. This includes a step that waits on ``replicate_ready``, in which case
+the words of the previous step are sent once ``replicate_ready`` rises. A
+step that the scanner has already sent to the banks completes through S4 and
+its re-replication buffer, so each bank can still send a re-replication
+word or a NACK status for it. Ages therefore freeze. No context times out,
+loses a retry or has its age wrap because of a pause, however long it lasts.
+
+The rest of the block runs as outside a pause. The state of each part during
+a pause is listed below.
+
+===================================  ==================================================
+Part                                 During a pause
+===================================  ==================================================
+scanner                              no new step, the next row is kept
+core time                            held, and ``TIME`` reads the held value
+timer                                counts ``tick_clk``, and the core keeps sampling it
+opens                                accepted, with the held time as timestamp
+records and completions              applied and sent as outside a pause
+request errors                       sent as outside a pause
+configuration reads and writes       as outside a pause
+counters                             count as outside a pause
+re-replication words and NACK        only for the step already sent to the banks
+statuses
+===================================  ==================================================
+
+A write of a nonzero value ends the pause and is masked and clamped as in
+section 3. The core kept its sample of the timer count through the pause, so
+the time resumes from its held value by single steps with the next tick that
+the core sees. The ticks of the pause are never added. The scanner resumes at
+the row after its last step. Its next step is due when the ticks of core time
+since the last step, those before the pause included, reach the new interval,
+which is when the rest of the interval has elapsed. If they have reached it
+already, the step is due at once. The other conditions of a step (section
+6.3) apply as usual.
+
+Waits are counted only on ticks of core time, so a pause adds nothing to the
+sum of a sweep and never makes a sweep count in ``SCAN_OVERRUNS``. A sweep
+that spans a pause is judged as at release 1.0. The waits before and after
+the pause add up, and the slack is taken with the interval in force. A pause
+that starts after the step of the last row leaves the next sweep with an
+empty sum.
+
+A core reset loads ``SCAN_INTERVAL`` with its default of 64, so it ends a
+pause. As at any time, it also drops every context and restarts the time at
+zero. A timer reset during a pause restarts the timer count and changes
+nothing else. The time stays held, and the core takes the new count as its
+last sample. Once the pause has ended and the timer runs again, whichever
+comes later, the time resumes by single steps from its held value.
 
 7. Clock gating
 ===============
@@ -652,6 +757,12 @@ update whose open is queued
 ``SCAN_INTERVAL`` bound of 16,384 / rows and   review R18
 the ``SCAN_OVERRUNS`` counter
 =============================================  ==============================
+
+Release 1.1 leaves rtl/ as it is at release 1.0. Its change, the pause of
+section 6.4 and the revision in ``ID``, follows review findings R20 to R22
+and is the patch ``eco/rtl.patch``, which make applies to a copy of rtl/. The
+patch touches ``maa_config``, ``maa_scanner``, ``maa_timer`` and
+``lamphuna_maa`` and adds no flip-flop.
 
 8.4 Scan
 --------
