@@ -175,14 +175,16 @@ def text_region(text):
 
 
 def add_text(cell, layer, text, x, y, height, vertical=False):
-    """Text as polygons, since the picture has no fonts."""
+    """Text as polygons, since the picture has no fonts. Returns the far x."""
     region, bounds = text_region(text)
     if bounds.empty():
-        return
+        return x
     scale = height / (bounds.height() * 0.001)
     angle = 90 if vertical else 0
     transform = db.ICplxTrans(scale, angle, False, round(x / 0.001), round(y / 0.001))
-    cell.shapes(layer).insert(region.transformed(transform))
+    placed = region.transformed(transform)
+    cell.shapes(layer).insert(placed)
+    return placed.bbox().right * 0.001
 
 
 def short_macro_name(name):
@@ -223,7 +225,7 @@ def draw(die, components, pins, units, masters, title, out, width):
 
     # Title above the block, legend below it
     span = ux - lx
-    add_text(top, text_layer, title, lx, uy + 3.0, 4.0)
+    right = add_text(top, text_layer, title, lx, uy + 3.0, 4.0)
     counts = Counter(units.values())
     columns = 2
     row_height = 6.5
@@ -232,11 +234,12 @@ def draw(die, components, pins, units, masters, title, out, width):
         x = lx + column * span / columns
         y = ly - 8.0 - row * row_height
         top.shapes(layers[key]).insert(db.DBox(x, y, x + 4.0, y + 4.0))
-        add_text(top, text_layer, f"{label} ({counts.get(key, 0)})", x + 6.0, y + 0.8, 2.4)
+        right = max(right, add_text(top, text_layer, f"{label} ({counts.get(key, 0)})", x + 6.0, y + 0.8, 2.4))
     x = lx + (len(UNITS) % columns) * span / columns
     y = ly - 8.0 - (len(UNITS) // columns) * row_height
     top.shapes(macro_layer).insert(db.DBox(x, y, x + 4.0, y + 4.0))
-    add_text(top, text_layer, "macro (bank, set and memory), black marks on the edge are pins", x + 6.0, y + 0.8, 2.4)
+    right = max(right, add_text(top, text_layer, "macro (bank, set and memory), black marks on the edge are pins",
+                                x + 6.0, y + 0.8, 2.4))
     bottom = y - 3.0
 
     view = lay.LayoutView()
@@ -262,7 +265,8 @@ def draw(die, components, pins, units, masters, title, out, width):
     node(frame_layer, "#ffffff", "#404040", dither=1, line_width=1)
 
     view.max_hier()
-    box = db.DBox(lx - 2.0, bottom, ux + 2.0, uy + 9.0)
+    # The frame reaches past the die where a legend line runs longer
+    box = db.DBox(lx - 2.0, bottom, max(ux, right) + 2.0, uy + 9.0)
     height = int(round(width * box.height() / box.width()))
     view.zoom_box(box)
     view.save_image_with_options(str(out), width, height, 0, 0, 0, box, False)
