@@ -14,6 +14,7 @@ include tools/tools.mk
 -include tb/tb.mk
 -include model/model.mk
 -include flow/flow.mk
+-include flow/metal_eco.mk
 -include signoff/signoff.mk
 
 # ----------------------------------------------------------------------------

@@ -118,14 +118,14 @@ $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v $(FLOW_OUT)/fina
 $(FLOW_OUT)/final.sdc $(FLOW_VIEWS)/$(FLOW_DESIGN).lef &: $(FLOW_OUT)/final.sum
 	$(call run_stage,final,$(FLOW_OUT)/7_eco.odb,finish)
 
-.PHONY: floorplan pdn place cts global-route route eco finish
+.PHONY: floorplan pdn place cts global-route route repair finish
 floorplan:    $(FLOW_OUT)/1_floorplan.odb
 pdn:          $(FLOW_OUT)/2_pdn.odb
 place:        $(FLOW_OUT)/3_place.odb
 cts:          $(FLOW_OUT)/4_cts.odb
 global-route: $(FLOW_OUT)/5_global_route.odb
 route:        $(FLOW_OUT)/6_route.odb
-eco:          $(FLOW_OUT)/7_eco.odb
+repair:       $(FLOW_OUT)/7_eco.odb
 finish:       $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds
 
 # ----------------------------------------------------------------------------
