@@ -217,7 +217,7 @@ context gets a re-replication word or a NACK status until the pause ends.
 
 A write of a nonzero value ends the pause and is stored as in section 4.
 ``TIME`` then advances by one for each tick of ``tick_clk`` that the core
-sees from two cycles after the write on, starting from the held value. The ticks of the pause are
+sees after the write, starting from the held value. The ticks of the pause are
 never added. The scanner goes on at the row after its last step. Its next
 step comes when the ticks of core time since the last step, those before the
 pause included, reach the new interval. A context whose age at the held time

@@ -601,11 +601,9 @@ without closing, retrying or losing any open context. It lasts until a write
 of any other value or a core reset. Release 1.0 has no pause, since it clamps
 such a write to 3.
 
-While the interval is 0 the scanner takes no new step, and the core time
-holds from the cycle after the edge that stores the write, just as while the
-timer domain is in reset. The pause takes down the core's registered copy of
-the timer's running flag, so a tick sampled in that one cycle can still
-advance the time. A step that is due but still waits for the banks is not
+While the interval is 0 the scanner takes no new step, and the core time does
+not advance after the edge that stores the write, just as while the timer
+domain is in reset. A step that is due but still waits for the banks is not
 taken. This includes a step that waits on ``replicate_ready``, in which case
 the words of the previous step are sent once ``replicate_ready`` rises. A
 step that the scanner has already sent to the banks completes through S4 and
@@ -633,10 +631,8 @@ statuses
 
 A write of a nonzero value ends the pause and is masked and clamped as in
 section 3. The core kept its sample of the timer count through the pause, so
-the time resumes from its held value by single steps. The running flag takes
-two cycles to come back, so the first tick that counts is one sampled two
-cycles or more after the write is stored, and a tick sampled in those two
-cycles is taken as the last sample without an advance. The ticks of the pause are never added. The scanner resumes at
+the time resumes from its held value by single steps with the next tick that
+the core sees. The ticks of the pause are never added. The scanner resumes at
 the row after its last step. Its next step is due when the ticks of core time
 since the last step, those before the pause included, reach the new interval,
 which is when the rest of the interval has elapsed. If they have reached it
