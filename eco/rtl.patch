@@ -66,7 +66,7 @@ index c403b5c..a603234 100644
                     && banks_idle
                     && settle == 3'd0
 diff --git a/rtl/maa_timer.sv b/rtl/maa_timer.sv
-index 0196044..08eb286 100644
+index 0196044..acf4c97 100644
 --- a/rtl/maa_timer.sv
 +++ b/rtl/maa_timer.sv
 @@ -7,6 +7,7 @@ module maa_timer (
@@ -77,15 +77,16 @@ index 0196044..08eb286 100644
      output logic [15:0] time_now,
      output logic        time_step
  );
-@@ -103,7 +104,10 @@ module maa_timer (
-         end
-         else begin
-             sample_binary   <= sample_binary_next;
--            running_aligned <= running_sample;
-+            // A hold takes the running flag down as a timer reset does, so
-+            // the time stops while the sample still follows the count and
-+            // resumes by single steps.
-+            running_aligned <= running_sample && !time_hold;
-             running_older   <= running_aligned;
-             if (sample_changed) begin
-                 last_binary <= sample_binary;
+@@ -89,8 +90,10 @@ module maa_timer (
+     assign sample_one_step = sample_binary == last_binary + 16'd1;
+ 
+     // A sample taken while the tick counter clears can look one step ahead,
+-    // so the running flag is checked one sample either side as well.
+-    assign advance = sample_one_step && running_aligned && running_older && running_sample;
++    // so the running flag is checked one sample either side as well. While
++    // the time is held the sample still follows the count, so the time
++    // resumes by single steps.
++    assign advance = sample_one_step && running_aligned && running_older && running_sample && !time_hold;
+ 
+     always_ff @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin

@@ -5,9 +5,8 @@
 # Nets of release 1.0 are named as the routed netlist names them. The
 # configuration unit, scanner and interval register sit at the north end
 # of the bank 1 channel, so sets bank1_1 and bank1_2 take most of the
-# change. The write-data decode lies beside the ingress (set bank0_0) and
-# the timer's running flags at the east end of the north band (set
-# north_4).
+# change, with the core time's increment at the north end of that channel
+# too. The write-data decode lies beside the ingress (set bank0_0).
 
 # ----------------------------------------------------------------------------
 # Write of zero to SCAN_INTERVAL
@@ -95,19 +94,27 @@ eco_connect remap9454 B eco_scanner_enable
 # Core time
 # ----------------------------------------------------------------------------
 
-# The pause takes down the functional side of running_aligned's scan mux,
-# so the running flag drops as in a timer reset. The advance itself, with
-# little slack, is left alone. The timer lies at the east end of the north
-# band, so a spare buffer drives the pause there.
-eco_net eco_scan_paused_east
-eco_connect spare_bank1_1_buf_0 A eco_scan_paused
-eco_connect spare_bank1_1_buf_0 Y eco_scan_paused_east
+# net5502 is the advance, with little slack left on the carry into the high
+# time bits. The pause therefore joins the carry terms at time_now[0]'s
+# input of the AND2 and AND4 that take the advance, and the advance itself
+# only where it feeds bit 0 and time_step, which have slack to spare.
+eco_net eco_time_bit0_running
+eco_connect spare_bank1_2_nor2_1 A _002258_
+eco_connect spare_bank1_2_nor2_1 B eco_scan_paused
+eco_connect spare_bank1_2_nor2_1 Y eco_time_bit0_running
+eco_connect _107519_ A eco_time_bit0_running
+eco_connect _107536_ C eco_time_bit0_running
 
-eco_net eco_running_keep
-eco_connect spare_north_4_nor2_0 A net139
-eco_connect spare_north_4_nor2_0 B eco_scan_paused_east
-eco_connect spare_north_4_nor2_0 Y eco_running_keep
-eco_connect scan_mux_1278 A2 eco_running_keep
+eco_net eco_advance_n
+eco_connect spare_bank1_2_inv_3 A net5502
+eco_connect spare_bank1_2_inv_3 Y eco_advance_n
+
+eco_net eco_advance_running
+eco_connect spare_bank1_2_nor2_2 A eco_advance_n
+eco_connect spare_bank1_2_nor2_2 B eco_scan_paused
+eco_connect spare_bank1_2_nor2_2 Y eco_advance_running
+eco_connect _107521_ A1 eco_advance_running
+eco_connect scan_mux_1313 A1 eco_advance_running
 
 # ----------------------------------------------------------------------------
 # ID bits [15:8]

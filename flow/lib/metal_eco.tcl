@@ -65,6 +65,41 @@ proc router_markers {report} {
     return $count
 }
 
+# Markers of a router report that name one of the given nets, written to a
+# report of their own. The rest lie between held shapes alone.
+proc touched_markers {report nets output} {
+    if {![file exists $report]} {
+        error "metal_eco: the router wrote no report $report"
+    }
+    set stream [open $report]
+    set marker {}
+    set kept {}
+    while {[gets $stream line] >= 0} {
+        if {[string match "violation type:*" $line] && $marker ne {}} {
+            lappend kept $marker
+            set marker {}
+        }
+        lappend marker $line
+    }
+    if {$marker ne {}} {
+        lappend kept $marker
+    }
+    close $stream
+    set channel [open $output w]
+    set count 0
+    foreach marker $kept {
+        foreach source [regexp -all -inline {net:\S+} [join $marker \n]] {
+            if {[dict exists $nets [string range $source 4 end]]} {
+                puts $channel [join $marker \n]
+                incr count
+                break
+            }
+        }
+    }
+    close $channel
+    return $count
+}
+
 # Nets of the edit, as the edit step listed them
 proc edited_nets {} {
     set names {}
@@ -291,6 +326,10 @@ if {$stage eq "2_route"} {
         if {[$net isSpecial] || $wire eq "NULL" || [dict exists $touched [$net getName]]} {
             continue
         }
+        # A net with a wider spacing rule (the clock trunks) is held with its
+        # shapes grown by the extra spacing, since the router keeps only the
+        # layer's own spacing to fixed metal.
+        set rule [$net getNonDefaultRule]
         $net setSpecial
         set special [odb::dbSWire_create $net ROUTED]
         set shapes [odb::dbWireShapeItr]
@@ -303,8 +342,14 @@ if {$stage eq "2_route"} {
                 }
                 odb::dbSBox_create $special $via {*}[$shape getViaXY] NONE
             } else {
-                odb::dbSBox_create $special [$shape getTechLayer] \
-                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                set layer [$shape getTechLayer]
+                set margin 0
+                if {$rule ne "NULL" && [set layer_rule [$rule getLayerRule $layer]] ne "NULL"} {
+                    set margin [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
+                }
+                odb::dbSBox_create $special $layer [expr {[$shape xMin] - $margin}] \
+                    [expr {[$shape yMin] - $margin}] [expr {[$shape xMax] + $margin}] \
+                    [expr {[$shape yMax] + $margin}] NONE
             }
         }
         $wire detach
@@ -314,19 +359,23 @@ if {$stage eq "2_route"} {
 
     # Further calls start from the wires of the last one, as in the routing
     # stage, while the count of markers falls.
-    set drc_report $report_dir/2_route.drc.rpt
-    detailed_route -output_drc $drc_report -verbose 1
-    set markers [router_markers $drc_report]
+    # Grown clock shapes meet their neighbours' held shapes, which the router
+    # reports too, so only markers on a touched net count.
+    set held_report $report_dir/2_route.held.drc.rpt
+    set drc_report  $report_dir/2_route.drc.rpt
+    detailed_route -output_drc $held_report -verbose 1
+    set markers [touched_markers $held_report $touched $drc_report]
     set round 1
     while {$markers > 0 && $round < 3} {
-        detailed_route -output_drc $drc_report -verbose 1
+        detailed_route -output_drc $held_report -verbose 1
         set previous $markers
-        set markers [router_markers $drc_report]
+        set markers [touched_markers $held_report $touched $drc_report]
         incr round
         if {$markers >= $previous} {
             break
         }
     }
+    puts "metal_eco: [router_markers $held_report] router markers in all, $markers on touched nets"
 
     foreach {net wire} $held {
         foreach special [$net getSWires] {
