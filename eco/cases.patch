@@ -1,4 +1,4 @@
-Release 1.1 case change: the two directed cases that read ID expect revision 0x02, and the R20 pause case past the time range
+Release 1.1 case: the R20 pause past the time range with no retry left
 diff --git a/tests/cases/pause_retry_exhausted.case b/tests/cases/pause_retry_exhausted.case
 new file mode 100644
 index 0000000..3a74092
@@ -39,29 +39,3 @@ index 0000000..3a74092
 +expect 0 nack_status 400 5 77 000
 +drain 20000
 +read 016 00000000
-diff --git a/tests/cases/r8_reply_ready_toggle.case b/tests/cases/r8_reply_ready_toggle.case
-index f44cc1f..b1d56bc 100644
---- a/tests/cases/r8_reply_ready_toggle.case
-+++ b/tests/cases/r8_reply_ready_toggle.case
-@@ -9,7 +9,7 @@ ready reply 0
- open 40 0000000000000000 4 1
- open 41 0000000000000000 4 2
- open 42 0000000000000000 4 3
--read 000 4d410104
-+read 000 4d410204
- read 004 00000003
- wait 40
- ready reply 1
-diff --git a/tests/cases/reply_stall_then_ack.case b/tests/cases/reply_stall_then_ack.case
-index 7882089..2f39a35 100644
---- a/tests/cases/reply_stall_then_ack.case
-+++ b/tests/cases/reply_stall_then_ack.case
-@@ -10,7 +10,7 @@ open 100 0000000000000000 1 1
- open 101 0000000000000000 1 2
- open 102 0000000000000000 1 3
- open 103 0000000000000000 1 4
--read 000 4d410104
-+read 000 4d410204
- read 001 00000040
- read 004 00000003
- open 104 0000000000000300 9 4242

@@ -148,6 +148,9 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def scripts/stream_gds.py
 # Hand-off views
 # ----------------------------------------------------------------------------
 
+# Another layout's views are built by setting its folder and an output
+# folder on the command line.
+VIEW_SOURCE    := $(FLOW_OUT)
 VIEW_DIR       := $(BUILD)/handoff
 VIEW_WORK      := $(VIEW_DIR)/work
 VIEW_COMMITTED := views
@@ -198,12 +201,12 @@ $(VIEW_WORK)/view_%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEW_WORK)/%.lib $(VIEW_WORK)/%.written.sdc $(VIEW_WORK)/%.probes.tsv: $(FLOW_OUT)/final.odb \
-        $(FLOW_OUT)/final.spef $(foreach mode,$(VIEW_MODES),$(VIEW_WORK)/view_$(mode).sdc) \
+$(VIEW_WORK)/%.lib $(VIEW_WORK)/%.written.sdc $(VIEW_WORK)/%.probes.tsv: $(VIEW_SOURCE)/final.odb \
+        $(VIEW_SOURCE)/final.spef $(foreach mode,$(VIEW_MODES),$(VIEW_WORK)/view_$(mode).sdc) \
         flow/lib/views.tcl flow/lib/load.tcl
-	$(call view_session,FLOW_STAGE=view_$* FLOW_INPUT=$(FLOW_OUT)/final.odb \
+	$(call view_session,FLOW_STAGE=view_$* FLOW_INPUT=$(VIEW_SOURCE)/final.odb \
 	    FLOW_CORNER=$(lastword $(subst _, ,$*)) FLOW_SDC=$(VIEW_WORK)/view_$(firstword $(subst _, ,$*)).sdc \
-	    VIEW_SPEF=$(FLOW_OUT)/final.spef VIEW_LIB=$(VIEW_WORK)/$*.lib VIEW_SDC_OUT=$(VIEW_WORK)/$*.written.sdc \
+	    VIEW_SPEF=$(VIEW_SOURCE)/final.spef VIEW_LIB=$(VIEW_WORK)/$*.lib VIEW_SDC_OUT=$(VIEW_WORK)/$*.written.sdc \
 	    VIEW_LIBRARY=$(FLOW_DESIGN)_$(VIEW_SUFFIX_$(lastword $(subst _, ,$*))) \
 	    VIEW_PROBES="$(if $(filter $(firstword $(VIEW_MODES))_%,$*),$(VIEW_PROBES))" \
 	    VIEW_PROBE_OUT=$(VIEW_WORK)/$*.probes.tsv,flow/lib/views.tcl,$(VIEW_WORK)/$*.log)
@@ -226,8 +229,8 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_liberty,$(corner))))
 # Abstract
 # ----------------------------------------------------------------------------
 
-$(VIEW_WORK)/abstract.lef: $(FLOW_OUT)/final.odb flow/lib/abstract_view.tcl
-	$(call view_session,FLOW_INPUT=$(FLOW_OUT)/final.odb VIEW_RAW_LEF=$@,flow/lib/abstract_view.tcl,$(VIEW_WORK)/abstract.log)
+$(VIEW_WORK)/abstract.lef: $(VIEW_SOURCE)/final.odb flow/lib/abstract_view.tcl
+	$(call view_session,FLOW_INPUT=$(VIEW_SOURCE)/final.odb VIEW_RAW_LEF=$@,flow/lib/abstract_view.tcl,$(VIEW_WORK)/abstract.log)
 
 # Signal layers and their cuts are closed over the whole block but for a
 # keep-out around each pin, and the supply layers are left to the chip grid.
@@ -248,13 +251,13 @@ $(VIEW_DIR)/$(FLOW_DESIGN)_%.sdc: $(VIEW_WORK)/%_slow.written.sdc constraints/%.
 	$(PYTHON) scripts/view_sdc.py $< --mode $* --source constraints/$*.sdc --pins $(VIEW_PINS) \
 	    --generator "$(VIEW_GENERATOR)" --out $@
 
-$(VIEW_DIR)/$(FLOW_DESIGN).%: $(FLOW_OUT)/final.%
+$(VIEW_DIR)/$(FLOW_DESIGN).%: $(VIEW_SOURCE)/final.%
 	@mkdir -p $(@D)
 	cp -f $< $@
 
 # The kit's extraction rules hold one process corner, so each corner gets
 # the same parasitics.
-$(VIEW_DIR)/$(FLOW_DESIGN)_%.spef: $(FLOW_OUT)/final.spef
+$(VIEW_DIR)/$(FLOW_DESIGN)_%.spef: $(VIEW_SOURCE)/final.spef
 	@mkdir -p $(@D)
 	cp -f $< $@
 
@@ -307,10 +310,10 @@ views-route: $(VIEW_ABSTRACT) $(VIEW_DIR)/$(FLOW_DESIGN)_ss.lib flow/lib/view_ro
 # The timer leaves the derate out of the views' output arcs, which is
 # scaled in again for cells. A port path that starts or ends at a macro
 # would take the macro's own derate, so no such path may exist.
-VIEW_MACRO_ENV = FLOW_TECH=$(FLOW_TECH) VIEW_NETLIST=$(FLOW_OUT)/final.v VIEW_TOP=$(FLOW_DESIGN)
+VIEW_MACRO_ENV = FLOW_TECH=$(FLOW_TECH) VIEW_NETLIST=$(VIEW_SOURCE)/final.v VIEW_TOP=$(FLOW_DESIGN)
 
 .PHONY: views-macro-paths
-views-macro-paths: $(FLOW_OUT)/final.v flow/lib/view_macro_paths.tcl
+views-macro-paths: $(VIEW_SOURCE)/final.v flow/lib/view_macro_paths.tcl
 	@mkdir -p $(VIEW_WORK)
 	@for mode in $(VIEW_MODES); do \
 	    $(VIEW_MACRO_ENV) VIEW_MODE=$$mode VIEW_SDC=constraints/$$mode.sdc \

@@ -227,16 +227,28 @@ own-checks-selftest: $(OWN_CELLS)/models.stamp own-four-state-selftest
 # Sign-off from a clean checkout
 # ----------------------------------------------------------------------------
 
-# Builds every stage to GDS through the flow's own targets, then runs the
-# sign-off command in full and the own checks. Only a SIGNOFF PASS counts,
-# so an open item on the pending list fails this target too.
+# Builds every stage to GDS through the flow's own targets, then the ECO of
+# release 1.1 on that layout, and runs the sign-off command in full and the
+# own checks on both layouts, each layout under its own configuration. Only
+# a SIGNOFF PASS of both counts, so an open item on the pending list fails
+# this target too. The mask compare holds the ECO to the metal layers.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory finish macro-views views
-	@mkdir -p $(OWN_OUT)
+	$(MAKE) --no-print-directory eco-source eco-synth eco eco-views
+	@mkdir -p $(OWN_OUT) $(ECO_OWN_OUT)
 	@status=0; \
+	$(MAKE) --no-print-directory eco-masks > $(ECO_DIR)/masks.log 2>&1 || status=1; \
+	tail -n 1 $(ECO_DIR)/masks.log; \
 	signoff run signoff/lamphuna_maa.toml $(SIGNOFF_FLAGS) --out $(OWN_SIGNOFF) > $(OWN_OUT)/signoff.log 2>&1 || status=1; \
 	tail -n 1 $(OWN_OUT)/signoff.log; \
 	tail -n 1 $(OWN_OUT)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
+	signoff run signoff/lamphuna_maa_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF) > $(ECO_OWN_OUT)/signoff.log 2>&1 \
+	    || status=1; \
+	tail -n 1 $(ECO_OWN_OUT)/signoff.log; \
+	tail -n 1 $(ECO_OWN_OUT)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
+	echo "own checks of release 1.0"; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	echo "own checks of release 1.1"; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
