@@ -231,7 +231,10 @@ own-checks-selftest: $(OWN_CELLS)/models.stamp own-four-state-selftest
 # release 1.1 on that layout, and runs the sign-off command in full and the
 # own checks on both layouts, each layout under its own configuration. Only
 # a SIGNOFF PASS of both counts, so an open item on the pending list fails
-# this target too. The mask compare holds the ECO to the metal layers.
+# this target too. The mask compare holds the ECO to the metal layers. The
+# two sign-off runs go side by side, each with the flags given, and so do
+# the two sets of own checks once the runs are done, since the drift check
+# reads each run's report.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory finish macro-views views
@@ -240,15 +243,24 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory eco-masks > $(ECO_DIR)/masks.log 2>&1 || status=1; \
 	tail -n 1 $(ECO_DIR)/masks.log; \
-	signoff run signoff/lamphuna_maa.toml $(SIGNOFF_FLAGS) --out $(OWN_SIGNOFF) > $(OWN_OUT)/signoff.log 2>&1 || status=1; \
-	tail -n 1 $(OWN_OUT)/signoff.log; \
-	tail -n 1 $(OWN_OUT)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
-	signoff run signoff/lamphuna_maa_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF) > $(ECO_OWN_OUT)/signoff.log 2>&1 \
-	    || status=1; \
-	tail -n 1 $(ECO_OWN_OUT)/signoff.log; \
-	tail -n 1 $(ECO_OWN_OUT)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
+	signoff run signoff/lamphuna_maa.toml $(SIGNOFF_FLAGS) --out $(OWN_SIGNOFF) > $(OWN_OUT)/signoff.log 2>&1 & \
+	release=$$!; \
+	signoff run signoff/lamphuna_maa_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF) > $(ECO_OWN_OUT)/signoff.log 2>&1 & \
+	change=$$!; \
+	wait $$release || status=1; \
+	wait $$change || status=1; \
+	for log in $(OWN_OUT)/signoff.log $(ECO_OWN_OUT)/signoff.log; do \
+	    tail -n 1 $$log; \
+	    tail -n 1 $$log | grep -q '^SIGNOFF PASS' || status=1; \
+	done; \
+	$(MAKE) --no-print-directory own-checks > $(OWN_OUT)/own_checks.log 2>&1 & \
+	release=$$!; \
+	$(MAKE) --no-print-directory eco-own-checks > $(ECO_OWN_OUT)/own_checks.log 2>&1 & \
+	change=$$!; \
+	wait $$release || status=1; \
+	wait $$change || status=1; \
 	echo "own checks of release 1.0"; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	cat $(OWN_OUT)/own_checks.log; \
 	echo "own checks of release 1.1"; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	cat $(ECO_OWN_OUT)/own_checks.log; \
 	exit $$status
