@@ -146,7 +146,7 @@ def attribute(components, nets, masters):
         found = {}
         for name in loose:
             count = Counter(units[n] for n in neighbours[name]
-                            if n in units and units[n] not in ("clock", "repair"))
+                            if n in units and units[n] not in ("clock", "repair", "spare"))
             if count:
                 found[name] = count.most_common(1)[0][0]
         if not found:
