@@ -34,7 +34,8 @@ ci: ci-selftest ci-function ci-layout
 ci-selftest:
 	python3 model/maa_model.py --self-test
 	python3 model/run_cases.py
-	$(MAKE) --no-print-directory check-floorplan-selftest check-route-selftest views-selftest eco-masks-selftest
+	$(MAKE) --no-print-directory check-floorplan-selftest check-route-selftest views-selftest eco-masks-selftest \
+	    eco-selftest
 	$(MAKE) --no-print-directory sim-relief-mutant
 
 ci-function: macro-views eco-source
