@@ -18,3 +18,22 @@ lamphuna_maa,setup_slack_ns,0.017422
 lamphuna_maa,synth_cells,65034
 lamphuna_maa,timed_endpoints,71762
 lamphuna_maa,wire_length_um,590011
+lamphuna_maa-eco,bench_ack_to_reply_cycles,11
+lamphuna_maa-eco,bench_contexts_per_cycle,1
+lamphuna_maa-eco,bench_cycles,4096
+lamphuna_maa-eco,bench_idle_end_ns,3270
+lamphuna_maa-eco,bench_idle_start_ns,1128
+lamphuna_maa-eco,bench_records_per_cycle,4
+lamphuna_maa-eco,cell_area_um2,12859.2
+lamphuna_maa-eco,core_area_um2,31009.4
+lamphuna_maa-eco,die_area_um2,32579
+lamphuna_maa-eco,excepted_endpoints,80
+lamphuna_maa-eco,exceptions,15
+lamphuna_maa-eco,hold_slack_ns,0.010082
+lamphuna_maa-eco,max_delays_ns,0.714
+lamphuna_maa-eco,period_ns,0.714
+lamphuna_maa-eco,power_mw,83.5684
+lamphuna_maa-eco,setup_slack_ns,0.014688
+lamphuna_maa-eco,synth_cells,65251
+lamphuna_maa-eco,timed_endpoints,71762
+lamphuna_maa-eco,wire_length_um,590486
