@@ -218,7 +218,9 @@ and against the spare-cell budget. No fault was found in the frozen keep
 list, the register set or the spare cells near the configuration unit and
 the scanner. Three findings were raised, and their fixes are the scanner
 pause of the specification (sections 3 and 6.4). The runs in the last column
-use the patched RTL, and their outcomes are not yet recorded here.
+play the patched RTL with the patched testbench (Lamphuna-MAA Verification
+Plan, section 8), which also shows each of them failing on the RTL of
+release 1.0.
 
 .. list-table:: Findings of the release 1.1 review
    :header-rows: 1
@@ -241,11 +243,14 @@ use the patched RTL, and their outcomes are not yet recorded here.
      - high
      - While ``SCAN_INTERVAL`` is 0 the core time holds, as during a timer
        reset, and the scanner takes no new step, so ages freeze.
-     - ``pause``: a pause longer than the 16-bit time range with contexts past
-       their timeout and one with no retries left, none retried or closed
-       before the resume plus its remaining age. Also a pause written while a
-       step waits on ``replicate_ready``, a pause at the last row of a sweep,
-       and a core reset and a timer reset during a pause.
+     - ``pause +long_pause`` and the case ``pause_retry_exhausted``: pauses
+       longer than the 16-bit time range with contexts past their timeout and
+       one with no retry left, none retried or closed before the resume plus
+       its remaining age. ``pause``, also at the end of ``timeout`` for
+       sign-off: the same at 3,990 ticks, a pause written while a step waits
+       on ``replicate_ready``, a pause at the last row of a sweep, a core
+       reset and a timer reset during a pause, and a pause in every cycle of
+       a tick.
    * - R21
      - With the time running through a pause, the sum of a sweep's waits was
        judged with the interval in force at its end. A 28,000-tick pause
@@ -254,8 +259,8 @@ use the patched RTL, and their outcomes are not yet recorded here.
      - medium
      - The held time of R20 adds no waits during a pause, so a pause never
        counts, and a sweep that spans one is judged as at release 1.0.
-     - ``pause``: ``SCAN_OVERRUNS`` unchanged after a long pause. ``overrun``
-       on the patched RTL.
+     - ``pause +long_pause``: ``SCAN_OVERRUNS`` unchanged after a pause of
+       65,990 ticks. ``overrun`` on the patched RTL.
    * - R22
      - Release 1.0 masks a ``SCAN_INTERVAL`` write to 9 bits and clamps 0 to
        3, so a release 1.0 driver that writes 0x400 gets 3. A pause keyed on
@@ -264,5 +269,6 @@ use the patched RTL, and their outcomes are not yet recorded here.
      - A write pauses only when bits [15:0] of its data are all zero, and
        every other value is masked and clamped as at release 1.0. The
        release notes state that 0 no longer clamps to 3.
-     - ``revision``: writes of 0, 1, 2, 3, 64, 65, 0x1FF, 0x200 and 0x400,
-       each read back, and the ``ID`` read (0x4D410204).
+     - ``revision``, also at the end of ``config`` for sign-off: writes of 0,
+       1, 2, 3, 64, 65, 0x1FF, 0x200, 0xFFFF0000 and 0x400, each read back,
+       and the ``ID`` read (0x4D410204).

@@ -689,6 +689,21 @@ On final.def 359bf40afb02 the floorplan check finds every point of the
 bands and channels within 25.0 um of a spare cell (the worst is in the north
 band beside the reply queue), against the 30 um that the check allows.
 
+10.3 Use in release 1.1
+-----------------------
+
+The change of release 1.1 (``flow/lamphuna_maa/metal_eco.tcl``) took 24
+spare cells from three sets. The configuration unit, the scanner and the
+core time's increment stand at the north end of the bank 1 channel
+(section 2.3), so sets ``bank1_1`` and ``bank1_2`` lie within 15 um of
+the interval register, the scanner's step logic, the core time's carry
+terms and the reply queue entries. The decode of the write data lies beside the
+ingress's packet register, 85 um away, and set ``bank0_0`` next to it takes
+that part, with a spare buffer for the long net. The longest new net is
+that buffered one (83 um), and every other new net is shorter than 20 um.
+The sets used and the cells left in them are listed in the integration
+notes, section 13.
+
 11. Repair cells by cause
 =========================
 

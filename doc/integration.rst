@@ -16,6 +16,12 @@ holds two macro sets of three macros, and one more macro holds the reply
 queue. Its function and ports are given in the Lamphuna-MAA Block
 Specification and in Lamphuna-MAA Port and Register Behaviour.
 
+Release 1.1 is a change in the metal layers alone on that layout. Its
+boundary, supply pins and clock tree are those of release 1.0, so the
+sections below hold for both releases. Section 13 lists what release 1.1
+changes for the chip: the ``ID`` value, the ``SCAN_INTERVAL`` behaviour, one
+Liberty value at SS and the spare cells left.
+
 The layout figures are those of the routed 4-bank layout, ``final.def`` with
 content hash 359bf40afb02, built from the flow inputs of commit e2fda4b. Each
 figure names the command or run that made it, and section 12 gives the
@@ -185,7 +191,9 @@ Sites              Region                   Cells between (um)
 =================  =======================  ===============================
 
 Every point of the bands and channels lies within 25.0 um of a spare cell.
-The spare flops are on no scan chain and on no clock net.
+The spare flops are on no scan chain and on no clock net. Release 1.1 uses
+24 of the spare cells, in sets ``bank0_0``, ``bank1_1`` and ``bank1_2``
+(section 13).
 
 4. Power
 ========
@@ -605,3 +613,53 @@ port paths at a macro                       ``make views-macro-paths``:
 spare sites, cover of the bands             ``make check-floorplan``, and the spare cells
                                             of ``build/flow/final.def``
 ==========================================  ===================================================
+
+13. Release 1.1
+===============
+
+Release 1.1 is a change in the metal layers alone on the layout of release
+1.0 (``final.def`` aadccc3dbc8e, built by ``make eco`` from
+359bf40afb02). What it changes for the chip is listed below, from the views
+of ``make eco-views`` and the whole run signoff-07.
+
+=============================  ================================================
+Item                           Release 1.1 against release 1.0
+=============================  ================================================
+outline, pins, layers          unchanged: the LEF abstract equals that of
+                               release 1.0 but for its first line
+supply pins and grid           unchanged: M8, M9 and the vias to them are
+                               kept, as the frozen check shows
+clocks and port timing         unchanged budgets and pins. The Liberty
+                               values move by at most 0.23 ps at TT and FF.
+                               At SS the minimum period of ``clk`` rises
+                               from 700.7 to 707.6 ps, still below 714 ps
+``ID``                         reads 0x4D410204 (0x4D410104 at release 1.0),
+                               so software can tell the revisions apart
+``SCAN_INTERVAL``              a write whose data bits [15:0] are all zero
+                               stores 0 and pauses the scanner with the core
+                               time held, where release 1.0 clamped it to 3.
+                               Every other value is masked and clamped as
+                               before
+spare cells                    768 of 792 left, 88 of them flip-flops
+setup and hold, drop, power    +14.7 ps setup at SS and +10.1 ps hold at FF
+                               (+17.4 and +10.1 ps at release 1.0), 0.99% drop
+                               on VDD and 83.57 mW at the workload (0.99% and
+                               83.56 mW)
+=============================  ================================================
+
+A driver written for release 1.0 that writes 0 to ``SCAN_INTERVAL`` (or
+0x10000 and the like) stops timeouts on release 1.1 until it writes a
+nonzero interval. The firmware that pauses the scanner during a fabric
+reconfiguration holds ``replicate_ready`` low for the same time. The pause
+and its rules are given in the Lamphuna-MAA Block Specification, section 6.4.
+
+The spare cells left in the three sets that the change used are listed
+below. The other 19 sets are complete (section 3.4).
+
+========  ====  ====  =====  ====  =====  =====  =====  =====  ====  ====
+Set       INV   BUF   NAND2  NOR2  AOI21  OAI21  AOI22  OAI22  AO22  SDFH
+========  ====  ====  =====  ====  =====  =====  =====  =====  ====  ====
+bank0_0   8     1     2      3     2      2      2      2      2     4
+bank1_1   8     2     0      0     1      1      2      2      2     4
+bank1_2   4     2     2      1     1      2      2      2      2     4
+========  ====  ====  =====  ====  =====  =====  =====  =====  ====  ====

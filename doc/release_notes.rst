@@ -1,13 +1,270 @@
 .. ============================================================================
-.. release_notes.rst : release 1.0 of the block
+.. release_notes.rst : releases of the block
 .. ============================================================================
 
 ================================
-Lamphuna-MAA Release 1.0 Notes
+Lamphuna-MAA Release Notes
 ================================
 
-1. Release
+1. Release 1.1
+==============
+
+Release 1.1 of ``lamphuna_maa`` is commit 050eb8a. It adds a pause of the
+timeout scanner and a new revision in the ``ID`` register, made in the metal
+layers alone on the spare cells of release 1.0, whose base layers are taken
+as taped out. The change is the script ``flow/lamphuna_maa/metal_eco.tcl``
+run by ``make eco`` on the routed database of release 1.0. The RTL, model,
+testbench and case changes are the patches in ``eco/``, which make applies
+to a copy, so the committed sources and flow scripts are still those of
+release 1.0 and ``make finish`` still rebuilds its ``final.def``
+359bf40afb02. The ECO layout is ``final.def`` with content hash
+aadccc3dbc8e. Later commits add the run records, the documents, the unit
+picture and its make target, and one more self-test in continuous
+integration, and change no input of either layout.
+
+The release was signed off by the whole run signoff-07
+(``runs/signoff-07.rst``): ``make signoff`` from a clean clone of commit
+050eb8a beside the project checkout, with an empty build folder, rebuilt
+release 1.0 exactly, built the ECO on it, and ran both sign-off
+configurations and both sets of own checks, in 174 minutes. Both
+configurations gave SIGNOFF PASS (release 1.0 with 29 checks passed,
+release 1.1 with 30, the frozen check among them), the mask compare passed,
+and all ten own checks passed on each layout. The release run, ``signoff run --release`` on the configuration of the
+ECO in the same clone, is recorded in ``runs/signoff-07.rst``.
+
+2. Change
+=========
+
+The registers that differ between the releases are listed below. Every
+other register, counter, port and packet is unchanged.
+
+======================================  ====================  ==========================================
+Item                                    Release 1.0           Release 1.1
+======================================  ====================  ==========================================
+``SCAN_INTERVAL`` written with data     clamped to 3          stored as 0, which pauses the scanner and
+bits [15:0] all zero                                          holds the core time
+``SCAN_INTERVAL`` written with any      bits [15:9] dropped,  unchanged (0x200 and 0x400 still give 3)
+other value                             then clamped to 3 to
+                                        64
+``ID``                                  0x4D410104            0x4D410204
+======================================  ====================  ==========================================
+
+During a pause no context times out, loses a retry or has its age wrap, so
+the switch firmware can hold re-replication off through a fabric
+reconfiguration. A write of 0 no longer clamps to 3. A driver of release
+1.0 that writes 0, or any value whose bits [15:0] are all zero (0x10000,
+say), now stops timeouts until it writes a nonzero interval or the core is
+reset. The pause and its corner cases are in the Lamphuna-MAA Block
+Specification, section 6.4, and the review findings R20 to R22 that shaped
+it are in the Lamphuna-MAA Design Review, section 4.
+
+3. ECO
+======
+
+The change uses 24 spare cells from three sets near the changed logic and
+moves 15 pins of existing cells. It routes 57 nets (24 new and 33 whose pins
+changed) and leaves the wiring of every other net as it was, which the stage
+proves by comparing every net of the two DEF files. The spare cells used are
+listed below by set.
+
+========  ===========================================  ===============================================
+Set       Cells used                                   Function
+========  ===========================================  ===============================================
+bank0_0   2 NAND2, 1 NOR2, 1 BUF                       write data bits [15:0] all zero, buffered for
+                                                       the 85 um to the interval register
+bank1_1   4 NAND2, 4 NOR2, 1 OAI21, 1 AOI21            interval equal to 0 (pause), the pause write
+                                                       into interval bits 0 and 1, and the scanner
+                                                       step enable
+bank1_2   3 NOR2, 2 NAND2, 4 INV, 1 AOI21              core time hold at bit 0's carry and at
+                                                       ``time_step``, and ``ID`` bits 8 and 9
+========  ===========================================  ===============================================
+
+The existing pins that were moved are the functional selects of the scan
+muxes of interval bits 0 and 1 and of ``time_step``, the step enable of the
+scanner, bit 0's inputs of the core time's carry terms, and the reply-word
+bits 8 and 9 of the four configuration reply queue entries. No cell was
+added, removed, moved or resized, no register was added or renamed, and
+no flip-flop was needed. The sign-off check of the frozen layout gave
+cells added, removed, moved and resized all 0 and 57 nets rerouted. Of the
+792 spare cells, 768 are left (88 of them flip-flops), and every set but
+bank0_0, bank1_1 and bank1_2 is untouched.
+
+4. Figures
 ==========
+
+The figures of release 1.1 are compared below with those of release 1.0
+(signoff-06). Both columns come from signoff-07, whose
+release 1.0 part gave the figures of signoff-06 to the last digit, since it
+rebuilt the same layout. Figures that involve the SRAMs rest on their
+typical-only views, and power and drop on the stated macro powers, so those
+are estimates.
+
+========================================  ====================  =====================  =====================
+Figure                                    Limit                 Release 1.0            Release 1.1
+========================================  ====================  =====================  =====================
+layout, ``final.def``                     -                     359bf40afb02           aadccc3dbc8e
+setup slack, func at SS                   0 ps                  +17.4 ps               +14.7 ps
+setup slack, shift at SS                  0 ps                  +481.6 ps              +481.6 ps
+hold slack at FF, both modes              0 ps                  +10.1 ps               +10.1 ps
+port register skew at SS                  35.7 ps               23.7 ps                23.8 ps
+clock pin slew at TT                      60 ps                 33.0 ps                33.0 ps
+power at the workload (TT)                -                     83.56 mW               83.57 mW
+static drop, VDD and VSS                  3%                    0.99%, 0.90%           0.99%, 0.90%
+records, contexts per cycle               3, 1                  4.000, 1.000           4.000, 1.000
+ACK/NACK in to reply out                  12 cycles             11 cycles              11 cycles
+synthesized cells                         -                     65,034                 65,251 (reference only)
+placed cells without fill                 -                     80,827                 80,827
+spare cells left                          -                     792                    768
+wire length, vias                         -                     590,011 um, 870,928    590,486 um, 871,214
+coverage, lines and branches              -                     99.76%, 96.98%         99.76%, 96.99%
+mutants, all and control                  85%, 70%              28/30, 19/20           28/30, 19/20
+cells added, removed, moved, resized      0                     -                      0, 0, 0, 0
+nets rerouted                             -                     -                      57
+SLVT share, final, synthesis (own)        35%                   4.3%, 3.8%             4.3%, 3.6%
+gated flops (own)                         at least 90%          93.7%                  93.7%
+idle power share (own)                    15%                   10.9%                  10.9%
+capacitance error, worst layer (own)      10%                   7.6% (M2)              7.5% (M2)
+global-route drift (own)                  25 ps                 6.3 ps                 3.6 ps
+port register skew (own)                  30 ps                 23.3 ps                23.4 ps
+clock-tree slew at SS (own)               80 ps                 71.8 ps                71.8 ps
+scan shift, chains and flops (own)        17 chains             17 of 17, 17,265       17 of 17, 17,265
+========================================  ====================  =====================  =====================
+
+The synthesized cells of release 1.1 are those of the patched copy, which is
+synthesized only as the reference of the ECO netlist's proof and of the
+sign-off equivalence check. The worst setup path of release 1.1 at SS runs
+from the address bits of the ingress's packet register through the
+configuration read decode and the new ``ID`` logic into a reply queue
+entry. It has 2.7 ps less slack than release 1.0's worst path, a counter's
+carry chain, which the ECO leaves as it was. The surviving mutants are release 1.0's
+three (Lamphuna-MAA Verification Plan, section 7). The draw placed one
+mutant on the changed logic (``scan_paused`` stuck at 1), and the latency
+run caught it.
+
+5. Mask set
+===========
+
+The GDS of the two releases were compared layer by layer (``make
+eco-masks``, run signoff-07). The layers that differ are the mask set of
+the ECO.
+
+The compare lists the layers below, with the changed shapes counted in the
+top cell and in the via cells.
+
+===========  ===============  ========  ===============
+Layer        GDS layer        Shapes    XOR area (um2)
+===========  ===============  ========  ===============
+M1           19/0             216       0.0000
+V1           21/0             216       0.0700
+M2           20/0             1,398     2.1082
+V2           25/0             534       0.1730
+M3           30/0             1,460     5.4863
+V3           35/0             328       0.1417
+M4           40/0             767       5.4448
+V4           45/0             136       0.0783
+M5           50/0             380       6.3178
+V5           55/0             67        0.0515
+M6           60/0             244       19.1800
+V6           65/0             91        0.0932
+M7           70/0             139       6.8286
+===========  ===============  ========  ===============
+
+M1 differs only in the via cells of the new V1 cuts, whose M1 pads lie on
+pin metal that is already there, so its XOR area is zero and the M1 mask is
+unchanged. The mask set of the ECO is therefore 12 layers, V1 and M2 to M7
+with the cuts between them.
+
+No layer below M1 and none of V7, M8, V8 or M9 differs, so the cell,
+contact and supply masks of release 1.0 are kept.
+
+6. Hand-off files
+=================
+
+``make eco-views`` builds the hand-off views of release 1.1 from the ECO
+layout into ``build/eco/handoff/``, with the same files and checks as
+section 9.4 gives for release 1.0. The LEF and Liberty views are committed
+in ``eco/views/``, and the sign-off run of the ECO proves them equal to
+those it builds. The LEF abstract equals that of release 1.0 but for its
+first line, so the boundary is unchanged. The Liberty views differ in their
+numbers only. The largest change is the minimum period of ``clk`` at SS,
+from 700.7 to 707.6 ps, because the changed logic leaves less slack inside
+the block. At TT and FF no value moves by more than 0.23 ps.
+``doc/integration.rst`` lists what changes for the chip.
+
+7. Rebuilding
+=============
+
+Both releases are rebuilt from the committed files alone, as follows.
+
+=====================================  ============================================
+Command                                Result
+=====================================  ============================================
+``make finish``                        release 1.0's ``build/flow/final.def``
+                                       (359bf40afb02) and its GDS
+``make views``                         the views of release 1.0
+``make eco``                           the ECO layout in ``build/eco/flow/``
+                                       (aadccc3dbc8e), its GDS, netlist, SPEF
+                                       and the change report
+``make eco-source``                    the patched copy in ``build/eco/source/``
+``make eco-synth``, ``eco-equiv``      the synthesized patched copy, and the
+                                       proof of the ECO netlist against the
+                                       patched RTL
+``make eco-sim``                       every testbench run on the patched copy
+``make eco-views``                     the views of release 1.1
+``make eco-masks``                     the layer-by-layer compare of the GDS
+``make signoff``                       all of the above from a clean checkout,
+                                       then both sign-off configurations and
+                                       both sets of own checks
+=====================================  ============================================
+
+8. What was run for release 1.1
+===============================
+
+The whole run signoff-07 ran every check of the sign-off command on the
+configuration of release 1.1: the testbench's sign-off runs on the patched
+RTL and on the synthesized and routed netlists from random starts, coverage
+and mutants on the patched RTL, the proofs of the ECO netlist against the
+synthesized patched copy and against the patched RTL, the frozen check
+against release 1.0's layout, crossings, placement, the macros, the grid,
+routing, power and static drop, DRC and LVS, timing in both modes at SS, TT
+and FF, the constraints and their exceptions, the committed views of
+``eco/views/``, the goals and the lock. It ran the same on release 1.0's
+configuration, and the ten own checks on both layouts. ``make eco`` compared
+every net of the two layouts, ``make eco-equiv`` proved the ECO netlist
+equal to the patched RTL, ``make eco-masks`` compared the GDS, and ``make
+eco-sim`` ran all 18 runs of the patched testbench, the full-length pauses
+among them.
+
+The following was not run or not checked in full:
+
+* antenna rules, which the kit does not have
+* DRC on the whole die: the deck ran on 66 of the 330 windows. The stage's
+  own router check over the whole ECO layout found no marker. In the
+  sampled windows the ECO adds 13 markers to three of the 16 rules that
+  stock blocks break too and that the command does not judge (6 in
+  M4.S.5, 2 in M5.S.5 and 5 in V5.M6.AUX.2)
+* the wider spacing rule of the clock trunks, which the sign-off routing
+  check holds to the LEF's spacing only. The stage's change check measures
+  every touched wire against it and found none too close
+* the drift and correlation own checks on the ECO layout, which read
+  release 1.0's placement, clock-tree and global-route reports, since the
+  ECO has none of those stages
+* the pauses past the 16-bit time range in the sign-off runs, whose budget
+  allows 3,990 ticks. They run under ``make eco-sim``
+* the bad case of the ECO netlist's proof, which searches for about 16
+  minutes and stays out of CI. Run once on release 1.0's netlist against
+  the patched RTL, it refused it with no answer (exit 2) and 11,468 points
+  that differ
+* the test-mode reset bypass, timed in neither mode, and the relief-slot
+  mutant, caught only by the bank probe, as at release 1.0
+
+9. Release 1.0
+==============
+
+Release 1.0 is kept as it was released. Its notes follow.
+
+9.1 Release
+-----------
 
 Release 1.0 of ``lamphuna_maa`` is commit e2fda4b. The block is one flat
 level on ASAP7 with 4 banks and 25 SRAM macros, clocked at 714 ps. It was
@@ -18,8 +275,8 @@ lock check passed in it, and every own check passed. ``signoff run
 --release`` on the same layout then gave SIGNOFF PASS with nothing open. The
 layout is ``final.def`` with content hash 359bf40afb02.
 
-2. Figures
-==========
+9.2 Figures
+-----------
 
 The targets of the specification and the figures of signoff-06 are listed
 below. Figures that involve the SRAMs rest on their typical-only views, and
@@ -57,8 +314,8 @@ Core                                214.272 x 144.720 um
 Standard-cell area                  12,859 um2
 ==================================  ==================================
 
-3. Changes since signoff-05
-===========================
+9.3 Changes since signoff-05
+----------------------------
 
 The changes of this release against the layout of signoff-05 are these.
 
@@ -83,8 +340,8 @@ The RTL is that of the freeze (commit 5313666) with the changes for the
 review findings R15, R16 and R18 that the specification lists. This release
 changed no RTL.
 
-4. Hand-off files
-=================
+9.4 Hand-off files
+------------------
 
 ``make views`` builds every hand-off view from the routed block into
 ``build/handoff/``. The LEF and Liberty views are also committed in
@@ -109,8 +366,8 @@ File                            Contents                                      Co
 ``doc/integration.rst`` is the datasheet for chip integration: outline, pins,
 supply, clocks, port timing, resets, scan, spare cells and idle power.
 
-5. Rebuilding the views
-=======================
+9.5 Rebuilding the views
+------------------------
 
 Every view is rebuilt from the committed files alone, with the installed
 tools that ``tools/README.rst`` names and the ``signoff`` command, as follows.
@@ -122,7 +379,7 @@ Command                                Result
 ``make finish``                        floorplan to the routed and repaired
                                        block, ``build/flow/final.def`` and the
                                        merged GDS
-``make views``                         every file of section 4 in
+``make views``                         every file of section 9.4 in
                                        ``build/handoff/``, checked against the
                                        block's own port timing (2 ps), routed to
                                        from a parent, and checked for port paths
@@ -137,8 +394,8 @@ Command                                Result
 The flow is deterministic at its pinned thread counts: a clean clone of
 e2fda4b rebuilt ``final.def`` 359bf40afb02 exactly.
 
-6. What was run
-===============
+9.6 What was run
+----------------
 
 The whole run signoff-06 ran every check of the sign-off command: the
 testbench on the RTL and on both netlists from random starts, coverage,
@@ -165,8 +422,8 @@ The following was not run or not checked in full:
 * the relief-slot mutant in the sign-off mutant check, which the bank probe
   catches outside the sign-off runs (``make sim-relief-mutant``)
 
-7. Known limitations
-====================
+9.7 Known limitations
+---------------------
 
 The known limitations at release are listed below.
 

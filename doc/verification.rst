@@ -485,3 +485,97 @@ all three banks, first with the line below.
 ::
 
     bank 1: update of row 1 issued in the relief slot as its open is written
+
+8. Release 1.1
+==============
+
+The testbench and model of release 1.1 are the patches ``eco/tb.patch``
+and ``eco/model.patch``, with the case of ``eco/cases.patch``, applied to a
+copy by ``make eco-source``. The scoreboard counts ages, timestamps and
+``TIME`` in core time, which stops while the bench's copy of the interval
+is 0, and fails on any re-replication word or NACK status more than 100
+cycles into a pause, after the words of the last step have drained. The
+register model stores 0 for a write whose data bits [15:0] are all zero and
+expects ``ID`` 0x4D410204. The runs that the patch adds are listed below.
+
+==============================  ==================================================  ============
+Run                             Stimulus                                            Covers
+==============================  ==================================================  ============
+``+test=pause``                 a pause of 3,990 ticks with contexts past their     R20, R21
+                                timeout and one with no retry left, with
+                                ``replicate_ready`` low for 1,000 of them while
+                                opens, records, reads and completions go on; a
+                                pause at the last row of a sweep; a core reset
+                                and a timer reset during a pause; a pause
+                                written in every cycle of a tick; ``TIME`` held
+                                and ``SCAN_OVERRUNS`` unchanged
+``+test=revision``              writes of 0, 1, 2, 3, 64, 65, 0x1FF, 0x200,         R22
+                                0xFFFF0000 and 0x400 to ``SCAN_INTERVAL``, each
+                                read back, ``ID``, and 0x400 keeping the scanner
+                                running
+``+test=pause +long_pause``     the pause of ``+test=pause`` at 65,990 ticks,       R20, R21
+                                past the 16-bit time range, with
+                                ``replicate_ready`` low for 33,000 of them
+``pause_retry_exhausted``       directed case: a context with no retry left         R20
+                                150 ticks old, a pause of 70,000 ticks at
+                                interval 3, closed only a sweep after the resume
+==============================  ==================================================  ============
+
+The sign-off command runs at most twelve bench runs, which release 1.0
+already fills, so the sign-off length of the pause checks runs at the end of
+``+test=timeout`` and the interval and ``ID`` checks at the end of
+``+test=config``. The long pause and the case run under ``make eco-sim``
+with the long runs, since they take 16 to 19 s each. The two directed cases
+that read ``ID`` accept either revision, so that both benches play them as
+committed.
+
+Each check was seen to fail on release 1.0's RTL under the patched bench,
+with the lines below.
+
+==================================  ==========================================================
+Check                               Failure on release 1.0's RTL
+==================================  ==========================================================
+``ID``                              read of 000 returned 4d410104, expected 4d410204
+write of 0                          ``SCAN_INTERVAL`` written with 00000000 reads 3,
+                                    expected 0 (the same for ffff0000)
+time held, long pause               ``TIME`` read 2845 with ``replicate_ready`` low, held
+                                    at 1845
+no timeout during a pause           NACK status for context 336 14025 cycles into a pause
+overrun sum, full length            ``SCAN_OVERRUNS`` after the pause: 1
+pause at the last row               re-replication of context 11 139 cycles into a pause
+core reset during a pause           ``TIME`` read 318 before the core reset, held at 119
+timer reset during a pause          ``TIME`` read 435 after a timer reset inside the pause,
+                                    held at 419
+pause in every cycle of a tick      ``TIME`` read 22 3 ticks after a pause written in cycle 0
+                                    of a tick, held at 19
+==================================  ==========================================================
+
+The sign-off length of the pause reads ``SCAN_OVERRUNS`` 0 on release 1.0
+too, so only the full-length run shows R21. Four copies of the patched RTL,
+each with one change to the new logic, were run against the patched bench
+(pause keyed on bits [8:0], zero still clamped to 3, steps taken during a
+pause, time running during a pause), and each failed at least two runs.
+
+The results on the patched copy are listed below. The sign-off figures are
+those of the configuration of the ECO in the whole run signoff-07, and the
+runs of ``make eco-sim`` were made on commit 050eb8a.
+
+======================================  ============================================
+Result                                  Release 1.1
+======================================  ============================================
+sign-off runs on the patched RTL        12 of 12 pass (bench, signoff-07)
+sign-off runs on the synthesized and    pass from random starts (gatesim, signoff-07)
+ECO netlists
+``make eco-sim``                        18 of 18 runs pass, the long pause
+                                        (18.9 s) and the case (15.8 s) among them
+four-state run and random start         pass (own check, signoff-07)
+line coverage                           99.76%
+branch coverage                         96.99%
+mutants, all modules                    28 of 30 caught, 1 more proved equivalent
+mutants, control logic                  19 of 20 caught, 1 more proved equivalent
+======================================  ============================================
+
+The three survivors are those of release 1.0 (section 7). One mutant of the
+draw lay in the changed logic (``scan_paused`` stuck at 1), and the latency
+run caught it.
+
