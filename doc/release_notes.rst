@@ -29,8 +29,11 @@ release 1.0 exactly, built the ECO on it, and ran both sign-off
 configurations and both sets of own checks, in 174 minutes. Both
 configurations gave SIGNOFF PASS (release 1.0 with 29 checks passed,
 release 1.1 with 30, the frozen check among them), the mask compare passed,
-and all ten own checks passed on each layout. The release run, ``signoff run --release`` on the configuration of the
-ECO in the same clone, is recorded in ``runs/signoff-07.rst``.
+and all ten own checks passed on each layout. ``signoff run --release -j 4`` on the configuration of the ECO, in the same
+clone and on the same build, then gave SIGNOFF PASS with 31 checks passed
+and nothing open, the lock, record, rebuilt, frozen and goals checks among
+them, in 70 minutes. Release 1.0's configuration passed its own run in
+signoff-07.
 
 2. Change
 =========

@@ -28,7 +28,18 @@ checks, in 174 minutes. The run wrote both configurations' rows of
    own checks of release 1.0: 10 passed, 0 failed, 0 without a limit
    own checks of release 1.1: 10 passed, 0 failed, 0 without a limit
 
-Both runs passed the lock check inside the run. ``antenna`` is not
+``signoff run --release -j 4`` on the configuration of the ECO then ran in
+the same clone on the same build, after the whole run had written its rows
+of ``runs/signoff.csv``, and took 70 minutes.
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed
+   PASS  goals        8 of 8 items passed
+         note: nets_rerouted = 57, with no bound
+   SIGNOFF PASS lamphuna_maa-eco: 31 passed; not applicable: antenna, levels, faults
+
+Both runs of the whole run passed the lock check inside the run. ``antenna`` is not
 applicable because the kit has no antenna rules, ``levels`` because the
 block is one level, ``faults`` because no ``[[fault]]`` is configured, and
 ``record`` because the runs wrote ``runs/signoff.csv`` themselves. Release
