@@ -19,9 +19,13 @@ relief_SIZE     := 2 1 1 4 2
 
 model: model-reference model-context model-bank
 
+# Cases of release 1.1 that cases.lst leaves out, since release 1.0 fails them
+MODEL_RELEASE_CASES := tests/cases/pause_retry_exhausted.case
+
 model-reference:
 	python3 model/maa_model.py --self-test
 	python3 model/run_cases.py
+	python3 model/run_cases.py $(MODEL_RELEASE_CASES)
 
 model-context: $(MODEL_BUILD)/context
 	$(MODEL_BUILD)/context > $(MODEL_BUILD)/context.log 2>&1 || { tail -n 60 $(MODEL_BUILD)/context.log; exit 1; }

@@ -95,12 +95,17 @@ module lamphuna_maa #(
     logic                scan_valid;
     logic [ROW_BITS-1:0] scan_row;
     logic                scan_overrun;
+    logic                scan_paused;
+
+    // An interval of zero pauses the scanner and holds the core time
+    assign scan_paused = scan_interval == 9'd0;
 
     maa_timer timer (
         .tick_clk   (tick_clk),
         .tick_rst_n (timer_rst_n),
         .clk        (clk),
         .rst_n      (core_rst_n),
+        .time_hold  (scan_paused),
         .time_now   (time_now),
         .time_step  (time_step)
     );

@@ -63,7 +63,7 @@ module maa_config #(
     localparam logic [14:0] TIMEOUT_RESET       = 15'd1000;
     localparam logic [14:0] HOLDOFF_RESET       = 15'd100;
     localparam logic [3:0]  RETRY_LIMIT_RESET   = 4'd3;
-    localparam logic [31:0] ID_VALUE            = {16'h4D41, 8'h01, 8'(BANKS)};
+    localparam logic [31:0] ID_VALUE            = {16'h4D41, 8'h02, 8'(BANKS)};
 
     localparam logic [1:0]  KIND_READ  = 2'd2;
     localparam logic [1:0]  KIND_ERROR = 2'd3;
@@ -81,10 +81,14 @@ module maa_config #(
     assign address    = config_packet[95:84];
     assign write_data = config_packet[67:52];
 
-    // Bits above the register width are dropped before the clamp
+    // A write of zero pauses the scanner. Any other value has the bits above
+    // the register width dropped before the clamp, so 0x200 still gives 3.
     always_comb begin
         interval_written = write_data[8:0];
-        if (interval_written < SCAN_INTERVAL_MIN) begin
+        if (write_data == 16'd0) begin
+            interval_written = 9'd0;
+        end
+        else if (interval_written < SCAN_INTERVAL_MIN) begin
             interval_written = SCAN_INTERVAL_MIN;
         end
         else if (interval_written > SCAN_INTERVAL_MAX) begin

@@ -37,7 +37,8 @@ module maa_scanner #(
     logic [16:0] sweep_ticks;
     logic        sweep_overrun;
 
-    assign step_due = tick_count >= scan_interval;
+    // An interval of zero is a pause, in which no step is ever due
+    assign step_due = scan_interval != 9'd0 && tick_count >= scan_interval;
     assign step     = contexts_open
                    && banks_idle
                    && settle == 3'd0

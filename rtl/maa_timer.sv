@@ -7,6 +7,7 @@ module maa_timer (
     input  logic        tick_rst_n,
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        time_hold,
     output logic [15:0] time_now,
     output logic        time_step
 );
@@ -89,8 +90,10 @@ module maa_timer (
     assign sample_one_step = sample_binary == last_binary + 16'd1;
 
     // A sample taken while the tick counter clears can look one step ahead,
-    // so the running flag is checked one sample either side as well.
-    assign advance = sample_one_step && running_aligned && running_older && running_sample;
+    // so the running flag is checked one sample either side as well. While
+    // the time is held the sample still follows the count, so the time
+    // resumes by single steps.
+    assign advance = sample_one_step && running_aligned && running_older && running_sample && !time_hold;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -138,6 +138,57 @@ own-scan: $(OWN_CELLS)/models.stamp
 	    --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) --count 17 --keep $(foreach pattern,$(OWN_SCAN_KEEP),'$(pattern)') \
 	    --out $(OWN_OUT)/scan --row $(OWN_ROWS)/scan.row --run "$(notdir $(OWN_NETLIST)), $(OWN_RUN)"
 
+# Power by group is a measurement, not a verdict, so it stays off the check
+# list. It reads the activity that own-power leaves, and each input can be
+# set on the command line to measure another layout.
+POWER_LAYOUT   := $(OWN_LAYOUT)
+POWER_NETLIST  := $(OWN_NETLIST)
+POWER_SPEF     := $(OWN_SPEF)
+POWER_ACTIVITY := $(OWN_OUT)/power
+POWER_REPAIRS  := $(OWN_REPORTS)
+POWER_RUN       = $(notdir $(POWER_LAYOUT)) $(shell sha256sum $(POWER_LAYOUT) 2>/dev/null | cut -c1-12)
+POWER_RECORDS   = $(foreach stage,$(BUFFER_STAGES),$(firstword $(subst =, ,$(stage)))=$(POWER_REPAIRS)/$(lastword $(subst =, ,$(stage))).repairs.tsv)
+
+.PHONY: power-groups power-groups-selftest
+power-groups:
+	$(PYTHON) scripts/power_groups.py --def $(POWER_LAYOUT) --netlist $(POWER_NETLIST) --parasitics $(POWER_SPEF) \
+	    --activity $(POWER_ACTIVITY) --repairs $(POWER_RECORDS) --cells $(BUILD)/tech/cells.tsv \
+	    --sdc constraints/func.sdc --tech $(OWN_TECH) --timer "$(OWN_TIMER)" --out $(OWN_OUT)/power_groups \
+	    --text $(OWN_OUT)/power_groups.txt --tsv $(OWN_OUT)/power_groups.tsv --run "$(POWER_RUN)"
+
+# A small layout with made-up instance power must pass, and each bad case
+# must fail on its own fault. In the case without idle activity the layout
+# stands in for the parasitics, which are never read.
+POWER_CASE = --def tests/cases/power_groups_small.def --netlist tests/cases/power_groups_small.v \
+    --cells $(BUILD)/tech/cells.tsv
+
+power-groups-selftest:
+	@rm -rf $(OWN_SELFTEST)/power_groups* && mkdir -p $(OWN_SELFTEST)/power_groups_good
+	@for run in workload idle; do \
+	    cp tests/cases/power_groups_$$run.power.rpt $(OWN_SELFTEST)/power_groups_good/$$run.power.rpt; \
+	    cp tests/cases/power_groups_$$run.instances.tsv $(OWN_SELFTEST)/power_groups_good/$$run.instances.tsv; \
+	done
+	$(PYTHON) scripts/power_groups.py $(POWER_CASE) --reports --repairs place=tests/cases/power_groups_small.repairs.tsv \
+	    --out $(OWN_SELFTEST)/power_groups_good > $(OWN_SELFTEST)/power_groups_good.out 2>&1 \
+	    || { cat $(OWN_SELFTEST)/power_groups_good.out; echo "power_groups failed its good case"; exit 1; }
+	@mkdir -p $(OWN_SELFTEST)/power_groups_activity
+	@cp tests/cases/power_groups_workload.saif $(OWN_SELFTEST)/power_groups_activity/workload.saif
+	$(call own_refuses,power_groups_idle,$(PYTHON) scripts/power_groups.py $(POWER_CASE) \
+	    --repairs place=tests/cases/power_groups_small.repairs.tsv --parasitics tests/cases/power_groups_small.def \
+	    --activity $(OWN_SELFTEST)/power_groups_activity --sdc constraints/func.sdc --tech $(OWN_TECH) \
+	    --timer "$(OWN_TIMER)" --out $(OWN_SELFTEST)/power_groups_idle,no idle activity)
+	@cp -r $(OWN_SELFTEST)/power_groups_good $(OWN_SELFTEST)/power_groups_truncated
+	@cp tests/cases/power_groups_truncated.power.rpt $(OWN_SELFTEST)/power_groups_truncated/idle.power.rpt
+	$(call own_refuses,power_groups_truncated,$(PYTHON) scripts/power_groups.py $(POWER_CASE) --reports \
+	    --repairs place=tests/cases/power_groups_small.repairs.tsv --out $(OWN_SELFTEST)/power_groups_truncated,cannot parse)
+	$(call own_refuses,power_groups_unknown,$(PYTHON) scripts/power_groups.py $(POWER_CASE) --reports \
+	    --repairs place=tests/cases/power_groups_unknown.repairs.tsv --out $(OWN_SELFTEST)/power_groups_good,cannot be classified)
+	@cp -r $(OWN_SELFTEST)/power_groups_good $(OWN_SELFTEST)/power_groups_sum
+	@cp tests/cases/power_groups_disagree.power.rpt $(OWN_SELFTEST)/power_groups_sum/workload.power.rpt
+	$(call own_refuses,power_groups_sum,$(PYTHON) scripts/power_groups.py $(POWER_CASE) --reports \
+	    --repairs place=tests/cases/power_groups_small.repairs.tsv --out $(OWN_SELFTEST)/power_groups_sum,totals disagree)
+	@echo "power_groups refuses every bad case"
+
 # ----------------------------------------------------------------------------
 # All checks and their table
 # ----------------------------------------------------------------------------
@@ -227,40 +278,19 @@ own-checks-selftest: $(OWN_CELLS)/models.stamp own-four-state-selftest
 # Sign-off from a clean checkout
 # ----------------------------------------------------------------------------
 
-# Builds every stage to GDS through the flow's own targets, then the ECO of
-# release 1.1 on that layout, and runs the sign-off command in full and the
-# own checks on both layouts, each layout under its own configuration. Only
-# a SIGNOFF PASS of both counts, so an open item on the pending list fails
-# this target too. The mask compare holds the ECO to the metal layers. The
-# two sign-off runs go side by side, each with the flags given, and so do
-# the two sets of own checks once the runs are done, since the drift check
-# reads each run's report.
+# Builds every stage to GDS through the flow's own targets, then runs the
+# sign-off command in full and the own checks on the layout. Only a SIGNOFF
+# PASS counts, so an open item on the pending list fails this target too.
+# The own checks follow the run, since the drift check reads its report.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory finish macro-views views
-	$(MAKE) --no-print-directory eco-source eco-synth eco eco-views
-	@mkdir -p $(OWN_OUT) $(ECO_OWN_OUT)
+	@mkdir -p $(OWN_OUT)
 	@status=0; \
-	$(MAKE) --no-print-directory eco-masks > $(ECO_DIR)/masks.log 2>&1 || status=1; \
-	tail -n 1 $(ECO_DIR)/masks.log; \
-	signoff run signoff/lamphuna_maa.toml $(SIGNOFF_FLAGS) --out $(OWN_SIGNOFF) > $(OWN_OUT)/signoff.log 2>&1 & \
-	release=$$!; \
-	signoff run signoff/lamphuna_maa_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF) > $(ECO_OWN_OUT)/signoff.log 2>&1 & \
-	change=$$!; \
-	wait $$release || status=1; \
-	wait $$change || status=1; \
-	for log in $(OWN_OUT)/signoff.log $(ECO_OWN_OUT)/signoff.log; do \
-	    tail -n 1 $$log; \
-	    tail -n 1 $$log | grep -q '^SIGNOFF PASS' || status=1; \
-	done; \
-	$(MAKE) --no-print-directory own-checks > $(OWN_OUT)/own_checks.log 2>&1 & \
-	release=$$!; \
-	$(MAKE) --no-print-directory eco-own-checks > $(ECO_OWN_OUT)/own_checks.log 2>&1 & \
-	change=$$!; \
-	wait $$release || status=1; \
-	wait $$change || status=1; \
-	echo "own checks of release 1.0"; \
+	signoff run signoff/lamphuna_maa.toml $(SIGNOFF_FLAGS) --out $(OWN_SIGNOFF) > $(OWN_OUT)/signoff.log 2>&1 \
+	    || status=1; \
+	tail -n 1 $(OWN_OUT)/signoff.log; \
+	tail -n 1 $(OWN_OUT)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
+	$(MAKE) --no-print-directory own-checks > $(OWN_OUT)/own_checks.log 2>&1 || status=1; \
 	cat $(OWN_OUT)/own_checks.log; \
-	echo "own checks of release 1.1"; \
-	cat $(ECO_OWN_OUT)/own_checks.log; \
 	exit $$status

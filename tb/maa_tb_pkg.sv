@@ -50,7 +50,7 @@ package maa_tb_pkg;
   localparam logic [11:0] REG_SCAN_OVERRUNS = 12'h016;
   localparam logic [11:0] REG_LANE0_RECORDS = 12'h018;
 
-  localparam logic [31:0] ID_VALUE              = {16'h4D41, 8'h01, 8'(BANKS)};
+  localparam logic [31:0] ID_VALUE              = {16'h4D41, 8'h02, 8'(BANKS)};
   localparam int          DEFAULT_SCAN_INTERVAL = 64;
   localparam int          SWEEP_TICKS           = 32768;
   localparam int          MAX_SCAN_INTERVAL     = SWEEP_TICKS / 2 / ROWS;
@@ -145,10 +145,12 @@ package maa_tb_pkg;
     return value;
   endfunction
 
+  // A SCAN_INTERVAL write with bits [15:0] all zero stores 0, the pause.
+  // Any other value is masked to 9 bits and clamped, so 0x200 gives 3.
   function automatic logic [31:0] written_value(logic [11:0] address, logic [31:0] data);
     /*verilator no_inline_task*/
     case (address)
-      REG_SCAN_INTERVAL: return 32'(clamp(int'(data[8:0]), 3, MAX_SCAN_INTERVAL));
+      REG_SCAN_INTERVAL: return data[15:0] == 16'h0 ? 32'h0 : 32'(clamp(int'(data[8:0]), 3, MAX_SCAN_INTERVAL));
       REG_TIMEOUT:       return 32'(clamp(int'(data[15:0]), 1, 32767));
       REG_NACK_HOLDOFF:  return 32'(clamp(int'(data[15:0]), 1, 32767));
       REG_RETRY_LIMIT:   return 32'(data[3:0]);

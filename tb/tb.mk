@@ -17,7 +17,10 @@ TB_THREADS   := 4
 # the sign-off runs, whose bench drives the ports alone
 TB_CHECKS    := tb/maa_macro_check.sv tb/maa_bank_probe.sv
 
-# One word a run, plusargs joined by commas
+# One word a run, plusargs joined by commas. The sign-off bench takes twelve
+# runs at most, so the scanner pause runs inside test=timeout and the
+# interval writes and ID inside test=config (test=pause and test=revision
+# run them alone).
 TB_RUNS      := test=workload test=latency test=idle test=resets test=backpressure \
                 test=timeout test=errors test=config test=pipeline test=directed \
                 test=random,seed=1 test=random,seed=2
@@ -25,13 +28,18 @@ TB_RUNS      := test=workload test=latency test=idle test=resets test=backpressu
 # Random start of every flip-flop and memory, as the netlist runs get
 TB_RANDOM_START_RUNS := test=resets,seed=3
 
-# The clamped TIMEOUT at its full length, and scanner steps held past the
-# sweep's slack, too long for the sign-off runs
-TB_LONG_RUNS := test=timeout,long_timeout test=overrun,watchdog_ns=4000000
+# The clamped TIMEOUT at its full length, scanner steps held past the
+# sweep's slack, and a scanner pause longer than the time range, too long
+# for the sign-off runs
+TB_LONG_RUNS := test=timeout,long_timeout test=overrun,watchdog_ns=4000000 test=pause,long_pause
 
 # An ACK offered in the relief slot as its own open is written. The ports
 # show the same words either way, so only the bank probe judges the order.
 TB_RELIEF_CASE := tests/cases/relief_record_before_open.case
+
+# R20 in the directed case format, so that the model plays it too. Its pause
+# passes the time range, so it runs with the long runs.
+TB_PAUSE_CASE := tests/cases/pause_retry_exhausted.case
 
 TB_BINARY    := $(TB_BUILD)/obj/V$(TB_TOP)
 
@@ -78,6 +86,8 @@ sim: $(TB_BINARY)
 	done; \
 	run_one relief_case +test=directed +case=$(TB_RELIEF_CASE) +relief_expected; \
 	printf "%-28s %-5s %6d ms, bank probe order\n" relief_case $$verdict $$milliseconds; \
+	run_one pause_case +test=directed +case=$(TB_PAUSE_CASE); \
+	printf "%-28s %-5s %6d ms, full length\n" pause_case $$verdict $$milliseconds; \
 	printf "sign-off runs: %d ms together; %d run(s) failed\n" $$total $$failed; \
 	grep -h "^FIGURE" $(TB_BUILD)/*.log | sort -u; \
 	test $$failed -eq 0
