@@ -214,12 +214,12 @@ fixes of R15 to R18.
 
 The plan for release 1.1, a change in the metal layers alone on the spare
 cells of release 1.0, was read for faults at limits, errors and mode changes
-and against the spare-cell budget. No fault was found in the frozen keep
-list, the register set or the spare cells near the configuration unit and
-the scanner. Three findings were raised, and their fixes are the scanner
-pause of the specification (sections 3 and 6.4). The runs in the last column
-play the patched RTL with the patched testbench (Lamphuna-MAA Verification
-Plan, section 8), which also shows each of them failing on the RTL of
+and against the spare-cell budget. No fault was found in the frozen keep list,
+the register set or the spare cells near the configuration unit and the
+scanner. Three findings were raised. Their fixes, the scanner pause of the
+specification (sections 3 and 6.4), are in the RTL from release 1.1. The runs
+in the last column play that RTL with its testbench (Lamphuna-MAA Verification
+Plan, section 8), which also records each of them failing on the RTL of
 release 1.0.
 
 .. list-table:: Findings of the release 1.1 review
@@ -260,7 +260,7 @@ release 1.0.
      - The held time of R20 adds no waits during a pause, so a pause never
        counts, and a sweep that spans one is judged as at release 1.0.
      - ``pause +long_pause``: ``SCAN_OVERRUNS`` unchanged after a pause of
-       65,990 ticks. ``overrun`` on the patched RTL.
+       65,990 ticks. ``overrun`` on the RTL with the pause.
    * - R22
      - Release 1.0 masks a ``SCAN_INTERVAL`` write to 9 bits and clamps 0 to
        3, so a release 1.0 driver that writes 0x400 gets 3. A pause keyed on

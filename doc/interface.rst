@@ -29,8 +29,9 @@ high with its data unchanged until it is taken.
 
 The reply or word that each request produces is listed below. Packet formats
 and the status field are given in the specification, section 2. The rules of
-this document hold for releases 1.0 and 1.1, except where a rule names its
-release.
+this document are those of release 1.1 and later. Release 1.0 differs only
+in ``ID`` and in ``SCAN_INTERVAL`` writes whose data bits [15:0] are all zero
+(section 4).
 
 =============================================  =================================================
 Request                                        Outcome
@@ -43,8 +44,7 @@ record, context open, sequence equal           applied; completion when the last
 record, context closed or sequence different   dropped, ``STALE`` counts it, no reply
 configuration read                             one read reply with the address and data
 configuration write                            register written (clamped), no reply
-``SCAN_INTERVAL`` written with 0               stored as 3 at release 1.0 and as 0 at
-                                               release 1.1, which pauses the scanner
+``SCAN_INTERVAL`` written with 0               stored as 0, which pauses the scanner
                                                (section 6), no reply
 reserved kind                                  request error, code 2
 timeout with retries left                      re-replication word with the pending branches
@@ -97,22 +97,21 @@ handshake at the block's port.
      - Operations that reach their bank or the scanner after the write use the
        new value. Which of the operations in flight see it is free.
    * - Write of 0 to ``SCAN_INTERVAL`` as a scanner step becomes due
-       (release 1.1)
      - Whether that step is taken is free. A step that is taken completes and
        sends its re-replication words and NACK statuses. No later step is
        taken until the pause ends.
    * - Write of 0 to ``SCAN_INTERVAL`` while a step waits on
-       ``replicate_ready`` (release 1.1)
+       ``replicate_ready``
      - The waiting step is not taken. Words already held at the port or in the
        banks are sent once ``replicate_ready`` rises.
-   * - Open accepted as a pause starts or ends (release 1.1)
+   * - Open accepted as a pause starts or ends
      - Its timestamp is either the held time or the running time, and which
        one is free.
-   * - Core reset during a pause (release 1.1)
+   * - Core reset during a pause
      - The reset ends the pause, since ``SCAN_INTERVAL`` returns to 64.
        ``TIME`` restarts at zero and every context is dropped, as for any core
        reset.
-   * - Timer reset during a pause (release 1.1)
+   * - Timer reset during a pause
      - ``TIME`` keeps the held value. It resumes from that value by single
        steps once the pause has ended and the timer runs again, whichever
        comes later.
@@ -139,18 +138,19 @@ read leaves the request port register, so a read that follows a write in
 request order returns the value that the write stored. The counters' events
 are defined there too.
 
-``ID`` reads 0x4D410104 at release 1.0 and 0x4D410204 at release 1.1, with
-4 banks. Bits [15:8] hold the revision, 0x01 or 0x02.
+``ID`` reads 0x4D410204 with 4 banks, and bits [15:8] hold the revision
+0x02. Release 1.0 reads 0x4D410104 (revision 0x01).
 
 A write to ``SCAN_INTERVAL`` keeps bits [8:0] of its data and clamps them to
-3 to 64 at 4 banks. At release 1.1 a write whose data bits [15:0] are all
-zero is the exception. It stores 0 and pauses the scanner (section 6). The
-values read back after a write at 4 banks are listed below.
+3 to 64 at 4 banks. A write whose data bits [15:0] are all zero is the
+exception. It stores 0 and pauses the scanner (section 6). The values read
+back after a write at 4 banks are listed below, with those of release 1.0,
+which clamps every write.
 
 ================  ===============  ===============
-Data written      Release 1.0      Release 1.1
+Data written      Read back        Release 1.0
 ================  ===============  ===============
-0                 3                0, paused
+0                 0, paused        3
 1                 3                3
 2                 3                3
 3                 3                3
@@ -159,7 +159,7 @@ Data written      Release 1.0      Release 1.1
 0x1FF             64               64
 0x200             3                3
 0x400             3                3
-0x00010000        3                0, paused
+0x00010000        0, paused        3
 ================  ===============  ===============
 
 At 8 banks the upper bound is 128, so 65 reads 65 and 0x1FF reads 128.
@@ -185,12 +185,12 @@ record in its bank is given in the specification, section 5.7.
 6. Scanner pause
 ================
 
-At release 1.1 a write of 0 to ``SCAN_INTERVAL`` pauses the scanner until a
-write of another value or a core reset. During a pause ``SCAN_INTERVAL``
-reads 0, and every read of ``TIME`` that follows the write of 0 in request
-order returns the same value, the held time. Ages of open contexts do not
-grow, so no context times out because of a pause, however long it lasts.
-Release 1.0 has no pause.
+A write of 0 to ``SCAN_INTERVAL`` pauses the scanner until a write of another
+value or a core reset. During a pause ``SCAN_INTERVAL`` reads 0, and every
+read of ``TIME`` that follows the write of 0 in request order returns the same
+value, the held time. Ages of open contexts do not grow, so no context times
+out because of a pause, however long it lasts. The pause came in release 1.1,
+and release 1.0 has none.
 
 Opens, records and configuration packets are handled as outside a pause.
 Opens accepted during the pause take the held time as their timestamp. Every

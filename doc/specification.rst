@@ -46,12 +46,12 @@ Sustained records per cycle            4            about 3
 Sustained new contexts per cycle       1            1
 =====================================  ===========  =========================
 
-This specification covers releases 1.0 and 1.1 of the block. Release 1.1 is
-made in the metal layers alone, on the spare cells placed in release 1.0, and
-changes two registers. A write of 0 to ``SCAN_INTERVAL`` pauses the scanner
-and holds the core time (section 6.4), and ``ID`` carries revision 0x02
-(section 3). A rule that differs between the two releases names the release
-that it belongs to. Every other rule holds for both.
+This specification describes the block at release 1.2, whose function and
+register map are those of release 1.1. A write of 0 to ``SCAN_INTERVAL``
+pauses the scanner and holds the core time (section 6.4), and ``ID`` carries
+revision 0x02 (section 3). Both came in release 1.1 and are part of the RTL
+and model from then on. Release 1.0 has neither, and the few rules in which
+it differs name it.
 
 2. Ports
 ========
@@ -170,7 +170,7 @@ Addr    Name               Type  Default  Contents
                                           [15:8], ``BANKS`` in [7:0]
 0x001   ``SCAN_INTERVAL``  RW    64       ticks between scanner steps, 3 to
                                           16,384 / rows per bank, or 0 for a
-                                          pause at release 1.1 (note 2)
+                                          pause (note 2)
 0x002   ``TIMEOUT``        RW    1000     ticks, 1 to 32,767
 0x003   ``NACK_HOLDOFF``   RW    100      ticks, 1 to 32,767
 0x004   ``RETRY_LIMIT``    RW    3        retries per context, 0 to 15
@@ -191,16 +191,19 @@ Addr    Name               Type  Default  Contents
 0x01B   ``LANE3_RECORDS``  RO    0        records accepted on lane 3
 ======  =================  ====  =======  =======================================
 
-Note 1: the revision is 0x01 at release 1.0 and 0x02 at release 1.1. With 4
-banks the ID register reads 0x4D410104 at release 1.0 and 0x4D410204 at
-release 1.1 (0x4D410108 and 0x4D410208 with 8 banks).
+Note 1: the revision is 0x02, so with 4 banks ``ID`` reads 0x4D410204
+(0x4D410208 with 8 banks). Release 1.0 carries revision 0x01 and reads
+0x4D410104. Release 1.2 keeps revision 0x02, because ``ID`` names the
+function and register map that software sees. The mask revision is given in
+the release notes.
 
 Note 2: the upper bound is 64 at 4 banks and 128 at 8.
 
-The two releases differ in the registers as follows, at 4 banks.
+Release 1.0 differs from release 1.1 and later in the registers as follows,
+at 4 banks.
 
 =========================================  =====================  ===========================
-Item                                       Release 1.0            Release 1.1
+Item                                       Release 1.0            Release 1.1 and later
 =========================================  =====================  ===========================
 ``ID``                                     0x4D410104             0x4D410204
 ``SCAN_INTERVAL`` written with data bits   stored as 3            stored as 0, which pauses
@@ -212,10 +215,10 @@ value                                      clamped to 3 to 64
 A write outside a register's range is clamped to the nearest end of the range
 (bits above the register's width are ignored first: 9 bits for
 ``SCAN_INTERVAL``, 16 for ``TIMEOUT`` and ``NACK_HOLDOFF``, 4 for
-``RETRY_LIMIT``). The one exception is a ``SCAN_INTERVAL`` write at release
-1.1 whose data bits [15:0] are all zero (0 or 0x00010000, for example), which
-is stored as 0 without a clamp. A value whose low 9 bits alone are zero, such
-as 0x200 or 0x400, is clamped to 3 at both releases. ``TIMEOUT`` and
+``RETRY_LIMIT``). The one exception is a ``SCAN_INTERVAL`` write whose data
+bits [15:0] are all zero (0 or 0x00010000, for example), which is stored as 0
+without a clamp. A value whose low 9 bits alone are zero, such as 0x200 or
+0x400, is clamped to 3, as at release 1.0. ``TIMEOUT`` and
 ``NACK_HOLDOFF`` are bounded by half the timestamp range, so that an age of at
 least the bound is seen at some visit (section 6.3). Counters are 32 bits wide
 and wrap. A counter counts a reply or a word when it is transferred at its
@@ -275,13 +278,12 @@ the NACK row is cleared, the retry count is incremented and the timestamp is
 set to the current time. A timed-out context whose retry count equals (or
 exceeds) the limit is closed: both rows are cleared and a NACK status is sent.
 
-At release 1.1 software can pause timeouts by writing 0 to
-``SCAN_INTERVAL``. The scanner then takes no new step and the core time
-holds, so ages freeze and no context times out, is retried or is closed
-because of the pause, however long it lasts. A write of a nonzero interval or
-a core reset ends the pause, and the scanner goes on from the row where it
-stopped (section 6.4). At release 1.0 a write of 0 is clamped to 3 and there
-is no pause.
+Software can pause timeouts by writing 0 to ``SCAN_INTERVAL``. The scanner
+then takes no new step and the core time holds, so ages freeze and no context
+times out, is retried or is closed because of the pause, however long it
+lasts. A write of a nonzero interval or a core reset ends the pause, and the
+scanner goes on from the row where it stopped (section 6.4). Release 1.0
+clamps a write of 0 to 3 and has no pause.
 
 4.4 Configuration
 -----------------
@@ -545,9 +547,8 @@ count advances by one step again.
 Time then resumes from where it held, so open contexts never look older than
 they are. Ports and contexts are not affected.
 
-At release 1.1 a core reset ends a scanner pause, because it loads
-``SCAN_INTERVAL`` with 64, and a timer reset during a pause leaves the held
-time as it is (section 6.4).
+A core reset ends a scanner pause, because it loads ``SCAN_INTERVAL`` with 64,
+and a timer reset during a pause leaves the held time as it is (section 6.4).
 
 6.3 Time and the scanner
 ------------------------
@@ -558,19 +559,19 @@ by one tick when the sampled count is exactly one Gray step ahead of the last
 sample. It holds for any other change, which follows only from a timer reset
 or a capture during one, and the new sample is taken as the last. Because
 ``clk`` is faster than ``tick_clk``, the sampled count moves at most one step
-between samples in normal operation. At release 1.1 the time also holds while
+between samples in normal operation. The time also holds while
 ``SCAN_INTERVAL`` is 0, and the last sample still follows the count then
 (section 6.4).
 
 The scanner makes one step every ``SCAN_INTERVAL`` ticks of core time while at
-least one context is open, and at release 1.1 only while the interval is not
-zero. A step is due when the ticks of core time counted since the previous step
-reach the interval in force, so a new interval applies to the step that is
-waiting. A step sends one scanner operation to every bank for the same row,
-and moves to the next row. A step waits until every bank has retired the
-previous step's operation through S4 and emptied its re-replication buffer,
-which in practice means waiting on ``replicate_ready``. A sweep is the run of
-steps from row 0 to the last row of a bank.
+least one context is open, and only while the interval is not zero. A step is
+due when the ticks of core time counted since the previous step reach the
+interval in force, so a new interval applies to the step that is waiting. A
+step sends one scanner operation to every bank for the same row, and moves to
+the next row. A step waits until every bank has retired the previous step's
+operation through S4 and emptied its re-replication buffer, which in practice
+means waiting on ``replicate_ready``. A sweep is the run of steps from row 0
+to the last row of a bank.
 
 The interval bounds follow from this. At 3 ticks (42 cycles at the nominal
 clocks) scanner operations take at most a tenth of a bank's slots, because
@@ -588,18 +589,18 @@ When the waits of the steps of one sweep add up to more than its slack,
 ``SCAN_OVERRUNS`` counts the sweep once, a few cycles after the tick that
 crossed the slack. The sum restarts at zero with the step of the last row.
 In a sweep that overran, a timeout can be missed by up to one wrap of the
-time. Because the core time holds during a pause at release 1.1, a pause adds
-nothing to the sum (section 6.4).
+time. Because the core time holds during a pause, a pause adds nothing to the
+sum (section 6.4).
 
 6.4 Scanner pause
 -----------------
 
-At release 1.1 a write to ``SCAN_INTERVAL`` whose data bits [15:0] are all
-zero stores 0 and pauses the scanner. The pause lets the switch firmware stop
-timeouts during a fabric reconfiguration, while re-replication is held off,
-without closing, retrying or losing any open context. It lasts until a write
-of any other value or a core reset. Release 1.0 has no pause, since it clamps
-such a write to 3.
+A write to ``SCAN_INTERVAL`` whose data bits [15:0] are all zero stores 0 and
+pauses the scanner. The pause lets the switch firmware stop timeouts during a
+fabric reconfiguration, while re-replication is held off, without closing,
+retrying or losing any open context. It lasts until a write of any other value
+or a core reset. The pause came in release 1.1. Release 1.0 has none, since it
+clamps such a write to 3.
 
 While the interval is 0 the scanner takes no new step, and the core time does
 not advance after the edge that stores the write, just as while the timer
@@ -641,9 +642,9 @@ already, the step is due at once. The other conditions of a step (section
 
 Waits are counted only on ticks of core time, so a pause adds nothing to the
 sum of a sweep and never makes a sweep count in ``SCAN_OVERRUNS``. A sweep
-that spans a pause is judged as at release 1.0. The waits before and after
-the pause add up, and the slack is taken with the interval in force. A pause
-that starts after the step of the last row leaves the next sweep with an
+that spans a pause is judged as a sweep without one. The waits before and
+after the pause add up, and the slack is taken with the interval in force. A
+pause that starts after the step of the last row leaves the next sweep with an
 empty sum.
 
 A core reset loads ``SCAN_INTERVAL`` with its default of 64, so it ends a
@@ -756,13 +757,14 @@ relief slot two behind an open, closed to an   review R15 and R16
 update whose open is queued
 ``SCAN_INTERVAL`` bound of 16,384 / rows and   review R18
 the ``SCAN_OVERRUNS`` counter
+scanner pause of section 6.4 and revision      review R20 to R22
+0x02 in ``ID`` (release 1.1)
 =============================================  ==============================
 
-Release 1.1 leaves rtl/ as it is at release 1.0. Its change, the pause of
-section 6.4 and the revision in ``ID``, follows review findings R20 to R22
-and is the patch ``eco/rtl.patch``, which make applies to a copy of rtl/. The
-patch touches ``maa_config``, ``maa_scanner``, ``maa_timer`` and
-``lamphuna_maa`` and adds no flip-flop.
+The pause and the revision touch ``maa_config``, ``maa_scanner``,
+``maa_timer`` and ``lamphuna_maa`` and add no flip-flop. Release 1.1 made
+them in the metal layers alone, on the spare cells of release 1.0, and is
+built from its release commit 050eb8a. Release 1.2 carries them in rtl/.
 
 8.4 Scan
 --------

@@ -121,14 +121,14 @@ reply order                                     free, except read replies
 2.3 Timing checks
 -----------------
 
-The bench counts the ticks of ``tick_clk`` while ``tick_rst_n`` is high. This
-is never fewer than the ticks the core saw, so a re-replication or NACK status
-fails when the context's age in these ticks is below its timeout (or its
-holdoff while a NACK may be applied) less 2 ticks. In runs where both output
-ports are always ready, a context that is still open one sweep
-(``ROWS`` + 2 intervals, 258 at 4 banks) past its timeout fails as well. A
-run that holds ``replicate_ready`` low on purpose adds the ticks it held to
-that bound.
+The bench counts the ticks of ``tick_clk`` while ``tick_rst_n`` is high and
+the scanner is not paused (section 8). This is never fewer than the ticks the
+core saw, so a re-replication or NACK status fails when the context's age in
+these ticks is below its timeout (or its holdoff while a NACK may be applied)
+less 2 ticks. In runs where both output ports are always ready, a context that
+is still open one sweep (``ROWS`` + 2 intervals, 258 at 4 banks) past its
+timeout fails as well. A run that holds ``replicate_ready`` low on purpose
+adds the ticks it held to that bound.
 
 At the ports, the bench checks that every output holds from one rising edge
 of ``clk`` to the next while the inputs change, so that each is driven from a
@@ -175,7 +175,8 @@ Run                             Stimulus and checks                             
                                 re-replication held, a reopen one slot ahead of a
                                 visit, ``TIMEOUT`` clamped at the longest
                                 interval, the holdoff in every bank with opens in
-                                every cycle delaying the scanner
+                                every cycle delaying the scanner, then the
+                                scanner pause checks (section 8)
 ``+test=errors``                duplicate open of a live context, a rejected open   R3, stale
                                 with records around it, reserved kind, empty
                                 masks, stale records, unmapped addresses, then
@@ -189,7 +190,8 @@ Run                             Stimulus and checks                             
 ``+test=config``                defaults, every clamp (``SCAN_INTERVAL`` 3 to 64    registers
                                 at 4 banks), read-only writes, read order, mixed
                                 packets at one a cycle, ``TIME``, counters at rest
-                                and during traffic, reset defaults
+                                and during traffic, reset defaults, then the
+                                interval writes and ``ID`` (section 8)
 ``+test=pipeline``              opens back to back to one bank, one completion a    R1, R6, R7,
                                 cycle from each bank in turn, repeated last ACK     R15
                                 zero to five cycles behind, then the workload with
@@ -202,15 +204,17 @@ Run                             Stimulus and checks                             
                                 readies, two seeds
 ==============================  ==================================================  ============
 
-``make sim`` adds four runs to these: the resets run from a random start of
+``make sim`` adds six runs to these: the resets run from a random start of
 every flip-flop and memory, the timeout run with ``+long_timeout``, which
 writes 60,000 to ``TIMEOUT`` at the longest interval (64 ticks) and waits the
 full 32,767 ticks (about 460,000 cycles) for a context to time out, the
-overrun run (``+test=overrun``, R18), and the relief case run. The long
-timeout and overrun runs take longer than the sign-off runs allow, so those
-carry the scaled timeout alone. The relief case run plays
-``relief_record_before_open`` alone with ``+relief_expected``, so that the
-bank probe watches it (section 5).
+overrun run (``+test=overrun``, R18), the long pause (``+test=pause
++long_pause``), the relief case run and the pause case run (section 8). The
+long timeout, overrun and long pause runs and the pause case take longer than
+the sign-off runs allow, so the sign-off runs carry the scaled timeout and the
+short pause alone. The relief case run plays ``relief_record_before_open``
+alone with ``+relief_expected``, so that the bank probe watches it (section
+5).
 
 The overrun run sets the longest interval and ``TIMEOUT`` to 32,767, and
 stalls the scanner by holding ``replicate_ready`` low from the first retry
@@ -225,9 +229,9 @@ port twice in one sweep for 8,692 ticks each, so that the waits beyond the
 interval add up to about 17,250 ticks, and checks that ``SCAN_OVERRUNS`` reads
 1 after that sweep and still 1 one sweep later.
 
-Every run of ``make sim`` passes on the release commit e2fda4b, the overrun,
-long timeout and relief case runs included, and ``make sim-relief-mutant``
-catches the mutant there.
+Every run of ``make sim`` at release 1.0 passed on its release commit
+e2fda4b, the overrun, long timeout and relief case runs included, and
+``make sim-relief-mutant`` catches the mutant there.
 
 ``make sim-relief-mutant`` copies ``rtl/`` into the build folder, sets the
 compare of the offered update's row with the open being written into the
@@ -486,17 +490,18 @@ all three banks, first with the line below.
 
     bank 1: update of row 1 issued in the relief slot as its open is written
 
-8. Release 1.1
-==============
+8. Scanner pause and revision
+=============================
 
-The testbench and model of release 1.1 are the patches ``eco/tb.patch``
-and ``eco/model.patch``, with the case of ``eco/cases.patch``, applied to a
-copy by ``make eco-source``. The scoreboard counts ages, timestamps and
-``TIME`` in core time, which stops while the bench's copy of the interval
-is 0, and fails on any re-replication word or NACK status more than 100
-cycles into a pause, after the words of the last step have drained. The
+The scanner pause and revision 0x02 in ``ID`` came in release 1.1 and are
+part of the RTL, the model, the testbench and the cases from then on
+(specification, sections 3 and 6.4). The scoreboard counts ages, timestamps
+and ``TIME`` in core time, which stops while the bench's copy of the
+interval is 0, and fails on any re-replication word or NACK status more than
+100 cycles into a pause, after the words of the last step have drained. The
 register model stores 0 for a write whose data bits [15:0] are all zero and
-expects ``ID`` 0x4D410204. The runs that the patch adds are listed below.
+expects ``ID`` 0x4D410204. The runs and the case that check the pause and
+the revision are listed below.
 
 ==============================  ==================================================  ============
 Run                             Stimulus                                            Covers
@@ -521,16 +526,20 @@ Run                             Stimulus                                        
                                 interval 3, closed only a sweep after the resume
 ==============================  ==================================================  ============
 
-The sign-off command runs at most twelve bench runs, which release 1.0
-already fills, so the sign-off length of the pause checks runs at the end of
-``+test=timeout`` and the interval and ``ID`` checks at the end of
-``+test=config``. The long pause and the case run under ``make eco-sim``
-with the long runs, since they take 16 to 19 s each. The two directed cases
-that read ``ID`` accept either revision, so that both benches play them as
-committed.
+The sign-off command runs at most twelve bench runs, which the runs of
+section 3 fill. Both the sign-off bench and ``make sim`` therefore run the
+pause checks at their short length at the end of ``+test=timeout``, and the
+interval and ``ID`` checks at the end of ``+test=config``. ``+test=pause``
+and ``+test=revision`` play the same checks alone and are in neither run
+list. The long pause and the case take 16 to 19 s each, so they run under
+``make sim`` alone, with the long runs (section 3). The case is played by its
+own run and is not in ``cases.lst``. The two directed cases that read
+``ID`` (``r8_reply_ready_toggle`` and ``reply_stall_then_ack``) expect
+0x4D410204 exactly.
 
-Each check was seen to fail on release 1.0's RTL under the patched bench,
-with the lines below.
+Each check was seen to fail on release 1.0's RTL under the release 1.1 bench,
+with the lines below. The table is kept as the record of what each check
+catches.
 
 ==================================  ==========================================================
 Check                               Failure on release 1.0's RTL
@@ -550,23 +559,25 @@ pause in every cycle of a tick      ``TIME`` read 22 3 ticks after a pause writt
                                     of a tick, held at 19
 ==================================  ==========================================================
 
-The sign-off length of the pause reads ``SCAN_OVERRUNS`` 0 on release 1.0
-too, so only the full-length run shows R21. Four copies of the patched RTL,
-each with one change to the new logic, were run against the patched bench
-(pause keyed on bits [8:0], zero still clamped to 3, steps taken during a
-pause, time running during a pause), and each failed at least two runs.
+The short pause reads ``SCAN_OVERRUNS`` 0 on release 1.0 too, so only the
+full-length run shows R21. Four copies of release 1.1's RTL, each with one
+change to the new logic, were run against its bench (pause keyed on bits
+[8:0], zero still clamped to 3, steps taken during a pause, time running
+during a pause), and each failed at least two runs.
 
-The results on the patched copy are listed below. The sign-off figures are
-those of the configuration of the ECO in the whole run signoff-07, and the
-runs of ``make eco-sim`` were made on commit 050eb8a.
+Release 1.1 made the change in the metal layers alone on release 1.0's
+routed database and is built from its release commit 050eb8a. Its results
+were measured on that ECO and are listed below as release 1.1's figures. The
+sign-off figures come from the ECO's configuration in the whole run
+signoff-07, and the simulation runs were made on commit 050eb8a.
 
 ======================================  ============================================
-Result                                  Release 1.1
+Result                                  Release 1.1 (ECO)
 ======================================  ============================================
-sign-off runs on the patched RTL        12 of 12 pass (bench, signoff-07)
+sign-off runs on release 1.1's RTL      12 of 12 pass (bench, signoff-07)
 sign-off runs on the synthesized and    pass from random starts (gatesim, signoff-07)
 ECO netlists
-``make eco-sim``                        18 of 18 runs pass, the long pause
+simulation, the full run list           18 of 18 runs pass, the long pause
                                         (18.9 s) and the case (15.8 s) among them
 four-state run and random start         pass (own check, signoff-07)
 line coverage                           99.76%
@@ -576,6 +587,6 @@ mutants, control logic                  19 of 20 caught, 1 more proved equivalen
 ======================================  ============================================
 
 The three survivors are those of release 1.0 (section 7). One mutant of the
-draw lay in the changed logic (``scan_paused`` stuck at 1), and the latency
-run caught it.
-
+draw lay in the pause logic (``scan_paused`` stuck at 1), and the latency
+run caught it. The figures of release 1.2 are in its run record and release
+notes.
