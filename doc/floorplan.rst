@@ -242,6 +242,13 @@ Ports                                        Edge    Stretch
 ``scan_in``, ``scan_out`` [8:15]             east    beside the north band, in chain order
 ===========================================  ======  =============================================
 
+From release 1.2 on, the floorplan stage places every signal pin exactly
+where the committed abstract ``views/lamphuna_maa.lef`` has it, which is the
+boundary of release 1.1 in the chip. The pin placer follows the netlist
+within the stretches above, and with the logic of release 1.1 it moved the
+lane pins by up to 3.3 um. ``make views`` fails when the abstract it builds
+differs from the committed one in anything but its title line.
+
 5. Power grid
 =============
 
@@ -332,8 +339,8 @@ After global placement the ``clk`` flops, swapped and muxed alike, are cut
 into 16 bands of equal count from south to north, one chain a band. A chain
 runs west through the lower half of its band and back east through the upper
 half, so that both ends lie near its pins on the east edge. Chain 16 holds
-the ``tick_clk`` flops. The chains are listed in ``scan_chains.tsv`` of the
-flow's output.
+the ``tick_clk`` flops. The placement lists the chains in
+``scan_chains_placed.tsv`` of the flow's output.
 
 The chains of the 4-bank netlist (64,550 instances, 17,232 flip-flops) are
 summarized below.
@@ -350,6 +357,17 @@ Chain 16 (``tick_clk``)            33 flops
 Scan muxes                         1,264 ``AO22``, 165.9 um2
 Cells on ``scan_enable_low`` only  57, 4.8 um2
 =================================  ====================
+
+Once the clock tree stands, each chain keeps its flops and both of its ends,
+and the flops of each leaf net follow one another in the order of the first
+walk (``flow/lib/scan_order.tcl``). A flop and the next on a chain then
+share their clock up to the leaf, so the shift path between them needs no
+hold padding, and only the steps from one leaf to the next are left to hold
+repair. The stitching by location alone put the two flops of 846 of the 864
+shift paths under 10 ps of hold slack on different leaves, 1.4 um apart on
+average. The order is taken from the placement's list every time, so a new
+tree gives the order of a clean build. The final order is written to
+``scan_chains.tsv`` and the placement's to ``scan_chains_placed.tsv``.
 
 7. Clock tree
 =============
@@ -494,11 +512,17 @@ distance), which the aim leaves room for.
 
 The constraints are then read again, so that every port budget counts from
 the mean clock arrival of the registers. Setup is repaired with a margin of
-20 ps at SS. Hold is repaired with the slow and the fast corner loaded, every
-macro's Liberty in both, and a margin of 10 ps, since hold at a parent level
-reads 4 to 6 ps worse than the block alone. Hold repair keeps the setup
-margin of its stage, so that it does not spend the slack that setup repair
-made. The macro inputs need 50 ps of hold (55 ps with the 10% derate on their
+15 ps at SS. Setup repair spends leakage on every path it touches, and on a
+placement it aims past its margin, so a recovery step then gives the slack
+beyond the margin back by threshold and size, before hold repair sees the
+cells. Hold is repaired with the slow and the fast corner loaded and every
+macro's Liberty in both. Its margin is just under 0 (-1 ps), so that it pads
+only the ends that miss hold. At 0 and above the repair also pads every end
+that meets hold narrowly, to about 10 ps, at 5 ps as at 10 ps (2,666 and
+2,692 buffers after the tree). The routed stage then buffers each end left
+under 5 ps (section 8.4), which keeps the 4 to 6 ps that hold at a parent
+level reads worse than the block alone. Hold repair keeps the setup margin of
+its stage, so that it does not spend the slack that setup repair made. The macro inputs need 50 ps of hold (55 ps with the 10% derate on their
 typical view), which the repair meets with buffers beside the macro pins.
 
 The case analysis on ``scan_en`` is lifted for the hold repair, so that the
@@ -595,6 +619,22 @@ repair is not used there, because it padded about 2,400 ends that already
 met the margin. The stage ends with its own extraction and report, which
 the final stage takes over. On the 4-bank layout of signoff-04 the stage
 found one slew violation and changed one cell and two nets.
+
+Before that repair, the stage raises thresholds where the extracted layout
+has slack (``flow/lib/threshold_recovery.tcl``). Every SLVT and LVT cell
+outside the clock tree is moved to RVT, or an SLVT cell to LVT where RVT
+fails, if the setup slack at each of its pins stays at 12 ps or more, SLVT
+cells first, since one leaks about ten times as much as an RVT cell. A
+raised cell also loads its driver a little more, which slows the other loads
+of that net, so a path that falls under 12 ps afterwards gets its raised
+cells back. A cell of another threshold has the same outline and pins, so no
+wire changes, and the stage routes no net again for it. The repair command's
+own recovery took every move back on the routed layout, which is why the
+stage does this with its own script. Sign-off read setup about 5 ps better
+than the routed stage on release 1.0, so the margin of 12 ps leaves the
+10 ps that a later metal-only change needs. Global route runs the repair
+command's recovery after its setup repair with the stage's own margin of
+5 ps, as the tree stage does.
 
 9. Checks
 =========

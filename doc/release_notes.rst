@@ -6,8 +6,24 @@
 Lamphuna-MAA Release Notes
 ================================
 
-1. Release 1.1
+1. Release 1.2
 ==============
+
+Release 1.2 is the next full mask set of ``lamphuna_maa`` for the same chip.
+Its RTL, model and testbench carry the function of release 1.1, the scanner
+pause and revision 0x02 in ``ID`` (0x4D410204), and its layout recovers the
+repair cells and leakage that the repair steps of release 1.0 left behind,
+within release 1.1's boundary: the abstract that make builds equals the
+committed one of release 1.1 but for its title line. No unit, port,
+register, memory, clock or mode changes. The recovery and its runs are in
+run recovery-01 (``runs/recovery-01.rst``). Release 1.2 is not yet signed
+off.
+
+2. Release 1.1
+==============
+
+2.1 Release
+-----------
 
 Release 1.1 of ``lamphuna_maa`` is commit 050eb8a. It adds a pause of the
 timeout scanner and a new revision in the ``ID`` register, made in the metal
@@ -35,8 +51,8 @@ and nothing open, the lock, record, rebuilt, frozen and goals checks among
 them, in 70 minutes. Release 1.0's configuration passed its own run in
 signoff-07.
 
-2. Change
-=========
+2.2 Change
+----------
 
 The registers that differ between the releases are listed below. Every
 other register, counter, port and packet is unchanged.
@@ -61,8 +77,8 @@ reset. The pause and its corner cases are in the Lamphuna-MAA Block
 Specification, section 6.4, and the review findings R20 to R22 that shaped
 it are in the Lamphuna-MAA Design Review, section 4.
 
-3. ECO
-======
+2.3 ECO
+-------
 
 The change uses 24 spare cells from three sets near the changed logic and
 moves 15 pins of existing cells. It routes 57 nets (24 new and 33 whose pins
@@ -92,8 +108,8 @@ cells added, removed, moved and resized all 0 and 57 nets rerouted. Of the
 792 spare cells, 768 are left (88 of them flip-flops), and every set but
 bank0_0, bank1_1 and bank1_2 is untouched.
 
-4. Figures
-==========
+2.4 Figures
+-----------
 
 The figures of release 1.1 are compared below with those of release 1.0
 (signoff-06). Both columns come from signoff-07, whose
@@ -144,8 +160,8 @@ three (Lamphuna-MAA Verification Plan, section 7). The draw placed one
 mutant on the changed logic (``scan_paused`` stuck at 1), and the latency
 run caught it.
 
-5. Mask set
-===========
+2.5 Mask set
+------------
 
 The GDS of the two releases were compared layer by layer (``make
 eco-masks``, run signoff-07). The layers that differ are the mask set of
@@ -180,12 +196,12 @@ with the cuts between them.
 No layer below M1 and none of V7, M8, V8 or M9 differs, so the cell,
 contact and supply masks of release 1.0 are kept.
 
-6. Hand-off files
-=================
+2.6 Hand-off files
+------------------
 
 ``make eco-views`` builds the hand-off views of release 1.1 from the ECO
 layout into ``build/eco/handoff/``, with the same files and checks as
-section 9.4 gives for release 1.0. The LEF and Liberty views are committed
+section 3.4 gives for release 1.0. The LEF and Liberty views are committed
 in ``eco/views/``, and the sign-off run of the ECO proves them equal to
 those it builds. The LEF abstract equals that of release 1.0 but for its
 first line, so the boundary is unchanged. The Liberty views differ in their
@@ -194,10 +210,15 @@ from 700.7 to 707.6 ps, because the changed logic leaves less slack inside
 the block. At TT and FF no value moves by more than 0.23 ps.
 ``doc/integration.rst`` lists what changes for the chip.
 
-7. Rebuilding
-=============
+2.7 Rebuilding
+--------------
 
-Both releases are rebuilt from the committed files alone, as follows.
+Release 1.1 is rebuilt from a clone of its release commit 050eb8a, whose
+make rules are listed below. A clean clone of that commit rebuilt both
+layouts exactly with ``make eco`` in run rebuild-01
+(``runs/rebuild-01.rst``). Its sign-off configurations compare the lock of
+today, whose testbench is release 1.1's in ``tb/``, so their lock check now
+fails on that commit, where the testbench of release 1.1 is a patch.
 
 =====================================  ============================================
 Command                                Result
@@ -220,8 +241,8 @@ Command                                Result
                                        both sets of own checks
 =====================================  ============================================
 
-8. What was run for release 1.1
-===============================
+2.8 What was run for release 1.1
+--------------------------------
 
 The whole run signoff-07 ran every check of the sign-off command on the
 configuration of release 1.1: the testbench's sign-off runs on the patched
@@ -261,12 +282,12 @@ The following was not run or not checked in full:
 * the test-mode reset bypass, timed in neither mode, and the relief-slot
   mutant, caught only by the bank probe, as at release 1.0
 
-9. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 is kept as it was released. Its notes follow.
 
-9.1 Release
+3.1 Release
 -----------
 
 Release 1.0 of ``lamphuna_maa`` is commit e2fda4b. The block is one flat
@@ -278,7 +299,7 @@ lock check passed in it, and every own check passed. ``signoff run
 --release`` on the same layout then gave SIGNOFF PASS with nothing open. The
 layout is ``final.def`` with content hash 359bf40afb02.
 
-9.2 Figures
+3.2 Figures
 -----------
 
 The targets of the specification and the figures of signoff-06 are listed
@@ -317,7 +338,7 @@ Core                                214.272 x 144.720 um
 Standard-cell area                  12,859 um2
 ==================================  ==================================
 
-9.3 Changes since signoff-05
+3.3 Changes since signoff-05
 ----------------------------
 
 The changes of this release against the layout of signoff-05 are these.
@@ -343,7 +364,7 @@ The RTL is that of the freeze (commit 5313666) with the changes for the
 review findings R15, R16 and R18 that the specification lists. This release
 changed no RTL.
 
-9.4 Hand-off files
+3.4 Hand-off files
 ------------------
 
 ``make views`` builds every hand-off view from the routed block into
@@ -369,7 +390,7 @@ File                            Contents                                      Co
 ``doc/integration.rst`` is the datasheet for chip integration: outline, pins,
 supply, clocks, port timing, resets, scan, spare cells and idle power.
 
-9.5 Rebuilding the views
+3.5 Rebuilding the views
 ------------------------
 
 Every view is rebuilt from the committed files alone, with the installed
@@ -382,7 +403,7 @@ Command                                Result
 ``make finish``                        floorplan to the routed and repaired
                                        block, ``build/flow/final.def`` and the
                                        merged GDS
-``make views``                         every file of section 9.4 in
+``make views``                         every file of section 3.4 in
                                        ``build/handoff/``, checked against the
                                        block's own port timing (2 ps), routed to
                                        from a parent, and checked for port paths
@@ -397,7 +418,7 @@ Command                                Result
 The flow is deterministic at its pinned thread counts: a clean clone of
 e2fda4b rebuilt ``final.def`` 359bf40afb02 exactly.
 
-9.6 What was run
+3.6 What was run
 ----------------
 
 The whole run signoff-06 ran every check of the sign-off command: the
@@ -425,7 +446,7 @@ The following was not run or not checked in full:
 * the relief-slot mutant in the sign-off mutant check, which the bank probe
   catches outside the sign-off runs (``make sim-relief-mutant``)
 
-9.7 Known limitations
+3.7 Known limitations
 ---------------------
 
 The known limitations at release are listed below.

@@ -57,7 +57,7 @@ FORCE:
 
 $(FLOW_OUT)/1_floorplan.sum: $(FLOW_NETLIST) $(FLOW_TECH) $(FLOW_SDC) FORCE
 	$(call content_stamp,$(FLOW_NETLIST) $(FLOW_TECH) $(FLOW_SDC) $(FLOW_COMMON) \
-	    flow/lib/floorplan.tcl flow/lib/scan.tcl $(FLOW_BLOCK)/floorplan.tcl)
+	    flow/lib/floorplan.tcl flow/lib/scan.tcl $(FLOW_BLOCK)/floorplan.tcl $(VIEW_COMMITTED)/$(FLOW_DESIGN).lef)
 
 $(FLOW_OUT)/1_floorplan.odb: $(FLOW_OUT)/1_floorplan.sum
 	$(call run_stage,1_floorplan,$(FLOW_NETLIST),floorplan)
@@ -71,7 +71,7 @@ $(FLOW_OUT)/2_pdn.odb: $(FLOW_OUT)/2_pdn.sum
 
 $(FLOW_OUT)/3_place.sum: $(FLOW_OUT)/2_pdn.odb FORCE
 	$(call content_stamp,$(FLOW_OUT)/2_pdn.def $(FLOW_TECH) $(FLOW_SDC) $(FLOW_COMMON) \
-	    flow/lib/place.tcl flow/lib/scan_chains.tcl flow/lib/spares.tcl $(FLOW_BLOCK)/spares.tcl \
+	    flow/lib/place.tcl flow/lib/scan_chains.tcl flow/lib/scan_links.tcl flow/lib/ties.tcl flow/lib/spares.tcl $(FLOW_BLOCK)/spares.tcl \
 	    flow/lib/report.tcl)
 
 $(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/3_place.sum
@@ -79,7 +79,7 @@ $(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/3_place.sum
 
 $(FLOW_OUT)/4_cts.sum: $(FLOW_OUT)/3_place.odb FORCE
 	$(call content_stamp,$(FLOW_OUT)/3_place.def $(FLOW_TECH) $(FLOW_SDC) $(FLOW_COMMON) \
-	    $(FLOW_CLOCK) flow/lib/cts.tcl flow/lib/report.tcl)
+	    $(FLOW_CLOCK) flow/lib/cts.tcl flow/lib/scan_order.tcl flow/lib/scan_links.tcl flow/lib/report.tcl)
 
 $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/4_cts.sum
 	$(call run_stage,4_cts,$(FLOW_OUT)/3_place.odb,cts)
@@ -103,7 +103,8 @@ $(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/6_route.sum
 # The repair reads the routed stage's own extraction.
 $(FLOW_OUT)/7_eco.sum: $(FLOW_OUT)/6_route.odb FORCE
 	$(call content_stamp,$(FLOW_OUT)/6_route.def $(FLOW_OUT)/6_route.spef $(FLOW_TECH) $(FLOW_SDC) \
-	    $(FLOW_COMMON) $(FLOW_CLOCK) $(FLOW_ROUTE) $(FLOW_ECO) flow/lib/eco.tcl flow/lib/report.tcl)
+	    $(FLOW_COMMON) $(FLOW_CLOCK) $(FLOW_ROUTE) $(FLOW_ECO) flow/lib/eco.tcl flow/lib/threshold_recovery.tcl \
+	    flow/lib/report.tcl)
 
 $(FLOW_OUT)/7_eco.odb: override THREADS := 8
 $(FLOW_OUT)/7_eco.odb: export FLOW_SPEF := $(FLOW_OUT)/6_route.spef
@@ -264,9 +265,21 @@ $(VIEW_DIR)/$(FLOW_DESIGN)_%.spef: $(VIEW_SOURCE)/final.spef
 # The views are built only when they give the block's own port timing and
 # a parent routes clean to every pin.
 .PHONY: views
-views: $(VIEW_LIBS) $(VIEW_ABSTRACT) $(VIEW_SDCS) $(VIEW_COPIES) $(VIEW_SPEFS) views-compare views-route \
-       views-macro-paths
+views: $(VIEW_LIBS) $(VIEW_ABSTRACT) $(VIEW_SDCS) $(VIEW_COPIES) $(VIEW_SPEFS) views-boundary views-compare \
+       views-route views-macro-paths
 	@ls -l $(VIEW_DIR)
+
+# The chip is floorplanned and routed to the committed abstract, so a new
+# layout keeps its outline, pins and pin order exactly. Only the title line,
+# which names the make target, may differ.
+.PHONY: views-boundary
+views-boundary: $(VIEW_ABSTRACT)
+	@test -f $(VIEW_COMMITTED)/$(FLOW_DESIGN).lef || { echo "views-boundary: no committed abstract"; exit 1; }
+	@if ! diff <(tail -n +2 $(VIEW_COMMITTED)/$(FLOW_DESIGN).lef) <(tail -n +2 $(VIEW_ABSTRACT)) \
+	        > $(VIEW_WORK)/boundary.diff; then \
+	    head -n 20 $(VIEW_WORK)/boundary.diff; \
+	    echo "views-boundary: $(VIEW_ABSTRACT) differs from $(VIEW_COMMITTED)/$(FLOW_DESIGN).lef"; exit 1; fi
+	@echo "views-boundary: abstract equals $(VIEW_COMMITTED)/$(FLOW_DESIGN).lef"
 
 # The LEF and Liberty views under views/ are refreshed from the last build.
 .PHONY: views-commit
@@ -408,7 +421,7 @@ FLOORPLAN_CHECK = python3 scripts/check_floorplan.py \
 .PHONY: check-floorplan check-floorplan-selftest
 check-floorplan: $(FLOW_OUT)/3_place.odb
 	$(FLOORPLAN_CHECK) --floorplan $(FLOW_OUT)/1_floorplan.def --placed $(FLOW_OUT)/3_place.def \
-	    --chains $(FLOW_OUT)/scan_chains.tsv
+	    --chains $(FLOW_OUT)/scan_chains_placed.tsv
 
 # The first case has a lane pin on the north edge. The second has a set 0
 # macro unmirrored, the sets of bank 1 swapped, bank 3's set 1 off the east

@@ -164,7 +164,9 @@ def classify(instances, inputs, steps):
             continue
         cell = instances[name][0]
         kind = STEP_CAUSES[step]
-        if kind == "hold":
+        if cell.startswith("TIE"):
+            causes[name] = ("electrical", "tie")
+        elif kind == "hold":
             found, from_port = ends(name)
             if any(c.startswith("fake") for _, c, _ in found):
                 causes[name] = ("hold", "macro")
@@ -175,9 +177,7 @@ def classify(instances, inputs, steps):
             else:
                 causes[name] = ("hold", "register")
         elif kind in ("setup", "electrical"):
-            if cell.startswith("TIE"):
-                causes[name] = (kind, "tie")
-            elif is_buffer(cell) or cell.startswith("CKINV"):
+            if is_buffer(cell) or cell.startswith("CKINV"):
                 causes[name] = (kind, "buffer")
             else:
                 causes[name] = (kind, "logic")
@@ -219,6 +219,10 @@ def main():
                    if not cell.startswith(("FILLER", "DECAP", "TAPCELL", "fake")))
     all_leak = sum(leakage.get(cell, 0.0) for cell, _ in instances.values()
                    if not cell.startswith(("FILLER", "DECAP", "TAPCELL", "fake")))
+    listed = {(kind, detail) for _, kind, detail in CAUSES}
+    unlisted = sorted({cause for cause in causes.values() if cause not in listed})
+    if unlisted:
+        sys.exit(f"buffer_causes: repair cells of no listed cause: {unlisted}")
     rows = defaultdict(lambda: [0, 0.0, 0.0, Counter()])
     for name, cause in causes.items():
         cell = instances[name][0]

@@ -88,6 +88,30 @@ reason = "timer reset pin, asserted asynchronously and released through its rese
 workload = "test=workload"
 
 # ----------------------------------------------------------------------------
+# Goals of release 1.2
+# ----------------------------------------------------------------------------
+
+# Setup at SS keeps 10 ps for a later metal-only change. Leakage is read at
+# the power check's typical corner, where release 1.0 gave 0.0643 mW. The
+# targets that this command does not measure are the own check recovery.
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.0
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 0.059
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 

@@ -138,6 +138,22 @@ own-scan: $(OWN_CELLS)/models.stamp
 	    --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) --count 17 --keep $(foreach pattern,$(OWN_SCAN_KEEP),'$(pattern)') \
 	    --out $(OWN_OUT)/scan --row $(OWN_ROWS)/scan.row --run "$(notdir $(OWN_NETLIST)), $(OWN_RUN)"
 
+# Targets of release 1.2 that the sign-off command does not measure, each
+# against its release 1.0 figure: repair cells 15,015 and shift-path hold
+# buffers 2,100 (repair-cell breakdown), standard-cell leakage at TT 73.8 uW,
+# and standard-cell power at the workload and at idle 42.2 and 4.6 mW (own
+# power check). The check reads the reports that own-power leaves.
+RECOVERY_TARGETS := --max-repair-cells 10500 --max-shift-hold 500 --max-leakage-uw 59.0 \
+                    --max-full-mw 40.0 --max-idle-mw 4.6
+RECOVERY_RECORDS  = $(foreach stage,$(BUFFER_STAGES),$(firstword $(subst =, ,$(stage)))=$(OWN_REPORTS)/$(lastword $(subst =, ,$(stage))).repairs.tsv)
+
+.PHONY: own-recovery
+own-recovery:
+	@mkdir -p $(OWN_ROWS)
+	$(PYTHON) scripts/check_recovery.py $(OWN_NETLIST) --repairs $(RECOVERY_RECORDS) --cells $(BUILD)/tech/cells.tsv \
+	    --liberty $(TYPICAL_LIB_FILES) --power $(OWN_OUT)/power $(RECOVERY_TARGETS) --rows $(OWN_ROWS) \
+	    --run "$(OWN_RUN)"
+
 # Power by group is a measurement, not a verdict, so it stays off the check
 # list. It reads the activity that own-power leaves, and each input can be
 # set on the command line to measure another layout.
@@ -193,8 +209,10 @@ power-groups-selftest:
 # All checks and their table
 # ----------------------------------------------------------------------------
 
-OWN_CHECKS := slvt slvt-synth gating power correlation drift clocks four-state scan
+OWN_CHECKS := slvt slvt-synth gating power recovery correlation drift clocks four-state scan
 OWN_EXPECT := slvt=slvt_share slvt-synth=slvt_share_synthesis gating=gated_flops power=idle_power_pct \
+              recovery-cells=repair_cells recovery-shift=shift_hold_buffers recovery-leakage=cell_leakage_uw \
+              recovery-full=full_load_power_mw recovery-idle=idle_power_mw \
               correlation=capacitance_error_pct drift=route_wns_drift_ps clocks-skew=port_register_skew_ps \
               clocks-slew=clock_tree_slew_ps four-state=four_state_reset scan=scan_shift
 
@@ -239,6 +257,11 @@ own-checks-selftest: $(OWN_CELLS)/models.stamp own-four-state-selftest
 	@cp tests/cases/own_power.annotation.rpt $(OWN_SELFTEST)/power/idle.annotation.rpt
 	$(call own_refuses,power,$(PYTHON) scripts/idle_power.py --reports --out $(OWN_SELFTEST)/power,idle_power_pct 40.0%)
 	$(call own_refuses,power_missing,$(PYTHON) scripts/idle_power.py --out $(OWN_SELFTEST)/power_none,are needed)
+	$(call own_refuses,recovery,$(PYTHON) scripts/check_recovery.py tests/cases/power_groups_small.v \
+	    --repairs place=tests/cases/power_groups_small.repairs.tsv --cells $(BUILD)/tech/cells.tsv \
+	    --liberty $(TYPICAL_LIB_FILES) --power $(OWN_SELFTEST)/power $(RECOVERY_TARGETS) --max-repair-cells 1,repair_cells 3)
+	@grep -q "full_load_power_mw 4.500 mW, limit <= 40.0 mW: pass" $(OWN_SELFTEST)/recovery.out \
+	    || { cat $(OWN_SELFTEST)/recovery.out; echo "check_recovery misread the power reports"; exit 1; }
 	@rm -rf $(OWN_SELFTEST)/correlation && mkdir -p $(OWN_SELFTEST)/correlation
 	@cp tests/cases/own_rc_placement.spef $(OWN_SELFTEST)/correlation/placement.spef
 	@cp tests/cases/own_rc_global_route.spef $(OWN_SELFTEST)/correlation/global_route.spef

@@ -26,4 +26,9 @@ set macro_clock_port      clk
 # ----------------------------------------------------------------------------
 
 set cts_setup_margin      15
-set hold_margin           10
+
+# Just under 0, hold repair pads only the ends that miss hold. At 0 and
+# above it also pads every end that meets hold narrowly, to about 10 ps,
+# which took 2,700 buffers after the tree. The routed stage buffers the few
+# ends left under its own margin.
+set hold_margin           -1

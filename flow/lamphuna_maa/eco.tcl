@@ -13,6 +13,15 @@ set eco_slew_margin     10
 set eco_cap_margin      10
 
 # ----------------------------------------------------------------------------
+# Leakage recovery
+# ----------------------------------------------------------------------------
+
+# Sign-off read setup about 5 ps better than the routed stage on release
+# 1.0, so recovery keeps 12 ps in hand, and sign-off keeps the 10 ps that a
+# later metal-only change needs.
+set eco_setup_margin    12
+
+# ----------------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------------
 

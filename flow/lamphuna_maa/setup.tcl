@@ -47,6 +47,9 @@ set tap_reach           30
 
 set pin_layer_vertical    M5
 set pin_layer_horizontal  M4
+
+# The boundary of release 1.1, which release 1.2 keeps
+set pin_boundary          views/lamphuna_maa.lef
 set lane_span_share       0.6
 set reply_span_share      0.3
 
@@ -91,6 +94,12 @@ set wire_layer_rc {
 # detailed router can fill, against 0.5% at 0.70.
 set place_density       0.70
 set place_setup_margin  40
+
+# Ties hold the unused set or reset pin of the flops with an asynchronous
+# reset (1,278 of 1,365 loads), which stand in groups by register. One tie
+# serves the loads of a 10 um square, up to 16 of them.
+set tie_share_distance  10
+set tie_share_fanout    16
 
 # ----------------------------------------------------------------------------
 # Spares

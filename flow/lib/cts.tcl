@@ -209,6 +209,13 @@ dict for {inst pins} $macro_clocks {
         [$best getName] [expr {double($best_distance) / $micron}]]
     incr index
 }
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/scan_order.tcl
+
 global_connect
 detailed_placement
 
@@ -330,6 +337,12 @@ puts [format "clock: %d buffers sized up, %d nets still over the aim of %.1f ps,
 record_repairs clock_tree
 repair_timing -setup -setup_margin $cts_setup_margin
 record_repairs repair_timing_setup
+
+# Setup repair spends leakage on every path that it touches, and on a
+# placement it aims past the margin. Slack beyond the margin is given back
+# by threshold and size before hold repair, so that hold sees the final
+# cells.
+repair_timing -recover_power 100 -setup_margin $cts_setup_margin
 detailed_placement
 
 # The case on scan_en is lifted for hold repair, so that the shift paths

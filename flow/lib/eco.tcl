@@ -41,6 +41,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+source [file dirname [info script]]/threshold_recovery.tcl
+threshold_recovery $eco_setup_margin
+
 record_repairs start
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
@@ -66,17 +69,31 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
 set_case_analysis 0 [get_ports $scan_enable_port]
 record_repairs hold_buffers
 
+proc same_outline {before now} {
+    lassign $before master_before x_before y_before
+    lassign $now master_now x_now y_now
+    expr {[regsub {_(R|L|SL)$} $master_before ""] eq [regsub {_(R|L|SL)$} $master_now ""]
+          && $x_before == $x_now && $y_before == $y_now}
+}
+
 set changed {}
+set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now  [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
+    if {![dict exists $cells_before $name]
+        || ([dict get $cells_before $name] ne $now && ![same_outline [dict get $cells_before $name] $now])} {
         lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+    } else {
+        if {[dict get $cells_before $name] ne $now} {
+            incr swapped
+        }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
     }
 }
-puts "eco: [llength $changed] cells added, resized or moved"
+puts "eco: [llength $changed] cells added, resized or moved, $swapped of another threshold in place"
 
 detailed_placement
 foreach inst [$block getInsts] {

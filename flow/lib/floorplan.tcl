@@ -103,6 +103,43 @@ foreach stretch [expr {[info exists pin_exclusions] ? $pin_exclusions : {}}] {
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$exclusions
 
+# A block whose boundary is already in a chip keeps every pin exactly where
+# its committed abstract has it, since the pin placer follows the netlist and
+# moved whole lanes by a few tracks when the logic changed.
+if {[info exists pin_boundary]} {
+    set stream [open $pin_boundary]
+    set pin ""
+    set placed 0
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+            set pin $name
+        } elseif {[regexp {^\s*USE\s+(POWER|GROUND)\s*;} $line]} {
+            set pin ""
+        } elseif {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+            set shape_layer $layer
+        } elseif {$pin ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+            if {[$block findBTerm $pin] eq "NULL"} {
+                error "floorplan: $pin_boundary has pin $pin, which is no port of $design"
+            }
+            place_pin -pin_name $pin -layer $shape_layer -location [list [expr {($x1 + $x2) / 2.0}] \
+                [expr {($y1 + $y2) / 2.0}]] -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+            incr placed
+            set pin ""
+        }
+    }
+    close $stream
+    set ports 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            incr ports
+        }
+    }
+    if {$placed != $ports} {
+        error "floorplan: $pin_boundary places $placed pins of $ports signal ports"
+    }
+    puts "floorplan: $placed pins placed as in $pin_boundary"
+}
+
 # ----------------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------------

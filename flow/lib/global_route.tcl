@@ -121,6 +121,9 @@ record_repairs repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 record_repairs repair_timing_setup
 
+# Slack beyond the margin goes back to leakage, as after the tree
+repair_timing -recover_power 100 -setup_margin $route_setup_margin
+
 unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin
 set_case_analysis 0 [get_ports $scan_enable_port]

@@ -27,6 +27,7 @@ unset_case_analysis [get_ports $scan_enable_port]
 repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
 record_repairs repair_design
+source [file dirname [info script]]/ties.tcl
 detailed_placement
 
 repair_timing -setup -setup_margin $place_setup_margin
