@@ -207,6 +207,18 @@ and the lane port registers, all at 10.0 to 13.1 ps.
 .. image:: placement.png
    :width: 700
 
+2.6 Tie cells
+-------------
+
+Repair gives every constant pin a tie cell of its own. Of the 1,365 tied
+pins, 1,278 are the unused set or reset pins of flops with an asynchronous
+reset, which stand together by register. After repair at placement the
+flow lets the loads in each square of 10 um share one tie, up to 16 loads,
+and marks each shared tie and its net dont_touch, since later repair would
+otherwise give every load its own tie again (it added 1,181 back in a
+trial). 212 ties are left where release 1.0 had 1,463, and the spare cells
+keep their own.
+
 3. Keep-outs and taps
 =====================
 
@@ -532,17 +544,19 @@ its paths into the ``tick_clk`` flops see only 4 ps between the two clocks'
 edges, so a repair that tried to meet them rebuilt and slowed the functional
 paths (setup fell from +22 to -150 ps in a trial).
 
-The figures of the release layout at SS (the flow of commit e2fda4b, which
-made final.def 359bf40afb02) are listed below.
+The figures of the layout of release 1.2 at SS (the flow of commit e1b2d3a,
+which made final.def 770b0faa09cf) are listed below, with release 1.0's
+(commit e2fda4b, final.def 359bf40afb02) beside them.
 
-================================  ==============  ==============
-Item                              After the tree  Global route
-================================  ==============  ==============
-Worst setup slack                 +18.7 ps        +11.1 ps
-Worst hold slack                  +10.0 ps        +10.0 ps
-Hold buffers inserted             3,833
-Global-route overflow                             0 gcells
-================================  ==============  ==============
+================================  ==============  ==============  ==============  ==============
+Item                              1.0 after tree  1.0 global      1.2 after tree  1.2 global
+                                                  route                           route
+================================  ==============  ==============  ==============  ==============
+Worst setup slack                 +18.7 ps        +11.1 ps        +17.2 ps        +8.4 ps
+Worst hold slack                  +10.0 ps        +10.0 ps        +1.0 ps         +3.8 ps
+Hold buffers inserted             3,833           1,565           1,721           658
+Global-route overflow                             0 gcells                        0 gcells
+================================  ==============  ==============  ==============  ==============
 
 8. Routing
 ==========
@@ -752,38 +766,98 @@ Every repair step of the flow records the cells that it leaves in
 repair cell of the final layout to its step. A hold buffer is sorted by the
 pins that its chain of buffers finally reaches: a macro input, a scan input
 (an ``SI`` pin or the scan input of a scan mux), or else a register, and the
-last are split by whether the chain starts at an input port. Leakage is that
-of the typical views, the corner of the power check. The breakdown of
-final.def 359bf40afb02, with 80,827 placed cells (fill and taps aside),
-12,859 um2 of cell area and 73.8 uW of cell leakage at TT, is given below.
+last are split by whether the chain starts at an input port. A tie cell
+counts as a tie whichever step put it in, and the script fails on a repair
+cell of no listed cause. Leakage is that of the typical views, averaged over
+the cells' states, the figure of the release 1.2 targets.
 
-==============================================  ======  =====  ========  ========
-Cause                                           Cells   Share  Area um2  Leak. nW
-==============================================  ======  =====  ========  ========
-hold at macro inputs                            736     0.9%   61.7      196
-hold of shift paths                             2,100   2.6%   165.7     331
-hold at input ports (minimum external delay 0)  904     1.1%   78.9      169
-hold between registers                          1,622   2.0%   131.1     266
-setup, buffers and inverters                    1,566   1.9%   108.2     4,065
-setup, remapped logic                           845     1.0%   101.3     3,887
-slew, capacitance and fanout, buffers           4,112   5.1%   313.4     11,306
-ties added for fanout                           1,463   1.8%   64.0      1
-port buffers                                    419     0.5%   32.8      110
-clock tree buffers                              1,248   1.5%   220.4     6,089
-all                                             15,015  18.6%  1,277.5   26,420
-==============================================  ======  =====  ========  ========
+The breakdown of release 1.2 (final.def 770b0faa09cf, 76,592 placed cells
+without fill and taps, 12,554 um2, 42.2 uW of cell leakage at TT) is given
+below against release 1.0 (final.def 359bf40afb02, 80,827 cells, 12,859
+um2, 73.8 uW).
 
-The hold buffers (5,362) are 7% of the cells but a small part of the
-leakage, since they are RVT ``BUFx2`` to ``BUFx4``. Shift paths take the
-largest share of them, because the chains are stitched by location and a
-flop often feeds the scan input of a neighbour through a short wire that
-needs padding at FF. The largest leakage is in the buffers that the placer's
-own slew, capacitance and fanout repair inserts during timing-driven global
-placement (4,077 of the 4,112). 591 of them are SLVT and 798 LVT, and
-together they hold 43% of the repair cells' leakage and 15% of the block's.
-A recovery job would look there first, by sizing them down or swapping their
-threshold where slack allows. The ties added for fanout give each group of
-tied pins a tie of its own, and cost area alone. The picture of the units
-(``doc/units.png``) counts every cell that synthesis did not name as a repair
-cell, so its figure also holds the scan muxes and the remapped logic.
+==============================================  ==========  ==========  ==========  ==========
+Cause                                           1.0 cells   1.2 cells   1.0 leak.   1.2 leak.
+                                                                        nW          nW
+==============================================  ==========  ==========  ==========  ==========
+hold at macro inputs                            736         771         196         136
+hold of shift paths                             2,100       109         331         18
+hold at input ports (minimum external delay 0)  904         612         169         126
+hold between registers                          1,622       889         266         154
+setup, buffers and inverters                    1,566       1,312       4,065       1,573
+setup, remapped logic                           845         722         3,887       1,795
+slew, capacitance and fanout, buffers           4,112       4,089       11,306      4,290
+ties added for fanout                           1,463       212         1           0
+port buffers                                    419         415         110         97
+clock tree buffers                              1,248       1,259       6,089       5,918
+all                                             15,015      10,390      26,420      14,106
+==============================================  ==========  ==========  ==========  ==========
 
+Each cause was fixed where it arises, as run recovery-01 records. The shift
+paths lost their padding when the chains were put in leaf order after the
+tree (section 6.3). Hold repair now pads only the ends that miss hold
+(section 7.3), which took the hold buffers between registers and at the
+ports down. Shared ties are kept whole against later repair (section 2.6).
+Leakage came down by the recovery after setup repair at the tree and at
+global route, and by the threshold recovery on the routed layout (section
+8.4). The slew, capacitance and fanout buffers are the placer's own, and
+615 of them are the buffer tree of ``scan_en``, which is static in the
+functional mode. With the placer's repair switched off, repair after
+placement put in 1,700 buffers instead of about 4,200, but setup repair put
+in 1,100 more, hold between registers doubled and the routed slack fell by
+8 ps, so the placer keeps its repair. The port registers were also clocked
+a buffer stage ahead of the mean, which took 15 to 20 ps off the port ends'
+hold deficit, but their own loads (lane FIFO and packet registers behind a
+single mux) then needed the padding, and the hold buffers between registers
+rose by 1,450. The taps were taken out.
+
+The placer still puts some units away from where the plan has them. On
+release 1.2's layout the coalescer of bank 2 fills the north band east of
+the reply queue, far from the crossbar at the south edge, and the ingress,
+configuration and scanner stand at the north ends of the bank 0 and bank 1
+channels, not at the west end of the south band (``doc/units.png``). Moving
+them takes placement regions, which move the cells of every unit around
+them, and that was not tried for this release. The wires from the crossbar
+to that coalescer and the open bus from the ingress stay long, and their
+buffers are among the slew and fanout buffers above. The picture of the units (``doc/units.png``) counts every
+cell that synthesis did not name as a repair cell, so its figure also holds
+the scan muxes and the remapped logic.
+
+12. Power and leakage by group
+==============================
+
+``make power-groups`` splits the standard-cell power of the own power check
+(typical corner, the workload and idle activity of the testbench on the
+routed netlist, extracted parasitics) by group, with the repair cells by
+cause as in section 11, and the leakage by threshold. The figures of
+release 1.2 (final.def 770b0faa09cf) are given below against release 1.1
+(final.def aadccc3dbc8e, whose cells are those of release 1.0).
+
+=====================================  ===========  ===========  =========  =========  ==========  ==========
+Group                                  1.1 full     1.2 full     1.1 idle   1.2 idle   1.1 leak.   1.2 leak.
+                                       load mW      load mW      mW         mW         uW          uW
+=====================================  ===========  ===========  =========  =========  ==========  ==========
+clock tree buffers                     12.64        12.32        2.74       2.78       3.62        3.54
+clock gates                            0.22         0.21         0.04       0.04       0.03        0.03
+flip-flops                             22.02        22.04        1.76       1.76       10.54       10.49
+combinational logic of synthesis       3.26         3.17         0.05       0.02       33.94       15.03
+hold buffers, four causes              0.64         0.43         0.00       0.00       0.79        0.36
+setup buffers and remapped logic       0.83         0.71         0.01       0.00       6.44        2.65
+slew, capacitance and fanout buffers   2.49         2.60         0.01       0.01       9.54        3.41
+ties, port buffers and spare cells     0.09         0.09         0.00       0.00       0.19        0.18
+all standard cells                     42.18        41.57        4.61       4.61       65.08       35.68
+=====================================  ===========  ===========  =========  =========  ==========  ==========
+
+The leakage in this table is read at the cells' states in the workload,
+which the timer takes from the activity, so it is lower than the average
+over states of section 11 (42.2 uW on release 1.2, 73.8 uW on release
+1.0). SLVT cells, 2,092 of them, still hold 16.4 of the 35.7 uW.
+
+The clock tree and the flip-flops take 34.4 of the 41.6 mW at the workload
+and 4.5 of the 4.6 mW at idle, and none of the recovery steps touches them:
+the flip-flops' share is the clock pins of 17,286 scan flops at 1.4 GHz, and
+the tree's is its wires and buffers. The repair cells take 4.2 mW at the
+workload (10%), most of it in the slew and fanout buffers, whose nets switch
+with the data. Power at the workload is therefore 41.6 mW against the target
+of 40.0 mW, and at idle 4.61 mW against 4.6 mW, as run recovery-01 gives
+with the attempts made.

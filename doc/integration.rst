@@ -20,7 +20,9 @@ Release 1.1 is a change in the metal layers alone on that layout. Its
 boundary, supply pins and clock tree are those of release 1.0, so the
 sections below hold for both releases. Section 13 lists what release 1.1
 changes for the chip: the ``ID`` value, the ``SCAN_INTERVAL`` behaviour, one
-Liberty value at SS and the spare cells left.
+Liberty value at SS and the spare cells left. Release 1.2 is a new layout of
+release 1.1's function on the same boundary, and section 14 lists what it
+changes for the chip, which is its Liberty timing and power.
 
 The layout figures are those of the routed 4-bank layout, ``final.def`` with
 content hash 359bf40afb02, built from the flow inputs of commit e2fda4b. Each
@@ -619,8 +621,9 @@ spare sites, cover of the bands             ``make check-floorplan``, and the sp
 
 Release 1.1 is a change in the metal layers alone on the layout of release
 1.0 (``final.def`` aadccc3dbc8e, built by ``make eco`` from
-359bf40afb02). What it changes for the chip is listed below, from the views
-of ``make eco-views`` and the whole run signoff-07.
+359bf40afb02 at its release commit 050eb8a). What it changes for the chip
+is listed below, from the views of that commit's ``make eco-views`` and the
+whole run signoff-07.
 
 =============================  ================================================
 Item                           Release 1.1 against release 1.0
@@ -663,3 +666,48 @@ bank0_0   8     1     2      3     2      2      2      2      2     4
 bank1_1   8     2     0      0     1      1      2      2      2     4
 bank1_2   4     2     2      1     1      2      2      2      2     4
 ========  ====  ====  =====  ====  =====  =====  =====  =====  ====  ====
+
+14. Release 1.2
+===============
+
+Release 1.2 is a new layout of release 1.1's function (``final.def``
+770b0faa09cf), built by ``make finish`` from the sources of the release
+commit. It changes no port, register, memory, clock or mode, and ``ID``
+reads 0x4D410204 as on release 1.1. What it changes for the chip is listed
+below, from the views that ``make views`` builds and the whole sign-off run
+of the release.
+
+=============================  ================================================
+Item                           Release 1.2 against release 1.1
+=============================  ================================================
+outline, pins, layers          unchanged: the floorplan places every pin from
+                               the committed abstract of release 1.1, and
+                               ``make views`` fails unless the abstract it
+                               builds equals that one but for its first line
+supply pins and grid           unchanged in pins and layers, with the grid
+                               of release 1.0 drawn again on the new layout
+function and registers         unchanged from release 1.1
+clock insertion (Liberty)      ``clk`` 382.8 ps at SS against 395.6 ps, and
+                               228.6 ps at FF against 235.7 ps; ``tick_clk``
+                               209.2 ps at SS against 91.5 ps, and 130.6 ps
+                               at FF against 59.5 ps
+port timing (Liberty)          every arc is rebuilt from the new layout.
+                               Within the budgets of section 6, the largest
+                               change at a table's first point is on the
+                               ``tick_clk`` scan output ``scan_out[16]``
+                               (+318.6 ps at SS, in shift at 10 ns), and
+                               among the ``clk`` ports on ``request_data[33]``
+                               (setup +141 ps, hold -125 ps at SS)
+minimum period of ``clk``      705.8 ps at SS in the Liberty view, against
+                               707.6 ps
+spare cells                    792 in the same 22 sets, all unused
+=============================  ================================================
+
+The ``tick_clk`` tree now crosses the block from its pin on the east edge
+to the timer, whose flops the placer put at the west side of the core (x
+about 20 um, y about 100 um), near the configuration unit that holds the
+interval register, where release 1.1 had them by the pin (x about 208 um),
+so its insertion grew. Its domain runs at 10 ns and reaches the
+core only through the synchronizers, so the change shows only in the scan
+ports of chain 16. A chip that balanced its ``tick_clk`` for release 1.1
+must take the new insertion from the Liberty views.

@@ -12,39 +12,42 @@ Timing before layout is the synthesis estimate, and every figure rests on the
 macros' typical-only views, so all of them are estimates. A dash marks a
 figure that the stage does not have.
 
-==========  ==========  ==============  ==============  ==============  ========  =====  ===========
-Run         Stage       WNS (ps)        TNS (ns)        Hold (ps)       Overflow  DRC    Area (um2)
-==========  ==========  ==============  ==============  ==============  ========  =====  ===========
-synth-01    synthesis   -43 (estimate)  -1,368 (ideal)  -23 (ideal)     -         -      25,132
-synth-02    synthesis   -92 (estimate)  -1,521 (ideal)  -               -         -      25,475
-place-01    placement   +25.7           0               -               0         -      28,585
-route-01    clock tree  +10.3           0               +10.0           -         -      30,758
-route-01    global      +6.3            0               +10.0           0         -      30,998
-route-01    routing     +4.2            0               +9.8            -         0      30,998
-route-01    sign-off    +12.2           0               +9.5            -         -      -
-route-01    rerun       -2.7            -0.003          +9.5            0         0      30,998
-corr-01     placement   +57.6           0               -               -         -      -
-corr-01     global      +9.9            0               +10.0           0         -      -
-corr-01     routing     +5.6            0               +9.7            0         0      31,085
-signoff-01  sign-off    +6.3            0               +9.2            -         0      -
-signoff-02  sign-off    -11.5           -0.013          -               -         -      -
-eco-01      repair      +5.6            0               +9.7            0         0      31,085
-signoff-03  sign-off    +5.7            0               +8.9            -         0      -
-synth-03    synthesis   +1 (estimate)   -               -               -         -      17,422
-place-02    global      +10.0           0               +10.0           0         -      -
-route-02 A  routing     +10.5           0               +9.0            -         0      20,336
-route-02 A  sign-off    +18.8           0               +8.7            -         -      -
-route-02 C  global      +13.9           0               +10.2           0         -      20,302
-route-02 C  routing     +11.3           0               +10.4           -         0      20,303
-signoff-04  sign-off    +17.4           0               +10.2           -         0      -
-signoff-05  routing     +14.6           0               +10.1           -         0      20,387
-signoff-05  sign-off    +18.3           0               +10.0           -         0      -
-signoff-06  routing     +13.3           0               +10.3           -         0      20,477
-signoff-06  sign-off    +17.4           0               +10.1           -         0      -
-signoff-07  sign-off    +17.4           0               +10.1           -         0      -
-signoff-07  metal ECO   +6.4            0               +10.3           -         0      20,477
-signoff-07  sign-off    +14.7           0               +10.1           -         0      -
-==========  ==========  ==============  ==============  ==============  ========  =====  ===========
+===========  ==========  ==============  ==============  ==============  ========  =====  ===========
+Run          Stage       WNS (ps)        TNS (ns)        Hold (ps)       Overflow  DRC    Area (um2)
+===========  ==========  ==============  ==============  ==============  ========  =====  ===========
+synth-01     synthesis   -43 (estimate)  -1,368 (ideal)  -23 (ideal)     -         -      25,132
+synth-02     synthesis   -92 (estimate)  -1,521 (ideal)  -               -         -      25,475
+place-01     placement   +25.7           0               -               0         -      28,585
+route-01     clock tree  +10.3           0               +10.0           -         -      30,758
+route-01     global      +6.3            0               +10.0           0         -      30,998
+route-01     routing     +4.2            0               +9.8            -         0      30,998
+route-01     sign-off    +12.2           0               +9.5            -         -      -
+route-01     rerun       -2.7            -0.003          +9.5            0         0      30,998
+corr-01      placement   +57.6           0               -               -         -      -
+corr-01      global      +9.9            0               +10.0           0         -      -
+corr-01      routing     +5.6            0               +9.7            0         0      31,085
+signoff-01   sign-off    +6.3            0               +9.2            -         0      -
+signoff-02   sign-off    -11.5           -0.013          -               -         -      -
+eco-01       repair      +5.6            0               +9.7            0         0      31,085
+signoff-03   sign-off    +5.7            0               +8.9            -         0      -
+synth-03     synthesis   +1 (estimate)   -               -               -         -      17,422
+place-02     global      +10.0           0               +10.0           0         -      -
+route-02 A   routing     +10.5           0               +9.0            -         0      20,336
+route-02 A   sign-off    +18.8           0               +8.7            -         -      -
+route-02 C   global      +13.9           0               +10.2           0         -      20,302
+route-02 C   routing     +11.3           0               +10.4           -         0      20,303
+signoff-04   sign-off    +17.4           0               +10.2           -         0      -
+signoff-05   routing     +14.6           0               +10.1           -         0      20,387
+signoff-05   sign-off    +18.3           0               +10.0           -         0      -
+signoff-06   routing     +13.3           0               +10.3           -         0      20,477
+signoff-06   sign-off    +17.4           0               +10.1           -         0      -
+signoff-07   sign-off    +17.4           0               +10.1           -         0      -
+signoff-07   metal ECO   +6.4            0               +10.3           -         0      20,477
+signoff-07   sign-off    +14.7           0               +10.1           -         0      -
+recovery-01  base       +12.6           0               +10.4           0         0      20,302
+recovery-01  H2         +8.2            0               +5.2            0         0      20,039
+signoff-08   sign-off   +13.6           0               +4.5            -         0      -
+===========  ==========  ==============  ==============  ==============  ========  =====  ===========
 
 Run corr-01 is the flow of commit fa57e34, with the fitted wire capacitance
 and the stage margins of the correlation document. Run signoff-01 is the
@@ -67,6 +70,14 @@ configuration of release 1.0) and made the metal-only ECO of release 1.1 on
 it (the metal ECO row, timed by the stage itself, and the last row, the
 configuration of the ECO). The ECO adds no cell, so its area is that of
 release 1.0.
+
+Run rebuild-01 rebuilt releases 1.0 and 1.1 exactly from a clean clone of
+commit 050eb8a (``make eco``, no sign-off). Run recovery-01 holds the
+release 1.2 flow trials. Its base row is release 1.1's netlist through
+release 1.0's scripts, and its H2 row the flow of release 1.2 (final.def
+770b0faa09cf), both at the routed and repaired stage. Run signoff-08 is the
+whole sign-off run of release 1.2 on that layout, from a clean clone of
+commit e1b2d3a.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded whole run.
 It is generated by the sign-off command (``make signoff

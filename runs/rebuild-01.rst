@@ -23,12 +23,12 @@ a second flow running beside it.
 
 Both layouts came out with the hashes of their releases, as the table shows.
 
-=========================  ================  ================  ======
-Layout                     Release hash      Rebuilt hash      Equal
-=========================  ================  ================  ======
-release 1.0, ``final.def``  359bf40afb02      359bf40afb02      yes
-release 1.1, ``final.def``  aadccc3dbc8e      aadccc3dbc8e      yes
-=========================  ================  ================  ======
+============================  ================  ================  ======
+Layout                        Release hash      Rebuilt hash      Equal
+============================  ================  ================  ======
+release 1.0, ``final.def``    359bf40afb02      359bf40afb02      yes
+release 1.1, ``final.def``    aadccc3dbc8e      aadccc3dbc8e      yes
+============================  ================  ================  ======
 
 The ECO stage's own change check passed (``metal_eco_check: PASS``), and its
 timing through the changed logic read as in run signoff-07, for example a

@@ -86,11 +86,12 @@ Run    Change against the run before                   Repair   Shift  Leakage  
                                                        cells    hold   uW       ps      ps
 =====  ==============================================  =======  =====  =======  ======  =====
 base   release 1.0 scripts                             14,075   2,024  65.84    +12.6   +10.4
-C      placer keeps none of its repair, port registers 11,906   618    86.48    +9.8    +10.4
-       clocked a stage early, chains by leaf, ties
-       shared
+C      placer keeps none of its repair, port           11,906   618    86.48    +9.8    +10.4
+       registers clocked a stage early, chains by
+       leaf, ties shared
 D      port registers back on their leaves, recovery   12,161   631    67.09    +4.6    +10.1
-       after setup repair at the tree and global route
+       after setup repair at the tree and global
+       route
 D2     global-route margin 12 ps                       11,962   633    77.12    +11.0   +9.9
 E      placer keeps its repair again                   12,808   627    65.16    +12.2   +10.3
 G      hold margin just under 0, threshold recovery    11,311   114    54.33    +9.9    +4.9
@@ -163,12 +164,35 @@ not list (ties from setup repair), which made runs C to G read 1,181 to
 1,401 cells low. It now counts every tie as a tie, whatever step put it in,
 and fails on a repair cell of no listed cause.
 
-5. Still open
-=============
+5. Power
+========
 
-Power at the workload is 41.77 mW on run H (idle 4.51 mW, 10.8%), against a
-target of 40.0 mW. The clock tree and the flip-flops hold 34.6 mW of it,
-which none of these changes touch, and the repair cells hold 3.9 mW, 2.6 mW
-of it in the slew, capacitance and fanout buffers. Of those 4,089 buffers on
-run H2, 615 are the buffer tree of ``scan_en``, which is static in the
-functional mode.
+Three attempts were made on the power targets (at most 40.0 mW at the
+workload, not above 4.6 mW at idle), each measured with the own power check
+and ``make power-groups`` on its routed layout. Run H2 is the release flow.
+Run I2 is run H2 with the placer's own repair dropped, which cuts the slew
+and fanout buffers whose nets switch with the data. Run J is run H2 with the
+clock tree built from RVT buffers, whose internal energy is 5 to 10% below
+that of the LVT ones.
+
+=====  ==========  ========  ===========  =============  =========  =========
+Run    Workload    Idle mW   Clock tree   Slew, fanout   Repair     Routed
+       mW                    buffers      buffers        cells      setup ps
+=====  ==========  ========  ===========  =============  =========  =========
+H      41.77       4.51      1,229        3,871          10,454     +8.2
+H2     41.57       4.61      1,259        4,089          10,390     +8.2
+I2     42.02       4.61      1,212        1,657          10,372     +10.5
+J      42.21       5.19      1,385        4,089          12,185     +3.3
+=====  ==========  ========  ===========  =============  =========  =========
+
+The flip-flops take 22.0 mW at the workload in every run, which is the
+clock pins of 17,286 scan flops at 1.4 GHz, and the clock tree 12.3 to
+12.6 mW. Dropping the placer's repair took 2,400 slew and fanout buffers
+out, but setup repair added 1,500 buffers and remapped cells whose nets
+switch as well, so the workload power rose. The RVT tree needed 126 more
+buffers to hold its slew aim, 18 of its nets still stood over the aim, and
+the routed setup slack fell to +3.3 ps. The best layout, run H2, misses the
+workload target by 1.57 mW and the idle one by 0.011 mW. Run H met the idle
+target at 4.51 mW, but its pins left release 1.1's boundary, and the idle
+figure moves by about 0.1 mW between placements. Both power targets are
+listed as missed, with these attempts, and the release goes on with run H2.
