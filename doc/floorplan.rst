@@ -817,11 +817,20 @@ the reply queue, far from the crossbar at the south edge, and the ingress,
 configuration and scanner stand at the north ends of the bank 0 and bank 1
 channels, not at the west end of the south band (``doc/units.png``). Moving
 them takes placement regions, which move the cells of every unit around
-them, and that was not tried for this release. The wires from the crossbar
-to that coalescer and the open bus from the ingress stay long, and their
-buffers are among the slew and fanout buffers above. The picture of the units (``doc/units.png``) counts every
-cell that synthesis did not name as a repair cell, so its figure also holds
-the scan muxes and the remapped logic.
+them, and that was not tried for this release, for three reasons. The
+boundary is release 1.1's, so the pins, which pull the port units towards
+their edges, stay where they are. The long wires cost their buffers, which
+are among the slew and fanout buffers above, and that whole group takes
+2.60 mW at the workload and 0.01 mW at idle (section 12): moving a few
+units shortens only part of those nets, so it could not close the 1.6 mW
+by which the power target is missed, nor touch the idle power, which is the
+clock tree's and the flip-flops'. And a region for one unit shifts the
+cells of every unit beside it, which would have put release 1.2's setup
+and hold margins at risk for a gain below the other steps'. The wires from
+the crossbar to that coalescer and the open bus from the ingress therefore
+stay long. The picture of the units (``doc/units.png``) counts every cell
+that synthesis did not name as a repair cell, so its figure also holds the
+scan muxes and the remapped logic.
 
 12. Power and leakage by group
 ==============================

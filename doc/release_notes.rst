@@ -9,15 +9,185 @@ Lamphuna-MAA Release Notes
 1. Release 1.2
 ==============
 
-Release 1.2 is the next full mask set of ``lamphuna_maa`` for the same chip.
-Its RTL, model and testbench carry the function of release 1.1, the scanner
-pause and revision 0x02 in ``ID`` (0x4D410204), and its layout recovers the
-repair cells and leakage that the repair steps of release 1.0 left behind,
-within release 1.1's boundary: the abstract that make builds equals the
-committed one of release 1.1 but for its title line. No unit, port,
-register, memory, clock or mode changes. The recovery and its runs are in
-run recovery-01 (``runs/recovery-01.rst``). Release 1.2 is not yet signed
-off.
+1.1 Release
+-----------
+
+Release 1.2 is the next full mask set of ``lamphuna_maa`` for the same
+chip. Its RTL, model and testbench carry the function of release 1.1, the
+scanner pause and revision 0x02 in ``ID`` (0x4D410204), and its layout
+recovers the repair cells and leakage that the repair steps of release 1.0
+left behind, within release 1.1's boundary. No unit, port, register,
+memory, clock or mode changes. The layout is ``final.def`` with content hash
+770b0faa09cf, built by ``make finish`` from the release commit.
+
+The release was signed off by the whole run signoff-08
+(``runs/signoff-08.rst``): ``make signoff SIGNOFF_FLAGS="--record -j 4"``
+from a clean clone of commit e1b2d3a beside the project checkout, with an
+empty build folder, rebuilt the layout to the byte and gave SIGNOFF PASS
+with 29 checks passed. The own check recovery fails on the two power
+targets, which stay open with their attempts (section 1.3), and every other
+own check passes. The release run signoff-09 (``runs/signoff-09.rst``),
+``make signoff SIGNOFF_FLAGS="--release -j 4"`` from a clean clone of commit
+51fe397, which adds signoff-08's records to the same sources, rebuilt the
+same layout and gave SIGNOFF PASS with the release bars, 30 checks passed
+and nothing open. Commit 51fe397 is the release commit.
+
+1.2 Change
+----------
+
+Against release 1.1, the change is in the sources and the flow. The
+function of release 1.1, which lived as patches applied to a copy, is now in
+``rtl/``, ``model/``, ``tb/`` and ``tests/cases/``, and release 1.1's ECO
+stage and configuration have left the current commit. The flow changes are
+these, each with its reason in the Lamphuna-MAA Floorplan:
+
+- After the clock tree, each scan chain keeps its flops and ends and takes
+  its flops leaf by leaf (section 6.3), so the shift paths need almost no
+  hold padding.
+- Hold repair pads only the ends that miss hold, and the routed stage
+  buffers each end left under 5 ps (sections 7.3 and 8.4).
+- Ties serve the loads of a 10 um square, up to 16, and are kept whole
+  against later repair (section 2.6).
+- Leakage is given back after setup repair at the tree and at global route,
+  and thresholds are raised on the routed layout where 12 ps of setup slack
+  stays (section 8.4).
+- The floorplan places every pin as the committed abstract of release 1.1
+  has it, and ``make views`` fails unless the abstract it builds equals that
+  one but for its first line (section 4).
+
+The own check recovery holds the targets of the release that the sign-off
+command does not measure, and the configuration holds the others as its own
+goals: setup at SS at least +10 ps, hold at FF at least 0 in both modes and
+leakage at TT at most 0.059 mW.
+
+1.3 Targets
+-----------
+
+The targets of release 1.2 are given below against release 1.0 (signoff-06,
+``final.def`` 359bf40afb02) and the figures of signoff-08.
+
+===============================================  ============  ==============  ============  =======
+Figure                                           Release 1.0   Target          Release 1.2   Verdict
+===============================================  ============  ==============  ============  =======
+repair cells of the breakdown, all causes        15,015        at most 10,500  10,390        met
+hold buffers on shift paths                      2,100         at most 500     109           met
+standard-cell leakage at TT (breakdown)          73.8 uW       at most 59.0    42.2 uW       met
+standard-cell power at full load (own check)     42.2 mW       at most 40.0    41.57 mW      missed
+standard-cell power at idle (own check)          4.6 mW        not above 4.6   4.611 mW      missed
+idle share of full load (own check)              10.9%         at most 15%     11.1%         met
+worst setup, func at SS (sign-off)               +17.4 ps      at least +10    +13.6 ps      met
+hold at FF, both modes (sign-off)                +10.1 ps      at least 0      +4.5 ps       met
+===============================================  ============  ==============  ============  =======
+
+The power of release 1.0 and 1.1 was 42.2 and 4.61 mW. Both power targets
+were missed by three attempts, each a whole flow measured with the own power
+check (run recovery-01, section 5): the release flow (41.57 and 4.611 mW),
+the flow with the placer's own repair dropped (42.02 and 4.613 mW), and a
+clock tree of RVT buffers (42.21 and 5.188 mW). The clock pins of the
+17,286 scan flops at 1.4 GHz (22.0 mW) and the clock tree (12.3 mW) take
+34.4 of the 41.6 mW, and no layout step reaches them. A layout whose pins
+the placer chose gave 4.51 mW at idle, so the idle figure moves by about
+0.1 mW between placements. Both misses stand in ``signoff/pending``.
+
+1.4 Repair cells and power by cause
+-----------------------------------
+
+The repair cells by cause and the power and leakage by group, before and
+after, are in the Lamphuna-MAA Floorplan, sections 11 and 12, and the runs
+that led to them in run recovery-01. In short, shift-path hold buffers fell
+from 2,100 to 109, ties from 1,463 to 212, hold buffers between registers
+from 1,622 to 889 and at input ports from 904 to 612, and the repair cells'
+leakage from 26.4 to 14.1 uW. The slew, capacitance and fanout buffers
+(4,089) and the clock tree buffers (1,259) are as many as before.
+
+1.5 Figures
+-----------
+
+The sign-off figures of release 1.2 are compared below with release 1.1
+(signoff-07).
+
+========================================  ====================  =====================  =====================
+Figure                                    Limit                 Release 1.1            Release 1.2
+========================================  ====================  =====================  =====================
+layout, ``final.def``                     -                     aadccc3dbc8e           770b0faa09cf
+setup slack, func at SS                   0 ps                  +14.7 ps               +13.6 ps
+setup slack, shift at SS                  0 ps                  +481.6 ps              +475.8 ps
+hold slack at FF, both modes              0 ps                  +10.1 ps               +4.5 ps
+port register skew at SS                  35.7 ps               23.8 ps                14.0 ps
+clock pin slew at TT                      60 ps                 33.0 ps                29.1 ps
+power at the workload (TT)                -                     83.57 mW               83.05 mW
+leakage at the workload (TT)              -                     0.064 mW               0.035 mW
+static drop, VDD and VSS                  3%                    0.99%, 0.90%           0.99%, 0.93%
+records, contexts per cycle               3, 1                  4.000, 1.000           4.000, 1.000
+ACK/NACK in to reply out                  12 cycles             11 cycles              11 cycles
+synthesized cells                         -                     65,251                 65,251
+placed cells without fill                 -                     80,827                 76,592
+cell area                                 -                     12,859 um2             12,553 um2
+wire length, vias                         -                     590,486 um, 871,214    596,572 um, 866,772
+coverage, lines and branches              -                     99.76%, 96.99%         99.76%, 96.99%
+mutants, all and control                  85%, 70%              28/30, 19/20           28/30, 19/20
+SLVT share, final, synthesis (own)        35%                   4.3%, 3.6%             1.6%, 3.6%
+gated flops (own)                         at least 90%          93.7%                  93.7%
+idle power share (own)                    15%                   10.9%                  11.1%
+capacitance error, worst layer (own)      10%                   7.5% (M2)              6.5% (M7)
+global-route drift (own)                  25 ps                 3.6 ps                 5.2 ps
+port register skew (own)                  30 ps                 23.4 ps                13.9 ps
+clock-tree slew at SS (own)               80 ps                 71.8 ps                65.9 ps
+scan shift, chains and flops (own)        17 chains             17 of 17, 17,265       17 of 17, 17,265
+========================================  ====================  =====================  =====================
+
+The sign-off power includes the macros at their stated 46 mW, and its
+leakage is read at the workload's cell states. The surviving mutants are
+the three of releases 1.0 and 1.1 (Lamphuna-MAA Verification Plan, section
+7). The worst setup path at SS runs inside bank 0's coalescer, from an entry's
+row register through the row match and the entry select into an entry's
+valid flop, behind its scan mux.
+
+1.6 Hand-off files
+------------------
+
+``make views`` builds the hand-off views of release 1.2 into
+``build/handoff/`` with the files and checks of section 3.4: GDS, LEF
+abstract, Liberty at SS, TT and FF (each corner in a session of its own),
+the netlist with scan, SPEF and the boundary SDC of each mode. The LEF and
+Liberty views are committed in ``views/``, and signoff-08 proved them equal
+to those it built. The LEF equals release 1.1's but for its first line, and
+the Liberty views differ in timing and power (Lamphuna-MAA Integration
+Notes, section 14).
+
+1.7 Rebuilding
+--------------
+
+Each release is rebuilt from a clone of its release commit, as follows.
+
+===========  =======  ================================================
+Release      Commit   Command and result
+===========  =======  ================================================
+1.2          51fe397  ``make finish``: ``final.def`` 770b0faa09cf;
+                      ``make signoff``: the whole sign-off run
+1.1          050eb8a  ``make eco``: release 1.0's layout, then the ECO
+                      layout ``final.def`` aadccc3dbc8e (run rebuild-01)
+1.0          e2fda4b  ``make finish``: ``final.def`` 359bf40afb02
+===========  =======  ================================================
+
+A sign-off run of an old commit compares the lock of today, whose testbench
+is release 1.1's in ``tb/``, so the lock check fails on commits 050eb8a and
+e2fda4b, which hold release 1.0's testbench (run rebuild-01).
+
+1.8 What was run
+----------------
+
+For release 1.2, the whole sign-off run signoff-08 with its own checks ran
+on the clean clone of commit e1b2d3a, the release run signoff-09 with its
+own checks on a clean clone of commit 51fe397, and ``.ci/run`` with an
+empty HOME on another clone of that commit (18.7 minutes). Run rebuild-01
+rebuilt release 1.1 from its commit without sign-off. The power and leakage by
+group were measured on release 1.1's layout and on the flow's layouts of run
+recovery-01. Not run for release 1.2: a DRC of every window (the command
+samples them), a placement of the units in the bands where the plan puts
+them (Lamphuna-MAA Floorplan, section 11), and lock-up latches at the
+steps between leaves of a chain, which the few remaining shift hold buffers
+did not call for.
 
 2. Release 1.1
 ==============
