@@ -34,7 +34,7 @@ synth: $(SYNTH_DIR)/lamphuna_maa.v $(SYNTH_DIR)/cells.txt
 
 $(SYNTH_DIR)/inputs.sha256: synth-inputs $(TECH_DIR)/tech.tcl
 	@mkdir -p $(@D)
-	@{ $(GATESYN) --version; sha256sum $(SYNTH_INPUTS) $(TECH_DIR)/tech.tcl; } > $@.new
+	@{ $(GATESYN) --version; echo "core period $(CORE_PERIOD_PS) ps"; sha256sum $(SYNTH_INPUTS) $(TECH_DIR)/tech.tcl; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis inputs changed"; fi
 
 $(SYNTH_DIR)/lamphuna_maa.v: $(SYNTH_DIR)/inputs.sha256
