@@ -7,11 +7,17 @@ BUILD      ?= build
 THREADS    ?= 8
 CI_OUT     := $(BUILD)/ci
 
+# Core period of the speed grade in ps, for the constraints, the flow, the
+# testbench runs and the power check's activity
+CORE_PERIOD_PS ?= 667
+export CORE_PERIOD_PS
+
 .PHONY: all
 all: finish
 
 include tools/tools.mk
 -include tb/tb.mk
+override TB_PERIOD := $(shell awk 'BEGIN { print $(CORE_PERIOD_PS) / 1000 }')
 -include model/model.mk
 -include flow/flow.mk
 -include signoff/signoff.mk

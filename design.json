@@ -23,8 +23,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.714,
-      "target_ns": 0.714
+      "period_ns": 0.667,
+      "target_ns": 0.667
     },
     {
       "port": "tick_clk",

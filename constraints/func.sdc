@@ -6,7 +6,12 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-set core_period    714
+# The core period of the speed grade, 667 ps (1.5 GHz) unless the build
+# sets another in CORE_PERIOD_PS
+set core_period    667
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+}
 set tick_period    10000
 set crossing_bound $core_period
 

@@ -10,7 +10,10 @@ set core_period    10000
 set tick_period    10000
 
 # Crossings keep the functional core period as their bound
-set crossing_bound 714
+set crossing_bound 667
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set crossing_bound $::env(CORE_PERIOD_PS)
+}
 
 create_clock -name clk      -period $core_period [get_ports clk]
 create_clock -name tick_clk -period $tick_period [get_ports tick_clk]

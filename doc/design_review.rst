@@ -272,3 +272,74 @@ release 1.0.
      - ``revision``, also at the end of ``config`` for sign-off: writes of 0,
        1, 2, 3, 64, 65, 0x1FF, 0x200, 0xFFFF0000 and 0x400, each read back,
        and the ``ID`` read (0x4D410204).
+
+5. Findings of the release 1.3 review
+=====================================
+
+The plan for the 1.5 GHz grade (667 ps at SS) was read by one reviewer who
+had no part in it, with the requirements and the plan alone. The inside port
+budgets (361, 256 and 326 ps), the S2 budget after the derated macro read
+(383 ps) and the power ceiling (45.2 mW) were recomputed and found right,
+and no fault was found in what the plan counts in cycles or ticks. Four
+findings were raised. The last column names the runs that cover each.
+
+.. list-table:: Findings of the release 1.3 review
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R23
+     - An end with slack s at 714 ps is short by 47 - s at 667 ps, and by
+       52 - s with 5 ps kept for a later metal-only change. Release 1.2's
+       threshold recovery raised cells until paths fell to its 12 ps
+       margin, so a path at +20 ps goes to -27 ps, although it is not among
+       the worst paths that the levers were aimed at.
+     - high
+     - The grade is a new layout from synthesis at 667 ps, with threshold
+       recovery last, and the work is sized from a trial through global
+       route by the failing ends per unit and cause.
+     - Run grade-01: release 1.2's layout at 667 ps has 2,388 ends under 0
+       in every unit (1,692 of the 2,578 under +5 ps by clock arrival),
+       while the new synthesis through release 1.2's flow has none under
+       +5 ps at global route and +10.4 ps at sign-off.
+   * - R24
+     - In release 1.0 SLVT cells were 3.7% of the cells and held 42.6 of
+       the 65.1 uW of leakage, about 14 nW each. A leakage ceiling at
+       release 1.0's 0.064 mW leaves room for about 2,800 SLVT cells, near
+       4% of the block, where the SLVT ceiling is 35%.
+     - medium
+     - No leakage ceiling of its own. Full-load cell power, leakage
+       included, is held to 45.2 mW and the SLVT share to 35%, and leakage
+       is reported by group and threshold.
+     - The own power check and the SLVT check of the release run
+       signoff-11, and the breakdown of leakage by group and threshold in
+       the floorplan document, section 12.
+   * - R25
+     - Delaying a group of registers by about 39 ps (the S3 row registers,
+       512 flops, to relieve the S2 read) leaves their chain neighbours on
+       the nominal arrival. Each shift path into the group then needs hold
+       for 8 ps of uncertainty and 39 ps of skew against about 20 ps of
+       clock-to-output and wire, about 500 shift hold buffers.
+     - medium
+     - A delayed group gets its own branch of the tree, the chains are
+       reordered against the built tree, and a chain steps between
+       arrivals only where hold repair or a lock-up latch covers it.
+     - No group's arrival was moved in release 1.3 (run units-01). The
+       shift-path hold buffer count of the breakdown and the scan shift
+       simulation through all 17 chains of the final layout, both in the
+       own checks of signoff-10 and signoff-11.
+   * - R26
+     - The testbench clock defaults to 714 ps, so the workload's toggles per
+       nanosecond read 667/714 of the real rate at 1.5 GHz, and switching
+       power about 6.6% low against a ceiling raised about 7%.
+     - medium
+     - The workload for power runs at the design's core period through the
+       testbench's ``+period_ns`` setting, without a change to the
+       testbench files. The core period is one build setting,
+       ``CORE_PERIOD_PS``.
+     - The own power check, whose row and record name the period of the
+       activity it read (0.667 ns in signoff-10 and signoff-11).

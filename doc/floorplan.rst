@@ -207,6 +207,44 @@ and the lane port registers, all at 10.0 to 13.1 ps.
 .. image:: placement.png
    :width: 700
 
+2.7 Unit placement
+------------------
+
+``flow/lamphuna_maa/units.tcl`` finds each unit of the south band by query,
+with the logic in the input cones of its registers, and gives each a box
+from the macro field and the lane pins: the lanes and crossbar along the
+lane pins at the south edge, the ingress, configuration and scanner at the
+west end of the band, and each coalescer in the band under its bank with a
+reach up its channel for the rest of its area, every box at 62%. A unit
+named in its list gets an inclusive region for global placement, which is
+taken off before repair and legalization (``flow/lib/units.tcl``). The
+reasons for each unit, from the trials of run units-01 at 667 ps, are as
+follows.
+
+=======================  ===============================================================
+Unit                     Placement and reason
+=======================  ===============================================================
+lanes and crossbar       left to the placer, which keeps them at the middle of the south
+                         edge by their pins. Held in their box with the other units they
+                         left the clock and repair buffers no room (-154 ps at the tree)
+ingress, configuration,  left to the placer (north ends of the bank 0 and bank 1
+scanner                  channels). In the band's west end they read best at global route
+                         but added about 2,000 repair cells and 1.1 mW, over the targets,
+                         since the counters and the reply and open buses then cross the
+                         block
+coalescers 0, 1 and 3    left to the placer, which puts them in the south band beside the
+                         crossbar already. All four in their boxes overflowed global
+                         route at the channel feet
+coalescer 2              left to the placer (north-east band). In its box it read 45.6 mW
+                         with the margins of 667 ps, over the 45.2 mW ceiling, against
+                         44.9 mW without the region
+=======================  ===============================================================
+
+The records of bank 2's coalescer pass the crossbar register and the bank
+lane FIFO on their way from the south edge, so its distance from the
+crossbar costs a register stage that the plan already has, and none of its
+paths is among the worst of the final layout (section 11).
+
 2.6 Tie cells
 -------------
 

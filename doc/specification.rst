@@ -18,9 +18,11 @@ re-replicates a context to its missing branches when it times out. When a
 context has used its retries, a NACK status goes upstream instead.
 
 The block is one flat level, ``lamphuna_maa``, built on ASAP7 with a core
-clock of 1,400 MHz (714 ps) at SS, 0.63 V, 100 C. Its sizing parameter is
-``BANKS``, which may be 4 or 8. The context ID selects the bank by its low
-bits and the row by the rest.
+clock of 1,500 MHz (667 ps) at SS, 0.63 V, 100 C, the speed grade of release
+1.3. Releases 1.0 to 1.2 ran at 1,400 MHz (714 ps). Everything that this
+specification counts in cycles or ticks is the same at both clocks. Its
+sizing parameter is ``BANKS``, which may be 4 or 8. The context ID selects
+the bank by its low bits and the row by the rest.
 
 ``BANKS`` is 4. The requirements plan 8 banks and accept 4 to 8 after trial
 synthesis, and the value nearest the planned 78,000 instances is taken.
@@ -66,7 +68,7 @@ from a flip-flop. The ports are listed below with their edge of the outline.
 ======================  ====  =====  =====  ===========================================
 Port                    Dir   Width  Edge   Use
 ======================  ====  =====  =====  ===========================================
-``clk``                 in    1      east   core clock, 714 ps
+``clk``                 in    1      east   core clock, 667 ps
 ``rst_n``               in    1      east   core reset, low active, asynchronous assert
 ``tick_clk``            in    1      east   timestamp tick, 100 MHz, asynchronous
 ``tick_rst_n``          in    1      east   timer reset, low active, asynchronous assert
@@ -502,7 +504,7 @@ asynchronous. ``clk`` must be faster than ``tick_clk``.
 =========  ========  =========  ===========================================
 Mode       clk       tick_clk   Held
 =========  ========  =========  ===========================================
-func       714 ps    10 ns      ``scan_en`` = 0, ``test_mode`` = 0
+func       667 ps    10 ns      ``scan_en`` = 0, ``test_mode`` = 0
 shift      10 ns     10 ns      ``scan_en`` = 1, ``test_mode`` = 1,
                                 ``rst_n`` = 1, ``tick_rst_n`` = 1
 =========  ========  =========  ===========================================

@@ -23,7 +23,10 @@ FLOW_VIEWS    := $(BUILD)/views
 IMAGE_TOOL    := openroad
 IMAGE_SCALE   := convert
 
-export FLOW_DESIGN FLOW_OUT FLOW_BLOCK FLOW_SDC FLOW_TECH FLOW_VIEWS
+# Units that get a region in place of the block's own choice, or none
+UNIT_REGIONS  ?=
+
+export FLOW_DESIGN FLOW_OUT FLOW_BLOCK FLOW_SDC FLOW_TECH FLOW_VIEWS UNIT_REGIONS
 
 -include $(BUILD)/tech/tech.mk
 
@@ -31,12 +34,13 @@ export FLOW_DESIGN FLOW_OUT FLOW_BLOCK FLOW_SDC FLOW_TECH FLOW_VIEWS
 # Content stamps
 # ----------------------------------------------------------------------------
 
-# A stamp holds the hash of a stage's inputs and the tool's version, and is
-# rewritten only when that changes, so that a stage reruns on new content
-# and never on a new date alone.
+# A stamp holds the hash of a stage's inputs, the tool's version and the
+# core period, and is rewritten only when that changes, so that a stage
+# reruns on new content and never on a new date alone.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(LAYOUT_VERSION)"; } | sha256sum > $@.new
+	@{ sha256sum $(1); echo "$(LAYOUT_VERSION)"; echo "core period $(CORE_PERIOD_PS) ps"; \
+	   echo "unit regions $(UNIT_REGIONS)"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
@@ -71,7 +75,7 @@ $(FLOW_OUT)/2_pdn.odb: $(FLOW_OUT)/2_pdn.sum
 
 $(FLOW_OUT)/3_place.sum: $(FLOW_OUT)/2_pdn.odb FORCE
 	$(call content_stamp,$(FLOW_OUT)/2_pdn.def $(FLOW_TECH) $(FLOW_SDC) $(FLOW_COMMON) \
-	    flow/lib/place.tcl flow/lib/scan_chains.tcl flow/lib/scan_links.tcl flow/lib/ties.tcl flow/lib/spares.tcl $(FLOW_BLOCK)/spares.tcl \
+	    flow/lib/place.tcl flow/lib/units.tcl $(FLOW_BLOCK)/units.tcl flow/lib/scan_chains.tcl flow/lib/scan_links.tcl flow/lib/ties.tcl flow/lib/spares.tcl $(FLOW_BLOCK)/spares.tcl \
 	    flow/lib/report.tcl)
 
 $(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/3_place.sum

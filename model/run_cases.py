@@ -6,13 +6,16 @@
 import argparse
 import collections
 import itertools
+import os
 import pathlib
 import sys
 
 sys.dont_write_bytecode = True
 import maa_model as model  # noqa: E402
 
-CYCLES_PER_TICK = 10.0 / 0.714
+# The build sets the core period of the speed grade, 667 ps by default
+CORE_PERIOD_NS = float(os.environ.get("CORE_PERIOD_PS", "667")) / 1000.0
+CYCLES_PER_TICK = 10.0 / CORE_PERIOD_NS
 SETTLE_CYCLES = 200
 FINAL_DRAIN = 2000
 CASE_FOLDER = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"

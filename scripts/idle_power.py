@@ -119,6 +119,8 @@ def annotated_share(report):
 # ----------------------------------------------------------------------------
 
 def record_activity(arguments):
+    (arguments.out / "activity.tsv").write_text(f"period_ns\t{arguments.period_ns}\n")
+
     # Workload: a window of sustained traffic, 1000 cycles after reset
     dump, text = simulate(arguments, "workload", [])
     start, end = window(text, arguments.out / "workload.sim.log")
@@ -139,9 +141,10 @@ def record_activity(arguments):
 
 def analyse(arguments):
     inputs = [arguments.netlist, arguments.layout, arguments.sdc, arguments.tech]
-    if None in inputs or not arguments.simulator or not arguments.timer or not arguments.parasitics:
-        sys.exit("idle_power: --simulator, --sources, --netlist, --def, --sdc, --tech, --timer and --parasitics "
-                 "are needed to analyse")
+    if None in inputs or not arguments.simulator or not arguments.timer or not arguments.parasitics \
+            or not arguments.period_ns:
+        sys.exit("idle_power: --simulator, --sources, --netlist, --def, --sdc, --tech, --timer, --parasitics "
+                 "and --period-ns are needed to analyse")
     if arguments.parasitics != "placement":
         inputs.append(Path(arguments.parasitics))
     for path in inputs + [Path(source) for source in arguments.sources]:
@@ -192,6 +195,9 @@ def judge(arguments):
     passed = ratio <= arguments.limit
     verdict = "pass" if passed else "FAIL"
     note = ", placement estimate" if arguments.parasitics == "placement" else ""
+    record = arguments.out / "activity.tsv"
+    if record.is_file():
+        note += ", activity at " + record.read_text().split()[1] + " ns"
     print(f"idle_power_pct {100 * ratio:.1f}% of full load, limit {100 * arguments.limit:.0f}%{note}: {verdict}")
     if arguments.row:
         arguments.row.write_text(f"idle_power_pct\t{100 * ratio:.1f}%{note}\t<= {100 * arguments.limit:.0f}%\t"
@@ -213,7 +219,7 @@ def main():
     parser.add_argument("--tech", type=Path)
     parser.add_argument("--timer", help="OpenROAD command line that runs a Tcl script")
     parser.add_argument("--parasitics", help="SPEF file, or 'placement' for estimates")
-    parser.add_argument("--period-ns", default="0.714")
+    parser.add_argument("--period-ns", help="core period of the simulated activity")
     parser.add_argument("--limit", type=float, default=0.15)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--reports", action="store_true", help="judge the power reports already in --out")

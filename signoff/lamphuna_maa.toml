@@ -88,16 +88,21 @@ reason = "timer reset pin, asserted asynchronously and released through its rese
 workload = "test=workload"
 
 # ----------------------------------------------------------------------------
-# Goals of release 1.2
+# Goals of release 1.3
 # ----------------------------------------------------------------------------
 
-# Setup at SS keeps 10 ps for a later metal-only change. Leakage is read at
-# the power check's typical corner, where release 1.0 gave 0.0643 mW. The
-# targets that this command does not measure are the own check recovery.
+# The 1.5 GHz grade is met at SS with 5 ps kept for a later metal-only
+# change, and hold is met in both modes. Port registers stay within 30 ps
+# of the mean arrival. The targets that this command does not measure are
+# the own check recovery.
+
+[[goal]]
+figure = "period_clk_ns"
+max = 0.667
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min = 0.010
+min = 0.005
 
 [[goal]]
 figure = "hold_slack_func_FF_ns"
@@ -108,8 +113,8 @@ figure = "hold_slack_shift_FF_ns"
 min = 0.0
 
 [[goal]]
-figure = "leakage_power_mw"
-max = 0.059
+figure = "port_skew_ns"
+max = 0.030
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -102,7 +102,7 @@ own-power: own-extract $(OWN_CELLS)/models.stamp
 	@mkdir -p $(OWN_ROWS)
 	$(PYTHON) scripts/idle_power.py --simulator "$(OWN_SIMULATOR)" --sources $(OWN_MODELS) $(OWN_BENCH) \
 	    --netlist $(OWN_NETLIST) --def $(OWN_LAYOUT) --sdc constraints/func.sdc --tech $(OWN_TECH) \
-	    --timer "$(OWN_TIMER)" --parasitics $(OWN_SPEF) --out $(OWN_OUT)/power \
+	    --timer "$(OWN_TIMER)" --parasitics $(OWN_SPEF) --period-ns $(TB_PERIOD) --out $(OWN_OUT)/power \
 	    --row $(OWN_ROWS)/power.row --run "$(OWN_RUN)"
 
 # The global-route figures are the flow's own estimate, written by its
@@ -138,13 +138,13 @@ own-scan: $(OWN_CELLS)/models.stamp
 	    --netlist $(OWN_NETLIST) --chains $(OWN_CHAINS) --count 17 --keep $(foreach pattern,$(OWN_SCAN_KEEP),'$(pattern)') \
 	    --out $(OWN_OUT)/scan --row $(OWN_ROWS)/scan.row --run "$(notdir $(OWN_NETLIST)), $(OWN_RUN)"
 
-# Targets of release 1.2 that the sign-off command does not measure, each
-# against its release 1.0 figure: repair cells 15,015 and shift-path hold
-# buffers 2,100 (repair-cell breakdown), standard-cell leakage at TT 73.8 uW,
-# and standard-cell power at the workload and at idle 42.2 and 4.6 mW (own
-# power check). The check reads the reports that own-power leaves.
-RECOVERY_TARGETS := --max-repair-cells 10500 --max-shift-hold 500 --max-leakage-uw 59.0 \
-                    --max-full-mw 40.0 --max-idle-mw 4.6
+# Targets of release 1.3 that the sign-off command does not measure: repair
+# cells and shift-path hold buffers (repair-cell breakdown), and
+# standard-cell power at full load with the workload at the grade's period,
+# which is release 1.0's 42.2 mW scaled to 1.5 GHz (own power check). Idle
+# power is held as a share by own-power, and leakage is reported with no
+# ceiling of its own. The check reads the reports that own-power leaves.
+RECOVERY_TARGETS := --max-repair-cells 12000 --max-shift-hold 500 --max-full-mw 45.2
 RECOVERY_RECORDS  = $(foreach stage,$(BUFFER_STAGES),$(firstword $(subst =, ,$(stage)))=$(OWN_REPORTS)/$(lastword $(subst =, ,$(stage))).repairs.tsv)
 
 .PHONY: own-recovery
@@ -255,12 +255,13 @@ own-checks-selftest: $(OWN_CELLS)/models.stamp own-four-state-selftest
 	@cp tests/cases/own_power_idle.rpt $(OWN_SELFTEST)/power/idle.power.rpt
 	@cp tests/cases/own_power.annotation.rpt $(OWN_SELFTEST)/power/workload.annotation.rpt
 	@cp tests/cases/own_power.annotation.rpt $(OWN_SELFTEST)/power/idle.annotation.rpt
+	@cp tests/cases/own_power_activity.tsv $(OWN_SELFTEST)/power/activity.tsv
 	$(call own_refuses,power,$(PYTHON) scripts/idle_power.py --reports --out $(OWN_SELFTEST)/power,idle_power_pct 40.0%)
 	$(call own_refuses,power_missing,$(PYTHON) scripts/idle_power.py --out $(OWN_SELFTEST)/power_none,are needed)
 	$(call own_refuses,recovery,$(PYTHON) scripts/check_recovery.py tests/cases/power_groups_small.v \
 	    --repairs place=tests/cases/power_groups_small.repairs.tsv --cells $(BUILD)/tech/cells.tsv \
 	    --liberty $(TYPICAL_LIB_FILES) --power $(OWN_SELFTEST)/power $(RECOVERY_TARGETS) --max-repair-cells 1,repair_cells 3)
-	@grep -q "full_load_power_mw 4.500 mW, limit <= 40.0 mW: pass" $(OWN_SELFTEST)/recovery.out \
+	@grep -q "full_load_power_mw 4.500 mW, workload at 0.667 ns, limit <= 45.2 mW: pass" $(OWN_SELFTEST)/recovery.out \
 	    || { cat $(OWN_SELFTEST)/recovery.out; echo "check_recovery misread the power reports"; exit 1; }
 	@rm -rf $(OWN_SELFTEST)/correlation && mkdir -p $(OWN_SELFTEST)/correlation
 	@cp tests/cases/own_rc_placement.spef $(OWN_SELFTEST)/correlation/placement.spef

@@ -16,4 +16,4 @@ set route_adjustments   {M2 0.00 M3 0.20 M4 0.00 M5 0.10 M6 0.00 M7 0.10}
 # Repair
 # ----------------------------------------------------------------------------
 
-set route_setup_margin  5
+set route_setup_margin  10

@@ -93,7 +93,7 @@ set wire_layer_rc {
 # unit over the whole core, and 1.7% of the die came out above what the
 # detailed router can fill, against 0.5% at 0.70.
 set place_density       0.70
-set place_setup_margin  40
+set place_setup_margin  45
 
 # Ties hold the unused set or reset pin of the flops with an asynchronous
 # reset (1,278 of 1,365 loads), which stand in groups by register. One tie

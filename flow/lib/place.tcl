@@ -8,9 +8,18 @@ source [file dirname [info script]]/load.tcl
 # Global placement
 # ----------------------------------------------------------------------------
 
+# Units that the block places by its data flow get their regions first.
+if {[file exists $::env(FLOW_BLOCK)/units.tcl]} {
+    source [file dirname [info script]]/units.tcl
+    source $::env(FLOW_BLOCK)/units.tcl
+}
+
 record_repairs start
 global_placement -timing_driven -routability_driven -density $place_density
 record_repairs global_placement
+if {[info procs unit_regions_clear] ne ""} {
+    unit_regions_clear
+}
 
 source [file dirname [info script]]/scan_chains.tcl
 source [file dirname [info script]]/spares.tcl
