@@ -341,3 +341,66 @@ The clock tree and global-route margins still cover their drift, and the
 placement drift is again the overshoot of placement repair that section
 4.3 describes, so the margins stay at 40, 15 and 5 ps.
 
+
+5. Release 1.3 at 667 ps
+========================
+
+5.1 Stage Margins
+-----------------
+
+The margins were taken again at 667 ps, by the rule of section 3, from the
+trial of run grade-01: the 667 ps netlist laid out with release 1.2's
+margins (40, 15 and 5 ps), against the sign-off setup slack of that layout
+(+10.4 ps at func SS) and the flow's own routed slack (+4.0 ps).
+
+================  ===========  ==============  ============  ==================
+Stage             WNS (ps)     To sign-off     To routed     Margin (ps), was
+================  ===========  ==============  ============  ==================
+Placement         +48.6        +38.2           +44.6         45, was 40
+Clock tree        +15.0        +4.6            +11.0         15
+Global route      +9.5         -0.9            +5.5          10, was 5
+Routed            +4.0         -6.4
+Sign-off          +10.4
+================  ===========  ==============  ============  ==================
+
+The margins were set as the rule gives them. The routed figure decides
+each, since the flow's routed slack read 6.4 ps below sign-off at 667 ps.
+
+5.2 Final Run
+-------------
+
+The layout of release 1.3 (``final.def`` bbff3760883b) was laid out with
+these margins and the capacitance of section 4.4, which this layout does
+not call to refit. Its errors are listed below (``make own-correlation``).
+
+=======  ======  ===============  =================  ====================
+Layer    Nets    Extracted (fF)   Placement error    Global-route error
+=======  ======  ===============  =================  ====================
+M2       289     1,360.2          +3.0%              +5.5%
+M3       1,798   9,857.1          +5.4%              +2.6%
+M4       2,233   13,929.5         +0.3%              +1.0%
+M5       1,959   12,254.3         +7.5%              -1.1%
+M6       2,427   19,954.5         -1.7%              +0.6%
+M7       761     6,459.3          +8.6%              +1.3%
+=======  ======  ===============  =================  ====================
+
+Every layer meets the limit, and the worst is M7 at +8.6% in placement. A
+fit to this layout would move no layer's capacitance by more than 4%. The
+drift of the final run against the sign-off setup slack of signoff-10
+(+10.7 ps at func SS) and the flow's routed slack (+8.1 ps) is listed
+below.
+
+================  ===========  ==============  ============  =================
+Stage             WNS (ps)     To sign-off     To routed     Margin in use (ps)
+================  ===========  ==============  ============  =================
+Placement         +64.6        +53.9           +56.5         45
+Clock tree        +15.6        +4.9            +7.5          15
+Global route      +11.8        +1.1            +3.7          10
+Routed            +8.1         -2.6
+Sign-off          +10.7
+================  ===========  ==============  ============  =================
+
+The global-route slack lies 1.1 ps from the sign-off slack (limit 25 ps).
+The clock tree and global-route margins cover their drift. The placement
+drift is again the overshoot of placement repair (section 4.3), which ends
+about 20 ps above its margin, so it is not chased further.

@@ -242,8 +242,12 @@ coalescer 2              left to the placer (north-east band). In its box it rea
 
 The records of bank 2's coalescer pass the crossbar register and the bank
 lane FIFO on their way from the south edge, so its distance from the
-crossbar costs a register stage that the plan already has, and none of its
-paths is among the worst of the final layout (section 11).
+crossbar costs a register stage that the plan already has. On release
+1.3's routed layout (``make endpoint-table`` on ``final.def``
+bbff3760883b) its worst end, an entry's ``tail_select`` at +10.2 ps, is
+the 17th of the block, and its paths from the crossbar's registers, up to
+156 um long, meet setup by +12.1 ps or more, against +11.4 ps for bank 0's
+coalescer beside the crossbar.
 
 2.6 Tie cells
 -------------
@@ -596,6 +600,31 @@ Hold buffers inserted             3,833           1,565           1,721         
 Global-route overflow                             0 gcells                        0 gcells
 ================================  ==============  ==============  ==============  ==============
 
+7.4 Release 1.3
+---------------
+
+The tree of release 1.3 is built with the same settings at 667 ps. It holds
+1,282 clock buffers (1,259 on release 1.2), and its slew repair sized up 61
+buffers and left one net at 64.9 ps against the 60 ps aim at placement.
+The own clock check read the routed, extracted layout (``final.def``
+bbff3760883b) as below, the same in both modes.
+
+======  ============  ==============  ========  ========  ========  ========  ===========================
+Corner  ``clk`` mean  Port registers  Buffers   Gates     Flops     Macros    Worst pin
+        arrival       from the mean
+======  ============  ==============  ========  ========  ========  ========  ===========================
+SS      334.5 ps      -10.3 to +18.5  58.2 ps   58.2 ps   41.0 ps   39.3 ps   ``clkbuf_0__018888_/A``
+TT      248.0 ps      -4.6 to +14.8   47.5 ps   37.9 ps   29.6 ps   28.4 ps   ``clkbuf_3_3__f_clk/A``
+FF      198.4 ps      -2.4 to +11.8   45.8 ps   30.6 ps   24.4 ps   22.8 ps   ``clkbuf_3_3__f_clk/A``
+======  ============  ==============  ========  ========  ========  ========  ===========================
+
+The port registers (532 on ``clk``) lie within 18.5 ps of the mean arrival,
+against the 30 ps bound of the release 1.3 targets, and the worst tree pin
+reads 58.2 ps at SS, the input of the ``BUFx16f`` that drives a gated
+branch, against the 80 ps limit. No register group's arrival was moved for timing, since no
+path failed at global route (run grade-01), so every leaf stays on the
+balanced tree.
+
 8. Routing
 ==========
 
@@ -809,29 +838,39 @@ counts as a tie whichever step put it in, and the script fails on a repair
 cell of no listed cause. Leakage is that of the typical views, averaged over
 the cells' states, the figure of the release 1.2 targets.
 
-The breakdown of release 1.2 (final.def 770b0faa09cf, 76,592 placed cells
-without fill and taps, 12,554 um2, 42.2 uW of cell leakage at TT) is given
-below against release 1.0 (final.def 359bf40afb02, 80,827 cells, 12,859
-um2, 73.8 uW).
+The breakdown of release 1.3 (final.def bbff3760883b, 77,591 placed cells
+without fill and taps, 12,669 um2, 49.8 uW of cell leakage at TT) is given
+below against release 1.2 (final.def 770b0faa09cf, 76,592 cells, 12,554
+um2, 42.2 uW) and release 1.0 (final.def 359bf40afb02, 80,827 cells,
+12,859 um2, 73.8 uW).
 
-==============================================  ==========  ==========  ==========  ==========
-Cause                                           1.0 cells   1.2 cells   1.0 leak.   1.2 leak.
-                                                                        nW          nW
-==============================================  ==========  ==========  ==========  ==========
-hold at macro inputs                            736         771         196         136
-hold of shift paths                             2,100       109         331         18
-hold at input ports (minimum external delay 0)  904         612         169         126
-hold between registers                          1,622       889         266         154
-setup, buffers and inverters                    1,566       1,312       4,065       1,573
-setup, remapped logic                           845         722         3,887       1,795
-slew, capacitance and fanout, buffers           4,112       4,089       11,306      4,290
-ties added for fanout                           1,463       212         1           0
-port buffers                                    419         415         110         97
-clock tree buffers                              1,248       1,259       6,089       5,918
-all                                             15,015      10,390      26,420      14,106
-==============================================  ==========  ==========  ==========  ==========
+==============================================  =========  =========  =========  ==========  ==========
+Cause                                           1.0 cells  1.2 cells  1.3 cells  1.2 leak.   1.3 leak.
+                                                                                 nW          nW
+==============================================  =========  =========  =========  ==========  ==========
+hold at macro inputs                            736        771        931        136         173
+hold of shift paths                             2,100      109        306        18          48
+hold at input ports (minimum external delay 0)  904        612        728        126         134
+hold between registers                          1,622      889        1,219      154         212
+setup, buffers and inverters                    1,566      1,312      1,709      1,573       2,605
+setup, remapped logic                           845        722        847        1,795       2,403
+slew, capacitance and fanout, buffers           4,112      4,089      3,797      4,290       5,158
+ties added for fanout                           1,463      212        218        0           0
+port buffers                                    419        415        419        97          101
+clock tree buffers                              1,248      1,259      1,282      5,918       6,240
+all                                             15,015     10,390     11,456     14,106      17,072
+==============================================  =========  =========  =========  ==========  ==========
 
-Each cause was fixed where it arises, as run recovery-01 records. The shift
+At 667 ps the setup repair of every stage works to a shorter clock and to
+the larger placement and global-route margins of 667 ps, which added about
+500 setup buffers and remapped cells and their leakage. The hold buffers
+grew with them, because the faster paths that setup repair makes need more
+padding at FF, and the shift-path hold buffers rose from 109 to 306 as the
+chains still step between leaves where the tree spreads. All stay within
+the release 1.3 targets (12,000 repair cells, 500 shift-path hold buffers).
+
+In release 1.2 each cause was fixed where it arises, as run recovery-01
+records. The shift
 paths lost their padding when the chains were put in leaf order after the
 tree (section 6.3). Hold repair now pads only the ends that miss hold
 (section 7.3), which took the hold buffers between registers and at the
@@ -849,26 +888,14 @@ hold deficit, but their own loads (lane FIFO and packet registers behind a
 single mux) then needed the padding, and the hold buffers between registers
 rose by 1,450. The taps were taken out.
 
-The placer still puts some units away from where the plan has them. On
-release 1.2's layout the coalescer of bank 2 fills the north band east of
-the reply queue, far from the crossbar at the south edge, and the ingress,
-configuration and scanner stand at the north ends of the bank 0 and bank 1
-channels, not at the west end of the south band (``doc/units.png``). Moving
-them takes placement regions, which move the cells of every unit around
-them, and that was not tried for this release, for three reasons. The
-boundary is release 1.1's, so the pins, which pull the port units towards
-their edges, stay where they are. The long wires cost their buffers, which
-are among the slew and fanout buffers above, and that whole group takes
-2.60 mW at the workload and 0.01 mW at idle (section 12): moving a few
-units shortens only part of those nets, so it could not close the 1.6 mW
-by which the power target is missed, nor touch the idle power, which is the
-clock tree's and the flip-flops'. And a region for one unit shifts the
-cells of every unit beside it, which would have put release 1.2's setup
-and hold margins at risk for a gain below the other steps'. The wires from
-the crossbar to that coalescer and the open bus from the ingress therefore
-stay long. The picture of the units (``doc/units.png``) counts every cell
-that synthesis did not name as a repair cell, so its figure also holds the
-scan muxes and the remapped logic.
+The placer still puts some units away from where the plan has them: on
+release 1.3's layout, as on release 1.2's, the coalescer of bank 2 fills
+the north band east of the reply queue, and the ingress, configuration and
+scanner stand at the north ends of the bank 0 and bank 1 channels. Release
+1.3 tried the plan's placement with unit regions, and section 2.7 gives why
+none was kept. The picture of the units (``doc/units.png``) counts every
+cell that synthesis did not name as a repair cell, so its figure also holds
+the scan muxes and the remapped logic.
 
 12. Power and leakage by group
 ==============================
@@ -877,34 +904,35 @@ scan muxes and the remapped logic.
 (typical corner, the workload and idle activity of the testbench on the
 routed netlist, extracted parasitics) by group, with the repair cells by
 cause as in section 11, and the leakage by threshold. The figures of
-release 1.2 (final.def 770b0faa09cf) are given below against release 1.1
-(final.def aadccc3dbc8e, whose cells are those of release 1.0).
+release 1.3 (final.def bbff3760883b, workload at 667 ps) are given below
+against release 1.2 (final.def 770b0faa09cf, workload at 714 ps).
 
 =====================================  ===========  ===========  =========  =========  ==========  ==========
-Group                                  1.1 full     1.2 full     1.1 idle   1.2 idle   1.1 leak.   1.2 leak.
+Group                                  1.2 full     1.3 full     1.2 idle   1.3 idle   1.2 leak.   1.3 leak.
                                        load mW      load mW      mW         mW         uW          uW
 =====================================  ===========  ===========  =========  =========  ==========  ==========
-clock tree buffers                     12.64        12.32        2.74       2.78       3.62        3.54
-clock gates                            0.22         0.21         0.04       0.04       0.03        0.03
-flip-flops                             22.02        22.04        1.76       1.76       10.54       10.49
-combinational logic of synthesis       3.26         3.17         0.05       0.02       33.94       15.03
-hold buffers, four causes              0.64         0.43         0.00       0.00       0.79        0.36
-setup buffers and remapped logic       0.83         0.71         0.01       0.00       6.44        2.65
-slew, capacitance and fanout buffers   2.49         2.60         0.01       0.01       9.54        3.41
-ties, port buffers and spare cells     0.09         0.09         0.00       0.00       0.19        0.18
-all standard cells                     42.18        41.57        4.61       4.61       65.08       35.68
+clock tree buffers                     12.32        13.54        2.78       2.96       3.54        3.76
+clock gates                            0.21         0.23         0.04       0.05       0.03        0.03
+flip-flops                             22.04        23.51        1.76       1.88       10.49       11.75
+combinational logic of synthesis       3.17         3.36         0.02       0.03       15.03       18.34
+hold buffers, four causes              0.43         0.50         0.00       0.00       0.36        0.46
+setup buffers and remapped logic       0.71         0.95         0.00       0.01       2.65        4.07
+slew, capacitance and fanout buffers   2.60         2.64         0.01       0.01       3.41        4.26
+ties, port buffers and spare cells     0.09         0.11         0.00       0.00       0.18        0.18
+all standard cells                     41.57        44.85        4.61       4.93       35.68       42.85
 =====================================  ===========  ===========  =========  =========  ==========  ==========
+
+The clock gives 7.1% more edges a second at 667 ps, which alone takes
+41.57 mW to 44.50 mW. The rest, 0.35 mW, is the larger setup repair of the
+grade (section 11). The idle share is 11.0%, against 11.1% on release 1.2.
+The clock tree, its gates and the flip-flops take 37.3 of the 44.9 mW at the
+workload and 4.89 of the 4.93 mW at idle.
 
 The leakage in this table is read at the cells' states in the workload,
 which the timer takes from the activity, so it is lower than the average
-over states of section 11 (42.2 uW on release 1.2, 73.8 uW on release
-1.0). SLVT cells, 2,092 of them, still hold 16.4 of the 35.7 uW.
-
-The clock tree and the flip-flops take 34.4 of the 41.6 mW at the workload
-and 4.5 of the 4.6 mW at idle, and none of the recovery steps touches them:
-the flip-flops' share is the clock pins of 17,286 scan flops at 1.4 GHz, and
-the tree's is its wires and buffers. The repair cells take 4.2 mW at the
-workload (10%), most of it in the slew and fanout buffers, whose nets switch
-with the data. Power at the workload is therefore 41.6 mW against the target
-of 40.0 mW, and at idle 4.61 mW against 4.6 mW, as run recovery-01 gives
-with the attempts made.
+over states of section 11 (49.8 uW on release 1.3, 42.2 uW on release 1.2).
+By threshold, the 2,723 SLVT cells of the layout (fill and decap among
+them) hold 21.4 of the 42.8 uW, the 12,369 LVT cells 11.4 uW and the RVT
+cells 10.0 uW. Release 1.3 has no leakage target of its own: the SLVT share
+and the full-load power, leakage included, bound it (Lamphuna-MAA Design
+Review, R24).

@@ -10,7 +10,8 @@ Lamphuna-MAA Integration Notes
 =========
 
 ``lamphuna_maa`` is handed to chip integration as one hard macro on ASAP7. It
-is clocked by ``clk`` (714 ps) and ``tick_clk`` (10 ns), runs in the modes
+is clocked by ``clk`` (667 ps from release 1.3, 714 ps before) and
+``tick_clk`` (10 ns), runs in the modes
 ``func`` and ``shift``, and holds 25 SRAM macros. Each of its four banks
 holds two macro sets of three macros, and one more macro holds the reply
 queue. Its function and ports are given in the Lamphuna-MAA Block
@@ -22,7 +23,10 @@ sections below hold for both releases. Section 13 lists what release 1.1
 changes for the chip: the ``ID`` value, the ``SCAN_INTERVAL`` behaviour, one
 Liberty value at SS and the spare cells left. Release 1.2 is a new layout of
 release 1.1's function on the same boundary, and section 14 lists what it
-changes for the chip, which is its Liberty timing and power.
+changes for the chip, which is its Liberty timing and power. Release 1.3 is
+the 1.5 GHz grade, a new layout of the same function on the same boundary,
+and section 15 lists what it changes: the clock, the Liberty timing and
+power, and nothing at the boundary.
 
 The layout figures are those of the routed 4-bank layout, ``final.def`` with
 content hash 359bf40afb02, built from the flow inputs of commit e2fda4b. Each
@@ -331,7 +335,8 @@ east     scan                 357 ps           336 ps
 
 The minimum delay outside is 0 ps on every port. In shift mode every port
 budget is half of the 10 ns shift period. ``rst_n`` and ``tick_rst_n`` are
-asynchronous, bounded to 714 ps from the pin to the reset synchronizers and
+asynchronous, bounded to one core period (714 ps, and 667 ps from release
+1.3) from the pin to the reset synchronizers and
 not checked for hold. ``scan_en`` and ``test_mode`` are held in both modes
 and have no arcs in the views, so the chip may change them only while
 ``clk`` is stopped or runs at the shift period.
@@ -433,7 +438,7 @@ only.
 Mode       ``clk``    ``scan_en``  ``test_mode``          ``rst_n``,
                                                           ``tick_rst_n``
 =========  =========  ===========  =====================  =====================
-func       714 ps     0            0                      free
+func       667 ps     0            0                      free
 shift      10 ns      1            1                      held at 1
 =========  =========  ===========  =====================  =====================
 
@@ -711,3 +716,54 @@ so its insertion grew. Its domain runs at 10 ns and reaches the
 core only through the synchronizers, so the change shows only in the scan
 ports of chain 16. A chip that balanced its ``tick_clk`` for release 1.1
 must take the new insertion from the Liberty views.
+
+15. Release 1.3
+===============
+
+Release 1.3 is the 1.5 GHz grade of release 1.2's function: ``clk`` runs at
+667 ps at SS, and everything else at the boundary stays. It is a new layout
+(``final.def`` bbff3760883b) from a synthesis at 667 ps, built by ``make
+finish`` from the release commit, and ``ID`` reads 0x4D410204 as on
+releases 1.1 and 1.2. What it changes for the chip is listed below, from
+the views that ``make views`` builds and the whole sign-off run of the
+release.
+
+=============================  ================================================
+Item                           Release 1.3 against release 1.2
+=============================  ================================================
+outline, pins, layers          unchanged: the abstract that ``make views``
+                               builds equals release 1.1's but for its first
+                               line
+supply pins and grid           unchanged in pins and layers
+function, registers, cycles    unchanged: latency, throughput, the init sweep,
+                               the scanner interval and the reset lengths are
+                               counted in cycles and ticks as before
+``clk``                        667 ps at SS (1,500 MHz), against 714 ps. The
+                               tick and shift clocks stay at 10 ns
+port budgets                   unchanged in picoseconds outside the block
+                               (285, 390 and 320 ps), so 361, 256 and 326 ps
+                               are left inside after the 21 ps uncertainty;
+                               the scan ports take half the period outside
+reset inputs                   ``rst_n`` and ``tick_rst_n`` bounded to one
+                               core period, 667 ps, from the pin to their
+                               synchronizers
+clock insertion (Liberty)      ``clk`` 356.2 ps at SS against 382.8 ps, and
+                               217.5 ps at FF against 228.6 ps; ``tick_clk``
+                               207.5 ps at SS against 209.2 ps, and 131.1 ps
+                               at FF against 130.6 ps (longest clock tree
+                               path at the first table point)
+minimum period of ``clk``      658.9 ps at SS in the Liberty view, against
+                               705.8 ps
+port timing (Liberty)          every arc is rebuilt from the new layout
+power at the workload (TT)     85.98 mW with the macros at their
+                               stated 46 mW, against 83.05 mW; standard
+                               cells 44.85 mW at full load and 4.93 mW at
+                               idle, against 41.57 and 4.61 mW
+spare cells                    792 in the same 22 sets, all unused
+=============================  ================================================
+
+A chip that balanced ``clk`` for release 1.2 must take the new insertion
+from the Liberty views, 26.6 ps shorter at SS. The Liberty views hold the
+block's own timing at 667 ps. A chip that runs the block at 714 ps may use
+them as they are, since every arc is a delay and the block meets its own
+paths with more slack at the longer period.

@@ -590,3 +590,27 @@ The three survivors are those of release 1.0 (section 7). One mutant of the
 draw lay in the pause logic (``scan_paused`` stuck at 1), and the latency
 run caught it. The figures of release 1.2 are in its run record and release
 notes.
+
+At release 1.3 the core clock is 667 ps. The sign-off command runs every
+bench run at ``design.json``'s period (``+period_ns=0.667``), ``make sim``
+passes ``CORE_PERIOD_PS`` to the same setting, and the own power check
+simulates its workload and idle runs at it, so the activity for power is
+that of 1.5 GHz (review finding R26). The bench toggles ``clk`` every half
+period rounded to the picosecond, so its runs apply 0.668 ns, within the
+sign-off command's 1%. No testbench file changed. The results of
+the whole run signoff-10 are listed below.
+
+======================================  ============================================
+Result                                  Release 1.3 (667 ps)
+======================================  ============================================
+sign-off runs on the RTL                12 of 12 pass at 0.667 ns (bench, signoff-10)
+sign-off runs on the synthesized and    pass from random starts (gatesim, signoff-10)
+routed netlists
+simulation, the full run list           18 of 18 runs pass at 667 ps (``make sim``),
+                                        the long runs among them
+four-state run and random start         pass (own check, signoff-10)
+line coverage                           99.76% (835 of 837)
+branch coverage                         96.99% (290 of 299)
+mutants, all modules                    28 of 30 caught, 1 more proved equivalent
+mutants, control logic                  19 of 20 caught, 1 more proved equivalent
+======================================  ============================================
