@@ -207,6 +207,18 @@ and the lane port registers, all at 10.0 to 13.1 ps.
 .. image:: placement.png
    :width: 700
 
+2.6 Tie cells
+-------------
+
+Repair gives every constant pin a tie cell of its own. Of the 1,365 tied
+pins, 1,278 are the unused set or reset pins of flops with an asynchronous
+reset, which stand together by register. After repair at placement the
+flow lets the loads in each square of 10 um share one tie, up to 16 loads,
+and marks each shared tie and its net dont_touch, since later repair would
+otherwise give every load its own tie again (it added 1,181 back in a
+trial). 212 ties are left where release 1.0 had 1,463, and the spare cells
+keep their own.
+
 2.7 Unit placement
 ------------------
 
@@ -229,12 +241,10 @@ lanes and crossbar       left to the placer, which keeps them at the middle of t
                          left the clock and repair buffers no room (-154 ps at the tree)
 ingress, configuration,  left to the placer (north ends of the bank 0 and bank 1
 scanner                  channels). In the band's west end they read best at global route
-                         but added about 2,000 repair cells and 1.1 mW, over the targets,
-                         since the counters and the reply and open buses then cross the
-                         block
+                         but added about 2,000 repair cells and 1.1 mW, over the targets
 coalescers 0, 1 and 3    left to the placer, which puts them in the south band beside the
-                         crossbar already. All four in their boxes overflowed global
-                         route at the channel feet
+                         crossbar already. With all four in their boxes the first global
+                         route left 206 gcells over capacity
 coalescer 2              left to the placer (north-east band). In its box it read 45.6 mW
                          with the margins of 667 ps, over the 45.2 mW ceiling, against
                          44.9 mW without the region
@@ -242,24 +252,12 @@ coalescer 2              left to the placer (north-east band). In its box it rea
 
 The records of bank 2's coalescer pass the crossbar register and the bank
 lane FIFO on their way from the south edge, so its distance from the
-crossbar costs a register stage that the plan already has. On release
+crossbar is spread over register stages that the plan already has. On release
 1.3's routed layout (``make endpoint-table`` on ``final.def``
 bbff3760883b) its worst end, an entry's ``tail_select`` at +10.2 ps, is
 the 17th of the block, and its paths from the crossbar's registers, up to
 156 um long, meet setup by +12.1 ps or more, against +11.4 ps for bank 0's
 coalescer beside the crossbar.
-
-2.6 Tie cells
--------------
-
-Repair gives every constant pin a tie cell of its own. Of the 1,365 tied
-pins, 1,278 are the unused set or reset pins of flops with an asynchronous
-reset, which stand together by register. After repair at placement the
-flow lets the loads in each square of 10 um share one tie, up to 16 loads,
-and marks each shared tie and its net dont_touch, since later repair would
-otherwise give every load its own tie again (it added 1,181 back in a
-trial). 212 ties are left where release 1.0 had 1,463, and the spare cells
-keep their own.
 
 3. Keep-outs and taps
 =====================

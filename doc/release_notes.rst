@@ -6,10 +6,195 @@
 Lamphuna-MAA Release Notes
 ================================
 
-1. Release 1.2
+1. Release 1.3
 ==============
 
 1.1 Release
+-----------
+
+Release 1.3 is the 1.5 GHz speed grade of ``lamphuna_maa``: ``clk`` runs at
+667 ps at SS (0.63 V, 100 C), with the function, ports, registers, memories,
+outline and pins of release 1.2, so the chip takes it in the same place with
+new timing and power views. ``ID`` still reads 0x4D410204. The layout is
+``final.def`` with content hash bbff3760883b, a new layout from a synthesis
+at 667 ps, built by ``make finish`` from the release commit.
+
+The release was signed off by the whole run signoff-10
+(``runs/signoff-10.rst``): ``make signoff SIGNOFF_FLAGS="--record -j 4"``
+from a clean clone of commit 58169f9 beside the project checkout, with an
+empty build folder, rebuilt the layout to the byte and gave SIGNOFF PASS
+with 29 checks passed and every own check passing. The release run
+signoff-11 (``runs/signoff-11.rst``), ``make signoff SIGNOFF_FLAGS="--release
+-j 4"`` from a clean clone of commit 11bc5bc, which adds signoff-10's
+records to the same sources, rebuilt the same layout and gave SIGNOFF PASS
+with the release bars, 30 checks passed and nothing open. Commit
+11bc5bc is the release commit.
+
+1.2 Change
+----------
+
+Against release 1.2 the change is in the constraints and the flow. No RTL,
+model or testbench file changed, and the tick clock, the shift clock, the
+uncertainty (21 ps setup, 8 ps hold), the 5% OCV, the 10% derate of the
+typical-only macros, the corners and the port budgets in picoseconds stay.
+
+- The core period is one build setting, ``CORE_PERIOD_PS``, 667 ps by
+  default, which the constraints (the clock and the one-period bound of the
+  crossings and reset inputs), synthesis, the flow's stage stamps, the
+  testbench runs and the own power check read. The sign-off command runs
+  the testbench at ``design.json``'s period, now 0.667 ns.
+- The netlist is synthesized at 667 ps, which is what closed the grade (run
+  grade-01). Release 1.2's layout timed at 667 ps had 2,388 failing ends in
+  every unit.
+- The setup margins of placement and global route are 45 and 10 ps, from
+  the drift measured at 667 ps (Lamphuna-MAA Correlation and Margins,
+  section 5).
+- The unit placement of the plan was tried with regions and is not kept
+  (run units-01, Lamphuna-MAA Floorplan, section 2.7). The script that
+  finds the units stays, so ``make UNIT_REGIONS=...`` repeats a trial.
+- The own check recovery holds the release 1.3 targets, and the power
+  check records the period of the activity it read. The configuration's
+  goals are the period (at most 0.667 ns), setup at SS at least +5 ps,
+  hold at FF at least 0 in both modes and port register skew at most 30 ps.
+
+No clock arrival was moved on a register group, threshold and size were left
+to the flow's repair steps and release 1.2's threshold recovery, and no RTL
+changed, since the layout closed without them (Lamphuna-MAA Design Review,
+R23 to R26).
+
+1.3 Targets
+-----------
+
+The targets of release 1.3 (667 ps) are given below against release 1.2
+(714 ps, signoff-08) and the figures of signoff-10 and its own checks.
+
+=============================================  ===========  ==============  ===========  =======
+Figure                                         Release 1.2  Target          Release 1.3  Verdict
+=============================================  ===========  ==============  ===========  =======
+worst setup, func at SS (sign-off)             +13.6 ps     at least +5     +10.7 ps     met
+hold at FF, both modes (sign-off)              +4.5 ps      at least 0      +7.2 ps      met
+SLVT share of instances (own check)            1.6%         at most 35%     2.1%         met
+cell power at full load, workload at 667 ps    41.57 mW     at most 45.2    44.85 mW     met
+idle against full-load cell power (own check)  11.1%        at most 15%     11.0%        met
+repair cells of the breakdown                  10,390       at most 12,000  11,456       met
+hold buffers on shift paths                    109          at most 500     306          met
+port register skew (own check)                 13.9 ps      at most 30 ps   18.5 ps      met
+clock-tree slew at SS (own check)              65.9 ps      at most 80 ps   58.2 ps      met
+global-route WNS against sign-off WNS          5.2 ps       within 25 ps    1.1 ps       met
+estimated against extracted capacitance        6.5% (M7)    within 10%      8.6% (M7)    met
+=============================================  ===========  ==============  ===========  =======
+
+The power of release 1.2 was read with its workload at 714 ps. The 7.1%
+more clock edges a second take it to 44.50 mW by themselves, and the larger
+setup repair of the grade adds 0.35 mW. Leakage has no ceiling of its own
+(review finding R24): it is 42.8 uW at the workload's cell states and 49.8
+uW averaged over states, with SLVT cells holding 21.4 uW.
+
+1.4 Repair cells and power by cause
+-----------------------------------
+
+The repair cells by cause and the power and leakage by group and threshold
+against release 1.2 are in the Lamphuna-MAA Floorplan, sections 11 and 12.
+The setup repair of the grade added about 500 setup buffers and remapped
+cells, the hold buffers grew with the faster paths, and the slew,
+capacitance and fanout buffers fell from 4,089 to 3,797.
+
+1.5 Figures
+-----------
+
+The sign-off figures of release 1.3 are compared below with release 1.2
+(signoff-08).
+
+====================================  ====================  ===================  ===================
+Figure                                Limit                 Release 1.2          Release 1.3
+====================================  ====================  ===================  ===================
+layout, ``final.def``                 -                     770b0faa09cf         bbff3760883b
+core clock period                     714 ps, 667 ps (1.3)  714 ps               667 ps
+setup slack, func at SS               0 ps                  +13.6 ps             +10.7 ps
+setup slack, shift at SS              0 ps                  +475.8 ps            +432.0 ps
+hold slack at FF, both modes          0 ps                  +4.5 ps              +7.2 ps
+port register skew at SS              5% of period          14.0 ps              18.7 ps
+clock pin slew at TT                  60 ps                 29.1 ps              31.9 ps
+power at the workload (TT)            -                     83.05 mW             85.98 mW
+leakage at the workload (TT)          -                     0.035 mW             0.043 mW
+static drop, VDD and VSS              3%                    0.99%, 0.93%         1.01%, 0.94%
+records, contexts per cycle           3, 1                  4.000, 1.000         4.000, 1.000
+ACK/NACK in to reply out              12 cycles             11 cycles            11 cycles
+synthesized cells                     -                     65,251               65,310
+placed cells without fill             -                     76,592               77,591
+cell area                             -                     12,553 um2           12,669 um2
+wire length, vias                     -                     596,572 um, 866,772  600,079 um, 878,628
+coverage, lines and branches          -                     99.76%, 96.99%       99.76%, 96.99%
+mutants, all and control              85%, 70%              28/30, 19/20         28/30, 19/20
+SLVT share, final, synthesis (own)    35%                   1.6%, 3.6%           2.1%, 4.5%
+gated flops (own)                     at least 90%          93.7%                93.7%
+idle power share (own)                15%                   11.1%                11.0%
+capacitance error, worst layer (own)  10%                   6.5% (M7)            8.6% (M7)
+global-route drift (own)              25 ps                 5.2 ps               1.1 ps
+port register skew (own)              30 ps                 13.9 ps              18.5 ps
+clock-tree slew at SS (own)           80 ps                 65.9 ps              58.2 ps
+scan shift, chains and flops (own)    17 chains             17 of 17, 17,265     17 of 17, 17,265
+====================================  ====================  ===================  ===================
+
+The sign-off power includes the macros at their stated 46 mW, and its
+leakage is read at the workload's cell states. The worst setup path at SS
+runs from the ``replicate_ready`` input into the re-replication arbiter's
+``buffer_busy`` flop, and the worst hold path at FF from bank 1's coalescer
+into a lane 0 FIFO data register.
+
+1.6 Hand-off files
+------------------
+
+``make views`` builds the hand-off views of release 1.3 into
+``build/handoff/`` with the files and checks of section 4.4: GDS, LEF
+abstract, Liberty at SS, TT and FF (each corner in a session of its own),
+the netlist with scan, SPEF and the boundary SDC of each mode. The LEF and
+Liberty views are committed in ``views/``, and signoff-10 proved them equal
+to those it built. The LEF equals release 1.1's but for its first line, and
+the Liberty views differ in timing and power (Lamphuna-MAA Integration
+Notes, section 15).
+
+1.7 Rebuilding
+--------------
+
+Each release is rebuilt from a clone of its release commit, as follows.
+
+===========  =======  ================================================
+Release      Commit   Command and result
+===========  =======  ================================================
+1.3          11bc5bc  ``make finish``: ``final.def`` bbff3760883b;
+                      ``make signoff``: the whole sign-off run
+1.2          51fe397  ``make finish``: ``final.def`` 770b0faa09cf
+1.1          050eb8a  ``make eco``: release 1.0's layout, then the ECO
+                      layout ``final.def`` aadccc3dbc8e (run rebuild-01)
+1.0          e2fda4b  ``make finish``: ``final.def`` 359bf40afb02
+===========  =======  ================================================
+
+Releases 1.0 to 1.2 run at 714 ps and have no period setting. Setting
+``CORE_PERIOD_PS=714`` on release 1.3's commit builds the current flow at
+714 ps, which is not release 1.2's layout.
+
+1.8 What was run
+----------------
+
+For release 1.3, the whole sign-off run signoff-10 with its own checks ran
+on the clean clone of commit 58169f9, the release run signoff-11 with its
+own checks on a clean clone of commit 11bc5bc, and ``.ci/run`` with an
+empty HOME on another clone of that commit (18.2 minutes, ``final.def``
+bbff3760883b rebuilt). The trial of run grade-01 and the layout M of run
+units-01 were timed by ``signoff run --only slack,electrical`` (with
+``clocks`` for the trial), and those two with E, F and FM were measured
+with the own power check and the breakdown. Not run
+for release 1.3: a DRC of every window (the command samples them), a clock
+arrival moved on a register group and lock-up latches, which no failing path
+or shift step called for, and a placement of the units in the bands where
+the plan puts them, which the trials of run units-01 showed to cost power
+or routability.
+
+2. Release 1.2
+==============
+
+2.1 Release
 -----------
 
 Release 1.2 is the next full mask set of ``lamphuna_maa`` for the same
@@ -25,14 +210,14 @@ The release was signed off by the whole run signoff-08
 from a clean clone of commit e1b2d3a beside the project checkout, with an
 empty build folder, rebuilt the layout to the byte and gave SIGNOFF PASS
 with 29 checks passed. The own check recovery fails on the two power
-targets, which stay open with their attempts (section 1.3), and every other
+targets, which stay open with their attempts (section 2.3), and every other
 own check passes. The release run signoff-09 (``runs/signoff-09.rst``),
 ``make signoff SIGNOFF_FLAGS="--release -j 4"`` from a clean clone of commit
 51fe397, which adds signoff-08's records to the same sources, rebuilt the
 same layout and gave SIGNOFF PASS with the release bars, 30 checks passed
 and nothing open. Commit 51fe397 is the release commit.
 
-1.2 Change
+2.2 Change
 ----------
 
 Against release 1.1, the change is in the sources and the flow. The
@@ -60,7 +245,7 @@ command does not measure, and the configuration holds the others as its own
 goals: setup at SS at least +10 ps, hold at FF at least 0 in both modes and
 leakage at TT at most 0.059 mW.
 
-1.3 Targets
+2.3 Targets
 -----------
 
 The targets of release 1.2 are given below against release 1.0 (signoff-06,
@@ -89,7 +274,7 @@ clock tree of RVT buffers (42.21 and 5.188 mW). The clock pins of the
 the placer chose gave 4.51 mW at idle, so the idle figure moves by about
 0.1 mW between placements. Both misses stand in ``signoff/pending``.
 
-1.4 Repair cells and power by cause
+2.4 Repair cells and power by cause
 -----------------------------------
 
 The repair cells by cause and the power and leakage by group, before and
@@ -100,7 +285,7 @@ from 1,622 to 889 and at input ports from 904 to 612, and the repair cells'
 leakage from 26.4 to 14.1 uW. The slew, capacitance and fanout buffers
 (4,089) and the clock tree buffers (1,259) are as many as before.
 
-1.5 Figures
+2.5 Figures
 -----------
 
 The sign-off figures of release 1.2 are compared below with release 1.1
@@ -143,11 +328,11 @@ the three of releases 1.0 and 1.1 (Lamphuna-MAA Verification Plan, section
 row register through the row match and the entry select into an entry's
 valid flop, behind its scan mux.
 
-1.6 Hand-off files
+2.6 Hand-off files
 ------------------
 
 ``make views`` builds the hand-off views of release 1.2 into
-``build/handoff/`` with the files and checks of section 3.4: GDS, LEF
+``build/handoff/`` with the files and checks of section 4.4: GDS, LEF
 abstract, Liberty at SS, TT and FF (each corner in a session of its own),
 the netlist with scan, SPEF and the boundary SDC of each mode. The LEF and
 Liberty views are committed in ``views/``, and signoff-08 proved them equal
@@ -155,7 +340,7 @@ to those it built. The LEF equals release 1.1's but for its first line, and
 the Liberty views differ in timing and power (Lamphuna-MAA Integration
 Notes, section 14).
 
-1.7 Rebuilding
+2.7 Rebuilding
 --------------
 
 Each release is rebuilt from a clone of its release commit, as follows.
@@ -174,7 +359,7 @@ A sign-off run of an old commit compares the lock of today, whose testbench
 is release 1.1's in ``tb/``, so the lock check fails on commits 050eb8a and
 e2fda4b, which hold release 1.0's testbench (run rebuild-01).
 
-1.8 What was run
+2.8 What was run
 ----------------
 
 For release 1.2, the whole sign-off run signoff-08 with its own checks ran
@@ -189,10 +374,10 @@ them (Lamphuna-MAA Floorplan, section 11), and lock-up latches at the
 steps between leaves of a chain, which the few remaining shift hold buffers
 did not call for.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.1 of ``lamphuna_maa`` is commit 050eb8a. It adds a pause of the
@@ -221,7 +406,7 @@ and nothing open, the lock, record, rebuilt, frozen and goals checks among
 them, in 70 minutes. Release 1.0's configuration passed its own run in
 signoff-07.
 
-2.2 Change
+3.2 Change
 ----------
 
 The registers that differ between the releases are listed below. Every
@@ -247,7 +432,7 @@ reset. The pause and its corner cases are in the Lamphuna-MAA Block
 Specification, section 6.4, and the review findings R20 to R22 that shaped
 it are in the Lamphuna-MAA Design Review, section 4.
 
-2.3 ECO
+3.3 ECO
 -------
 
 The change uses 24 spare cells from three sets near the changed logic and
@@ -278,7 +463,7 @@ cells added, removed, moved and resized all 0 and 57 nets rerouted. Of the
 792 spare cells, 768 are left (88 of them flip-flops), and every set but
 bank0_0, bank1_1 and bank1_2 is untouched.
 
-2.4 Figures
+3.4 Figures
 -----------
 
 The figures of release 1.1 are compared below with those of release 1.0
@@ -330,7 +515,7 @@ three (Lamphuna-MAA Verification Plan, section 7). The draw placed one
 mutant on the changed logic (``scan_paused`` stuck at 1), and the latency
 run caught it.
 
-2.5 Mask set
+3.5 Mask set
 ------------
 
 The GDS of the two releases were compared layer by layer (``make
@@ -366,12 +551,12 @@ with the cuts between them.
 No layer below M1 and none of V7, M8, V8 or M9 differs, so the cell,
 contact and supply masks of release 1.0 are kept.
 
-2.6 Hand-off files
+3.6 Hand-off files
 ------------------
 
 ``make eco-views`` builds the hand-off views of release 1.1 from the ECO
 layout into ``build/eco/handoff/``, with the same files and checks as
-section 3.4 gives for release 1.0. The LEF and Liberty views are committed
+section 4.4 gives for release 1.0. The LEF and Liberty views are committed
 in ``eco/views/``, and the sign-off run of the ECO proves them equal to
 those it builds. The LEF abstract equals that of release 1.0 but for its
 first line, so the boundary is unchanged. The Liberty views differ in their
@@ -380,7 +565,7 @@ from 700.7 to 707.6 ps, because the changed logic leaves less slack inside
 the block. At TT and FF no value moves by more than 0.23 ps.
 ``doc/integration.rst`` lists what changes for the chip.
 
-2.7 Rebuilding
+3.7 Rebuilding
 --------------
 
 Release 1.1 is rebuilt from a clone of its release commit 050eb8a, whose
@@ -411,7 +596,7 @@ Command                                Result
                                        both sets of own checks
 =====================================  ============================================
 
-2.8 What was run for release 1.1
+3.8 What was run for release 1.1
 --------------------------------
 
 The whole run signoff-07 ran every check of the sign-off command on the
@@ -452,12 +637,12 @@ The following was not run or not checked in full:
 * the test-mode reset bypass, timed in neither mode, and the relief-slot
   mutant, caught only by the bank probe, as at release 1.0
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 is kept as it was released. Its notes follow.
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 of ``lamphuna_maa`` is commit e2fda4b. The block is one flat
@@ -469,7 +654,7 @@ lock check passed in it, and every own check passed. ``signoff run
 --release`` on the same layout then gave SIGNOFF PASS with nothing open. The
 layout is ``final.def`` with content hash 359bf40afb02.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The targets of the specification and the figures of signoff-06 are listed
@@ -508,7 +693,7 @@ Core                                214.272 x 144.720 um
 Standard-cell area                  12,859 um2
 ==================================  ==================================
 
-3.3 Changes since signoff-05
+4.3 Changes since signoff-05
 ----------------------------
 
 The changes of this release against the layout of signoff-05 are these.
@@ -534,7 +719,7 @@ The RTL is that of the freeze (commit 5313666) with the changes for the
 review findings R15, R16 and R18 that the specification lists. This release
 changed no RTL.
 
-3.4 Hand-off files
+4.4 Hand-off files
 ------------------
 
 ``make views`` builds every hand-off view from the routed block into
@@ -560,7 +745,7 @@ File                            Contents                                      Co
 ``doc/integration.rst`` is the datasheet for chip integration: outline, pins,
 supply, clocks, port timing, resets, scan, spare cells and idle power.
 
-3.5 Rebuilding the views
+4.5 Rebuilding the views
 ------------------------
 
 Every view is rebuilt from the committed files alone, with the installed
@@ -573,7 +758,7 @@ Command                                Result
 ``make finish``                        floorplan to the routed and repaired
                                        block, ``build/flow/final.def`` and the
                                        merged GDS
-``make views``                         every file of section 3.4 in
+``make views``                         every file of section 4.4 in
                                        ``build/handoff/``, checked against the
                                        block's own port timing (2 ps), routed to
                                        from a parent, and checked for port paths
@@ -588,7 +773,7 @@ Command                                Result
 The flow is deterministic at its pinned thread counts: a clean clone of
 e2fda4b rebuilt ``final.def`` 359bf40afb02 exactly.
 
-3.6 What was run
+4.6 What was run
 ----------------
 
 The whole run signoff-06 ran every check of the sign-off command: the
@@ -616,7 +801,7 @@ The following was not run or not checked in full:
 * the relief-slot mutant in the sign-off mutant check, which the bank probe
   catches outside the sign-off runs (``make sim-relief-mutant``)
 
-3.7 Known limitations
+4.7 Known limitations
 ---------------------
 
 The known limitations at release are listed below.

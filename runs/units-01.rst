@@ -23,7 +23,9 @@ the control units, 2,400 cells and 523 um2 for the lanes and crossbar). Each
 box holds its unit at 62%.
 
 Every run below starts from the same floorplan. A dash marks a stage that
-the run did not reach. Power is the own power check at full load with the
+the run did not reach. The unit picture (``make placement-image``) was read
+after placement for A, B and C and at global route for the trial and D,
+before the next run was set up. Power is the own power check at full load with the
 workload at 667 ps, and repair cells are those of the breakdown.
 
 =====  ==========================================  =====  ======  ======  ======  ======  =====  ===========
@@ -49,14 +51,13 @@ F      bank 2's coalescer                          +54.7  +14.9   +7.8    +13.0 
   join no group, were legalized at the region edges: 212 clock nets over
   the slew aim (worst 240 ps) and -154 ps at the tree. Stopped.
 - C: the regions steered global placement alone and were taken off before
-  repair and legalization. The tree recovered to -12.5 ps, but global
-  route overflowed on 206 gcells in the coalescer boxes at the channel
-  feet, and the stage stopped.
+  repair and legalization. The tree recovered to -12.5 ps, but the first
+  global route left 206 gcells over capacity, and the stage stopped.
 - D, E, F: C's method with fewer regions. The control region alone (E)
   reads best at global route and routed, but its repair added about 2,000
   cells (12,478 of the breakdown, over the 12,000 target) and its power was
-  45.42 mW, over the 45.2 mW ceiling: the configuration unit's counters and
-  the reply and open buses then run the length of the block. Bank 2's
+  45.42 mW, over the 45.2 mW ceiling. Which nets took the added buffers
+  was not traced. Bank 2's
   coalescer alone (F) lost 1.7 ps of worst slack at global route but moved
   most near-critical ends up (56 ends between 10 and 20 ps against 145, 368
   between 20 and 40 against 892) and lowered the power to 43.88 mW.
