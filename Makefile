@@ -5,12 +5,22 @@
 SHELL      := /bin/bash
 BUILD      ?= build
 THREADS    ?= 8
-CI_OUT     := $(BUILD)/ci
+CI_OUT     := $(OUTLINE_BUILD)/ci
 
 # Core period of the speed grade in ps, for the constraints, the flow, the
 # testbench runs and the power check's activity
 CORE_PERIOD_PS ?= 667
 export CORE_PERIOD_PS
+
+# Outline of the block: landscape (release 1.3's, the default) or portrait
+# (the 16-port derivative's slot). Synthesis is shared; the layout, views,
+# own checks and sign-off of the portrait go to a folder of their own.
+OUTLINE ?= landscape
+ifeq ($(filter $(OUTLINE),landscape portrait),)
+$(error OUTLINE is landscape or portrait, not $(OUTLINE))
+endif
+OUTLINE_BUILD := $(if $(filter landscape,$(OUTLINE)),$(BUILD),$(BUILD)/$(OUTLINE))
+export OUTLINE
 
 .PHONY: all
 all: finish
@@ -27,9 +37,14 @@ override TB_PERIOD := $(shell awk 'BEGIN { print $(CORE_PERIOD_PS) / 1000 }')
 # ----------------------------------------------------------------------------
 
 # Function checks on the RTL, then the flow at full size through detailed
-# routing, the early constraint check on the placed design, the floorplan
-# and route checks, and the proof of the routed netlist against the RTL.
-.PHONY: ci ci-function ci-selftest ci-layout
+# routing for both outlines side by side, each with the early constraint
+# check on the placed design, the floorplan and route checks, and the proof
+# of the routed netlist against the RTL. Each outline writes its log to its
+# own folder, and takes the netlist that synthesis has just checked, so
+# that the two never rewrite its stamp at once.
+CI_OUTLINES := landscape portrait
+
+.PHONY: ci ci-function ci-selftest ci-layout ci-layout-outline
 ci: ci-selftest ci-function ci-layout
 
 ci-selftest:
@@ -43,8 +58,17 @@ ci-function: macro-views
 	    --out $(CI_OUT)/function
 
 ci-layout:
-	$(MAKE) --no-print-directory synth synth-equiv
+	$(MAKE) --no-print-directory synth synth-equiv macro-views
+	@status=0; \
+	$(MAKE) --no-print-directory -j 2 $(addprefix ci-layout-,$(CI_OUTLINES)) || status=1; \
+	for outline in $(CI_OUTLINES); do echo "== $$outline"; tail -n 40 $(BUILD)/ci_$$outline.log; done; \
+	exit $$status
+
+ci-layout-%:
+	@$(MAKE) --no-print-directory -o $(SYNTH_DIR)/inputs.sha256 OUTLINE=$* ci-layout-outline > $(BUILD)/ci_$*.log 2>&1
+
+ci-layout-outline:
 	$(MAKE) --no-print-directory finish
-	$(MAKE) --no-print-directory check-floorplan check-route macro-views
-	signoff run signoff/lamphuna_maa.toml --early $(BUILD)/flow/3_place.def --out $(CI_OUT)/early
+	$(MAKE) --no-print-directory check-floorplan check-route
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/3_place.def --out $(CI_OUT)/early
 	$(MAKE) --no-print-directory route-equiv

@@ -9,17 +9,18 @@ include tools/flow_tools.mk
 # ----------------------------------------------------------------------------
 
 FLOW_DESIGN   := lamphuna_maa
-FLOW_OUT      := $(BUILD)/flow
+FLOW_OUT      := $(OUTLINE_BUILD)/flow
 FLOW_BLOCK    := flow/$(FLOW_DESIGN)
 FLOW_NETLIST  := $(BUILD)/synth/$(FLOW_DESIGN).v
 FLOW_SDC      := constraints/func.sdc
 FLOW_TECH     := $(BUILD)/tech/tech.tcl
-FLOW_COMMON   := flow/lib/load.tcl $(FLOW_BLOCK)/setup.tcl
+FLOW_OUTLINE  := $(if $(filter landscape,$(OUTLINE)),,$(FLOW_BLOCK)/$(OUTLINE).tcl)
+FLOW_COMMON   := flow/lib/load.tcl $(FLOW_BLOCK)/setup.tcl $(FLOW_OUTLINE)
 FLOW_IMAGE    := doc/layout.png
 FLOW_CLOCK    := $(FLOW_BLOCK)/clock.tcl
 FLOW_ROUTE    := $(FLOW_BLOCK)/route.tcl
 FLOW_ECO      := $(FLOW_BLOCK)/eco.tcl
-FLOW_VIEWS    := $(BUILD)/views
+FLOW_VIEWS    := $(OUTLINE_BUILD)/views
 IMAGE_TOOL    := openroad
 IMAGE_SCALE   := convert
 
@@ -156,9 +157,12 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def scripts/stream_gds.py
 # Another layout's views are built by setting its folder and an output
 # folder on the command line.
 VIEW_SOURCE    := $(FLOW_OUT)
-VIEW_DIR       := $(BUILD)/handoff
+VIEW_DIR       := $(OUTLINE_BUILD)/handoff
 VIEW_WORK      := $(VIEW_DIR)/work
 VIEW_COMMITTED := views
+# The portrait's views carry its outline in their names, so that both
+# outlines' views stand side by side under views/.
+VIEW_NAME      := $(FLOW_DESIGN)$(if $(filter landscape,$(OUTLINE)),,_$(OUTLINE))
 VIEW_MODES     := func shift
 VIEW_CORNERS   := slow typical fast
 VIEW_SUFFIX_slow    := ss
@@ -168,12 +172,12 @@ VIEW_SUFFIXES  := $(foreach corner,$(VIEW_CORNERS),$(VIEW_SUFFIX_$(corner)))
 VIEW_GENERATOR := make views
 VIEW_RUN        = $(LAYOUT_TOOL) -no_init -no_splash -threads 4 -exit
 
-VIEW_LIBS      := $(foreach suffix,$(VIEW_SUFFIXES),$(VIEW_DIR)/$(FLOW_DESIGN)_$(suffix).lib)
-VIEW_SPEFS     := $(foreach suffix,$(VIEW_SUFFIXES),$(VIEW_DIR)/$(FLOW_DESIGN)_$(suffix).spef)
-VIEW_SDCS      := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(FLOW_DESIGN)_$(mode).sdc)
-VIEW_ABSTRACT  := $(VIEW_DIR)/$(FLOW_DESIGN).lef
-VIEW_PINS      := $(VIEW_DIR)/$(FLOW_DESIGN).pins.tsv
-VIEW_COPIES    := $(VIEW_DIR)/$(FLOW_DESIGN).gds $(VIEW_DIR)/$(FLOW_DESIGN).v
+VIEW_LIBS      := $(foreach suffix,$(VIEW_SUFFIXES),$(VIEW_DIR)/$(VIEW_NAME)_$(suffix).lib)
+VIEW_SPEFS     := $(foreach suffix,$(VIEW_SUFFIXES),$(VIEW_DIR)/$(VIEW_NAME)_$(suffix).spef)
+VIEW_SDCS      := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(VIEW_NAME)_$(mode).sdc)
+VIEW_ABSTRACT  := $(VIEW_DIR)/$(VIEW_NAME).lef
+VIEW_PINS      := $(VIEW_DIR)/$(VIEW_NAME).pins.tsv
+VIEW_COPIES    := $(VIEW_DIR)/$(VIEW_NAME).gds $(VIEW_DIR)/$(VIEW_NAME).v
 
 # Ports whose timing the views must reproduce, two on each edge, timed in
 # the functional mode alone. In shift every port register with a reset
@@ -212,7 +216,7 @@ $(VIEW_WORK)/%.lib $(VIEW_WORK)/%.written.sdc $(VIEW_WORK)/%.probes.tsv: $(VIEW_
 	$(call view_session,FLOW_STAGE=view_$* FLOW_INPUT=$(VIEW_SOURCE)/final.odb \
 	    FLOW_CORNER=$(lastword $(subst _, ,$*)) FLOW_SDC=$(VIEW_WORK)/view_$(firstword $(subst _, ,$*)).sdc \
 	    VIEW_SPEF=$(VIEW_SOURCE)/final.spef VIEW_LIB=$(VIEW_WORK)/$*.lib VIEW_SDC_OUT=$(VIEW_WORK)/$*.written.sdc \
-	    VIEW_LIBRARY=$(FLOW_DESIGN)_$(VIEW_SUFFIX_$(lastword $(subst _, ,$*))) \
+	    VIEW_LIBRARY=$(VIEW_NAME)_$(VIEW_SUFFIX_$(lastword $(subst _, ,$*))) \
 	    VIEW_PROBES="$(if $(filter $(firstword $(VIEW_MODES))_%,$*),$(VIEW_PROBES))" \
 	    VIEW_PROBE_OUT=$(VIEW_WORK)/$*.probes.tsv,flow/lib/views.tcl,$(VIEW_WORK)/$*.log)
 
@@ -221,12 +225,12 @@ $(VIEW_WORK)/%.lib $(VIEW_WORK)/%.written.sdc $(VIEW_WORK)/%.probes.tsv: $(VIEW_
 # The hand-off view of a corner holds every arc of both modes, each the
 # worse of the two where both have it.
 define view_liberty
-$(VIEW_DIR)/$(FLOW_DESIGN)_$(VIEW_SUFFIX_$(1)).lib $(VIEW_WORK)/wrapper_$(VIEW_SUFFIX_$(1)).v &: \
+$(VIEW_DIR)/$(VIEW_NAME)_$(VIEW_SUFFIX_$(1)).lib $(VIEW_WORK)/wrapper_$(VIEW_SUFFIX_$(1)).v &: \
         $(foreach mode,$(VIEW_MODES),$(VIEW_WORK)/$(mode)_$(1).lib) \
         $(VIEW_WORK)/$(firstword $(VIEW_MODES))_$(1).written.sdc scripts/view_liberty.py
 	$(PYTHON) scripts/view_liberty.py $(foreach mode,$(VIEW_MODES),$(mode)=$(VIEW_WORK)/$(mode)_$(1).lib) \
 	    --derates $(VIEW_WORK)/$(firstword $(VIEW_MODES))_$(1).written.sdc --generator "$(VIEW_GENERATOR)" \
-	    --out $(VIEW_DIR)/$(FLOW_DESIGN)_$(VIEW_SUFFIX_$(1)).lib --wrapper $(VIEW_WORK)/wrapper_$(VIEW_SUFFIX_$(1)).v
+	    --out $(VIEW_DIR)/$(VIEW_NAME)_$(VIEW_SUFFIX_$(1)).lib --wrapper $(VIEW_WORK)/wrapper_$(VIEW_SUFFIX_$(1)).v
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_liberty,$(corner))))
 
@@ -252,17 +256,17 @@ $(VIEW_ABSTRACT) $(VIEW_PINS) &: $(VIEW_WORK)/abstract.lef scripts/view_lef.py $
 
 # Port delays keep their budgets, counted from the mean clock arrival, and
 # constraints on inner cells stay behind in the block.
-$(VIEW_DIR)/$(FLOW_DESIGN)_%.sdc: $(VIEW_WORK)/%_slow.written.sdc constraints/%.sdc $(VIEW_PINS) scripts/view_sdc.py
+$(VIEW_DIR)/$(VIEW_NAME)_%.sdc: $(VIEW_WORK)/%_slow.written.sdc constraints/%.sdc $(VIEW_PINS) scripts/view_sdc.py
 	$(PYTHON) scripts/view_sdc.py $< --mode $* --source constraints/$*.sdc --pins $(VIEW_PINS) \
 	    --generator "$(VIEW_GENERATOR)" --out $@
 
-$(VIEW_DIR)/$(FLOW_DESIGN).%: $(VIEW_SOURCE)/final.%
+$(VIEW_DIR)/$(VIEW_NAME).%: $(VIEW_SOURCE)/final.%
 	@mkdir -p $(@D)
 	cp -f $< $@
 
 # The kit's extraction rules hold one process corner, so each corner gets
 # the same parasitics.
-$(VIEW_DIR)/$(FLOW_DESIGN)_%.spef: $(VIEW_SOURCE)/final.spef
+$(VIEW_DIR)/$(VIEW_NAME)_%.spef: $(VIEW_SOURCE)/final.spef
 	@mkdir -p $(@D)
 	cp -f $< $@
 
@@ -278,12 +282,12 @@ views: $(VIEW_LIBS) $(VIEW_ABSTRACT) $(VIEW_SDCS) $(VIEW_COPIES) $(VIEW_SPEFS) v
 # which names the make target, may differ.
 .PHONY: views-boundary
 views-boundary: $(VIEW_ABSTRACT)
-	@test -f $(VIEW_COMMITTED)/$(FLOW_DESIGN).lef || { echo "views-boundary: no committed abstract"; exit 1; }
-	@if ! diff <(tail -n +2 $(VIEW_COMMITTED)/$(FLOW_DESIGN).lef) <(tail -n +2 $(VIEW_ABSTRACT)) \
+	@test -f $(VIEW_COMMITTED)/$(VIEW_NAME).lef || { echo "views-boundary: no committed abstract"; exit 1; }
+	@if ! diff <(tail -n +2 $(VIEW_COMMITTED)/$(VIEW_NAME).lef) <(tail -n +2 $(VIEW_ABSTRACT)) \
 	        > $(VIEW_WORK)/boundary.diff; then \
 	    head -n 20 $(VIEW_WORK)/boundary.diff; \
-	    echo "views-boundary: $(VIEW_ABSTRACT) differs from $(VIEW_COMMITTED)/$(FLOW_DESIGN).lef"; exit 1; fi
-	@echo "views-boundary: abstract equals $(VIEW_COMMITTED)/$(FLOW_DESIGN).lef"
+	    echo "views-boundary: $(VIEW_ABSTRACT) differs from $(VIEW_COMMITTED)/$(VIEW_NAME).lef"; exit 1; fi
+	@echo "views-boundary: abstract equals $(VIEW_COMMITTED)/$(VIEW_NAME).lef"
 
 # The LEF and Liberty views under views/ are refreshed from the last build.
 .PHONY: views-commit
@@ -297,9 +301,9 @@ views-commit: views
 
 # Each Liberty view is timed at the probe ports in a session of its own and
 # must give the block's own setup, hold and output delays.
-$(VIEW_WORK)/check_%.tsv: $(VIEW_DIR)/$(FLOW_DESIGN)_%.lib $(VIEW_DIR)/$(FLOW_DESIGN)_func.sdc flow/lib/view_check.tcl
+$(VIEW_WORK)/check_%.tsv: $(VIEW_DIR)/$(VIEW_NAME)_%.lib $(VIEW_DIR)/$(VIEW_NAME)_func.sdc flow/lib/view_check.tcl
 	$(call view_session,VIEW_LIB=$< VIEW_WRAPPER=$(VIEW_WORK)/wrapper_$*.v VIEW_WRAPPER_TOP=$(FLOW_DESIGN)_wrapper \
-	    VIEW_SDC=$(VIEW_DIR)/$(FLOW_DESIGN)_func.sdc VIEW_PROBES="$(VIEW_PROBES)" VIEW_PROBE_OUT=$@,\
+	    VIEW_SDC=$(VIEW_DIR)/$(VIEW_NAME)_func.sdc VIEW_PROBES="$(VIEW_PROBES)" VIEW_PROBE_OUT=$@,\
 	    flow/lib/view_check.tcl,$(VIEW_WORK)/check_$*.log)
 
 VIEW_COMPARE_INPUTS := $(foreach corner,$(VIEW_CORNERS),--corner $(VIEW_SUFFIX_$(corner)) \
@@ -318,8 +322,8 @@ VIEW_ROUTE_ENV = VIEW_TECH_LEF=$(TECH_LEF) VIEW_SITE_LEF=$(firstword $(TECH_CELL
     VIEW_PIN_HORIZONTAL=$(VIEW_PIN_HORIZONTAL) VIEW_PIN_VERTICAL=$(VIEW_PIN_VERTICAL)
 
 .PHONY: views-route
-views-route: $(VIEW_ABSTRACT) $(VIEW_DIR)/$(FLOW_DESIGN)_ss.lib flow/lib/view_route.tcl
-	$(call view_session,$(VIEW_ROUTE_ENV) VIEW_LEF=$(VIEW_ABSTRACT) VIEW_LIB=$(VIEW_DIR)/$(FLOW_DESIGN)_ss.lib \
+views-route: $(VIEW_ABSTRACT) $(VIEW_DIR)/$(VIEW_NAME)_ss.lib flow/lib/view_route.tcl
+	$(call view_session,$(VIEW_ROUTE_ENV) VIEW_LEF=$(VIEW_ABSTRACT) VIEW_LIB=$(VIEW_DIR)/$(VIEW_NAME)_ss.lib \
 	    VIEW_WRAPPER=$(VIEW_WORK)/wrapper_ss.v VIEW_WRAPPER_TOP=$(FLOW_DESIGN)_wrapper VIEW_CELL=$(FLOW_DESIGN) \
 	    VIEW_DRC=$(VIEW_WORK)/route.drc.rpt,flow/lib/view_route.tcl,$(VIEW_WORK)/route.log)
 	@grep '^view_route:' $(VIEW_WORK)/route.log
@@ -420,11 +424,13 @@ placement-image: $(FLOW_OUT)/$(UNIT_IMAGE_STAGE).odb
 
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py \
     --lef $(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS) \
-    --settings $(FLOW_BLOCK)/setup.tcl --tech $(FLOW_TECH)
+    --settings $(FLOW_BLOCK)/setup.tcl --tech $(FLOW_TECH) \
+    --pin-order $(VIEW_COMMITTED)/$(FLOW_DESIGN).lef
 
 .PHONY: check-floorplan check-floorplan-selftest
 check-floorplan: $(FLOW_OUT)/3_place.odb
-	$(FLOORPLAN_CHECK) --floorplan $(FLOW_OUT)/1_floorplan.def --placed $(FLOW_OUT)/3_place.def \
+	$(FLOORPLAN_CHECK) $(if $(FLOW_OUTLINE),--settings $(FLOW_OUTLINE)) \
+	    --floorplan $(FLOW_OUT)/1_floorplan.def --placed $(FLOW_OUT)/3_place.def \
 	    --chains $(FLOW_OUT)/scan_chains_placed.tsv
 
 # The first case has a lane pin on the north edge. The second has a set 0
@@ -443,6 +449,18 @@ FLOORPLAN_FIELD_MISSES := \
     "inside the keep-out of" \
     "in the north band is .* um from the nearest spare"
 
+# The portrait case has bank 3 shifted west off bank 1, the reply queue off
+# the north core edge, two lane pins swapped, a set 1 macro mirrored and a
+# cell in the queue's south keep-out.
+FLOORPLAN_PORTRAIT_CASE := tests/cases/floorplan_portrait_bad.def
+FLOORPLAN_PORTRAIT_MISSES := \
+    "bank 3 is not directly above bank 1" \
+    "north tier stands .* from the east core edge" \
+    "reply queue reply_arbiter.queue.macro stands .* um from the north core edge" \
+    "is number 36 from the west end of the south edge" \
+    "nack_memory.macro is FN, expected N for set 1" \
+    "inside the keep-out of .*reply_arbiter.queue.macro"
+
 check-floorplan-selftest: $(FLOW_TECH)
 	@mkdir -p $(FLOW_OUT)
 	@if python3 scripts/check_floorplan.py --settings $(FLOW_BLOCK)/setup.tcl \
@@ -459,7 +477,15 @@ check-floorplan-selftest: $(FLOW_TECH)
 	    grep -q -- "$$miss" $(FLOW_OUT)/floorplan_field_selftest.out \
 	        || { cat $(FLOW_OUT)/floorplan_field_selftest.out; echo "check_floorplan missed: $$miss"; exit 1; }; \
 	done
-	@echo "check_floorplan refuses both bad cases"
+	@if $(FLOORPLAN_CHECK) --settings $(FLOW_BLOCK)/portrait.tcl --floorplan $(FLOORPLAN_PORTRAIT_CASE) \
+	        --placed $(FLOORPLAN_PORTRAIT_CASE) > $(FLOW_OUT)/floorplan_portrait_selftest.out 2>&1; then \
+	    echo "check_floorplan passed a bad portrait"; exit 1; \
+	fi
+	@for miss in $(FLOORPLAN_PORTRAIT_MISSES); do \
+	    grep -q -- "$$miss" $(FLOW_OUT)/floorplan_portrait_selftest.out \
+	        || { cat $(FLOW_OUT)/floorplan_portrait_selftest.out; echo "check_floorplan missed: $$miss"; exit 1; }; \
+	done
+	@echo "check_floorplan refuses the three bad cases"
 
 # ----------------------------------------------------------------------------
 # Repair cells by cause

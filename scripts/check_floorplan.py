@@ -25,6 +25,11 @@ UTILIZATION_TOLERANCE = 1.0
 TOP_SIGNAL_LAYER = "M7"
 SHORT_ROW_UM = 14.0
 SCAN_CHAINS = 17
+QUEUE_NORTH_GAP_UM = 0.5
+BANK_ALIGN_UM = 0.1
+
+# Die area goal of signoff/lamphuna_maa.limits.toml
+DIE_AREA_GOAL_UM2 = 32600
 
 failures = []
 
@@ -39,17 +44,24 @@ def report(ok, text):
 # Readers
 # ----------------------------------------------------------------------------
 
-def read_settings(path):
-    """The plain 'set name value' lines of a Tcl settings file."""
+def read_settings(paths):
+    """The plain 'set name value' lines of Tcl settings files, the later file winning."""
     values = {}
-    for line in Path(path).read_text().splitlines():
-        match = re.match(r"\s*set\s+(\S+)\s+(.+?)\s*$", line)
-        if match:
-            name = match.group(1).replace("::tech(", "").rstrip(")")
-            value = match.group(2)
-            if value.startswith("{") and value.endswith("}"):
-                value = value[1:-1]
-            values[name] = value
+    for path in paths:
+        for line in Path(path).read_text().splitlines():
+            match = re.match(r"\s*set\s+(\S+)\s+(.+?)\s*$", line)
+            if match:
+                name = match.group(1).replace("::tech(", "").rstrip(")")
+                value = match.group(2)
+                if value.startswith("{") and value.endswith("}"):
+                    value = value[1:-1]
+                values[name] = value
+                continue
+            match = re.match(r"\s*unset\s+(.+?)\s*$", line)
+            if match:
+                for name in match.group(1).split():
+                    if name != "-nocomplain":
+                        values.pop(name, None)
     return values
 
 
@@ -111,6 +123,38 @@ def read_def(path):
     return {"die": die, "rows": rows, "components": components, "masters": masters, "pins": pins}
 
 
+def read_abstract_pins(path):
+    """Signal pins of a LEF abstract as edge, place along the edge and name."""
+    text = Path(path).read_text()
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
+    if not size:
+        return None, [f"{path} gives no block size"]
+    width, height = float(size.group(1)), float(size.group(2))
+    pins = []
+    unread = []
+    for name, body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+        if re.search(r"USE\s+(?:POWER|GROUND)\s*;", body):
+            continue
+        shape = re.search(r"RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*;", body)
+        if not shape:
+            unread.append(f"pin {name} of {path} has no shape")
+            continue
+        x0, y0, x1, y1 = (float(value) for value in shape.groups())
+        if x0 <= 0.0:
+            pins.append(("west", (y0 + y1) / 2, name))
+        elif x1 >= width:
+            pins.append(("east", (y0 + y1) / 2, name))
+        elif y0 <= 0.0:
+            pins.append(("south", (x0 + x1) / 2, name))
+        elif y1 >= height:
+            pins.append(("north", (x0 + x1) / 2, name))
+        else:
+            unread.append(f"pin {name} of {path} touches no edge")
+    if not pins:
+        unread.append(f"{path} has no signal pins")
+    return pins, unread
+
+
 def box(component, masters):
     name, master, x, y, orient = component
     size = masters[master]
@@ -137,6 +181,9 @@ def check_utilization(layout, masters, settings):
         width, height = (float(value) for value in settings["core_size"].split())
         report(abs(ux - lx - 2 * margin - width) < 0.01 and abs(uy - ly - 2 * margin - height) < 0.01,
                f"core is the fixed outline of {width:.3f} x {height:.3f} um")
+    area = (ux - lx) * (uy - ly)
+    report(area <= DIE_AREA_GOAL_UM2,
+           f"die {ux - lx:.3f} x {uy - ly:.3f} um, {area:,.0f} um2, at most {DIE_AREA_GOAL_UM2:,} um2")
 
 
 def check_pins(layout, signal_layers):
@@ -159,6 +206,51 @@ def check_pins(layout, signal_layers):
     for line in wrong[:20]:
         print("      " + line)
     report(count > 0 and not wrong, f"pin edges and layers of {count} ports, {len(wrong)} wrong")
+
+
+def check_pin_order(layout, path):
+    """Pins of each edge in the order of the abstract's pins along that edge."""
+    if not path:
+        report(False, "pin order not checked: no abstract LEF")
+        return
+    source, unread = read_abstract_pins(path)
+    for line in unread[:20]:
+        print("      " + line)
+    if unread:
+        report(False, f"pin order not checked: {len(unread)} pins of {path} unread")
+        return
+    lx, ly, ux, uy = layout["die"]
+    placed = []
+    for pin in layout["pins"]:
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        distances = {"west": pin["x"] - lx, "east": ux - pin["x"],
+                     "south": pin["y"] - ly, "north": uy - pin["y"]}
+        edge = min(distances, key=distances.get)
+        placed.append((edge, pin["y"] if edge in ("west", "east") else pin["x"], pin["name"]))
+
+    wrong = []
+    for edge, start in (("west", "south"), ("south", "west"), ("east", "south"), ("north", "west")):
+        here = [name for side, _, name in sorted(placed, key=lambda p: (p[1], p[2])) if side == edge]
+        there = [name for side, _, name in sorted(source, key=lambda p: (p[1], p[2])) if side == edge]
+        here_names, there_names = set(here), set(there)
+        extra = [name for name in here if name not in there_names]
+        lacking = [name for name in there if name not in here_names]
+        if extra:
+            wrong.append(f"{len(extra)} pins on the {edge} edge are elsewhere in {path}, first {extra[0]}")
+        if lacking:
+            wrong.append(f"{len(lacking)} pins of the {edge} edge in {path} are elsewhere, first {lacking[0]}")
+        here = [name for name in here if name not in extra]
+        there = [name for name in there if name not in lacking]
+        for number, (ours, theirs) in enumerate(zip(here, there), 1):
+            if ours != theirs:
+                wrong.append(f"pin {ours} is number {number} from the {start} end of the {edge} edge, "
+                             f"where {path} has {theirs}")
+                break
+    for line in wrong:
+        print("      " + line)
+    report(bool(placed) and not wrong,
+           f"order of {len(placed)} pins along each edge as in {path}, {len(wrong)} wrong")
 
 
 def check_pin_stretches(layout, masters, settings):
@@ -237,6 +329,14 @@ def field_span(layout, masters, settings):
     return min(b[1] for b in boxes), max(b[3] for b in boxes)
 
 
+def tier_name(index, tiers):
+    if tiers == 1:
+        return "field"
+    if tiers == 2:
+        return ("south tier", "north tier")[index]
+    return f"tier {index}"
+
+
 def check_macros(layout, masters, settings):
     roles, queue = macro_roles(layout, masters, settings)
     columns = sorted({(bank, macro_set) for bank, macro_set, _ in roles})
@@ -251,9 +351,11 @@ def check_macros(layout, masters, settings):
         return
     wrong = []
     spans = []
+    heights = {}
     margin = float(settings["core_margin"])
     halo_x = float(settings["macro_halo_x"])
-    lx, _, ux, _ = layout["die"]
+    halo_y = float(settings["macro_halo_y"])
+    lx, _, ux, uy = layout["die"]
     for index, column in enumerate(columns):
         bank, macro_set = column
         # Two sets of a bank form a pair, so the orientation follows the set.
@@ -274,29 +376,86 @@ def check_macros(layout, masters, settings):
         if max(back) - min(back) > 0.1:
             wrong.append(f"bank {bank} set {macro_set} macros do not share their back edge")
         spans.append((min(b[0] for b in boxes), max(b[2] for b in boxes), column))
-    if [column for _, _, column in sorted(spans)] != [column for _, _, column in spans]:
-        wrong.append("sets are not in order of bank and set from west to east")
-    if spans:
-        west_gap = min(s[0] for s in spans) - (lx + margin)
-        east_gap = (ux - margin) - max(s[1] for s in spans)
-        if max(west_gap, east_gap) > 0.5:
-            wrong.append(f"field stands {west_gap:.2f} um from the west and {east_gap:.2f} um "
-                         f"from the east core edge")
+        heights[column] = (min(b[1] for b in boxes), max(b[3] for b in boxes))
+
+    # Tiers of banks, the south tier first
+    tiers = int(settings["field_tiers"])
+    tier_wrong = []
+    if tiers < 1 or len(banks) % tiers:
+        report(False, f"{len(banks)} banks do not fill {tiers} tiers of the field")
+        tiers = 1
+    tier_banks = len(banks) // tiers
+    tier_spans = [[s for s in spans if s[2][0] // tier_banks == tier] for tier in range(tiers)]
+
+    # Within each tier
     least = SHORT_ROW_UM + 2 * halo_x
-    for west_set, east_set in zip(spans[0::2], spans[1::2]):
-        channel = east_set[0] - west_set[1]
-        if channel < least - 1e-3:
-            wrong.append(f"channel between sets {west_set[2]} and {east_set[2]} is {channel:.2f} um, "
-                         f"under {least:.2f} um")
+    for tier, members in enumerate(tier_spans):
+        name = tier_name(tier, tiers)
+        if [column for _, _, column in sorted(members)] != [column for _, _, column in members]:
+            wrong.append("sets are not in order of bank and set from west to east"
+                         + (f" in the {name}" if tiers > 1 else ""))
+        if members:
+            west_gap = min(s[0] for s in members) - (lx + margin)
+            east_gap = (ux - margin) - max(s[1] for s in members)
+            if max(west_gap, east_gap) > 0.5:
+                wrong.append(f"{name} stands {west_gap:.2f} um from the west and {east_gap:.2f} um "
+                             f"from the east core edge")
+        for west_set, east_set in zip(members[0::2], members[1::2]):
+            channel = east_set[0] - west_set[1]
+            if channel < least - 1e-3:
+                wrong.append(f"channel between sets {west_set[2]} and {east_set[2]} is {channel:.2f} um, "
+                             f"under {least:.2f} um")
+
+    # Across tiers
+    extents = []
+    for members in tier_spans:
+        bounds = [heights[column] for _, _, column in members]
+        extents.append((min(b[0] for b in bounds), max(b[1] for b in bounds)) if bounds else None)
+
+    # A gap wider than the two keep-outs would leave a strip of rows between
+    # the tiers, which the field does not plan for.
+    widest = 2 * halo_y
+    for tier in range(1, tiers):
+        if extents[tier] is None or extents[tier - 1] is None:
+            continue
+        upper, lower = tier_name(tier, tiers), tier_name(tier - 1, tiers)
+        gap = extents[tier][0] - extents[tier - 1][1]
+        if gap < -1e-3:
+            tier_wrong.append(f"{upper} overlaps the {lower} by {-gap:.2f} um")
+        elif gap > widest + 1e-3:
+            tier_wrong.append(f"{upper} stands {gap:.2f} um above the {lower}, over {widest:.2f} um")
+    sides = {}
+    for west_edge, east_edge, (bank, _) in spans:
+        low, high = sides.get(bank, (east_edge, west_edge))
+        sides[bank] = (min(low, west_edge), max(high, east_edge))
+    for bank in banks:
+        upper = bank + tier_banks
+        if upper in sides and bank in sides and tiers > 1:
+            west_shift = sides[upper][0] - sides[bank][0]
+            east_shift = sides[upper][1] - sides[bank][1]
+            if max(abs(west_shift), abs(east_shift)) > BANK_ALIGN_UM:
+                tier_wrong.append(f"bank {upper} is not directly above bank {bank}, its west and east "
+                                  f"edges {west_shift:+.2f} and {east_shift:+.2f} um off")
+
+    # Reply queue
     if queue:
         field_top = max(box(c, masters)[3] for c in roles.values())
         queue_box = box(queue, masters)
         middle = (queue_box[0] + queue_box[2]) / 2
         if queue_box[1] < field_top - 1e-3 or abs(middle - (lx + ux) / 2) > 0.1 * (ux - lx):
             wrong.append(f"reply queue {queue[0]} is not north of the field near the middle")
+        north_gap = (uy - margin) - queue_box[3]
+        if not -1e-3 <= north_gap <= QUEUE_NORTH_GAP_UM:
+            wrong.append(f"reply queue {queue[0]} stands {north_gap:.2f} um from the north core edge, "
+                         f"not within {QUEUE_NORTH_GAP_UM} um")
     for line in wrong:
         print("      " + line)
     report(not wrong, "macro orientation by set, stacking, order, flush field, channels and reply queue")
+    if tiers > 1:
+        for line in tier_wrong:
+            print("      " + line)
+        report(not tier_wrong, f"{tiers} tiers of {tier_banks} banks, each on the one below, "
+                               f"bank b + {tier_banks} directly above bank b")
 
 
 def check_keepouts(layout, masters, settings):
@@ -311,12 +470,15 @@ def check_keepouts(layout, masters, settings):
             zones.append((x0 - halo_x, y0 - halo_y, x1 + halo_x, y1 + halo_y, component[0]))
         else:
             cells.append(box(component, masters) + (component[0],))
+
+    # Keep-outs overlap where the reply queue stands close to the field, so
+    # each cell names every keep-out that it enters.
     inside = []
     for x0, y0, x1, y1, name in cells:
-        for zx0, zy0, zx1, zy1, macro in zones:
-            if x0 < zx1 - 1e-3 and x1 > zx0 + 1e-3 and y0 < zy1 - 1e-3 and y1 > zy0 + 1e-3:
-                inside.append(f"{name} inside the keep-out of {macro}")
-                break
+        entered = [macro for zx0, zy0, zx1, zy1, macro in zones
+                   if x0 < zx1 - 1e-3 and x1 > zx0 + 1e-3 and y0 < zy1 - 1e-3 and y1 > zy0 + 1e-3]
+        if entered:
+            inside.append(f"{name} inside the keep-out of {', '.join(entered)}")
     for line in inside[:20]:
         print("      " + line)
     report(zones and not inside, f"{len(cells)} cells outside the keep-outs "
@@ -388,18 +550,19 @@ def check_spares(layout, masters, settings, chains_path):
     core = (lx + margin, ly + margin, ux - margin, uy - margin)
     field_bottom, field_top = span
 
-    # Regions: the two bands over the core width, and each channel up the field
+    # Regions: the two bands over the core width, and each channel up its own bank
     regions = [("south band", core[0], core[1], core[2], field_bottom),
                ("north band", core[0], field_top, core[2], core[3])]
     columns = {}
     for (bank, macro_set, _), component in roles.items():
-        left, _, right, _ = box(component, masters)
-        low, high = columns.get((bank, macro_set), (right, left))
-        columns[(bank, macro_set)] = (min(low, left), max(high, right))
+        left, bottom, right, top = box(component, masters)
+        west, south, east, north = columns.get((bank, macro_set), (right, top, left, bottom))
+        columns[(bank, macro_set)] = (min(west, left), min(south, bottom), max(east, right), max(north, top))
     for bank in sorted({bank for bank, _ in columns}):
         if (bank, 0) in columns and (bank, 1) in columns:
-            regions.append((f"channel of bank {bank}", columns[(bank, 0)][1], field_bottom,
-                            columns[(bank, 1)][0], field_top))
+            west_set, east_set = columns[(bank, 0)], columns[(bank, 1)]
+            regions.append((f"channel of bank {bank}", west_set[2], min(west_set[1], east_set[1]),
+                            east_set[0], max(west_set[3], east_set[3])))
 
     step = 2.0
     worst = (0.0, "", 0.0, 0.0)
@@ -452,12 +615,13 @@ def check_chains(path, settings):
 
 def main():
     parser = argparse.ArgumentParser(description="Check the placed block against its floorplan.")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", action="extend", required=True)
     parser.add_argument("--tech")
     parser.add_argument("--lef", nargs="*", default=[])
     parser.add_argument("--floorplan")
     parser.add_argument("--placed", required=True)
     parser.add_argument("--chains")
+    parser.add_argument("--pin-order")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -466,10 +630,11 @@ def main():
 
     signal_layers = []
     if arguments.tech and layers:
-        signal_layers = check_layers(read_settings(arguments.tech), layers)
+        signal_layers = check_layers(read_settings([arguments.tech]), layers)
     else:
         report(False, "routing layers not checked: no technology settings or LEF")
     check_pins(placed, signal_layers)
+    check_pin_order(placed, arguments.pin_order)
 
     unknown = set(placed["masters"]) - set(masters)
     if unknown:

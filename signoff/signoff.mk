@@ -6,22 +6,23 @@
 # Inputs and outputs
 # ----------------------------------------------------------------------------
 
-OWN_OUT        := $(BUILD)/own_checks
+OWN_OUT        := $(OUTLINE_BUILD)/own_checks
 OWN_ROWS       := $(OWN_OUT)/rows
 OWN_SELFTEST   := $(OWN_OUT)/selftest
 OWN_TIMER      := openroad -no_init -no_splash -threads 4 -exit
 OWN_TECH       := $(BUILD)/tech/tech.tcl
-OWN_LAYOUT     := $(BUILD)/flow/final.def
-OWN_NETLIST    := $(BUILD)/flow/final.v
+OWN_LAYOUT     := $(FLOW_OUT)/final.def
+OWN_NETLIST    := $(FLOW_OUT)/final.v
 OWN_SYNTH      := $(BUILD)/synth/lamphuna_maa.v
-OWN_CHAINS     := $(BUILD)/flow/scan_chains.tsv
+OWN_CHAINS     := $(FLOW_OUT)/scan_chains.tsv
 OWN_SPEF       := $(OWN_OUT)/final.spef
-OWN_REPORTS    := $(BUILD)/flow/reports
+OWN_REPORTS    := $(FLOW_OUT)/reports
 OWN_STAGES     := placement=$(OWN_REPORTS)/3_place.rpt clock_tree=$(OWN_REPORTS)/4_cts.rpt \
                   global_route=$(OWN_REPORTS)/5_global_route.rpt
-OWN_SIGNOFF    := $(BUILD)/signoff/lamphuna_maa
-OWN_VERDICTS   := $(OWN_SIGNOFF)/report.json $(BUILD)/signoff_timing/report.json \
-                  $(BUILD)/signoff_slack/report.json
+SIGNOFF_CONFIG := signoff/$(VIEW_NAME).toml
+OWN_SIGNOFF    := $(OUTLINE_BUILD)/signoff/$(VIEW_NAME)
+OWN_VERDICTS   := $(OWN_SIGNOFF)/report.json $(OUTLINE_BUILD)/signoff_timing/report.json \
+                  $(OUTLINE_BUILD)/signoff_slack/report.json
 OWN_MACROS     := fakeregfile_128x64 fakeram7_128x64 fakeregfile_32x46
 OWN_NO_BUDGET  := clk tick_clk rst_n tick_rst_n scan_en test_mode
 OWN_SETTINGS   := flow/lamphuna_maa/setup.tcl flow/lamphuna_maa/clock.tcl flow/lamphuna_maa/route.tcl
@@ -303,15 +304,34 @@ own-checks-selftest: $(OWN_CELLS)/models.stamp own-four-state-selftest
 # ----------------------------------------------------------------------------
 
 # Builds every stage to GDS through the flow's own targets, then runs the
-# sign-off command in full and the own checks on the layout. Only a SIGNOFF
-# PASS counts, so an open item on the pending list fails this target too.
-# The own checks follow the run, since the drift check reads its report.
-.PHONY: signoff
+# sign-off command in full and the own checks on the layout, for each
+# outline in its own build folder. Only a SIGNOFF PASS counts, so an open
+# item on the pending list fails this target too. The own checks follow the
+# run, since the drift check reads its report. Synthesis and the macro views
+# are shared and built first; the outlines then run side by side
+# (SIGNOFF_JOBS), each writing its log to its own folder and taking the
+# netlist as synthesis left it, so that the two never rewrite its stamp.
+SIGNOFF_OUTLINES := landscape portrait
+SIGNOFF_JOBS     ?= 2
+
+.PHONY: signoff signoff-outline
 signoff:
+	$(MAKE) --no-print-directory synth macro-views
+	@status=0; \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-outline-,$(SIGNOFF_OUTLINES)) || status=1; \
+	for outline in $(SIGNOFF_OUTLINES); do \
+	    echo "== $$outline"; cat $(BUILD)/signoff_$$outline.log; \
+	done; \
+	exit $$status
+
+signoff-outline-%:
+	@$(MAKE) --no-print-directory -o $(SYNTH_DIR)/inputs.sha256 OUTLINE=$* signoff-outline > $(BUILD)/signoff_$*.log 2>&1
+
+signoff-outline:
 	$(MAKE) --no-print-directory finish macro-views views
 	@mkdir -p $(OWN_OUT)
 	@status=0; \
-	signoff run signoff/lamphuna_maa.toml $(SIGNOFF_FLAGS) --out $(OWN_SIGNOFF) > $(OWN_OUT)/signoff.log 2>&1 \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(OWN_SIGNOFF) > $(OWN_OUT)/signoff.log 2>&1 \
 	    || status=1; \
 	tail -n 1 $(OWN_OUT)/signoff.log; \
 	tail -n 1 $(OWN_OUT)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \

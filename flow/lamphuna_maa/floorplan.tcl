@@ -123,24 +123,35 @@ lassign [macro_size [dict get $memories $first_column context]] context_width co
 # Field
 # ----------------------------------------------------------------------------
 
-# The pairs fill the core width, flush with the west and east core edges.
-# Each channel is what a pair leaves beside its two context macros.
+# The pairs fill the core width, flush with the west and east core edges,
+# in tiers from south to north. Each channel is what a pair leaves beside
+# its two context macros.
+set tier_pairs   [expr {$pairs / $field_tiers}]
+if {$tier_pairs * $field_tiers != $pairs} {
+    error "floorplan: $pairs pairs do not fill $field_tiers tiers"
+}
 set core_width   [expr {$core_right - $core_left}]
 set core_height  [expr {$core_top - $core_bottom}]
-set pair_width   [expr {$core_width / $pairs}]
+set pair_width   [expr {$core_width / $tier_pairs}]
 set channel      [expr {$pair_width - 2 * $context_width}]
-set field_height [expr {$pending_height + $nack_height + $context_height}]
+set field_height [expr {$field_tiers * ($pending_height + $nack_height + $context_height) \
+                        + ($field_tiers - 1) * $macro_tier_gap}]
 set field_bottom [expr {$core_bottom + $south_band_share * ($core_height - $field_height)}]
 
 puts [format "floorplan: %d sets in %d pairs, pair %.3f um, channel %.3f um beside context, %.3f um beside bitmaps" \
     [llength $columns] $pairs $pair_width $channel [expr {$channel + 2 * ($context_width - $bitmap_width)}]]
 
 # The west column of a pair stands mirrored with its pins facing east, the
-# east column unmirrored with its pins facing west.
-set field_top 0.0
+# east column unmirrored with its pins facing west. A tier stands on the
+# one below it.
+set field_top  0.0
+set tier_floor $field_bottom
 set index 0
 foreach column $columns {
-    set pair [expr {$index / 2}]
+    set pair [expr {($index / 2) % $tier_pairs}]
+    if {$index > 0 && $index % (2 * $tier_pairs) == 0} {
+        set tier_floor [expr {$field_top + $macro_tier_gap}]
+    }
     if {$index % 2 == 0} {
         set back      [expr {$core_left + $pair * $pair_width + $macro_back_gap / 2}]
         set orient    MY
@@ -150,7 +161,7 @@ foreach column $columns {
         set orient    R0
         set direction -1
     }
-    set y $field_bottom
+    set y $tier_floor
     foreach role {pending nack context} {
         set inst [dict get $memories $column $role]
         lassign [macro_size $inst] width height
@@ -262,4 +273,72 @@ foreach bterm [$block getBTerms] {
     if {[lsearch -exact $placed [$bterm getName]] < 0} {
         error "floorplan: port [$bterm getName] has no edge"
     }
+}
+
+# ----------------------------------------------------------------------------
+# Pins of another outline
+# ----------------------------------------------------------------------------
+
+# An outline that takes its pins from the landscape abstract moves each run
+# of pins with what it serves and keeps the order within each edge. Each
+# shift is a whole number of tracks, so every pin stays on its track.
+proc pin_shift {distance tracks} {
+    lassign $tracks origin step
+    set step [expr {double($step) / $::micron}]
+    return [expr {round($distance / $step) * $step}]
+}
+
+if {[info exists pin_source]} {
+    lassign $pin_source_core  source_core_width source_core_height
+    lassign $pin_source_field source_field_bottom source_field_top
+    set source_die_width  [expr {$source_core_width + 2 * $core_margin}]
+    set source_die_height [expr {$source_core_height + 2 * $core_margin}]
+    set source_middle     [expr {$source_die_width / 2}]
+    set source_field_mid  [expr {($source_field_bottom + $source_field_top) / 2}]
+
+    # West and east runs keep their distance to the field edge they face.
+    set shift_south [pin_shift [expr {$field_bottom - $source_field_bottom}] $horizontal_tracks]
+    set shift_north [pin_shift [expr {$field_top - $source_field_top}] $horizontal_tracks]
+    # Replies keep their distance to the middle of the north edge.
+    set shift_reply [pin_shift [expr {$middle - $source_middle}] $vertical_tracks]
+    # Each lane keeps its distance to the east end of its quarter.
+    set source_lane_span [expr {$lane_span_share * $source_core_width}]
+    set source_lane_west [expr {$source_middle - $source_lane_span / 2}]
+    for {set lane 0} {$lane < 4} {incr lane} {
+        set east_now    [expr {$lane_west + ($lane + 1) * $lane_span / 4}]
+        set east_source [expr {$source_lane_west + ($lane + 1) * $source_lane_span / 4}]
+        set shift_lane($lane) [pin_shift [expr {$east_now - $east_source}] $vertical_tracks]
+    }
+
+    set pin_places {}
+    set stream [open $pin_source]
+    set pin ""
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+            set pin $name
+        } elseif {[regexp {^\s*USE\s+(POWER|GROUND)\s*;} $line]} {
+            set pin ""
+        } elseif {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+            set shape_layer $layer
+        } elseif {$pin ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+            set x [expr {($x1 + $x2) / 2.0}]
+            set y [expr {($y1 + $y2) / 2.0}]
+            if {$x1 <= 0.0} {
+                set y [expr {$y + ($y < $source_field_mid ? $shift_south : $shift_north)}]
+            } elseif {$x2 >= $source_die_width} {
+                set x [expr {$die_width - ($source_die_width - $x)}]
+                set y [expr {$y + ($y < $source_field_mid ? $shift_south : $shift_north)}]
+            } elseif {$y1 <= 0.0 && [regexp {^lane(\d+)_} $pin -> lane]} {
+                set x [expr {$x + $shift_lane($lane)}]
+            } elseif {$y2 >= $source_die_height && [string match reply_* $pin]} {
+                set x [expr {$x + $shift_reply}]
+                set y [expr {$die_height - ($source_die_height - $y)}]
+            } else {
+                error "floorplan: pin $pin of $pin_source has no rule for this outline"
+            }
+            lappend pin_places [list $pin $shape_layer $x $y [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+            set pin ""
+        }
+    }
+    close $stream
 }

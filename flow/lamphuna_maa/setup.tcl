@@ -17,6 +17,9 @@ set core_margin         2.16
 set core_size           {214.272 144.720}
 set south_band_share    0.55
 
+# The bank sets stand in one tier of four banks across the core
+set field_tiers         1
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
@@ -33,6 +36,11 @@ set macro_halo_y        1.08
 # The RAM macros' M4 obstruction is wide metal, which needs 72 nm to the
 # next macro, so neighbouring banks stand at least that far apart.
 set macro_back_gap      0.072
+
+# A tier of sets stands this far above the one below. Abutted, the lowest
+# pins of the upper pending macros lay 48 nm from the lower context macros'
+# obstruction, and the router left spacing faults at each of them.
+set macro_tier_gap      0.288
 
 # ----------------------------------------------------------------------------
 # Rows and taps
@@ -125,4 +133,14 @@ set spare_mix {
     OAI22x1_ASAP7_75t_R     2
     AO22x1_ASAP7_75t_R      2
     SDFHx1_ASAP7_75t_R      4
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The settings above are the landscape outline's. Another outline's file
+# replaces those that differ (OUTLINE, a build setting).
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ni {"" landscape}} {
+    source [file join [file dirname [info script]] $::env(OUTLINE).tcl]
 }

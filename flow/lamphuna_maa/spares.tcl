@@ -37,6 +37,8 @@ foreach inst [$block getInsts] {
     }
     set field_bottom [expr {min($field_bottom, $bottom)}]
     set field_top    [expr {max($field_top, $top)}]
+    dict set banks $bank bottom [expr {[dict exists $banks $bank bottom] ? min([dict get $banks $bank bottom], $bottom) : $bottom}]
+    dict set banks $bank top    [expr {[dict exists $banks $bank top] ? max([dict get $banks $bank top], $top) : $top}]
     if {$macro_set == 0} {
         set edge [expr {[dict exists $banks $bank west] ? max([dict get $banks $bank west], $right) : $right}]
         dict set banks $bank west $edge
@@ -77,11 +79,26 @@ foreach {band y} $bands {
     }
 }
 
-set field_height [expr {$field_top - $field_bottom}]
+# A channel runs up its own bank's sets. A wide channel takes its sites in
+# columns (spare_channel_columns), numbered up the first column and then up
+# the next.
+set channel_columns [expr {[info exists spare_channel_columns] ? $spare_channel_columns : 1}]
 foreach bank [lsort -integer [dict keys $banks]] {
-    set x [expr {([dict get $banks $bank west] + [dict get $banks $bank east]) / 2}]
-    for {set index 0} {$index < $spare_channel_sets} {incr index} {
-        set y [expr {$field_bottom + ($index + 0.5) * $field_height / $spare_channel_sets}]
-        lappend spare_sites [list ${spare_prefix}_bank${bank}_$index $x $y]
+    set bank_bottom [dict get $banks $bank bottom]
+    set bank_height [expr {[dict get $banks $bank top] - $bank_bottom}]
+    set west [dict get $banks $bank west]
+    set east [dict get $banks $bank east]
+    set index 0
+    for {set column 0} {$column < $channel_columns} {incr column} {
+        if {$channel_columns == 1} {
+            set x [expr {($west + $east) / 2}]
+        } else {
+            set x [expr {$west + ($column + 0.5) * ($east - $west) / $channel_columns}]
+        }
+        for {set row 0} {$row < $spare_channel_sets} {incr row} {
+            set y [expr {$bank_bottom + ($row + 0.5) * $bank_height / $spare_channel_sets}]
+            lappend spare_sites [list ${spare_prefix}_bank${bank}_$index $x $y]
+            incr index
+        }
     }
 }

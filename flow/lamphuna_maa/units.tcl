@@ -26,6 +26,7 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     dict set field_edge $bank $set [list [expr {double([$box xMin]) / $micron}] [expr {double([$box xMax]) / $micron}]]
     set bottom [expr {double([$box yMin]) / $micron}]
+    dict set bank_foot $bank $bottom
     set field_bottom [expr {$field_bottom eq "" ? $bottom : min($field_bottom, $bottom)}]
 }
 set band_top    [expr {$field_bottom - $macro_halo_y}]
@@ -114,11 +115,19 @@ proc box_area {boxes} {
     return $area
 }
 
+# A bank of an upper tier takes the broadcast at the foot of its own
+# channel, where its sets start, over the channel's width.
 foreach bank $banks {
     set band_left     [expr {max([lindex [dict get $field_edge $bank 0] 0], $control_right)}]
     set band_right    [expr {min([lindex [dict get $field_edge $bank 1] 1], $core_right)}]
     set channel_left  [expr {[lindex [dict get $field_edge $bank 0] 1] + $macro_halo_x}]
     set channel_right [expr {[lindex [dict get $field_edge $bank 1] 0] - $macro_halo_x}]
+    if {[dict get $bank_foot $bank] > $field_bottom + 1.0} {
+        set foot  [dict get $bank_foot $bank]
+        set reach [expr {[room coalescer_$bank] / ($channel_right - $channel_left)}]
+        place_unit coalescer_$bank [list [list $channel_left $foot $channel_right [expr {$foot + $reach}]]]
+        continue
+    }
     set boxes [band_boxes $band_left $band_right]
     set reach [expr {max(0.0, [room coalescer_$bank] - [box_area $boxes]) / ($channel_right - $channel_left)}]
     lappend boxes [list $channel_left $band_top $channel_right [expr {$band_top + $reach}]]

@@ -140,6 +140,28 @@ if {[info exists pin_boundary]} {
     puts "floorplan: $placed pins placed as in $pin_boundary"
 }
 
+# A block script may give every pin's place itself, as name, layer, centre
+# and size in microns.
+if {[info exists pin_places]} {
+    set ports 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            incr ports
+        }
+    }
+    foreach place $pin_places {
+        lassign $place pin shape_layer x y width height
+        if {[$block findBTerm $pin] eq "NULL"} {
+            error "floorplan: pin $pin is no port of $design"
+        }
+        place_pin -pin_name $pin -layer $shape_layer -location [list $x $y] -pin_size [list $width $height]
+    }
+    if {[llength $pin_places] != $ports} {
+        error "floorplan: [llength $pin_places] pins placed of $ports signal ports"
+    }
+    puts "floorplan: [llength $pin_places] pins placed by the block's own rule"
+}
+
 # ----------------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------------
