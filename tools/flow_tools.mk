@@ -22,10 +22,10 @@ LAYOUT_RUN       = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 # layout of another build is read with its parasitics: ENDPOINT_INPUT=DB
 # ENDPOINT_SPEF=SPEF.
 ENDPOINT_STAGE   ?= 5_global_route
-ENDPOINT_INPUT   ?= $(BUILD)/flow/$(ENDPOINT_STAGE).odb
+ENDPOINT_INPUT   ?= $(FLOW_OUT)/$(ENDPOINT_STAGE).odb
 ENDPOINT_SPEF    ?=
 ENDPOINT_PERIODS ?= $(CORE_PERIOD_PS) 714
-ENDPOINT_OUT     ?= $(BUILD)/flow/reports/endpoints
+ENDPOINT_OUT     ?= $(FLOW_OUT)/reports/endpoints
 ENDPOINT_TABLES   = $(foreach period,$(ENDPOINT_PERIODS),$(ENDPOINT_OUT)_$(period).tsv)
 
 .PHONY: endpoint-table

@@ -80,11 +80,11 @@ synth-equiv: $(SYNTH_DIR)/lamphuna_maa.v
 
 # The routed netlist has scan: the check holds scan_en at 0 and takes the
 # scan outputs off both sides, since the RTL ties them low.
-ROUTED_NETLIST ?= $(BUILD)/flow/final.v
+ROUTED_NETLIST ?= $(FLOW_OUT)/final.v
 
 .PHONY: route-equiv
 route-equiv: $(SYNTH_DIR)/lamphuna_maa.v $(ROUTED_NETLIST)
-	set -e; equiv=$$(realpath $(SYNTH_DIR))/route_equiv; \
+	set -e; mkdir -p $(OUTLINE_BUILD); equiv=$$(realpath $(OUTLINE_BUILD))/route_equiv; \
 	rm -rf $$equiv; mkdir -p $$equiv/in; \
 	$(PYTHON) tools/drop_port.py $(ROUTED_NETLIST) $$equiv/in/net.v scan_out; \
 	cp -r $(SYNTH_DIR)/stages $$equiv/in/stages; \
