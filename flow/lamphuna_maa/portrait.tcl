@@ -33,6 +33,16 @@ set pin_source_core       {214.272 144.720}
 set pin_source_field      {32.916 121.728}
 
 # ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# The ingress, configuration and scanner are steered to the west end of the
+# south band, beside the request pins, where the open bus starts. Left to
+# the placer they stood in bank 2's channel, and the region saved 0.8 mW at
+# full load (run portrait-02).
+set unit_regions        {control}
+
+# ----------------------------------------------------------------------------
 # Spares
 # ----------------------------------------------------------------------------
 

@@ -109,6 +109,10 @@ set place_setup_margin  45
 set tie_share_distance  10
 set tie_share_fanout    16
 
+# No unit gets a region, because each region tried cost timing, repair
+# cells or power against the placer's own arrangement (run units-01).
+set unit_regions        {}
+
 # ----------------------------------------------------------------------------
 # Spares
 # ----------------------------------------------------------------------------

@@ -54,10 +54,9 @@ foreach bank $banks {
 }
 set members [unit_members $patterns]
 
-# Units that get a region, of those above. None is given one, because each
-# region tried cost timing, repair cells or power against the placer's own
-# arrangement (run units-01). UNIT_REGIONS names units for a trial.
-set placed_units {}
+# Units that get a region, of those above, as the outline's settings give
+# them. UNIT_REGIONS names units for a trial, or none.
+set placed_units $unit_regions
 if {[info exists ::env(UNIT_REGIONS)] && $::env(UNIT_REGIONS) ne ""} {
     set placed_units [expr {$::env(UNIT_REGIONS) eq "none" ? {} : $::env(UNIT_REGIONS)}]
 }

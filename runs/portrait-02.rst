@@ -1,0 +1,84 @@
+.. ============================================================================
+.. portrait-02.rst : portrait tier gap and unit placement
+.. ============================================================================
+
+===================================================
+Run portrait-02: Portrait Tier Gap and Unit Regions
+===================================================
+
+1. Tier gap
+===========
+
+Run portrait-01 could not be routed where the tiers meet (18 router faults
+on M4 at y 109.4 um). The upper tier now stands 0.288 um above the lower
+one (``macro_tier_gap``), enough for the router to reach the lowest pins of
+the upper pending macros, and the field runs from y 20.406 to 198.336 um
+(bands of 18.246 and 18.204 um). Run N below is the trial flow with the gap
+and no unit region. It routed without a fault in one round, and every own
+check with a limit passed on it (``final.def`` 1afbc4534a7c): 44.525 mW at
+full load, 10,439 repair cells, 176 shift hold buffers, idle 10.8%, port
+register skew 20.4 ps, clock-tree slew 57.7 ps, capacitance error 7.0%.
+``signoff run --only slack,electrical`` passed on it.
+
+2. Unit regions
+===============
+
+Run portrait-01 found three units away from the plan's places: the ingress,
+configuration and scanner in bank 2's channel instead of the west end of the
+south band, the lane registers and crossbar in bank 1's channel instead of
+along the south edge, and bank 3's coalescer in the upper half of its
+channel instead of its foot. Each was given a region found by query in
+``flow/lamphuna_maa/units.tcl`` (a unit's named cells and the logic of its
+registers' input cones, held at 62% in its boxes), steering global
+placement alone and taken off before repair, as the landscape's run
+units-01 did. Each run below started from the same floorplan and went on
+to the routed, repaired layout, and the own power and repair checks ran on
+it, since power decided the landscape's trials.
+
+=====  ==================================  ======  =====  ======  ======  ======  ======  ======  ======  =====
+Run    Regions                             Place   Tree   Global  Routed  Repair  Hold    Power   Repair  Shift
+                                           (ps)    (ps)   (ps)    (ps)    (ps)    (ps)    (mW)    cells   hold
+=====  ==================================  ======  =====  ======  ======  ======  ======  ======  ======  =====
+N      none                                +52.1   +15.0  +10.0   +5.4    +5.5    +6.7    44.525  10,439  176
+A      control (ingress, configuration,    +48.5   +12.6  +15.0   +13.8   +8.6    +5.6    43.709  11,250  107
+       scanner), west end of south band
+B      lanes and crossbar, south edge      +62.2   +15.3  +18.2   +16.0   +10.3   +5.0    45.115  10,777  193
+C      bank 3's coalescer, channel foot    +56.9   +15.9  +19.8   +15.7   +9.4    +5.0    45.145  11,219  202
+D      A, B and C together                 +27.7   -4.4   +9.6    -       -       -       -       -       -
+E      B and C                             +55.2   +14.8  +15.7   +9.1    +8.7    +5.2    45.326  12,066  161
+F      A and B                             +46.6   +10.9  +20.0   +21.5   +8.5    +5.0    45.626  11,923  200
+=====  ==================================  ======  =====  ======  ======  ======  ======  ======  ======  =====
+
+The slacks are the flow's own at each stage, with the stage margins of
+release 1.3 (45 ps at placement, 15 at the tree, 10 at global route), and
+the repair column is after threshold recovery, which spends slack down to
+its 12 ps margin. Every global route left no gcell over capacity; the
+share of the die above what detailed routing can fill was 0.2% for N and
+0.4 to 0.7% for A, B, C, E and F, and 1.4% for D.
+
+- A: the control units stood at the west end of the south band, beside the
+  request pins, in the unit picture read after placement. It cost 811
+  repair cells and gained 3.1 ps after repair. Full-load power fell by
+  0.82 mW to 43.709 mW, although its global routes were 13,700 um longer
+  (796,400 against 782,700 um). Kept.
+- B and C each gained slack at global route (+8.2 and +9.8 ps) and about
+  1 to 4 ps after repair, but raised the power by 0.59 and 0.62 mW, to
+  within 0.09 and 0.06 mW of the 45.2 mW ceiling. Not kept.
+- D: the three regions together pushed the pipelines out of the south
+  channels, and the tree read -4.4 ps. Stopped after global route.
+- E and F: each pair went over the power ceiling (45.326 and 45.626 mW),
+  and E over the 12,000 repair cells too. Not kept.
+
+3. Result
+=========
+
+The portrait flow gives the control units their region by default
+(``unit_regions`` in ``flow/lamphuna_maa/portrait.tcl``), and leaves the
+lanes, crossbar and coalescers to the placer. The release layout of the
+portrait, rebuilt from the committed settings, is ``final.def``
+7543c615391d, the same file to the byte as run A. The lanes stay in bank
+1's channel and bank 3's coalescer in the upper half of its channel; the
+floorplan document gives the reason for each unit's place.
+
+What was not traced: which cells or nets took A's power saving. The power
+by group of N and A is in the floorplan document.
