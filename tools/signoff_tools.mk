@@ -18,11 +18,16 @@ OWN_SIMULATOR := poppy sim -nospecify --seed 1 --threads 4
 # bench that reports an unknown control output counts against the figure.
 OWN_UNKNOWN_TEXT := control output unknown after reset
 
+# Each outline's own checks simulate in their own folder, so that both can
+# run side by side.
+OWN_POPPY_BUILD = $(OWN_OUT)/poppy
+
 .PHONY: own-four-state own-four-state-selftest
 own-four-state:
 	@mkdir -p $(OWN_OUT)/rows
-	@if $(MAKE) --no-print-directory sim-four-state; then verdict=pass; else verdict=FAIL; fi; \
-	unknown=$$(cat $(POPPY_BUILD)/four_state.log $(POPPY_BUILD)/random_start.log 2>/dev/null \
+	@if $(MAKE) --no-print-directory sim-four-state POPPY_BUILD=$(OWN_POPPY_BUILD); then verdict=pass; \
+	else verdict=FAIL; fi; \
+	unknown=$$(cat $(OWN_POPPY_BUILD)/four_state.log $(OWN_POPPY_BUILD)/random_start.log 2>/dev/null \
 	    | grep -c "$(OWN_UNKNOWN_TEXT)"); \
 	printf "four_state_reset\t%s unknown after reset\t0, bench passes\t%s\t%s\n" \
 	    "$$unknown" "$$verdict" "RTL, four-state and random start" > $(OWN_OUT)/rows/four-state.row; \
