@@ -5,7 +5,6 @@
 SHELL      := /bin/bash
 BUILD      ?= build
 THREADS    ?= 8
-CI_OUT     := $(OUTLINE_BUILD)/ci
 
 # Core period of the speed grade in ps, for the constraints, the flow, the
 # testbench runs and the power check's activity
@@ -20,6 +19,7 @@ ifeq ($(filter $(OUTLINE),landscape portrait),)
 $(error OUTLINE is landscape or portrait, not $(OUTLINE))
 endif
 OUTLINE_BUILD := $(if $(filter landscape,$(OUTLINE)),$(BUILD),$(BUILD)/$(OUTLINE))
+CI_OUT        := $(OUTLINE_BUILD)/ci
 export OUTLINE
 
 .PHONY: all
