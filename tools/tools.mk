@@ -32,10 +32,18 @@ SYNTH_INPUTS := rtl/files.f $(shell sed -e 's|//.*||' rtl/files.f 2>/dev/null) \
 .PHONY: synth synth-inputs
 synth: $(SYNTH_DIR)/lamphuna_maa.v $(SYNTH_DIR)/cells.txt
 
+# Makes that run side by side on one netlist (the two outlines) set
+# SYNTH_KEEP=1 and take the netlist as synthesis left it, so that they never
+# rewrite the stamp at the same moment.
+ifeq ($(SYNTH_KEEP),1)
+$(SYNTH_DIR)/inputs.sha256:
+	@test -f $@ || { echo "synthesis: no stamp $@, run make synth first"; exit 1; }
+else
 $(SYNTH_DIR)/inputs.sha256: synth-inputs $(TECH_DIR)/tech.tcl
 	@mkdir -p $(@D)
 	@{ $(GATESYN) --version; echo "core period $(CORE_PERIOD_PS) ps"; sha256sum $(SYNTH_INPUTS) $(TECH_DIR)/tech.tcl; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis inputs changed"; fi
+endif
 
 $(SYNTH_DIR)/lamphuna_maa.v: $(SYNTH_DIR)/inputs.sha256
 	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) $(TECH_DIR)/tech.tcl \
