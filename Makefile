@@ -65,7 +65,7 @@ ci-layout:
 	exit $$status
 
 ci-layout-%:
-	@$(MAKE) --no-print-directory -o $(SYNTH_DIR)/inputs.sha256 OUTLINE=$* ci-layout-outline > $(BUILD)/ci_$*.log 2>&1
+	@$(MAKE) --no-print-directory SYNTH_KEEP=1 OUTLINE=$* ci-layout-outline > $(BUILD)/ci_$*.log 2>&1
 
 ci-layout-outline:
 	$(MAKE) --no-print-directory finish

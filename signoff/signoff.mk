@@ -325,7 +325,7 @@ signoff:
 	exit $$status
 
 signoff-outline-%:
-	@$(MAKE) --no-print-directory -o $(SYNTH_DIR)/inputs.sha256 OUTLINE=$* signoff-outline > $(BUILD)/signoff_$*.log 2>&1
+	@$(MAKE) --no-print-directory SYNTH_KEEP=1 OUTLINE=$* signoff-outline > $(BUILD)/signoff_$*.log 2>&1
 
 signoff-outline:
 	$(MAKE) --no-print-directory finish macro-views views
