@@ -404,3 +404,70 @@ The global-route slack lies 1.1 ps from the sign-off slack (limit 25 ps).
 The clock tree and global-route margins cover their drift. The placement
 drift is again the overshoot of placement repair (section 4.3), which ends
 about 20 ps above its margin, so it is not chased further.
+
+6. Portrait Outline
+===================
+
+6.1 Stage Margins
+-----------------
+
+The margins were taken again on the portrait, by the rule of section 3,
+from run N of portrait-02: release 1.3's netlist in the portrait with the
+tier gap, no unit region and release 1.3's margins (45, 15 and 10 ps),
+against its sign-off setup slack (+10.0 ps at func SS) and the flow's own
+routed slack (+5.4 ps).
+
+================  ===========  ==============  ============  ==================
+Stage             WNS (ps)     To sign-off     To routed     Rule gives (ps)
+================  ===========  ==============  ============  ==================
+Placement         +52.1        +42.1           +46.7         50
+Clock tree        +15.0        +5.0            +9.6          10
+Global route      +10.0        0.0             +4.6          5
+Routed            +5.4         -4.6
+Sign-off          +10.0
+================  ===========  ==============  ============  ==================
+
+The portrait keeps release 1.3's margins of 45, 15 and 10 ps. The clock
+tree and global-route margins already cover what the rule gives. The
+placement figure is again the overshoot of placement repair, which ended
+7 ps above its 45 ps margin, as section 4.3 describes for the landscape, so
+a margin of 50 ps would only set placement repair a higher aim and buy
+buffers and power that the later stages do not need.
+
+6.2 Release Layout
+------------------
+
+The portrait of release 1.4 (``final.def`` 7543c615391d) was laid out with
+these margins and the capacitance of section 4.4. Its errors are listed
+below (own check of signoff-12).
+
+=======  ======  ===============  =================  ====================
+Layer    Nets    Extracted (fF)   Placement error    Global-route error
+=======  ======  ===============  =================  ====================
+M2       144     709.3            +4.2%              +4.7%
+M3       2,144   13,209.0         +3.5%              +2.8%
+M4       1,865   11,776.4         +1.8%              +1.4%
+M5       2,444   17,457.0         +1.2%              -3.3%
+M6       2,134   18,597.3         -1.3%              -1.7%
+M7       1,012   10,006.2         +4.9%              +1.9%
+=======  ======  ===============  =================  ====================
+
+Every layer meets the limit, and the worst is M7 at +4.9% in placement, so
+the landscape's fitted capacitance serves the portrait. The drift against
+the sign-off setup slack of signoff-12 (+8.2 ps at func SS) and the flow's
+routed slack (+13.8 ps before repair, +8.6 ps after) is listed below.
+
+================  ===========  ==============  =================
+Stage             WNS (ps)     To sign-off     Margin in use (ps)
+================  ===========  ==============  =================
+Placement         +48.5        +40.3           45
+Clock tree        +12.6        +4.4            15
+Global route      +15.0        +6.8            10
+Routed, repaired  +8.6         +0.4
+Sign-off          +8.2
+================  ===========  ==============  =================
+
+The global-route slack lies 6.8 ps above the sign-off slack (limit 25 ps).
+Threshold recovery on the routed layout spends slack down to its 12 ps
+margin, so the routed slack before recovery (+13.8 ps) is not a drift of
+the estimate.

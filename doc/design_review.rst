@@ -343,3 +343,69 @@ findings were raised. The last column names the runs that cover each.
        ``CORE_PERIOD_PS``.
      - The own power check, whose row and record name the period of the
        activity it read (0.667 ns in signoff-10 and signoff-11).
+
+6. Findings of the release 1.4 review
+=====================================
+
+The portrait derivative (149.04 x 218.70 um) was read by one reviewer who
+had no part in it, with the requirements and the plan alone. The outline,
+core, channel and band widths, the channel and band areas, the pin
+stretches and the wires between units at SS were recomputed and found
+right, and no fault of high severity was found. Four findings were raised.
+The last column names the runs that cover each.
+
+.. list-table:: Findings of the release 1.4 review
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R27
+     - The record broadcast to banks 2 and 3 grows from about 210 to 280 um
+       per bit and the open bus from about 218 to 300 um, about 17,000 um of
+       wire and 0.38 to 0.52 mW at full load with repeaters, against the
+       0.35 mW that release 1.3 leaves under its 45.2 mW ceiling. The trial
+       did not judge power.
+     - medium
+     - The trial through global route also reads full-load power at the
+       667 ps workload before the flow is set, the long vertical runs go on
+       the upper signal layers, and the flow recovers power on its slack.
+     - Run portrait-01: 12,600 um more global route than the landscape,
+       58% of the long vertical length on M5 and M7, and 43.86 mW at global
+       route against the landscape's 45.40 mW by the same method. The own
+       power check of the portrait's whole run (signoff-12) read 43.709 mW at full load with the workload at 667 ps, 1.14 mW below the landscape and 1.49 mW under the ceiling.
+   * - R28
+     - An attempt that ends at -6 ps at 667 ps would pass at 714 ps, and
+       the plan called the portrait signed off there without saying what
+       became of the 667 ps target.
+     - low
+     - The grade is a goal of the portrait's own sign-off configuration. If
+       three attempts miss it, its best figure and cause stay listed, its
+       default period is 714 ps, and the README offers it at 1.4 GHz only.
+     - The goals of the portrait's configuration in signoff-12 (+8.2 ps
+       at SS), so its default period is 667 ps and no part of the grade
+       stays open. The portrait's release run, signoff-13, lists what is
+       open.
+   * - R29
+     - The reply queue's M4 pins lie on one vertical edge, so a keep-out on
+       its south side only would let cells stand against its pins over the
+       whole 16.8 um.
+     - low
+     - Only the north keep-out is dropped, against the core edge. The queue
+       keeps 2.16 um east and west and 1.08 um south.
+     - The floorplan check of the portrait (every cell outside the
+       keep-outs, the queue within 0.5 um of the north core edge), which
+       refuses a cell in the queue's south keep-out in its bad case.
+   * - R30
+     - The chip's own grid drops voltage before the block's M9 pins, so a
+       3% limit that is not placed could be read as the whole budget to
+       the cells.
+     - low
+     - The 3% per rail is the block's limit, counted from its M8 and M9
+       supply pins with ideal supplies there. The integration datasheet
+       says so, so that the chip budgets its grid to those pins.
+     - The drop analysis of each outline's whole run in signoff-12
+       (landscape 1.01% on VDD and 0.94% on VSS, portrait 0.65% and 0.71%), and the integration datasheet, sections 4.3 and 16.

@@ -934,3 +934,188 @@ them) hold 21.4 of the 42.8 uW, the 12,369 LVT cells 11.4 uW and the RVT
 cells 10.0 uW. Release 1.3 has no leakage target of its own: the SLVT share
 and the full-load power, leakage included, bound it (Lamphuna-MAA Design
 Review, R24).
+
+13. Portrait outline
+====================
+
+The switch's 16-port derivative gives the block a slot 149.04 um wide and
+218.70 um tall, with the replication engine still to the west, the egress
+port groups to the south and the reply path to the north. The portrait is a
+second build of the same netlist (``OUTLINE=portrait``), whose settings in
+``flow/lamphuna_maa/portrait.tcl`` replace those of the landscape that
+differ. The figures below are those of ``final.def`` 7543c615391d.
+
+13.1 Outline and field
+----------------------
+
+The outline keeps the landscape's core margin and its starting utilization.
+One more row would take the die over the specification's goal of
+32,600 um2, so the outline is fixed and the field is fitted to it.
+
+===================================  ==============================
+Item                                 Value
+===================================  ==============================
+Die                                  149.04 x 218.70 um, 32,595 um2
+Core                                 144.720 x 214.380 um, 2,680 sites by 794 rows
+Utilization at floorplan             62.13%
+Field                                y 20.406 to 198.336 um, two tiers
+Gap between the tiers                0.288 um
+Channel beside the context macros    38.920 um
+Channel beside the bitmaps           55.640 um
+Row area of one channel              about 4,150 um2
+South band                           18.246 um tall, 2,572 um2 of rows
+North band                           18.204 um tall, 2,358 um2 of rows
+Reply queue                          x 71.520 to 77.600 um, y 199.680 to 216.480 um
+===================================  ==============================
+
+Eight sets side by side would leave about 11 um for the four channels, so
+the field is two tiers of two banks: banks 0 and 1 in the south tier and
+banks 2 and 3 directly above them. Each bank is built as in section 2.1,
+its set 0 mirrored on the west side of its channel and its set 1 on the
+east side, and the two banks of a tier meet back to back at the middle.
+The channels of banks 0 and 2 form a west column and those of banks 1 and 3
+an east column, each about twice as wide as a landscape channel. The upper
+tier stands 0.288 um above the lower one. Abutted, the lowest pins of the
+upper pending macros lay 48 nm from the lower context macros' obstruction,
+and the router left 18 spacing faults there (run portrait-01).
+
+The reply queue stands against the north core edge at the middle, in the
+north band, with keep-outs of 1.08 um to the south and 2.16 um to the east
+and west, where its pins are, and none to the north (Lamphuna-MAA Design
+Review, R29). The floorplan check holds the queue within 0.5 um of the north
+core edge and every cell outside the keep-outs.
+
+13.2 Unit placement
+-------------------
+
+The units stand as listed below in the release layout. Run portrait-02 gave
+each unit that stood away from the plan's place a region by query, and
+judged it at global route, after repair and by the own power check.
+
+=========================  ====================================================
+Unit                       Placement and reason
+=========================  ====================================================
+lane registers, crossbar   in bank 1's channel, about y 50 to 90 um, left to
+                           the placer. A region along the south edge gained
+                           8.2 ps at global route but cost 0.59 mW (45.12 mW,
+                           0.09 mW under the ceiling)
+coalescer of bank 0        in the lower half of its channel, above the control
+                           units, which take the west half of the south band
+coalescer of bank 1        at the south end of its channel, spreading into the
+                           east half of the south band, as the plan places it
+coalescer of bank 2        at the foot of its own channel, reaching down into
+                           bank 0's, as the plan places it
+coalescer of bank 3        in the upper half of its channel, left to the
+                           placer. A region at the channel's foot gained
+                           9.8 ps at global route but cost 0.62 mW
+completion FIFOs           at the north ends of the channels, in each bank's
+                           pipeline
+ingress, configuration,    at the west end of the south band, beside the
+scanner                    request pins, by a region that steers global
+                           placement and is taken off before repair. Without
+                           it they stood in bank 2's channel, and the region
+                           saved 0.82 mW at full load (43.71 against
+                           44.53 mW) and gained 3.1 ps after repair, for 811
+                           more repair cells
+reply arbiter and queue    in the north band beside the queue
+re-replication arbiter     at the west end of the north band, beside its pins
+=========================  ====================================================
+
+13.3 Pins
+---------
+
+Each edge holds the same pins as the landscape's, in the same order. The
+flow takes them from the landscape abstract ``views/lamphuna_maa.lef`` and
+moves each run of pins by a whole number of tracks with what it serves. The
+west and east runs keep their distance to the field edge they stand beside,
+each lane keeps its distance to the east end of its quarter of the lane
+stretch (the middle 60% of the south edge), and the replies keep their
+distance to the middle of the north edge. The floorplan check compares the
+order along every edge with the landscape abstract. The integration
+datasheet, section 16.2, gives the stretches.
+
+13.4 Power grid
+---------------
+
+The grid keeps the layers, widths, pitches and offsets of section 5, laid
+over the portrait core, so the straps per micron, and the current each strap
+carries per micron of the block, are those of the landscape. The portrait
+holds 13 VDD and 14 VSS straps on M9 and 20 of each on M8, against 20 and
+20, 13 and 14 in the landscape. The drop is counted from the M8 and M9
+supply pins with ideal supplies there (Lamphuna-MAA Design Review, R30); the
+whole run signoff-12 read 0.65% on VDD and 0.71% on VSS (4.55 and 4.94 mV), against 1.01% and 0.94% in the landscape.
+
+13.5 Spare cells
+----------------
+
+The bands are about 30% narrower and the channels about twice as wide as in
+the landscape, so each band takes four sets and each channel six, in two
+columns of three over its own bank's sets, 32 sets and 1,152 cells in all
+(1.5% of the placed cells). Every point of the bands and channels lies
+within 19.3 um of a spare cell, under the 25 um of the spare rule. The
+mix and the naming are those of section 10.1.
+
+13.6 Clock tree
+---------------
+
+The tree is built from the same root at the east edge, and the chains are
+reordered by clock leaf after it (6,025 steps between leaves before and
+1,010 after). Of the 94 clock gates, the one farthest from its registers is
+the reply queue's, 83.8 um from their centre, since the queue's registers
+are spread along the north band. Four clock nets stay over the 60 ps aim
+after sizing, the worst at 64.9 ps, under the 80 ps limit. The insertion at
+SS is 389.9 ps for ``clk`` and 183.0 ps for ``tick_clk`` in the Liberty
+views (356.2 and 207.5 ps in the landscape).
+
+13.7 Repair cells and power by group
+------------------------------------
+
+The repair cells of the portrait by cause are given below against the
+landscape's (``make buffer-causes``).
+
+==============================================  ===========  ===========
+Cause                                           Portrait     Landscape
+==============================================  ===========  ===========
+hold at macro inputs                            802          931
+hold of shift paths                             107          306
+hold at input ports (minimum external delay 0)  701          728
+hold between registers                          658          1,219
+setup, buffers and inverters                    1,984        1,709
+setup, remapped logic                           1,002        847
+slew, capacitance and fanout, buffers           4,532        3,797
+fanout of tie cells, added ties                 227          218
+port buffers                                    416          419
+clock tree buffers                              821          1,282
+all                                             11,250       11,456
+==============================================  ===========  ===========
+
+``make OUTLINE=portrait power-groups`` splits the own power check's
+standard-cell power of the portrait by group, as in section 12. The figures
+below are those of ``final.def`` 7543c615391d against the landscape's of
+section 12 (bbff3760883b), both with the workload at 667 ps.
+
+=====================================  ===========  ===========  =========  =========  ==========  ==========
+Group                                  Landscape    Portrait     Landscape  Portrait   Landscape   Portrait
+                                       full mW      full mW      idle mW    idle mW    leak. uW    leak. uW
+=====================================  ===========  ===========  =========  =========  ==========  ==========
+clock tree buffers                     13.54        11.93        2.96       2.86       3.76        2.97
+clock gates                            0.23         0.23         0.05       0.05       0.03        0.03
+flip-flops                             23.51        23.42        1.88       1.89       11.75       13.17
+combinational logic of synthesis       3.36         3.36         0.03       0.03       18.34       20.66
+hold buffers, four causes              0.50         0.47         0.00       0.00       0.46        0.37
+setup buffers and remapped logic       0.95         1.15         0.01       0.02       4.07        10.50
+slew, capacitance and fanout buffers   2.64         3.04         0.01       0.01       4.26        5.69
+ties, port buffers and spare cells     0.11         0.11         0.00       0.00       0.18        0.23
+all standard cells                     44.85        43.71        4.93       4.86       42.85       53.61
+=====================================  ===========  ===========  =========  =========  ==========  ==========
+
+The portrait draws 1.14 mW less at full load than the landscape. Its clock
+tree has 821 buffers against 1,282 and takes 1.61 mW less, while its setup,
+slew and fanout repair, which drives the longer wires between the tiers,
+takes 0.60 mW more. The region of the control units decided the tree
+(section 13.2): without it the portrait's tree had 1,210 buffers and
+13.11 mW, and the block 44.53 mW. The idle share is 11.1%. By threshold,
+the 2,260 SLVT cells outside fill and decap hold 32.3 of the 53.6 uW of
+leakage at the workload's cell states, the LVT cells 11.3 uW and the RVT
+cells 10.0 uW; the setup repair of the longer paths holds most of the rise
+against the landscape. Leakage stays under 0.2% of the full-load power.

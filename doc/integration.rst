@@ -244,16 +244,19 @@ the drop of section 4.3 holds only with every M9 strap at the supply.
 The drop of the block is measured at the typical corner, with the workload
 of the testbench at the signed-off period and the specification's macro
 powers, and with every M9 strap held at the supply. The limit of 3% per rail
-is shared between the block and the chip, since their drops add. The
-figures come from the ``ir`` and ``power`` checks of signoff-06 and are
-listed below.
+is the block's own: it is counted from the block's M8 and M9 supply pins,
+with ideal supplies there, to the cells and macros. The chip's grid drops
+voltage before those pins, and the chip budgets that drop separately, so
+that the two add at the cells. The figures come from the ``ir`` and
+``power`` checks of signoff-06 and are listed below, with the share of the
+block's limit that each takes.
 
-=====  ======================  ======================  =======================
-Net    Drop in the block       Share of the 3% limit   Left for the chip grid
-=====  ======================  ======================  =======================
-VDD    0.99%, 6.9 mV           33%                     2.01%, 14.1 mV
-VSS    0.90%, 6.3 mV           30%                     2.10%, 14.7 mV
-=====  ======================  ======================  =======================
+=====  ======================  ======================
+Net    Drop in the block       Share of the 3% limit
+=====  ======================  ======================
+VDD    0.99%, 6.9 mV           33%
+VSS    0.90%, 6.3 mV           30%
+=====  ======================  ======================
 
 The worst point of VDD is at the reply queue macro on the north edge
 (x 109.3 um, y 138.5 um), and that of VSS at the NACK macro of bank 3, set 1,
@@ -767,3 +770,139 @@ from the Liberty views, 26.6 ps shorter at SS. The Liberty views hold the
 block's own timing at 667 ps. A chip that runs the block at 714 ps may use
 them as they are, since every arc is a delay and the block meets its own
 paths with more slack at the longer period.
+
+16. Portrait outline
+====================
+
+Release 1.4 adds a second outline of release 1.3's block for the switch's
+16-port derivative, whose slot is taller than wide. The netlist, function,
+ports, registers, memories, clocks, modes, port budgets in picoseconds and
+``ID`` (0x4D410204) are those of release 1.3, and the chip takes either
+outline. The portrait is built by ``make OUTLINE=portrait finish`` (layout
+``final.def`` 7543c615391d) and its views by ``make OUTLINE=portrait views``
+into ``build/portrait/handoff/``, named ``lamphuna_maa_portrait``. The cell
+in every view is still ``lamphuna_maa``, so a chip holds one outline or
+the other, never both.
+
+16.1 Outline
+------------
+
+The outline is a rectangle with its origin at its lower left corner, with
+the same core margin as the landscape. The die area is under the
+specification's goal of 32,600 um2.
+
+===========================  ==============================
+Item                         Value
+===========================  ==============================
+Die                          149.04 x 218.70 um, 32,595 um2
+Core                         144.720 x 214.380 um
+Core margin on every edge    2.16 um
+Rows and sites               794 rows of 2,680 sites
+===========================  ==============================
+
+16.2 Pin map
+------------
+
+The pins have the shape, layers and pitch of section 3.2, and each edge
+holds the same pins in the same order as the landscape's. The runs of pins
+stand as listed below, from the abstract of ``make OUTLINE=portrait
+views``; ``lamphuna_maa_portrait.pins.tsv`` gives every pin.
+
+====================================  =====  =====  =====  ========================
+Ports                                 Edge   Layer  Pins   Stretch along the edge
+====================================  =====  =====  =====  ========================
+``request_*``                         west   M4     100    9.756 to 19.260 um
+``replicate_*``                       west   M4     98     199.500 to 208.812 um
+``lane0_*``                           south  M5     35     49.500 to 52.764 um
+``lane1_*``                           south  M5     35     71.244 to 74.508 um
+``lane2_*``                           south  M5     35     92.940 to 96.204 um
+``lane3_*``                           south  M5     35     114.588 to 117.852 um
+``reply_*``                           north  M5     48     81.516 to 86.028 um
+``clk``, resets, ``scan_en``,         east   M4     24     17.052 to 19.260 um
+``test_mode``, ``scan_*`` [0:7]
+and [16]
+``scan_*`` [8:15]                     east   M4     16     203.724 to 205.164 um
+====================================  =====  =====  =====  ========================
+
+16.3 Supply pins and drop
+-------------------------
+
+The supply pins are the top straps, 1.6 um wide on a pitch of 10.8 um for
+each net, as in section 4.1. Each value below is the lower or left edge of
+a strap.
+
+=====  =====  ==========  ====================  ====================
+Net    Layer  Direction   Straps                Extent
+=====  =====  ==========  ====================  ====================
+VDD    M9     vertical    13, x = 6.66 + 10.8k  y 2.151 to 216.549
+VSS    M9     vertical    14, x = 4.06 + 10.8k  y 2.151 to 216.549
+VDD    M8     horizontal  20, y = 6.66 + 10.8k  x 2.16 to 146.88
+VSS    M8     horizontal  20, y = 4.06 + 10.8k  x 2.16 to 146.88
+=====  =====  ==========  ====================  ====================
+
+The 3% limit per rail is counted from these pins with ideal supplies there,
+as in section 4.3, and the chip budgets the drop of its own grid to them
+separately. The drop of the portrait's whole run signoff-12 is 0.65% on VDD and 0.71% on VSS (4.55 and 4.94 mV), against 1.01% and 0.94% in the landscape.
+
+16.4 Blockages and spare cells
+------------------------------
+
+The abstract closes M1 to M7 and V1 to V7 over the whole outline but for the
+0.072 um keep-out round each pin, and leaves M8 and M9 to the chip grid, as
+section 3.3 gives. ``make OUTLINE=portrait views-route`` routed a parent
+that holds only the portrait to all 426 pins with no router marker. The
+portrait holds 32 sets of the same 36 spare cells: four sets across each
+band (x 20.2, 56.4, 92.6 and 128.8 um, at y 11.3 um south and 207.4 um
+north) and six in each channel, in two columns of three. No spare cell is
+used.
+
+16.5 Clocks and port timing
+---------------------------
+
+The Liberty views of the portrait give the insertion delays and periods
+below, from the longest clock-tree path at the first table point, against
+release 1.3's landscape views.
+
+======================================  ==============  ==============
+Item                                    Portrait        Landscape
+======================================  ==============  ==============
+``clk`` insertion at SS                 389.9 ps        356.2 ps
+``clk`` insertion at FF                 230.9 ps        217.5 ps
+``tick_clk`` insertion at SS            183.0 ps        207.5 ps
+``tick_clk`` insertion at FF            113.0 ps        131.1 ps
+mean ``clk`` arrival at port registers  333.7 ps (SS)   302.7 ps (SS)
+minimum period of ``clk`` at SS         658.4 ps        658.9 ps
+======================================  ==============  ==============
+
+The port budgets are release 1.3's, counted from the mean clock arrival,
+and every arc of the views is rebuilt from the portrait's layout.
+``make OUTLINE=portrait views`` timed the eight probe ports of section 6.2
+through the views and through the block at SS, TT and FF, and the largest
+difference was 0.70 ps (limit 2 ps). A chip that balanced ``clk`` for the
+landscape must take the portrait's insertion from its views, 33.7 ps longer
+at SS.
+
+16.6 What differs for the chip
+------------------------------
+
+The table gives what the chip sees differently in the portrait against
+release 1.3's landscape.
+
+=============================  ================================================
+Item                           Portrait against the landscape
+=============================  ================================================
+outline                        149.04 x 218.70 um against 218.592 x 149.04 um
+pins                           same edges and order; the west runs beside the
+                               bands, the lanes in the middle 60% of the south
+                               edge, the replies at the middle of the north
+                               edge, clock, resets and scan at the east ends
+                               of the bands
+supply straps                  13 and 14 M9 straps, 20 and 20 M8 straps
+                               (20 and 20, 13 and 14 in the landscape), on the
+                               same pitch and offsets from the origin
+clock insertion                section 16.5
+port timing                    every arc rebuilt; budgets unchanged
+power at the workload (TT)     84.97 mW with the macros at their stated 46 mW, against 85.98 mW; standard cells 43.71 mW at full load and 4.86 mW at idle, against 44.85 and 4.93 mW
+spare cells                    1,152 in 32 sets, against 792 in 22
+function and registers         unchanged
+=============================  ================================================

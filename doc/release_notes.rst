@@ -6,10 +6,149 @@
 Lamphuna-MAA Release Notes
 ================================
 
-1. Release 1.3
+1. Release 1.4
 ==============
 
 1.1 Release
+-----------
+
+Release 1.4 adds a portrait outline of release 1.3's block for the switch's
+16-port derivative, whose slot is 149.04 um wide and 218.70 um tall, with
+the replication engine still to the west, the egress port groups to the
+south and the reply path to the north. The netlist, function, ports,
+registers, memories, clocks, modes, port constraints in picoseconds and the
+1.5 GHz grade (667 ps at SS) are release 1.3's, and ``ID`` reads 0x4D410204.
+The outline is one build setting, ``OUTLINE``: ``landscape`` (the default)
+builds release 1.3's layout, ``final.def`` bbff3760883b, to the byte, and
+``portrait`` builds ``final.def`` 7543c615391d in ``build/portrait/``.
+
+The release was signed off by the whole run signoff-12
+(``runs/signoff-12.rst``): ``make signoff SIGNOFF_FLAGS="--record -j 4"``
+from a clean clone of commit f5dbe22 beside the project checkout, with an
+empty build folder, ran both outlines side by side, rebuilt both layouts to
+the byte and gave SIGNOFF PASS for each configuration, 29 checks passed,
+with every own check passing on both.
+
+1.2 Change
+----------
+
+No RTL, model, testbench, constraint or synthesis file changed, and the
+landscape's layout and views are those of release 1.3. The changes are in
+the flow, the sign-off configuration and the own checks.
+
+- ``OUTLINE`` selects the outline's settings: the portrait's file
+  ``flow/lamphuna_maa/portrait.tcl`` replaces the landscape settings that
+  differ (core, tiers, pins, spare sets, unit regions). Synthesis is shared,
+  and each outline has its own build folder, views, own checks and sign-off
+  configuration (``signoff/lamphuna_maa.toml`` and
+  ``signoff/lamphuna_maa_portrait.toml``, which include the locked limits
+  and the shared settings of ``signoff/lamphuna_maa.common.toml``, with the
+  goals of the 1.5 GHz grade).
+- The floorplan stacks the bank sets in tiers, 0.288 um apart, since
+  abutted tiers left 18 router faults at the lowest pins of the upper
+  pending macros (run portrait-01).
+- The portrait takes its pins from the landscape abstract and moves each
+  run of pins with what it serves, so every edge holds the same pins in the
+  same order (Lamphuna-MAA Floorplan, section 13.3).
+- The spare sites follow each bank's own sets, with four sets in each band
+  and six in each channel of the portrait (32 sets).
+- The ingress, configuration and scanner get a region at the west end of
+  the south band in the portrait, which saved 0.82 mW at full load (run
+  portrait-02). The landscape keeps no region.
+- ``make signoff`` and the CI layout run both outlines side by side. The
+  floorplan check holds the tiers, the pin order along every edge and the
+  die goal, and refuses a bad portrait case.
+
+1.3 Targets
+-----------
+
+The targets of release 1.3 hold for both outlines. The table gives them
+against the figures of the whole run signoff-12 and its own checks.
+
+=============================================  ==============  ===========  ===========  =======
+Figure                                         Target          Landscape    Portrait     Verdict
+=============================================  ==============  ===========  ===========  =======
+worst setup, func at SS (sign-off)             at least +5     +10.7 ps     +8.2 ps      met
+hold at FF, both modes (sign-off)              at least 0      +7.2 ps      +5.3 ps      met
+SLVT share of instances (own check)            at most 35%     2.1%         2.9%         met
+cell power at full load, workload at 667 ps    at most 45.2    44.85 mW     43.71 mW     met
+idle against full-load cell power (own check)  at most 15%     11.0%        11.1%        met
+repair cells of the breakdown                  at most 12,000  11,456       11,250       met
+hold buffers on shift paths                    at most 500     306          107          met
+port register skew (own check)                 at most 30 ps   18.5 ps      15.3 ps      met
+clock-tree slew at SS (own check)              at most 80 ps   58.2 ps      60.6 ps      met
+global-route WNS against sign-off WNS          within 25 ps    1.1 ps       6.8 ps       met
+estimated against extracted capacitance        within 10%      8.6% (M7)    4.9% (M7)    met
+gated flip-flops (own check)                   at least 90%    93.7%        93.5%        met
+static drop per rail (sign-off)                at most 3%      1.01%        0.71%        met
+die area (locked goal)                         at most 32,600  32,579 um2   32,595 um2   met
+=============================================  ==============  ===========  ===========  =======
+
+No target was missed, so the portrait's default period is 667 ps and the
+README offers it at the 1.5 GHz grade. The worst setup path of the
+portrait runs from bank 2's completion read pointer into the reply
+arbiter's data select in the north band (+8.2 ps), and its worst hold path
+is a shift path in bank 2's pipeline (+5.3 ps). Leakage has no ceiling of
+its own: it is 53.6 uW at the workload's cell states and 60.4 uW averaged
+over states in the portrait, with SLVT cells holding 32.3 uW.
+
+1.4 Repair cells, power and leakage
+-----------------------------------
+
+The repair cells by cause and the power and leakage by group and threshold of
+the portrait, against the landscape, are in the Lamphuna-MAA Floorplan,
+section 13.7. The portrait's clock tree has 821 buffers against 1,282 and
+takes 1.61 mW less at full load, while its setup, slew and fanout repair,
+which drives the longer wires between the tiers, takes 0.60 mW more. Its
+hold buffers between registers fell from 1,219 to 658 and on shift paths
+from 306 to 107. The longer buses that the review feared (R27) did not
+raise the full-load power: the trial read 43.86 mW at global route against
+the landscape's 45.40 mW by the same method (run portrait-01).
+
+1.5 Hand-off files
+------------------
+
+``make OUTLINE=portrait views`` builds the portrait's views into
+``build/portrait/handoff/`` with the files and checks of section 5.4,
+named ``lamphuna_maa_portrait``: GDS, LEF abstract, Liberty at SS, TT and FF
+(each corner in a session of its own), the netlist with scan, SPEF and the
+boundary SDC of each mode. It fails unless its abstract equals the
+committed ``views/lamphuna_maa_portrait.lef`` but for the first line. The
+portrait's LEF and Liberty views are committed beside the landscape's, and
+signoff-12 proved both sets equal to those it built. The landscape's views
+are release 1.3's. The Lamphuna-MAA Integration Notes, section 16, give the
+portrait's outline, pins, supply pins, blockages, clocks and port timing.
+
+1.6 Rebuilding
+--------------
+
+Release 1.4 is rebuilt from a clone of its release commit:
+``make finish`` gives the landscape (``final.def`` bbff3760883b) and ``make
+OUTLINE=portrait finish`` the portrait (``final.def`` 7543c615391d); ``make
+signoff`` runs both whole sign-off runs. Older releases are rebuilt as
+section 2.7 gives.
+
+1.7 What was run
+----------------
+
+For release 1.4, the trial of run portrait-01 ran through global route and
+into a failed detailed route, and the layouts N and A to F of run
+portrait-02 through the repaired layout (D stopped at global route), each
+with the own power and repair checks; N was also timed by ``signoff run
+--only slack,electrical,clocks``. The whole sign-off run signoff-12 with
+both outlines' own checks ran on a clean clone of commit f5dbe22, and
+``.ci/run`` with an empty HOME on a clean clone of commit 5670d38, which
+changes only the build orchestration (24.4 minutes, both layouts rebuilt).
+Not run for release 1.4: a DRC of every window (the command samples them),
+a unit region for the lanes, crossbar and bank 3's coalescer, which the
+trials showed to cost power near the ceiling, and a placement of the long
+vertical buses by hand on the upper layers, which the router already put
+there for most of their length (run portrait-01).
+
+2. Release 1.3
+==============
+
+2.1 Release
 -----------
 
 Release 1.3 is the 1.5 GHz speed grade of ``lamphuna_maa``: ``clk`` runs at
@@ -30,7 +169,7 @@ records to the same sources, rebuilt the same layout and gave SIGNOFF PASS
 with the release bars, 30 checks passed and nothing open. Commit
 11bc5bc is the release commit.
 
-1.2 Change
+2.2 Change
 ----------
 
 Against release 1.2 the change is in the constraints and the flow. No RTL,
@@ -62,7 +201,7 @@ to the flow's repair steps and release 1.2's threshold recovery, and no RTL
 changed, since the layout closed without them (Lamphuna-MAA Design Review,
 R23 to R26).
 
-1.3 Targets
+2.3 Targets
 -----------
 
 The targets of release 1.3 (667 ps) are given below against release 1.2
@@ -90,7 +229,7 @@ setup repair of the grade adds 0.35 mW. Leakage has no ceiling of its own
 (review finding R24): it is 42.8 uW at the workload's cell states and 49.8
 uW averaged over states, with SLVT cells holding 21.4 uW.
 
-1.4 Repair cells and power by cause
+2.4 Repair cells and power by cause
 -----------------------------------
 
 The repair cells by cause and the power and leakage by group and threshold
@@ -99,7 +238,7 @@ The setup repair of the grade added about 500 setup buffers and remapped
 cells, the hold buffers grew with the faster paths, and the slew,
 capacitance and fanout buffers fell from 4,089 to 3,797.
 
-1.5 Figures
+2.5 Figures
 -----------
 
 The sign-off figures of release 1.3 are compared below with release 1.2
@@ -142,11 +281,11 @@ runs from the ``replicate_ready`` input into the re-replication arbiter's
 ``buffer_busy`` flop, and the worst hold path at FF from bank 1's coalescer
 into a lane 0 FIFO data register.
 
-1.6 Hand-off files
+2.6 Hand-off files
 ------------------
 
 ``make views`` builds the hand-off views of release 1.3 into
-``build/handoff/`` with the files and checks of section 4.4: GDS, LEF
+``build/handoff/`` with the files and checks of section 5.4: GDS, LEF
 abstract, Liberty at SS, TT and FF (each corner in a session of its own),
 the netlist with scan, SPEF and the boundary SDC of each mode. The LEF and
 Liberty views are committed in ``views/``, and signoff-10 proved them equal
@@ -154,7 +293,7 @@ to those it built. The LEF equals release 1.1's but for its first line, and
 the Liberty views differ in timing and power (Lamphuna-MAA Integration
 Notes, section 15).
 
-1.7 Rebuilding
+2.7 Rebuilding
 --------------
 
 Each release is rebuilt from a clone of its release commit, as follows.
@@ -174,7 +313,7 @@ Releases 1.0 to 1.2 run at 714 ps and have no period setting. Setting
 ``CORE_PERIOD_PS=714`` on release 1.3's commit builds the current flow at
 714 ps, which is not release 1.2's layout.
 
-1.8 What was run
+2.8 What was run
 ----------------
 
 For release 1.3, the whole sign-off run signoff-10 with its own checks ran
@@ -191,10 +330,10 @@ or shift step called for, and a placement of the units in the bands where
 the plan puts them, which the trials of run units-01 showed to cost power
 or routability.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.2 is the next full mask set of ``lamphuna_maa`` for the same
@@ -210,14 +349,14 @@ The release was signed off by the whole run signoff-08
 from a clean clone of commit e1b2d3a beside the project checkout, with an
 empty build folder, rebuilt the layout to the byte and gave SIGNOFF PASS
 with 29 checks passed. The own check recovery fails on the two power
-targets, which stay open with their attempts (section 2.3), and every other
+targets, which stay open with their attempts (section 3.3), and every other
 own check passes. The release run signoff-09 (``runs/signoff-09.rst``),
 ``make signoff SIGNOFF_FLAGS="--release -j 4"`` from a clean clone of commit
 51fe397, which adds signoff-08's records to the same sources, rebuilt the
 same layout and gave SIGNOFF PASS with the release bars, 30 checks passed
 and nothing open. Commit 51fe397 is the release commit.
 
-2.2 Change
+3.2 Change
 ----------
 
 Against release 1.1, the change is in the sources and the flow. The
@@ -245,7 +384,7 @@ command does not measure, and the configuration holds the others as its own
 goals: setup at SS at least +10 ps, hold at FF at least 0 in both modes and
 leakage at TT at most 0.059 mW.
 
-2.3 Targets
+3.3 Targets
 -----------
 
 The targets of release 1.2 are given below against release 1.0 (signoff-06,
@@ -274,7 +413,7 @@ clock tree of RVT buffers (42.21 and 5.188 mW). The clock pins of the
 the placer chose gave 4.51 mW at idle, so the idle figure moves by about
 0.1 mW between placements. Both misses stand in ``signoff/pending``.
 
-2.4 Repair cells and power by cause
+3.4 Repair cells and power by cause
 -----------------------------------
 
 The repair cells by cause and the power and leakage by group, before and
@@ -285,7 +424,7 @@ from 1,622 to 889 and at input ports from 904 to 612, and the repair cells'
 leakage from 26.4 to 14.1 uW. The slew, capacitance and fanout buffers
 (4,089) and the clock tree buffers (1,259) are as many as before.
 
-2.5 Figures
+3.5 Figures
 -----------
 
 The sign-off figures of release 1.2 are compared below with release 1.1
@@ -328,11 +467,11 @@ the three of releases 1.0 and 1.1 (Lamphuna-MAA Verification Plan, section
 row register through the row match and the entry select into an entry's
 valid flop, behind its scan mux.
 
-2.6 Hand-off files
+3.6 Hand-off files
 ------------------
 
 ``make views`` builds the hand-off views of release 1.2 into
-``build/handoff/`` with the files and checks of section 4.4: GDS, LEF
+``build/handoff/`` with the files and checks of section 5.4: GDS, LEF
 abstract, Liberty at SS, TT and FF (each corner in a session of its own),
 the netlist with scan, SPEF and the boundary SDC of each mode. The LEF and
 Liberty views are committed in ``views/``, and signoff-08 proved them equal
@@ -340,7 +479,7 @@ to those it built. The LEF equals release 1.1's but for its first line, and
 the Liberty views differ in timing and power (Lamphuna-MAA Integration
 Notes, section 14).
 
-2.7 Rebuilding
+3.7 Rebuilding
 --------------
 
 Each release is rebuilt from a clone of its release commit, as follows.
@@ -359,7 +498,7 @@ A sign-off run of an old commit compares the lock of today, whose testbench
 is release 1.1's in ``tb/``, so the lock check fails on commits 050eb8a and
 e2fda4b, which hold release 1.0's testbench (run rebuild-01).
 
-2.8 What was run
+3.8 What was run
 ----------------
 
 For release 1.2, the whole sign-off run signoff-08 with its own checks ran
@@ -374,10 +513,10 @@ them (Lamphuna-MAA Floorplan, section 11), and lock-up latches at the
 steps between leaves of a chain, which the few remaining shift hold buffers
 did not call for.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.1 of ``lamphuna_maa`` is commit 050eb8a. It adds a pause of the
@@ -406,7 +545,7 @@ and nothing open, the lock, record, rebuilt, frozen and goals checks among
 them, in 70 minutes. Release 1.0's configuration passed its own run in
 signoff-07.
 
-3.2 Change
+4.2 Change
 ----------
 
 The registers that differ between the releases are listed below. Every
@@ -432,7 +571,7 @@ reset. The pause and its corner cases are in the Lamphuna-MAA Block
 Specification, section 6.4, and the review findings R20 to R22 that shaped
 it are in the Lamphuna-MAA Design Review, section 4.
 
-3.3 ECO
+4.3 ECO
 -------
 
 The change uses 24 spare cells from three sets near the changed logic and
@@ -463,7 +602,7 @@ cells added, removed, moved and resized all 0 and 57 nets rerouted. Of the
 792 spare cells, 768 are left (88 of them flip-flops), and every set but
 bank0_0, bank1_1 and bank1_2 is untouched.
 
-3.4 Figures
+4.4 Figures
 -----------
 
 The figures of release 1.1 are compared below with those of release 1.0
@@ -515,7 +654,7 @@ three (Lamphuna-MAA Verification Plan, section 7). The draw placed one
 mutant on the changed logic (``scan_paused`` stuck at 1), and the latency
 run caught it.
 
-3.5 Mask set
+4.5 Mask set
 ------------
 
 The GDS of the two releases were compared layer by layer (``make
@@ -551,12 +690,12 @@ with the cuts between them.
 No layer below M1 and none of V7, M8, V8 or M9 differs, so the cell,
 contact and supply masks of release 1.0 are kept.
 
-3.6 Hand-off files
+4.6 Hand-off files
 ------------------
 
 ``make eco-views`` builds the hand-off views of release 1.1 from the ECO
 layout into ``build/eco/handoff/``, with the same files and checks as
-section 4.4 gives for release 1.0. The LEF and Liberty views are committed
+section 5.4 gives for release 1.0. The LEF and Liberty views are committed
 in ``eco/views/``, and the sign-off run of the ECO proves them equal to
 those it builds. The LEF abstract equals that of release 1.0 but for its
 first line, so the boundary is unchanged. The Liberty views differ in their
@@ -565,7 +704,7 @@ from 700.7 to 707.6 ps, because the changed logic leaves less slack inside
 the block. At TT and FF no value moves by more than 0.23 ps.
 ``doc/integration.rst`` lists what changes for the chip.
 
-3.7 Rebuilding
+4.7 Rebuilding
 --------------
 
 Release 1.1 is rebuilt from a clone of its release commit 050eb8a, whose
@@ -596,7 +735,7 @@ Command                                Result
                                        both sets of own checks
 =====================================  ============================================
 
-3.8 What was run for release 1.1
+4.8 What was run for release 1.1
 --------------------------------
 
 The whole run signoff-07 ran every check of the sign-off command on the
@@ -637,12 +776,12 @@ The following was not run or not checked in full:
 * the test-mode reset bypass, timed in neither mode, and the relief-slot
   mutant, caught only by the bank probe, as at release 1.0
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 is kept as it was released. Its notes follow.
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 of ``lamphuna_maa`` is commit e2fda4b. The block is one flat
@@ -654,7 +793,7 @@ lock check passed in it, and every own check passed. ``signoff run
 --release`` on the same layout then gave SIGNOFF PASS with nothing open. The
 layout is ``final.def`` with content hash 359bf40afb02.
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The targets of the specification and the figures of signoff-06 are listed
@@ -693,7 +832,7 @@ Core                                214.272 x 144.720 um
 Standard-cell area                  12,859 um2
 ==================================  ==================================
 
-4.3 Changes since signoff-05
+5.3 Changes since signoff-05
 ----------------------------
 
 The changes of this release against the layout of signoff-05 are these.
@@ -719,7 +858,7 @@ The RTL is that of the freeze (commit 5313666) with the changes for the
 review findings R15, R16 and R18 that the specification lists. This release
 changed no RTL.
 
-4.4 Hand-off files
+5.4 Hand-off files
 ------------------
 
 ``make views`` builds every hand-off view from the routed block into
@@ -745,7 +884,7 @@ File                            Contents                                      Co
 ``doc/integration.rst`` is the datasheet for chip integration: outline, pins,
 supply, clocks, port timing, resets, scan, spare cells and idle power.
 
-4.5 Rebuilding the views
+5.5 Rebuilding the views
 ------------------------
 
 Every view is rebuilt from the committed files alone, with the installed
@@ -758,7 +897,7 @@ Command                                Result
 ``make finish``                        floorplan to the routed and repaired
                                        block, ``build/flow/final.def`` and the
                                        merged GDS
-``make views``                         every file of section 4.4 in
+``make views``                         every file of section 5.4 in
                                        ``build/handoff/``, checked against the
                                        block's own port timing (2 ps), routed to
                                        from a parent, and checked for port paths
@@ -773,7 +912,7 @@ Command                                Result
 The flow is deterministic at its pinned thread counts: a clean clone of
 e2fda4b rebuilt ``final.def`` 359bf40afb02 exactly.
 
-4.6 What was run
+5.6 What was run
 ----------------
 
 The whole run signoff-06 ran every check of the sign-off command: the
@@ -801,7 +940,7 @@ The following was not run or not checked in full:
 * the relief-slot mutant in the sign-off mutant check, which the bank probe
   catches outside the sign-off runs (``make sim-relief-mutant``)
 
-4.7 Known limitations
+5.7 Known limitations
 ---------------------
 
 The known limitations at release are listed below.

@@ -614,3 +614,26 @@ branch coverage                         96.99% (290 of 299)
 mutants, all modules                    28 of 30 caught, 1 more proved equivalent
 mutants, control logic                  19 of 20 caught, 1 more proved equivalent
 ======================================  ============================================
+
+Release 1.4 changes no RTL or testbench file, so the bench runs on the RTL
+are those of release 1.3. Each outline's whole run times, simulates and
+proves its own routed netlist: the gate-level runs from random starts, the
+proof of the routed netlist against the RTL, the scan shift through all 17
+chains and the own power runs at 667 ps. The results of signoff-12 are
+listed below.
+
+======================================  =====================  =====================
+Result                                  Landscape              Portrait
+======================================  =====================  =====================
+sign-off runs on the RTL                12 of 12 pass (bench)  12 of 12 pass (bench)
+gate-level runs from random starts      24 of 24 (gatesim)     24 of 24 (gatesim)
+routed netlist against the RTL          proved (equiv)         proved (equiv)
+four-state run and random start         pass (own check)       pass (own check)
+scan shift, 17 chains                   17,265 flops, 0 loose  17,265 flops, 0 loose
+line coverage                           99.76% (835 of 837)    99.76% (835 of 837)
+branch coverage                         96.99% (290 of 299)    96.99% (290 of 299)
+mutants, all modules                    28 of 30 caught        28 of 30 caught
+mutants, control logic                  19 of 20 caught        19 of 20 caught
+======================================  =====================  =====================
+
+The survivors are the three of release 1.0 in both runs (section 7).

@@ -80,5 +80,8 @@ portrait, rebuilt from the committed settings, is ``final.def``
 1's channel and bank 3's coalescer in the upper half of its channel; the
 floorplan document gives the reason for each unit's place.
 
-What was not traced: which cells or nets took A's power saving. The power
-by group of N and A is in the floorplan document.
+The power by group (``make power-groups``) traced A's saving to the clock
+tree: with the control units gathered at the south-west corner, the tree
+had 821 buffers and 11.93 mW against N's 1,210 buffers and 13.11 mW, while
+A's setup, slew and fanout repair took 0.49 mW more. The floorplan document,
+section 13.7, gives A's groups against the landscape's.

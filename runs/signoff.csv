@@ -37,3 +37,22 @@ lamphuna_maa-eco,setup_slack_ns,0.014688
 lamphuna_maa-eco,synth_cells,65251
 lamphuna_maa-eco,timed_endpoints,71762
 lamphuna_maa-eco,wire_length_um,590486
+lamphuna_maa_portrait,bench_ack_to_reply_cycles,11
+lamphuna_maa_portrait,bench_contexts_per_cycle,1
+lamphuna_maa_portrait,bench_cycles,4096
+lamphuna_maa_portrait,bench_idle_end_ns,3061
+lamphuna_maa_portrait,bench_idle_start_ns,1057
+lamphuna_maa_portrait,bench_records_per_cycle,4
+lamphuna_maa_portrait,cell_area_um2,12685.6
+lamphuna_maa_portrait,core_area_um2,31025.1
+lamphuna_maa_portrait,die_area_um2,32595
+lamphuna_maa_portrait,excepted_endpoints,80
+lamphuna_maa_portrait,exceptions,15
+lamphuna_maa_portrait,hold_slack_ns,0.005259
+lamphuna_maa_portrait,max_delays_ns,0.667
+lamphuna_maa_portrait,period_ns,0.667
+lamphuna_maa_portrait,power_mw,84.974
+lamphuna_maa_portrait,setup_slack_ns,0.008242
+lamphuna_maa_portrait,synth_cells,65285
+lamphuna_maa_portrait,timed_endpoints,71762
+lamphuna_maa_portrait,wire_length_um,631836
