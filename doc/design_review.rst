@@ -387,8 +387,8 @@ The last column names the runs that cover each.
        default period is 714 ps, and the README offers it at 1.4 GHz only.
      - The goals of the portrait's configuration in signoff-12 (+8.2 ps
        at SS), so its default period is 667 ps and no part of the grade
-       stays open. The portrait's release run, signoff-13, lists what is
-       open.
+       stays open. The portrait's release run signoff-13 gave SIGNOFF PASS
+       with nothing open.
    * - R29
      - The reply queue's M4 pins lie on one vertical edge, so a keep-out on
        its south side only would let cells stand against its pins over the

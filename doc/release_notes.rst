@@ -27,7 +27,12 @@ The release was signed off by the whole run signoff-12
 from a clean clone of commit f5dbe22 beside the project checkout, with an
 empty build folder, ran both outlines side by side, rebuilt both layouts to
 the byte and gave SIGNOFF PASS for each configuration, 29 checks passed,
-with every own check passing on both.
+with every own check passing on both. The release runs signoff-13
+(``runs/signoff-13.rst``), ``make signoff SIGNOFF_FLAGS="--release -j 4"``
+from a clean clone of commit 5491a46, which adds signoff-12's records to
+the same sources, rebuilt both layouts and gave SIGNOFF PASS with the
+release bars for each configuration, 30 checks passed and nothing open.
+Commit 5491a46 is the release commit.
 
 1.2 Change
 ----------
@@ -122,7 +127,7 @@ portrait's outline, pins, supply pins, blockages, clocks and port timing.
 1.6 Rebuilding
 --------------
 
-Release 1.4 is rebuilt from a clone of its release commit:
+Release 1.4 is rebuilt from a clone of its release commit 5491a46:
 ``make finish`` gives the landscape (``final.def`` bbff3760883b) and ``make
 OUTLINE=portrait finish`` the portrait (``final.def`` 7543c615391d); ``make
 signoff`` runs both whole sign-off runs. Older releases are rebuilt as
@@ -136,9 +141,11 @@ into a failed detailed route, and the layouts N and A to F of run
 portrait-02 through the repaired layout (D stopped at global route), each
 with the own power and repair checks; N was also timed by ``signoff run
 --only slack,electrical,clocks``. The whole sign-off run signoff-12 with
-both outlines' own checks ran on a clean clone of commit f5dbe22, and
-``.ci/run`` with an empty HOME on a clean clone of commit 5670d38, which
-changes only the build orchestration (24.4 minutes, both layouts rebuilt).
+both outlines' own checks ran on a clean clone of commit f5dbe22, the
+release runs signoff-13 with their own checks on a clean clone of commit
+5491a46, and ``.ci/run`` with an empty HOME on another clone of that commit
+(24.5 minutes, both layouts rebuilt), as on commit 5670d38 before it
+(24.4 minutes).
 Not run for release 1.4: a DRC of every window (the command samples them),
 a unit region for the lanes, crossbar and bank 3's coalescer, which the
 trials showed to cost power near the ceiling, and a placement of the long

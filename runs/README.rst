@@ -65,6 +65,8 @@ portrait-02  A global    +15.0           0               +0.2            0      
 portrait-02  A repair    +8.6            0               +5.6            -         0      20,303
 signoff-12   sign-off    +10.7           0               +7.2            -         0      -
 signoff-12   portrait    +8.2            0               +5.3            -         0      -
+signoff-13   sign-off    +10.7           0               +7.2            -         0      -
+signoff-13   portrait    +8.2            0               +5.3            -         0      -
 ===========  ==========  ==============  ==============  ==============  ========  =====  ===========
 
 Run corr-01 is the flow of commit fa57e34, with the fitted wire capacitance
@@ -116,7 +118,9 @@ the unit region trials, of which A is the portrait of release 1.4
 (final.def 7543c615391d). Run signoff-12 is the whole sign-off run of release
 1.4 with both outlines side by side, from a clean clone of commit f5dbe22:
 its first row is the landscape (final.def bbff3760883b) and its second the
-portrait (final.def 7543c615391d).
+portrait (final.def 7543c615391d). Run signoff-13 holds the release runs
+of both outlines, from a clean clone of commit 5491a46, which adds
+signoff-12's records to the same sources.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded whole run of
 each configuration, by its name.

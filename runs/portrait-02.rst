@@ -85,3 +85,32 @@ tree: with the control units gathered at the south-west corner, the tree
 had 821 buffers and 11.93 mW against N's 1,210 buffers and 13.11 mW, while
 A's setup, slew and fanout repair took 0.49 mW more. The floorplan document,
 section 13.7, gives A's groups against the landscape's.
+
+4. Endpoints on the release layout
+==================================
+
+``make OUTLINE=portrait endpoint-table`` read the routed release layout
+(``final.odb`` of ``final.def`` 7543c615391d, with the flow's own
+extraction). No end lies under +5 ps, so the table by unit and cause is
+empty, as it was at the trial's global route (run portrait-01). The
+histogram of the ends under 120 ps follows, beside the trial's.
+
+==================  ================  ================  ================  ================
+Slack (ps)          Trial GR, 667     Trial GR, 714     Release, 667      Release, 714
+==================  ================  ================  ================  ================
+under +5            0                 0                 0                 0
+5 to 10             0                 0                 4                 0
+10 to 20            83                0                 1,465             0
+20 to 40            334               0                 1,741             0
+40 to 60            840               6                 1,236             191
+60 and over         2,731             1,752             3,514             4,896
+ends listed         3,988             1,758             7,960             5,087
+==================  ================  ================  ================  ================
+
+The release layout holds more ends between +10 and +40 ps than the trial at
+global route, because threshold recovery on the routed layout raised
+thresholds until paths fell to its 12 ps margin. Its worst end, +8.6 ps
+with the flow's extraction, runs inside the reply arbiter from
+``priority_index[2]`` to ``arbiter_data[13]``, 186 um across the north
+band; sign-off read +8.2 ps on bank 2's completion read pointer into the
+same arbiter (run signoff-12).
