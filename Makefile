@@ -11,12 +11,13 @@ THREADS    ?= 8
 CORE_PERIOD_PS ?= 667
 export CORE_PERIOD_PS
 
-# Outline of the block: landscape (release 1.3's, the default) or portrait
-# (the 16-port derivative's slot). Synthesis is shared; the layout, views,
-# own checks and sign-off of the portrait go to a folder of their own.
+# Outline of the block: landscape (release 1.3's, the default), portrait
+# (the 16-port derivative's slot) or compact (the next revision's smaller
+# slot). Synthesis is shared; the layout, views, own checks and sign-off of
+# another outline go to a folder of their own.
 OUTLINE ?= landscape
-ifeq ($(filter $(OUTLINE),landscape portrait),)
-$(error OUTLINE is landscape or portrait, not $(OUTLINE))
+ifeq ($(filter $(OUTLINE),landscape portrait compact),)
+$(error OUTLINE is landscape, portrait or compact, not $(OUTLINE))
 endif
 OUTLINE_BUILD := $(if $(filter landscape,$(OUTLINE)),$(BUILD),$(BUILD)/$(OUTLINE))
 CI_OUT        := $(OUTLINE_BUILD)/ci
@@ -37,12 +38,15 @@ override TB_PERIOD := $(shell awk 'BEGIN { print $(CORE_PERIOD_PS) / 1000 }')
 # ----------------------------------------------------------------------------
 
 # Function checks on the RTL, then the flow at full size through detailed
-# routing for both outlines side by side, each with the early constraint
-# check on the placed design, the floorplan and route checks, and the proof
-# of the routed netlist against the RTL. Each outline writes its log to its
-# own folder, and takes the netlist that synthesis has just checked, so
-# that the two never rewrite its stamp at once.
-CI_OUTLINES := landscape portrait
+# routing for every outline, each with the early constraint check on the
+# placed design, the floorplan and route checks, and the proof of the
+# routed netlist against the RTL. Each router keeps its thread count of 8,
+# so the outlines run two at a time (CI_JOBS) on 15 cores, the compact
+# first and the third as soon as one of the first two ends. Each outline
+# writes its log to its own folder, and takes the netlist that synthesis
+# has just checked, so that none rewrites its stamp.
+CI_OUTLINES := compact landscape portrait
+CI_JOBS     ?= 2
 
 .PHONY: ci ci-function ci-selftest ci-layout ci-layout-outline
 ci: ci-selftest ci-function ci-layout
@@ -60,7 +64,7 @@ ci-function: macro-views
 ci-layout:
 	$(MAKE) --no-print-directory synth synth-equiv macro-views
 	@status=0; \
-	$(MAKE) --no-print-directory -j 2 $(addprefix ci-layout-,$(CI_OUTLINES)) || status=1; \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) $(addprefix ci-layout-,$(CI_OUTLINES)) || status=1; \
 	for outline in $(CI_OUTLINES); do echo "== $$outline"; tail -n 40 $(BUILD)/ci_$$outline.log; done; \
 	exit $$status
 

@@ -26,8 +26,11 @@ IMAGE_SCALE   := convert
 
 # Units that get a region in place of the block's own choice, or none
 UNIT_REGIONS  ?=
+# A trial may report global route overflow and go on (report); a build
+# stops on it (stop)
+ROUTE_OVERFLOW ?= stop
 
-export FLOW_DESIGN FLOW_OUT FLOW_BLOCK FLOW_SDC FLOW_TECH FLOW_VIEWS UNIT_REGIONS
+export FLOW_DESIGN FLOW_OUT FLOW_BLOCK FLOW_SDC FLOW_TECH FLOW_VIEWS UNIT_REGIONS ROUTE_OVERFLOW
 
 -include $(BUILD)/tech/tech.mk
 
@@ -41,7 +44,8 @@ export FLOW_DESIGN FLOW_OUT FLOW_BLOCK FLOW_SDC FLOW_TECH FLOW_VIEWS UNIT_REGION
 define content_stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(1); echo "$(LAYOUT_VERSION)"; echo "core period $(CORE_PERIOD_PS) ps"; \
-	   echo "unit regions $(UNIT_REGIONS)"; } | sha256sum > $@.new
+	   echo "unit regions $(UNIT_REGIONS)"; $(if $(filter report,$(ROUTE_OVERFLOW)),echo "overflow reported";) } \
+	 | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
@@ -461,6 +465,15 @@ FLOORPLAN_PORTRAIT_MISSES := \
     "nack_memory.macro is FN, expected N for set 1" \
     "inside the keep-out of .*reply_arbiter.queue.macro"
 
+# The compact case is the compact floorplan with both sets of each bank in
+# the landscape's order, whose context data macros face each other.
+FLOORPLAN_COMPACT_CASE := tests/cases/floorplan_compact_bad.def
+FLOORPLAN_COMPACT_MISSES := \
+    "bank 0 set 1 is not stacked context, NACK, pending from south to north" \
+    "channel between sets (0, 0) and (0, 1) is 16.* um, under 18.32 um" \
+    "row piece of 12.31 um at x 21.11 y 92.88, under the 14.0 um" \
+    "16 under 14.0 um, 0 without a tap"
+
 check-floorplan-selftest: $(FLOW_TECH)
 	@mkdir -p $(FLOW_OUT)
 	@if python3 scripts/check_floorplan.py --settings $(FLOW_BLOCK)/setup.tcl \
@@ -485,7 +498,15 @@ check-floorplan-selftest: $(FLOW_TECH)
 	    grep -q -- "$$miss" $(FLOW_OUT)/floorplan_portrait_selftest.out \
 	        || { cat $(FLOW_OUT)/floorplan_portrait_selftest.out; echo "check_floorplan missed: $$miss"; exit 1; }; \
 	done
-	@echo "check_floorplan refuses the three bad cases"
+	@if $(FLOORPLAN_CHECK) --settings $(FLOW_BLOCK)/compact.tcl --floorplan $(FLOORPLAN_COMPACT_CASE) \
+	        --placed $(FLOORPLAN_COMPACT_CASE) > $(FLOW_OUT)/floorplan_compact_selftest.out 2>&1; then \
+	    echo "check_floorplan passed a bad compact"; exit 1; \
+	fi
+	@for miss in $(FLOORPLAN_COMPACT_MISSES); do \
+	    grep -q -- "$$miss" $(FLOW_OUT)/floorplan_compact_selftest.out \
+	        || { cat $(FLOW_OUT)/floorplan_compact_selftest.out; echo "check_floorplan missed: $$miss"; exit 1; }; \
+	done
+	@echo "check_floorplan refuses the four bad cases"
 
 # ----------------------------------------------------------------------------
 # Repair cells by cause

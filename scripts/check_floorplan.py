@@ -28,8 +28,14 @@ SCAN_CHAINS = 17
 QUEUE_NORTH_GAP_UM = 0.5
 BANK_ALIGN_UM = 0.1
 
-# Die area goal of signoff/lamphuna_maa.limits.toml
+# Die area goal of signoff/lamphuna_maa.limits.toml, unless the outline's
+# settings give a goal of their own (die_area_goal)
 DIE_AREA_GOAL_UM2 = 32600
+
+# Order of the macros of a set from south to north, for the west and the
+# east set of a bank, unless the outline's settings stagger them
+# (set_stacks)
+DEFAULT_STACKS = (("pending", "nack", "context"), ("pending", "nack", "context"))
 
 failures = []
 
@@ -175,15 +181,16 @@ def check_utilization(layout, masters, settings):
     share = 100.0 * used / core
     target = 100.0 * float(settings["core_utilization"])
     report(abs(share - target) <= UTILIZATION_TOLERANCE,
-           f"utilization at floorplan {share:.2f}% (target {target:.0f}%, "
+           f"utilization at floorplan {share:.2f}% (target {target:.1f}%, "
            f"core {ux - lx - 2 * margin:.2f} x {uy - ly - 2 * margin:.2f} um)")
     if "core_size" in settings:
         width, height = (float(value) for value in settings["core_size"].split())
         report(abs(ux - lx - 2 * margin - width) < 0.01 and abs(uy - ly - 2 * margin - height) < 0.01,
                f"core is the fixed outline of {width:.3f} x {height:.3f} um")
     area = (ux - lx) * (uy - ly)
-    report(area <= DIE_AREA_GOAL_UM2,
-           f"die {ux - lx:.3f} x {uy - ly:.3f} um, {area:,.0f} um2, at most {DIE_AREA_GOAL_UM2:,} um2")
+    goal = int(settings.get("die_area_goal", DIE_AREA_GOAL_UM2))
+    report(area <= goal,
+           f"die {ux - lx:.3f} x {uy - ly:.3f} um, {area:,.0f} um2, at most {goal:,} um2")
 
 
 def check_pins(layout, signal_layers):
@@ -329,6 +336,20 @@ def field_span(layout, masters, settings):
     return min(b[1] for b in boxes), max(b[3] for b in boxes)
 
 
+def set_stacks(settings):
+    """Macro order of the west and the east set of a bank, south to north."""
+    if "set_stacks" not in settings:
+        return DEFAULT_STACKS
+    stacks = tuple(tuple(group.split()) for group in re.findall(r"\{([^{}]*)\}", settings["set_stacks"]))
+    if len(stacks) != 2 or any(sorted(stack) != ["context", "nack", "pending"] for stack in stacks):
+        report(False, f"set_stacks '{settings['set_stacks']}' is not two orders of pending, nack and context")
+        return DEFAULT_STACKS
+    return stacks
+
+
+ROLE_NAMES = {"pending": "pending", "nack": "NACK", "context": "context"}
+
+
 def tier_name(index, tiers):
     if tiers == 1:
         return "field"
@@ -352,6 +373,8 @@ def check_macros(layout, masters, settings):
     wrong = []
     spans = []
     heights = {}
+    stacks = set_stacks(settings)
+    set_boxes = {}
     margin = float(settings["core_margin"])
     halo_x = float(settings["macro_halo_x"])
     halo_y = float(settings["macro_halo_y"])
@@ -361,7 +384,8 @@ def check_macros(layout, masters, settings):
         # Two sets of a bank form a pair, so the orientation follows the set.
         west = (macro_set if len(sets) == 2 else bank) % 2 == 0
         expected = "FN" if west else "N"
-        stack = [roles.get(column + (role,)) for role in ("pending", "nack", "context")]
+        order = stacks[0 if west else 1]
+        stack = [roles.get(column + (role,)) for role in order]
         if None in stack:
             wrong.append(f"bank {bank} set {macro_set} lacks a macro")
             continue
@@ -369,9 +393,10 @@ def check_macros(layout, masters, settings):
             if component[4] != expected:
                 wrong.append(f"{component[0]} is {component[4]}, expected {expected} for set {macro_set}")
         boxes = [box(c, masters) for c in stack]
+        set_boxes[column] = boxes
         if not (boxes[0][3] <= boxes[1][1] + 1e-3 and boxes[1][3] <= boxes[2][1] + 1e-3):
-            wrong.append(f"bank {bank} set {macro_set} is not stacked pending, NACK, context "
-                         f"from south to north")
+            wrong.append(f"bank {bank} set {macro_set} is not stacked "
+                         f"{', '.join(ROLE_NAMES[role] for role in order)} from south to north")
         back = [b[0] for b in boxes] if west else [b[2] for b in boxes]
         if max(back) - min(back) > 0.1:
             wrong.append(f"bank {bank} set {macro_set} macros do not share their back edge")
@@ -389,6 +414,7 @@ def check_macros(layout, masters, settings):
 
     # Within each tier
     least = SHORT_ROW_UM + 2 * halo_x
+    narrowest = []
     for tier, members in enumerate(tier_spans):
         name = tier_name(tier, tiers)
         if [column for _, _, column in sorted(members)] != [column for _, _, column in members]:
@@ -400,11 +426,16 @@ def check_macros(layout, masters, settings):
             if max(west_gap, east_gap) > 0.5:
                 wrong.append(f"{name} stands {west_gap:.2f} um from the west and {east_gap:.2f} um "
                              f"from the east core edge")
+        # The channel is the gap between macros of the two sets that face
+        # each other, at the same height.
         for west_set, east_set in zip(members[0::2], members[1::2]):
-            channel = east_set[0] - west_set[1]
+            gaps = [e[0] - w[2] for w in set_boxes.get(west_set[2], []) for e in set_boxes.get(east_set[2], [])
+                    if w[1] < e[3] - 1e-3 and e[1] < w[3] - 1e-3]
+            channel = min(gaps) if gaps else east_set[0] - west_set[1]
             if channel < least - 1e-3:
                 wrong.append(f"channel between sets {west_set[2]} and {east_set[2]} is {channel:.2f} um, "
                              f"under {least:.2f} um")
+            narrowest.append(channel)
 
     # Across tiers
     extents = []
@@ -450,7 +481,11 @@ def check_macros(layout, masters, settings):
                          f"not within {QUEUE_NORTH_GAP_UM} um")
     for line in wrong:
         print("      " + line)
-    report(not wrong, "macro orientation by set, stacking, order, flush field, channels and reply queue")
+    report(not wrong, "macro orientation by set, stacking ("
+                      + " / ".join(", ".join(ROLE_NAMES[role] for role in order) for order in stacks)
+                      + "), order, flush field, channels "
+                      + (f"(narrowest {min(narrowest):.2f} um, at least {least:.2f}) " if narrowest else "")
+                      + "and reply queue")
     if tiers > 1:
         for line in tier_wrong:
             print("      " + line)
@@ -532,6 +567,19 @@ def check_taps(layout, masters, settings):
            f"{len(cells)} cells within {reach} um of a tap along both wells, none on rows "
            f"under {SHORT_ROW_UM} um ({len(far)} far, {len(short)} on short rows)")
 
+    # Row pieces left between the macros' keep-outs
+    short_pieces = [(x0, y, x1) for x0, y, x1 in layout["rows"] if x1 - x0 < SHORT_ROW_UM - 1e-3]
+    untapped = [(x0, y, x1) for x0, y, x1 in layout["rows"]
+                if not any(x0 - 1e-3 <= x <= x1 + 1e-3 for x in taps.get(round(y, 3), []))]
+    for x0, y, x1 in (short_pieces[:10] + untapped[:10]):
+        print(f"      row piece of {x1 - x0:.2f} um at x {x0:.2f} y {y:.2f}"
+              + (f", under the {SHORT_ROW_UM} um that a tapped row needs" if x1 - x0 < SHORT_ROW_UM - 1e-3
+                 else ", without a tap"))
+    widths = [x1 - x0 for x0, _, x1 in layout["rows"]]
+    report(bool(widths) and not short_pieces and not untapped,
+           f"{len(widths)} row pieces, shortest {min(widths, default=0.0):.2f} um, "
+           f"{len(short_pieces)} under {SHORT_ROW_UM} um, {len(untapped)} without a tap")
+
 
 def check_spares(layout, masters, settings, chains_path):
     """Every point of the bands and channels lies within reach of a spare cell."""
@@ -558,11 +606,20 @@ def check_spares(layout, masters, settings, chains_path):
         left, bottom, right, top = box(component, masters)
         west, south, east, north = columns.get((bank, macro_set), (right, top, left, bottom))
         columns[(bank, macro_set)] = (min(west, left), min(south, bottom), max(east, right), max(north, top))
+    # A channel runs from the narrowest macro of the west set to that of the
+    # east set, so that it takes in the room beside the narrower macros;
+    # points on a macro are not counted.
+    narrow = {}
+    for (bank, macro_set, _), component in roles.items():
+        left, _, right, _ = box(component, masters)
+        west, east = narrow.get((bank, macro_set), (right, left))
+        narrow[(bank, macro_set)] = (min(west, right), max(east, left))
     for bank in sorted({bank for bank, _ in columns}):
         if (bank, 0) in columns and (bank, 1) in columns:
             west_set, east_set = columns[(bank, 0)], columns[(bank, 1)]
-            regions.append((f"channel of bank {bank}", west_set[2], min(west_set[1], east_set[1]),
-                            east_set[0], max(west_set[3], east_set[3])))
+            regions.append((f"channel of bank {bank}", narrow[(bank, 0)][0], min(west_set[1], east_set[1]),
+                            narrow[(bank, 1)][1], max(west_set[3], east_set[3])))
+    macro_boxes = [box(component, masters) for component in roles.values()]
 
     step = 2.0
     worst = (0.0, "", 0.0, 0.0)
@@ -572,6 +629,9 @@ def check_spares(layout, masters, settings, chains_path):
         while x <= x1 + 1e-6:
             y = y0
             while y <= y1 + 1e-6:
+                if any(mx0 < x < mx1 and my0 < y < my1 for mx0, my0, mx1, my1 in macro_boxes):
+                    y += step
+                    continue
                 distance = min(((x - sx) ** 2 + (y - sy) ** 2) ** 0.5 for sx, sy in spares)
                 if distance > worst[0]:
                     worst = (distance, name, x, y)

@@ -1,5 +1,5 @@
 # ============================================================================
-# lamphuna_maa.common.toml : sign-off settings that both outlines share
+# lamphuna_maa.common.toml : sign-off settings that every outline shares
 # ============================================================================
 
 # Modes, macros, scan, crossings, power and the goals of the 1.5 GHz grade

@@ -308,24 +308,34 @@ own-checks-selftest: $(OWN_CELLS)/models.stamp own-four-state-selftest
 # outline in its own build folder. Only a SIGNOFF PASS counts, so an open
 # item on the pending list fails this target too. The own checks follow the
 # run, since the drift check reads its report. Synthesis and the macro views
-# are shared and built first; the outlines then run side by side
-# (SIGNOFF_JOBS), each writing its log to its own folder and taking the
-# netlist as synthesis left it, so that the two never rewrite its stamp.
-SIGNOFF_OUTLINES := landscape portrait
-SIGNOFF_JOBS     ?= 2
+# are shared and built first. The layouts and their views are then built
+# two at a time (LAYOUT_JOBS), since each router keeps its own thread count
+# of 8, and the sign-off runs and own checks follow side by side
+# (SIGNOFF_JOBS). Each outline writes its logs to its own folder and takes
+# the netlist as synthesis left it, so that none rewrites its stamp.
+SIGNOFF_OUTLINES := compact landscape portrait
+LAYOUT_JOBS      ?= 2
+SIGNOFF_JOBS     ?= 3
 
-.PHONY: signoff signoff-outline
+.PHONY: signoff signoff-outline signoff-layout
 signoff:
 	$(MAKE) --no-print-directory synth macro-views
 	@status=0; \
+	$(MAKE) --no-print-directory -j $(LAYOUT_JOBS) $(addprefix signoff-layout-,$(SIGNOFF_OUTLINES)) || status=1; \
 	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-outline-,$(SIGNOFF_OUTLINES)) || status=1; \
 	for outline in $(SIGNOFF_OUTLINES); do \
-	    echo "== $$outline"; cat $(BUILD)/signoff_$$outline.log; \
+	    echo "== $$outline"; cat $(BUILD)/layout_$$outline.log $(BUILD)/signoff_$$outline.log; \
 	done; \
 	exit $$status
 
+signoff-layout-%:
+	@$(MAKE) --no-print-directory SYNTH_KEEP=1 OUTLINE=$* signoff-layout > $(BUILD)/layout_$*.log 2>&1
+
 signoff-outline-%:
 	@$(MAKE) --no-print-directory SYNTH_KEEP=1 OUTLINE=$* signoff-outline > $(BUILD)/signoff_$*.log 2>&1
+
+signoff-layout:
+	$(MAKE) --no-print-directory finish macro-views views
 
 signoff-outline:
 	$(MAKE) --no-print-directory finish macro-views views

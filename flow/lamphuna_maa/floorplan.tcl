@@ -134,18 +134,35 @@ set core_width   [expr {$core_right - $core_left}]
 set core_height  [expr {$core_top - $core_bottom}]
 set pair_width   [expr {$core_width / $tier_pairs}]
 set channel      [expr {$pair_width - 2 * $context_width}]
-set field_height [expr {$field_tiers * ($pending_height + $nack_height + $context_height) \
-                        + ($field_tiers - 1) * $macro_tier_gap}]
-set field_bottom [expr {$core_bottom + $south_band_share * ($core_height - $field_height)}]
-
-puts [format "floorplan: %d sets in %d pairs, pair %.3f um, channel %.3f um beside context, %.3f um beside bitmaps" \
-    [llength $columns] $pairs $pair_width $channel [expr {$channel + 2 * ($context_width - $bitmap_width)}]]
 
 # The west column of a pair stands mirrored with its pins facing east, the
 # east column unmirrored with its pins facing west. A tier stands on the
-# one below it.
+# one below it. Each set stacks its macros from south to north in the
+# order that the outline gives for its place in the pair, and a macro that
+# the outline names in stack_gaps keeps that gap to the macro on it.
+set stacks [expr {[info exists set_stacks] ? $set_stacks \
+    : {{pending nack context} {pending nack context}}}]
+set gaps   [expr {[info exists stack_gaps] ? $stack_gaps : {}}]
+set stack_extra 0.0
+foreach stack $stacks {
+    set extra 0.0
+    foreach role [lrange $stack 0 end-1] {
+        if {[dict exists $gaps $role]} {
+            set extra [expr {$extra + [dict get $gaps $role]}]
+        }
+    }
+    set stack_extra [expr {max($stack_extra, $extra)}]
+}
+set field_height [expr {$field_tiers * ($pending_height + $nack_height + $context_height + $stack_extra) \
+                        + ($field_tiers - 1) * $macro_tier_gap}]
+set field_bottom [expr {$core_bottom + $south_band_share * ($core_height - $field_height)}]
+
+puts [format "floorplan: %d sets in %d pairs, pair %.3f um, %.3f um between bitmaps" \
+    [llength $columns] $pairs $pair_width [expr {$channel + 2 * ($context_width - $bitmap_width)}]]
+
 set field_top  0.0
 set tier_floor $field_bottom
+set placed_boxes [dict create]
 set index 0
 foreach column $columns {
     set pair [expr {($index / 2) % $tier_pairs}]
@@ -162,16 +179,36 @@ foreach column $columns {
         set direction -1
     }
     set y $tier_floor
-    foreach role {pending nack context} {
+    foreach role [lindex $stacks [expr {$index % 2}]] {
         set inst [dict get $memories $column $role]
         lassign [macro_size $inst] width height
         set x [expr {$direction > 0 ? $back : $back - $width}]
         set box [place_on_grid $inst $x $y $orient $direction]
+        dict lappend placed_boxes [expr {$index / 2}] [list [expr {$index % 2}] {*}$box]
         set y [lindex $box 3]
+        if {[dict exists $gaps $role]} {
+            set y [expr {$y + [dict get $gaps $role]}]
+        }
     }
-    set field_top [expr {max($field_top, $y)}]
+    set field_top [expr {max($field_top, [lindex $box 3])}]
     incr index
 }
+
+# The narrowest channel of the field, between facing macros of a pair
+set narrowest ""
+dict for {pair boxes} $placed_boxes {
+    foreach west $boxes {
+        foreach east $boxes {
+            lassign $west west_side -> west_bottom west_right west_top
+            lassign $east east_side east_left east_bottom -> east_top
+            if {$west_side == 0 && $east_side == 1 && $west_bottom < $east_top && $east_bottom < $west_top} {
+                set gap [expr {$east_left - $west_right}]
+                set narrowest [expr {$narrowest eq "" ? $gap : min($narrowest, $gap)}]
+            }
+        }
+    }
+}
+puts [format "floorplan: narrowest channel %.3f um between facing macros" $narrowest]
 
 # The reply queue stands against the north core edge at the middle, beside
 # the reply pins. On the field's north edge it filled most of the band's

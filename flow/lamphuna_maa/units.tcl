@@ -13,20 +13,28 @@ set core_bottom [expr {double([$core yMin]) / $micron}]
 # Macro field and lane pins by query
 # ----------------------------------------------------------------------------
 
-# Each bank's pending macros stand at the foot of its two sets, and its
-# channel lies between them.
+# The lowest macro of each set stands at the foot of the set, and the
+# bank's channel starts between the two at its foot (the pending macros,
+# unless the outline staggers the sets).
 set field_bottom ""
+set set_foot [dict create]
+set bank_foot [dict create]
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    if {![[$inst getMaster] isBlock] || ![regexp $pending_pattern $name]} {
+    if {![[$inst getMaster] isBlock] || ![regexp "$pending_pattern|$nack_pattern|$context_pattern" $name]} {
         continue
     }
     regexp $bank_pattern $name -> bank
     regexp $set_pattern $name -> set
     set box [$inst getBBox]
-    dict set field_edge $bank $set [list [expr {double([$box xMin]) / $micron}] [expr {double([$box xMax]) / $micron}]]
     set bottom [expr {double([$box yMin]) / $micron}]
-    dict set bank_foot $bank $bottom
+    if {[dict exists $set_foot $bank $set] && [dict get $set_foot $bank $set] <= $bottom} {
+        continue
+    }
+    dict set set_foot $bank $set $bottom
+    dict set field_edge $bank $set [list [expr {double([$box xMin]) / $micron}] [expr {double([$box xMax]) / $micron}]]
+    set foot [expr {[dict exists $bank_foot $bank] ? min([dict get $bank_foot $bank], $bottom) : $bottom}]
+    dict set bank_foot $bank $foot
     set field_bottom [expr {$field_bottom eq "" ? $bottom : min($field_bottom, $bottom)}]
 }
 set band_top    [expr {$field_bottom - $macro_halo_y}]

@@ -87,11 +87,21 @@ proc congested_gcells {report} {
     return [list $over $full]
 }
 
+# A trial may report overflow and go on (ROUTE_OVERFLOW=report), so that it
+# still yields a repaired and routed layout to measure. A release build stops.
+proc overflow_stops {} {
+    if {[info exists ::env(ROUTE_OVERFLOW)] && $::env(ROUTE_OVERFLOW) eq "report"} {
+        puts "route: overflow reported, not stopping (ROUTE_OVERFLOW=report)"
+        return 0
+    }
+    return 1
+}
+
 file delete $report_dir.first.congestion.rpt
 global_route -verbose -congestion_iterations 100 -congestion_report_file $report_dir.first.congestion.rpt
 lassign [congested_gcells $report_dir.first.congestion.rpt] overflow full
 puts "route: $overflow gcells over capacity, $full full, at the first global route"
-if {$overflow > 0} {
+if {$overflow > 0 && [overflow_stops]} {
     error "route: global route overflow"
 }
 
@@ -136,7 +146,7 @@ file delete $report_dir.congestion.rpt
 global_route -end_incremental -verbose -congestion_report_file $report_dir.congestion.rpt
 lassign [congested_gcells $report_dir.congestion.rpt] overflow full
 puts "route: $overflow gcells over capacity, $full full, after repair"
-if {$overflow > 0} {
+if {$overflow > 0 && [overflow_stops]} {
     error "route: global route overflow after repair"
 }
 

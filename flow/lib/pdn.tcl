@@ -25,9 +25,16 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16  -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset 1.08
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.160 -pitch 21.6  -offset 5.40
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 10.8  -offset 2.70
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 10.8  -offset 2.70
+# Pitch and offset of the top straps by layer, which an outline may re-pitch
+# to its core
+set top_straps [expr {[info exists pdn_top_straps] ? $pdn_top_straps \
+    : {M7 {21.6 5.40} M8 {10.8 2.70} M9 {10.8 2.70}}}]
+lassign [dict get $top_straps M7] pitch offset
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.160 -pitch $pitch -offset $offset
+lassign [dict get $top_straps M8] pitch offset
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch $pitch -offset $offset
+lassign [dict get $top_straps M9] pitch offset
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch $pitch -offset $offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
