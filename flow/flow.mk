@@ -509,6 +509,26 @@ check-floorplan-selftest: $(FLOW_TECH)
 	@echo "check_floorplan refuses the four bad cases"
 
 # ----------------------------------------------------------------------------
+# Congestion map
+# ----------------------------------------------------------------------------
+
+# Usage by gcell and layer, estimated from the route guides of a stage's
+# database (the global route unless CONGESTION_INPUT names another)
+CONGESTION_INPUT ?= $(FLOW_OUT)/5_global_route.odb
+CONGESTION_OUT   ?= $(FLOW_OUT)/reports/congestion
+CONGESTION_TITLE ?= $(FLOW_DESIGN) $(OUTLINE) $(basename $(notdir $(CONGESTION_INPUT)))
+
+.PHONY: congestion-map
+congestion-map: scripts/congestion_map.py flow/lib/guides.tcl
+	@test -f $(CONGESTION_INPUT) || { echo "congestion-map: no database $(CONGESTION_INPUT)"; exit 1; }
+	@mkdir -p $(dir $(CONGESTION_OUT))
+	FLOW_INPUT=$(CONGESTION_INPUT) GUIDES_OUT=$(CONGESTION_OUT).guide GUIDES_DEF=$(CONGESTION_OUT).def \
+	    $(LAYOUT_TOOL) -no_init -no_splash -threads 4 -exit flow/lib/guides.tcl > $(CONGESTION_OUT).log 2>&1 \
+	    || { tail -n 20 $(CONGESTION_OUT).log; exit 1; }
+	$(PYTHON) scripts/congestion_map.py --guides $(CONGESTION_OUT).guide --def $(CONGESTION_OUT).def \
+	    --lef $(TECH_LEF) --title "$(CONGESTION_TITLE)" --out $(CONGESTION_OUT).png --table $(CONGESTION_OUT).tsv
+
+# ----------------------------------------------------------------------------
 # Repair cells by cause
 # ----------------------------------------------------------------------------
 
