@@ -52,6 +52,15 @@ set pin_source_field      {32.916 121.728}
 set pdn_top_straps      {M7 {22.32 11.16} M8 {11.16 5.58} M9 {11.16 5.58}}
 
 # ----------------------------------------------------------------------------
+# Repair on the routed layout
+# ----------------------------------------------------------------------------
+
+# The electrical repair after the threshold recovery put a buffer on the
+# core reset's net to bank 0's coalescer and downsized its driver, which
+# took a recovery path from +98 to -11.8 ps (run compact-02).
+set eco_setup_repair    12
+
+# ----------------------------------------------------------------------------
 # Spares
 # ----------------------------------------------------------------------------
 

@@ -49,6 +49,16 @@ unset_case_analysis [get_ports $scan_enable_port]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 record_repairs repair_design
 
+# The electrical repair sizes and buffers nets ahead of set and reset pins
+# without a look at the slack that the recovery has left there. An outline
+# may repair setup once more (eco_setup_repair, the margin in ps).
+if {[info exists eco_setup_repair]} {
+    set_case_analysis 0 [get_ports $scan_enable_port]
+    repair_timing -setup -setup_margin $eco_setup_repair
+    unset_case_analysis [get_ports $scan_enable_port]
+    record_repairs repair_timing_setup
+}
+
 # A repaired net can speed up a short scan path. Such an end gets a buffer
 # ahead of its pin, one a round, since a general hold repair here pads
 # thousands of ends that already meet the margin.
