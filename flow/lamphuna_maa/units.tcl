@@ -60,6 +60,7 @@ set patterns [list control {^(ingress|configuration|scanner)[.\[]} lanes {^(lane
 foreach bank $banks {
     lappend patterns coalescer_$bank "^banks\\\[$bank\\\]\\.coalescer\\."
 }
+lappend patterns replies {^(reply_arbiter|replicate_arbiter)[.\[]}
 set members [unit_members $patterns]
 
 # Units that get a region, of those above, as the outline's settings give
@@ -140,3 +141,28 @@ foreach bank $banks {
     lappend boxes [list $channel_left $band_top $channel_right [expr {$band_top + $reach}]]
     place_unit coalescer_$bank $boxes
 }
+
+# The reply and re-replication arbiters stand in the north band about the
+# reply queue, whose pins face east and west, over the queue's width and
+# as far to each side as their area needs.
+set queue_box ""
+set field_top $field_bottom
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] eq $reply_queue_master} {
+        set queue_box [list [expr {double([$box xMin]) / $micron}] [expr {double([$box xMax]) / $micron}]]
+    } else {
+        set field_top [expr {max($field_top, double([$box yMax]) / $micron)}]
+    }
+}
+set north_bottom [expr {$field_top + $macro_halo_y}]
+set north_top    [expr {double([$core yMax]) / $micron}]
+lassign $queue_box queue_left queue_right
+set half [expr {[room replies] / ($north_top - $north_bottom) / 2}]
+set queue_middle [expr {($queue_left + $queue_right) / 2}]
+place_unit replies [list [list [expr {max($core_left, $queue_middle - $half - ($queue_right - $queue_left) / 2)}] \
+    $north_bottom [expr {min($core_right, $queue_middle + $half + ($queue_right - $queue_left) / 2)}] $north_top]]
+
