@@ -103,6 +103,12 @@ def template_index(lines, templates, name):
 
 def worse(key, first, second):
     related, kind, early = key
+    # The minimum period is that of the base mode, the one that runs the
+    # clock at the grade. The shift clock runs at 10 ns, and its longest
+    # scan link (703.7 ps in the compact) would otherwise stand in the view
+    # as a limit of the functional clock.
+    if kind == "minimum_period":
+        return first
     larger = any(word in kind for word in LARGER) or (not early and "clock_tree" not in kind)
     if kind == "min_clock_tree_path":
         larger = False
