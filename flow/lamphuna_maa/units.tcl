@@ -60,8 +60,6 @@ set patterns [list control {^(ingress|configuration|scanner)[.\[]} lanes {^(lane
 foreach bank $banks {
     lappend patterns coalescer_$bank "^banks\\\[$bank\\\]\\.coalescer\\."
 }
-lappend patterns replies {^(reply_arbiter|replicate_arbiter)[.\[]}
-set members [unit_members $patterns]
 
 # Units that get a region, of those above, as the outline's settings give
 # them. UNIT_REGIONS names units for a trial, or none.
@@ -69,6 +67,14 @@ set placed_units $unit_regions
 if {[info exists ::env(UNIT_REGIONS)] && $::env(UNIT_REGIONS) ne ""} {
     set placed_units [expr {$::env(UNIT_REGIONS) eq "none" ? {} : $::env(UNIT_REGIONS)}]
 }
+
+# The arbiters join only when they get a region. Logic that feeds several
+# units goes to the first to reach it, so as a member they took cells from
+# the portrait's control region and moved its layout (run compact-02).
+if {"replies" in $placed_units} {
+    lappend patterns replies {^(reply_arbiter|replicate_arbiter)[.\[]}
+}
+set members [unit_members $patterns]
 proc place_unit {unit boxes} {
     if {$unit in $::placed_units} {
         unit_region $unit [dict get $::members $unit] $boxes
@@ -145,24 +151,25 @@ foreach bank $banks {
 # The reply and re-replication arbiters stand in the north band about the
 # reply queue, whose pins face east and west, over the queue's width and
 # as far to each side as their area needs.
-set queue_box ""
-set field_top $field_bottom
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
+if {"replies" in $placed_units} {
+    set queue_box ""
+    set field_top $field_bottom
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[[$inst getMaster] getName] eq $reply_queue_master} {
+            set queue_box [list [expr {double([$box xMin]) / $micron}] [expr {double([$box xMax]) / $micron}]]
+        } else {
+            set field_top [expr {max($field_top, double([$box yMax]) / $micron)}]
+        }
     }
-    set box [$inst getBBox]
-    if {[[$inst getMaster] getName] eq $reply_queue_master} {
-        set queue_box [list [expr {double([$box xMin]) / $micron}] [expr {double([$box xMax]) / $micron}]]
-    } else {
-        set field_top [expr {max($field_top, double([$box yMax]) / $micron)}]
-    }
+    set north_bottom [expr {$field_top + $macro_halo_y}]
+    set north_top    [expr {double([$core yMax]) / $micron}]
+    lassign $queue_box queue_left queue_right
+    set half [expr {[room replies] / ($north_top - $north_bottom) / 2}]
+    set queue_middle [expr {($queue_left + $queue_right) / 2}]
+    place_unit replies [list [list [expr {max($core_left, $queue_middle - $half - ($queue_right - $queue_left) / 2)}] \
+        $north_bottom [expr {min($core_right, $queue_middle + $half + ($queue_right - $queue_left) / 2)}] $north_top]]
 }
-set north_bottom [expr {$field_top + $macro_halo_y}]
-set north_top    [expr {double([$core yMax]) / $micron}]
-lassign $queue_box queue_left queue_right
-set half [expr {[room replies] / ($north_top - $north_bottom) / 2}]
-set queue_middle [expr {($queue_left + $queue_right) / 2}]
-place_unit replies [list [list [expr {max($core_left, $queue_middle - $half - ($queue_right - $queue_left) / 2)}] \
-    $north_bottom [expr {min($core_right, $queue_middle + $half + ($queue_right - $queue_left) / 2)}] $north_top]]
-
