@@ -471,3 +471,59 @@ The global-route slack lies 6.8 ps above the sign-off slack (limit 25 ps).
 Threshold recovery on the routed layout spends slack down to its 12 ps
 margin, so the routed slack before recovery (+13.8 ps) is not a drift of
 the estimate.
+
+7. Compact Outline
+==================
+
+7.1 Stage Margins
+-----------------
+
+The margins were taken again on the compact, by the rule of section 3,
+from run N of compact-02: release 1.3's netlist in the compact with the
+stack gap, the routed setup repair, no unit region and release 1.3's
+margins (45, 15 and 10 ps), against its sign-off setup slack (+6.0 ps at
+func SS, ``signoff run --only slack,electrical,clocks``) and the flow's own
+routed slack (+12.0 ps).
+
+================  ===========  ==============  ============  ==================
+Stage             WNS (ps)     To sign-off     To routed     Rule gives (ps)
+================  ===========  ==============  ============  ==================
+Placement         +60.4        +54.4           +48.4         55
+Clock tree        +18.5        +12.5           +6.5          15
+Global route      +10.0        +4.0            -2.0          5
+Routed            +12.0        +6.0
+Sign-off          +6.0
+================  ===========  ==============  ============  ==================
+
+The compact keeps release 1.3's margins of 45, 15 and 10 ps. The clock
+tree and global-route margins cover what the rule gives. The placement
+figure is the overshoot of placement repair, which ended 15 ps above its
+45 ps margin, as in the landscape and the portrait. Unlike those two, the
+compact's routed stage reads 6.0 ps above sign-off. The sign-off run's worst
+end is a lane input port into its port register (``lane2_data[24]``,
++6.0 ps), and the next four are reads of bank 0's pending macro (+7.9 to
++9.2 ps). Every other end lies above +31 ps at sign-off, so the routed
+stage's own margin of 12 ps in the threshold recovery covers the drift.
+
+7.2 Release Layout
+------------------
+
+The compact of release 1.5 (``final.def`` 3c827d38bcd5) was laid out with
+these margins and the capacitance of section 4.4. Its errors are listed
+below (own check on the layout of run N, which the release runs rebuild to
+the byte).
+
+=======  ======  ===============  =================  ====================
+Layer    Nets    Extracted (fF)   Placement error    Global-route error
+=======  ======  ===============  =================  ====================
+M2       257     1,107.2          +3.9%              +6.3%
+M3       1,861   10,724.1         +5.1%              +3.0%
+M4       1,804   11,327.8         -1.8%              +0.1%
+M5       2,241   16,551.5         +0.6%              -3.4%
+M6       2,276   19,376.4         -4.3%              -0.2%
+M7       910     10,620.6         -0.6%              -2.4%
+=======  ======  ===============  =================  ====================
+
+Every layer meets the limit, and the worst is M2 at +6.3% at global route,
+so the landscape's fitted capacitance serves the compact too. The global
+route's slack lies 4.0 ps above the sign-off slack (limit 25 ps).

@@ -409,3 +409,85 @@ The last column names the runs that cover each.
        says so, so that the chip budgets its grid to those pins.
      - The drop analysis of each outline's whole run in signoff-12
        (landscape 1.01% on VDD and 0.94% on VSS, portrait 0.65% and 0.71%), and the integration datasheet, sections 4.3 and 16.
+
+7. Findings of the release 1.5 review
+=====================================
+
+The compact outline (205.20 x 138.24 um) was read with the requirements,
+the plan and the released floorplan records. The slot, the core, the bands,
+the west pin stretches, the spares' reach and the static drop were
+recomputed and found right. Five findings were raised. The last column
+names the runs that cover each.
+
+.. list-table:: Findings of the release 1.5 review
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R31
+     - At a 200.88 um core each bank is 50.22 um wide, so the context data
+       macros of a bank face each other across 16.78 um, and the row
+       pieces between their keep-outs (12.46 um) are too short to tap.
+     - high
+     - The sets of a bank are staggered: set 1 stacks context data, NACK
+       and pending from south to north, so that a context data macro
+       always faces a bitmap, and every row piece is tapped.
+     - The floorplan check of the compact (narrowest channel 24.98 um,
+       shortest row piece 20.57 um, every piece tapped), which refuses the
+       unstaggered compact with its 12.3 um pieces in its bad case. Run
+       compact-01's endpoint table of set 1's context data reads (8 ends
+       under 120 ps, the worst +37.4 ps over 68 um). Set 1's context data
+       macros then needed a 0.288 um gap to the NACK macro on them, since
+       abutted they left 16 router faults (run compact-01).
+   * - R32
+     - The plan's unit places, taken as a rule, repeat the landscape's
+       trials that broke the power and repair ceilings, in bands about 20%
+       lower.
+     - high
+     - The units are placed first without regions, then one region by
+       query per unit that stands away from the data flow, each judged on
+       routed slack, repair cells and full-load power.
+     - Run compact-02's table of four region variants: each cost 1.0 to
+       1.3 mW and 680 to 1,760 repair cells, three passed the power ceiling
+       and three the repair ceiling, so no region is kept. The floorplan
+       document, section 14.2, gives each unit's place and reason.
+   * - R33
+     - The fallback to the smallest 1.5:1 outline that closes every target
+       gives a die of 211.68 x 142.56 um, larger than the slot and over its
+       28,400 um2 goal.
+     - medium
+     - The compact stays in the slot. A missed grade would make its
+       default period 714 ps with the 667 ps figure listed, and a larger
+       outline appears only as a measured figure in a run record.
+     - The compact's whole run signoff-14 (SIGNOFF PASS, die 28,367 um2
+       under both goals) and its release run signoff-15. The grade is met
+       in the slot (+6.0 ps at func SS), so its default period is 667 ps
+       and no larger outline was measured.
+   * - R34
+     - A trial that stops at global route sees no pin access, and one that
+       overflows gives no repaired netlist, endpoint table or power.
+     - medium
+     - The trial reports overflow instead of stopping
+       (``ROUTE_OVERFLOW=report``) and runs through detailed routing. The
+       release flow keeps its stop.
+     - Run compact-01: no overflow, the share of gcells above 100% by layer
+       beside the landscape's, the congestion map, 16 router faults on M4
+       at set 1's context data macros, the endpoint table and 45.69 mW at
+       global route.
+   * - R35
+     - Three outlines side by side ask 24 router threads of 15 cores,
+       and the router threads cannot change without breaking the byte-equal
+       rebuilds.
+     - medium
+     - CI and ``make signoff`` build the layouts two at a time, the third
+       as soon as one of the first two ends, with each router at its own
+       8 threads; the sign-off runs then go side by side.
+     - ``.ci/run`` with an empty HOME on a clean clone of commit 028f77f:
+       pass in 34.6 minutes with the three outlines (24.5 minutes with
+       two in release 1.4), beside the whole run signoff-14 at low
+       priority, all three layouts rebuilt to the byte. The whole run
+       signoff-14 took 94 minutes.

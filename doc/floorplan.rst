@@ -1052,8 +1052,11 @@ The bands are about 30% narrower and the channels about twice as wide as in
 the landscape, so each band takes four sets and each channel six, in two
 columns of three over its own bank's sets, 32 sets and 1,152 cells in all
 (1.5% of the placed cells). Every point of the bands and channels lies
-within 19.3 um of a spare cell, under the 25 um of the spare rule. The
-mix and the naming are those of section 10.1.
+within 22.0 um of a spare cell, under the 25 um of the spare rule, by the
+floorplan check of release 1.5, which counts each channel out to its
+narrower macros (19.3 um by that of release 1.4, which counted it between
+the context data macros alone). The mix and the naming are those of
+section 10.1.
 
 13.6 Clock tree
 ---------------
@@ -1119,3 +1122,210 @@ the 2,260 SLVT cells outside fill and decap hold 32.3 of the 53.6 uW of
 leakage at the workload's cell states, the LVT cells 11.3 uW and the RVT
 cells 10.0 uW; the setup repair of the longer paths holds most of the rise
 against the landscape. Leakage stays under 0.2% of the full-load power.
+
+14. Compact outline
+===================
+
+The switch's next revision gives the block a landscape slot of 205.20 um by
+138.24 um, 12.9% less area than release 1.3's die, with the replication
+engine still to the west, the egress port groups to the south and the
+reply path to the north. The compact is a third build of the same netlist
+(``OUTLINE=compact``), whose settings in ``flow/lamphuna_maa/compact.tcl``
+replace those of the landscape that differ. The slot sets the outline, so
+the starting utilization follows from it. The figures below are those of
+``final.def`` 3c827d38bcd5 (run compact-02, run N).
+
+14.1 Outline and field
+----------------------
+
+The outline keeps the landscape's core margin. The floorplan check holds
+the compact to its own utilization of 71.5% and to the slot's goal of
+28,400 um2.
+
+===================================  ==============================
+Item                                 Value
+===================================  ==============================
+Die                                  205.20 x 138.24 um, 28,367 um2
+Core                                 200.880 x 133.920 um, 3,720 sites by 496 rows
+Utilization at floorplan             71.60%
+Field                                y 26.818 to 115.920 um, one tier of four banks
+Gap above set 1's context macros     0.288 um
+Narrowest channel, facing macros     24.984 um (context data beside a bitmap)
+Channel between the bitmaps          33.500 um
+Shortest row piece                   20.57 um, every piece tapped
+South band                           24.658 um tall
+North band                           20.160 um tall
+Reply queue                          x 99.600 to 105.680 um, y 119.184 to 135.984 um
+===================================  ==============================
+
+Each bank is 50.22 um wide. With both sets stacked as in section 2.1, the
+context data macros of a bank would face each other across 16.6 um, whose
+row pieces (12.3 um) are too short to tap. The sets are therefore
+staggered: set 0 stands mirrored on the west side of its channel with
+pending, NACK and context data from south to north, and set 1 unmirrored
+on the east side with context data, NACK and pending from south to north,
+so that a context data macro always faces a bitmap. Neighbouring banks meet
+back to back and the field is flush with the west and east core edges.
+Each context data macro of set 1 keeps 0.288 um to the NACK macro on it,
+since abutted its highest pins lay 48 nm from that macro's obstruction and
+the router left 16 faults there (run compact-01). The reply queue stands
+against the north core edge at the middle, with the portrait's keep-outs.
+The floorplan check reports every row piece and refuses one under 14 um or
+one without a tap.
+
+The rows outside the macros and keep-outs, and the cells on them after
+repair, are listed below against the landscape's of section 2 (own count on
+the two ``final.def`` files).
+
+=============  ============  ===========  ============  ===========
+Region         Compact rows  Compact      Landscape     Landscape
+               (um2)         density      rows (um2)    density
+=============  ============  ===========  ============  ===========
+south band     4,830         72.5%        6,481         57.9%
+north band     3,715         73.0%        5,028         50.9%
+each channel   2,200         73.1-74.0%   2,493         60.8-69.5%
+all rows       17,353        73.2%        21,480        59.6%
+=============  ============  ===========  ============  ===========
+
+14.2 Unit placement
+-------------------
+
+No unit has a region. Run compact-02 gave a region by query to each unit
+that stood away from the data flow of the plan, and every region cost
+between 1.0 and 1.3 mW at full load and 680 to 1,760 repair cells, which
+took three of the four over the power ceiling and three over the repair
+ceiling. The units stand as listed below in the release layout.
+
+=========================  ====================================================
+Unit                       Placement and reason
+=========================  ====================================================
+lane registers, crossbar   in the south band from x 90 to 170 um and at the
+                           middle of bank 2's channel. A region along the
+                           south edge gained 4.1 ps at global route but lost
+                           1.5 ps after repair and cost 1.16 mW
+coalescers of banks 0, 1   at the south ends of their channels and in the
+and 3                      south band below them, as the plan places them
+coalescer of bank 2        in the north band east of the reply queue and the
+                           upper half of its channel. A region at its
+                           channel's foot cost 1.10 mW
+completion FIFOs           at the north ends of the channels, in each bank's
+                           pipeline
+ingress, configuration,    at the west end of the north band and the top of
+scanner                    bank 0's channel. A region at the west end of the
+                           south band cost 1.31 mW, 1,755 repair cells and
+                           7.2 ps after repair
+reply and re-replication   at the north-west corner, about 80 um west of the
+arbiters                   reply queue. A region about the queue gained
+                           10.1 ps at global route, not after repair, and
+                           cost 0.99 mW and 1,332 repair cells
+=========================  ====================================================
+
+14.3 Pins
+---------
+
+Each edge holds the same pins as the landscape's, in the same order, moved
+by whole tracks with what they serve, as in section 13.3. The west edge is
+10.8 um shorter than the landscape's, all of it from the bands, where the
+request pins take 9.5 um of the south band and the re-replication pins
+9.3 um of the north band. The integration datasheet, section 17.2, gives
+the stretches.
+
+14.4 Power grid
+---------------
+
+The grid keeps the layers and strap widths of section 5, re-pitched to the
+compact core so that each top layer holds a whole number of pitches with a
+strap half a pitch from each core edge: nine M7 straps of each net on a
+22.32 um pitch, and 18 M9 and 12 M8 straps of each net on 11.16 um. The M5
+and M6 pitches (2.16 and 4.32 um) already divide the core. The drop is
+counted from the M8 and M9 supply pins (Lamphuna-MAA Design Review, R30);
+section 17.3 of the integration datasheet gives the straps and the drop of
+the whole run.
+
+14.5 Spare cells
+----------------
+
+The spare rule of section 10 holds with five sets in each band and three
+up each channel, 22 sets and 792 cells (1.0% of the placed cells), the
+landscape's count. Every point of the bands and channels lies within
+23.3 um of a spare cell (the worst in the north band, where the second set
+moves west of the reply queue), under the 25 um of the rule. The mix and
+the naming are those of section 10.1.
+
+14.6 Clock tree
+---------------
+
+The tree is built from the same root at the east edge, and the chains are
+reordered by clock leaf after it (7,383 steps between leaves before and
+1,657 after). The clock gate farthest from its registers is bank 3's
+coalescer stage gate, 20.0 um from their centre. One clock net stays over
+the 60 ps aim after sizing, at 71.0 ps, under the 80 ps limit. The
+insertion at SS is 388.2 ps for ``clk`` and 225.1 ps for ``tick_clk`` in
+the Liberty views.
+
+14.7 Repair cells and power by group
+------------------------------------
+
+The repair cells of the compact by cause are given below against the
+landscape's (``make OUTLINE=compact buffer-causes``).
+
+==============================================  ===========  ===========
+Cause                                           Compact      Landscape
+==============================================  ===========  ===========
+hold at macro inputs                            748          931
+hold of shift paths                             268          306
+hold at input ports (minimum external delay 0)  650          728
+hold between registers                          558          1,219
+setup, buffers and inverters                    1,775        1,709
+setup, remapped logic                           1,153        847
+slew, capacitance and fanout, buffers           3,852        3,797
+fanout of tie cells, added ties                 219          218
+port buffers                                    415          419
+clock tree buffers                              1,167        1,282
+all                                             10,805       11,456
+==============================================  ===========  ===========
+
+``make OUTLINE=compact power-groups`` splits the own power check's
+standard-cell power of the compact by group, as in section 12, against the
+landscape's, both with the workload at 667 ps.
+
+=====================================  ===========  ===========  =========  =========  ==========  ==========
+Group                                  Landscape    Compact      Landscape  Compact    Landscape   Compact
+                                       full mW      full mW      idle mW    idle mW    leak. uW    leak. uW
+=====================================  ===========  ===========  =========  =========  ==========  ==========
+clock tree buffers                     13.54        12.77        2.96       2.72       3.76        3.45
+clock gates                            0.23         0.23         0.05       0.05       0.03        0.03
+flip-flops                             23.51        23.55        1.88       1.91       11.75       14.35
+combinational logic of synthesis       3.36         3.43         0.03       0.03       18.34       25.46
+hold buffers, four causes              0.50         0.46         0.00       0.00       0.46        0.30
+setup buffers and remapped logic       0.95         1.05         0.01       0.01       4.07        6.00
+slew, capacitance and fanout buffers   2.64         2.56         0.01       0.01       4.26        4.65
+ties, port buffers and spare cells     0.11         0.12         0.00       0.00       0.18        0.20
+all standard cells                     44.85        44.18        4.93       4.73       42.85       54.42
+=====================================  ===========  ===========  =========  =========  ==========  ==========
+
+The compact draws 0.67 mW less at full load than the landscape, 1.02 mW
+under the ceiling. Its clock tree has 1,167 buffers against 1,282 and takes
+0.77 mW less over the smaller field, while the logic and repair draw about
+the same. The routed wires do not shrink with the die, as the table below
+shows (the router's totals on the two ``final.def`` files): the narrower
+bands and channels send more of the long runs up to M5 and M7, and the
+total is 2.9% longer.
+
+=======  ============  ============
+Layer    Compact (um)  Landscape (um)
+=======  ============  ============
+M2       82,568        86,093
+M3       152,093       148,450
+M4       129,686       140,632
+M5       107,926       90,710
+M6       95,556        98,006
+M7       49,440        36,184
+all      617,269       600,075
+=======  ============  ============
+
+The idle share is 10.7%. By threshold, the 2,494 SLVT cells outside fill
+and decap hold 33.8 of the 54.4 uW of leakage at the workload's cell
+states, the LVT cells 10.8 uW and the RVT cells 9.8 uW. The denser rows
+needed more SLVT cells in repair than the landscape's, and leakage stays
+under 0.2% of the full-load power.

@@ -906,3 +906,143 @@ power at the workload (TT)     84.97 mW with the macros at their stated 46 mW, a
 spare cells                    1,152 in 32 sets, against 792 in 22
 function and registers         unchanged
 =============================  ================================================
+
+17. Compact outline
+===================
+
+Release 1.5 adds a third outline of release 1.3's block for the switch's
+next revision, whose slot is 205.20 um wide and 138.24 um tall. The
+netlist, function, ports, registers, memories, clocks, modes, port budgets
+in picoseconds and ``ID`` (0x4D410204) are those of release 1.3, and the
+chip takes any one outline. The compact is built by ``make OUTLINE=compact
+finish`` (layout ``final.def`` 3c827d38bcd5) and its views by ``make
+OUTLINE=compact views`` into ``build/compact/handoff/``, named
+``lamphuna_maa_compact``. The cell in every view is still ``lamphuna_maa``.
+
+17.1 Outline
+------------
+
+The outline is a rectangle with its origin at its lower left corner, with
+the same core margin as the landscape. The die area is under the slot's
+goal of 28,400 um2.
+
+===========================  ==============================
+Item                         Value
+===========================  ==============================
+Die                          205.20 x 138.24 um, 28,367 um2
+Core                         200.880 x 133.920 um
+Core margin on every edge    2.16 um
+Rows and sites               496 rows of 3,720 sites
+===========================  ==============================
+
+17.2 Pin map
+------------
+
+The pins have the shape, layers and pitch of section 3.2, and each edge
+holds the same pins in the same order as the landscape's. The runs of pins
+stand as listed below, from the abstract of ``make OUTLINE=compact views``;
+``lamphuna_maa_compact.pins.tsv`` gives every pin.
+
+====================================  =====  =====  =====  ========================
+Ports                                 Edge   Layer  Pins   Stretch along the edge
+====================================  =====  =====  =====  ========================
+``request_*``                         west   M4     100    16.188 to 25.692 um
+``replicate_*``                       west   M4     98     117.084 to 126.396 um
+``lane0_*``                           south  M5     35     69.132 to 72.396 um
+``lane1_*``                           south  M5     35     99.324 to 102.588 um
+``lane2_*``                           south  M5     35     129.468 to 132.732 um
+``lane3_*``                           south  M5     35     159.516 to 162.780 um
+``reply_*``                           north  M5     48     109.596 to 114.108 um
+``clk``, resets, ``scan_en``,         east   M4     24     23.484 to 25.692 um
+``test_mode``, ``scan_*`` [0:7]
+and [16]
+``scan_*`` [8:15]                     east   M4     16     121.308 to 122.748 um
+====================================  =====  =====  =====  ========================
+
+17.3 Supply pins and drop
+-------------------------
+
+The supply pins are the top straps, 1.6 um wide, re-pitched to 11.16 um
+for each net so that the compact core holds a whole number of pitches.
+Each value below is the lower or left edge of a strap.
+
+=====  =====  ==========  =====================  ====================
+Net    Layer  Direction   Straps                 Extent
+=====  =====  ==========  =====================  ====================
+VDD    M9     vertical    18, x = 9.54 + 11.16k  y 2.151 to 136.089
+VSS    M9     vertical    18, x = 6.94 + 11.16k  y 2.151 to 136.089
+VDD    M8     horizontal  12, y = 9.54 + 11.16k  x 2.16 to 203.04
+VSS    M8     horizontal  12, y = 6.94 + 11.16k  x 2.16 to 203.04
+=====  =====  ==========  =====================  ====================
+
+The 3% limit per rail is counted from these pins with ideal supplies there,
+as in section 4.3, and the chip budgets the drop of its own grid to them
+separately. The drop of the compact's whole run signoff-14 is 0.96% on VDD and 0.83% on VSS (6.69
+and 5.80 mV), against 1.01% and 0.94% in the landscape.
+
+17.4 Blockages and spare cells
+------------------------------
+
+The abstract closes M1 to M7 and V1 to V7 over the whole outline but for the
+0.072 um keep-out round each pin, and leaves M8 and M9 to the chip grid, as
+section 3.3 gives. ``make OUTLINE=compact views-route`` routed a parent that
+holds only the compact to all 426 pins with no router marker. The compact
+holds 22 sets of the same 36 spare cells: five sets across each band (at
+y 14.5 um south and 126.0 um north) and three up each channel. No spare
+cell is used.
+
+17.5 Clocks and port timing
+---------------------------
+
+The Liberty views of the compact give the insertion delays and periods
+below, from the longest clock-tree path at the first table point, against
+release 1.3's landscape views.
+
+======================================  ==============  ==============
+Item                                    Compact         Landscape
+======================================  ==============  ==============
+``clk`` insertion at SS                 388.2 ps        356.2 ps
+``clk`` insertion at FF                 230.3 ps        217.5 ps
+``tick_clk`` insertion at SS            225.1 ps        207.5 ps
+``tick_clk`` insertion at FF            138.2 ps        131.1 ps
+mean ``clk`` arrival at port registers  338.1 ps (SS)   302.7 ps (SS)
+minimum period of ``clk`` at SS         656.0 ps        658.9 ps
+======================================  ==============  ==============
+
+The minimum period in the views is that of the functional mode. The shift
+mode's longest scan link in the compact needs 703.7 ps, which the 10 ns
+shift clock covers, and before release 1.5 the views took the larger of the
+two modes, which for the landscape and portrait was the functional one.
+The port budgets are release 1.3's, counted from the mean clock arrival, and
+every arc of the views is rebuilt from the compact's layout. ``make
+OUTLINE=compact views`` timed the eight probe ports of section 6.2 through
+the views and through the block at SS, TT and FF, and the largest
+difference was 0.79 ps (limit 2 ps). A chip that balanced ``clk`` for the
+landscape must take the compact's insertion from its views, 32.0 ps longer
+at SS.
+
+17.6 What differs for the chip
+------------------------------
+
+The table gives what the chip sees differently in the compact against
+release 1.3's landscape.
+
+=============================  ================================================
+Item                           Compact against the landscape
+=============================  ================================================
+outline                        205.20 x 138.24 um against 218.592 x 149.04 um,
+                               4,212 um2 (12.9%) less die area
+pins                           same edges and order; the west runs 10.8 um
+                               closer together in the shorter bands, the lanes
+                               in the middle 60% of the south edge, the
+                               replies at the middle of the north edge, clock,
+                               resets and scan at the east ends of the bands
+supply straps                  18 M9 and 12 M8 straps of each net on
+                               11.16 um (20 and 20, 13 and 14 on 10.8 um in
+                               the landscape)
+clock insertion                section 17.5
+port timing                    every arc rebuilt; budgets unchanged
+power at the workload (TT)     85.39 mW with the macros at their stated 46 mW, against 85.98 mW; standard cells 44.18 mW at full load and 4.73 mW at idle, against 44.85 and 4.93 mW
+spare cells                    792 in 22 sets, as in the landscape
+function and registers         unchanged
+=============================  ================================================

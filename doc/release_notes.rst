@@ -6,10 +6,169 @@
 Lamphuna-MAA Release Notes
 ================================
 
-1. Release 1.4
+1. Release 1.5
 ==============
 
 1.1 Release
+-----------
+
+Release 1.5 adds a compact outline of release 1.3's block for the switch's
+next revision, whose slot is 205.20 um wide and 138.24 um tall (28,367 um2,
+12.9% less than release 1.3's die), with the replication engine still to
+the west, the egress port groups to the south and the reply path to the
+north. It is the block's area recovery: the slot sets the outline, so the
+compact starts at 71.5% utilization, while the landscape and the portrait
+keep 62%. The netlist, function, ports, registers, memories, clocks, modes,
+port constraints in picoseconds and the 1.5 GHz grade (667 ps at SS) are
+release 1.3's, and ``ID`` reads 0x4D410204. ``OUTLINE=compact`` builds
+``final.def`` 3c827d38bcd5 in ``build/compact/``, while the landscape
+default still builds release 1.3's layout (bbff3760883b) and
+``OUTLINE=portrait`` release 1.4's (7543c615391d), both to the byte.
+
+The release was signed off by the whole run signoff-14
+(``runs/signoff-14.rst``): ``make signoff SIGNOFF_FLAGS="--record -j 4"``
+from a clean clone of commit 028f77f beside the project checkout, with an
+empty build folder, built the three layouts two at a time, rebuilt each to
+the byte and gave SIGNOFF PASS for each configuration, 29 checks passed,
+with every own check passing on all three, in 94 minutes.
+
+1.2 Change
+----------
+
+No RTL, model, testbench, constraint or synthesis file changed, and the
+landscape's and portrait's layouts and views are those of releases 1.3 and
+1.4. The changes are in the flow, the hand-off Liberty, the sign-off
+configuration and the own checks.
+
+- ``flow/lamphuna_maa/compact.tcl`` replaces the landscape settings that
+  differ: core, utilization, die goal, set order, stack gap, pins, top
+  strap pitches, spare reach and the routed setup repair.
+- The sets of each bank are staggered (set 1 stacks context data, NACK and
+  pending from south to north), so that no two context data macros face
+  each other and every row piece is tapped (R31), and set 1's context data
+  macros keep 0.288 um to the NACK macro on them, since abutted they left
+  16 router faults (run compact-01).
+- The top straps are re-pitched to the compact core (M7 on 22.32 um, M8 and
+  M9 on 11.16 um); the landscape and portrait keep their pitches.
+- The repair stage on the routed layout may repair setup once more after
+  its electrical repair (``eco_setup_repair``). In the compact that repair
+  had buffered and downsized the core reset's path to bank 0's coalescer,
+  which took it from +98 to -11.8 ps (run compact-02).
+- No unit gets a region in the compact: each of four regions cost 1.0 to
+  1.3 mW at full load (run compact-02, R32). The reply and re-replication
+  arbiters were added to the units that a trial may steer.
+- The hand-off Liberty takes the minimum period of the functional mode,
+  since the shift clock runs at 10 ns and the compact's longest scan link
+  needs 703.7 ps; the landscape's and portrait's views are unchanged.
+- A trial may report global-route overflow and go on
+  (``ROUTE_OVERFLOW=report``); a build stops on it (R34). ``make
+  congestion-map`` gives the usage by gcell and layer from a stage's route
+  guides.
+- ``make signoff`` and the CI layout run the three outlines, the layouts two
+  at a time with each router at its own 8 threads (R35). The floorplan
+  check holds each outline to its own utilization, set order and die goal,
+  reports every row piece, and refuses the unstaggered compact.
+
+1.3 Targets
+-----------
+
+The targets of release 1.3 hold for all three outlines. The table gives
+them for the compact against the landscape, from the whole run signoff-14
+and its own checks.
+
+=============================================  ==============  ===========  ===========  =======
+Figure                                         Target          Landscape    Compact      Verdict
+=============================================  ==============  ===========  ===========  =======
+worst setup, func at SS (sign-off)             at least +5     +10.7 ps     +6.0 ps      met
+hold at FF, both modes (sign-off)              at least 0      +7.2 ps      +6.0 ps      met
+SLVT share of instances (own check)            at most 35%     2.1%         3.3%         met
+cell power at full load, workload at 667 ps    at most 45.2    44.85 mW     44.18 mW     met
+idle against full-load cell power (own check)  at most 15%     11.0%        10.7%        met
+repair cells of the breakdown                  at most 12,000  11,456       10,805       met
+hold buffers on shift paths                    at most 500     306          268          met
+port register skew (own check)                 at most 30 ps   18.5 ps      16.0 ps      met
+clock-tree slew at SS (own check)              at most 80 ps   58.2 ps      65.5 ps      met
+global-route WNS against sign-off WNS          within 25 ps    1.1 ps       4.0 ps       met
+estimated against extracted capacitance        within 10%      8.6% (M7)    6.3% (M2)    met
+gated flip-flops (own check)                   at least 90%    93.7%        93.7%        met
+static drop per rail (sign-off)                at most 3%      1.01%        0.96%        met
+detailed-route violations                      0               0            0            met
+die area (slot goal of the compact)            at most 28,400  -            28,367 um2   met
+=============================================  ==============  ===========  ===========  =======
+
+No target was missed, so the compact's default period is 667 ps and the
+README offers it at the 1.5 GHz grade, in the slot. Its setup figure keeps
+1.0 ps over the +5 ps goal: the worst end is the lane input port
+``lane2_data[24]`` into its port register (+6.0 ps), and the next four are
+reads of bank 0's set 0 pending macro (+7.9 to +9.2 ps). Its worst hold
+path is the input port ``request_data[18]`` into the ingress port register
+(+6.0 ps in both modes). Leakage has no ceiling of its own: it is 54.4 uW
+at the workload's cell states and 62.6 uW averaged over states in the
+compact, with SLVT cells holding 33.8 uW. The portrait's figures are those
+of release 1.4, which signoff-14 gave again.
+
+1.4 Repair cells, power and leakage
+-----------------------------------
+
+The repair cells by cause and the power and leakage by group and threshold
+of the compact, against the landscape, are in the Lamphuna-MAA Floorplan,
+section 14.7, with the routed wire length by layer. The compact draws
+0.67 mW less at full load than the landscape (44.18 against 44.85 mW), most
+of it in a clock tree of 1,167 buffers against 1,282 over the smaller
+field. Its routed wires are 2.9% longer, not shorter, since the narrower
+bands and channels send more of the long runs up to M5 and M7, and its
+leakage is 54.4 uW at the workload's cell states against 42.9 uW, because
+the denser rows needed more SLVT cells in repair.
+
+1.5 Hand-off files
+------------------
+
+``make OUTLINE=compact views`` builds the compact's views into
+``build/compact/handoff/`` with the files and checks of section 6.4, named
+``lamphuna_maa_compact``: GDS, LEF abstract, Liberty at SS, TT and FF (each
+corner in a session of its own), the netlist with scan, SPEF and the
+boundary SDC of each mode. It fails unless its abstract equals the
+committed ``views/lamphuna_maa_compact.lef`` but for the first line. The
+compact's LEF and Liberty views are committed beside the other two
+outlines', and every whole run proves each set equal to those it built.
+The Lamphuna-MAA Integration Notes, section 17, give the compact's outline,
+pins, supply pins, blockages, clocks and port timing.
+
+1.6 Rebuilding
+--------------
+
+Release 1.5 is rebuilt from a clone of its release commit:
+``make finish`` gives the landscape (``final.def`` bbff3760883b), ``make
+OUTLINE=portrait finish`` the portrait (``final.def`` 7543c615391d) and
+``make OUTLINE=compact finish`` the compact (``final.def`` 3c827d38bcd5);
+``make signoff`` runs the three whole sign-off runs. Older releases are
+rebuilt as section 3.7 gives.
+
+1.7 What was run
+----------------
+
+For release 1.5, the trial of run compact-01 ran through detailed routing,
+whose faults stopped it before extraction, with its endpoint table,
+congestion map and power read at global route. Run compact-02 took the
+stack gap and the routed setup repair through the repaired layout, and the
+region variants A to D each through the repaired layout with the own power
+and repair checks; N was also timed by ``signoff run --only
+slack,electrical,clocks``. The whole sign-off run signoff-14 with the three
+outlines' own checks ran on a clean clone of commit 028f77f, and
+``.ci/run`` with an empty HOME on another clone of that commit, beside it
+at first (34.6 minutes, the three layouts rebuilt to the byte). A first CI
+run on commit d0e963f failed on the portrait's route check (-22.7 ps),
+since the new unit of the arbiters had moved the portrait's control region
+(run compact-02), and was fixed before signoff-14.
+Not run for release 1.5: a DRC of every window (the command samples them),
+a combination of unit regions, which each cost power and repair cells
+alone, a placement of the long vertical buses by hand, and a larger
+outline, which the grade did not need.
+
+2. Release 1.4
+==============
+
+2.1 Release
 -----------
 
 Release 1.4 adds a portrait outline of release 1.3's block for the switch's
@@ -34,7 +193,7 @@ the same sources, rebuilt both layouts and gave SIGNOFF PASS with the
 release bars for each configuration, 30 checks passed and nothing open.
 Commit 5491a46 is the release commit.
 
-1.2 Change
+2.2 Change
 ----------
 
 No RTL, model, testbench, constraint or synthesis file changed, and the
@@ -64,7 +223,7 @@ the flow, the sign-off configuration and the own checks.
   floorplan check holds the tiers, the pin order along every edge and the
   die goal, and refuses a bad portrait case.
 
-1.3 Targets
+2.3 Targets
 -----------
 
 The targets of release 1.3 hold for both outlines. The table gives them
@@ -97,7 +256,7 @@ is a shift path in bank 2's pipeline (+5.3 ps). Leakage has no ceiling of
 its own: it is 53.6 uW at the workload's cell states and 60.4 uW averaged
 over states in the portrait, with SLVT cells holding 32.3 uW.
 
-1.4 Repair cells, power and leakage
+2.4 Repair cells, power and leakage
 -----------------------------------
 
 The repair cells by cause and the power and leakage by group and threshold of
@@ -110,11 +269,11 @@ from 306 to 107. The longer buses that the review feared (R27) did not
 raise the full-load power: the trial read 43.86 mW at global route against
 the landscape's 45.40 mW by the same method (run portrait-01).
 
-1.5 Hand-off files
+2.5 Hand-off files
 ------------------
 
 ``make OUTLINE=portrait views`` builds the portrait's views into
-``build/portrait/handoff/`` with the files and checks of section 5.4,
+``build/portrait/handoff/`` with the files and checks of section 6.4,
 named ``lamphuna_maa_portrait``: GDS, LEF abstract, Liberty at SS, TT and FF
 (each corner in a session of its own), the netlist with scan, SPEF and the
 boundary SDC of each mode. It fails unless its abstract equals the
@@ -124,16 +283,16 @@ signoff-12 proved both sets equal to those it built. The landscape's views
 are release 1.3's. The Lamphuna-MAA Integration Notes, section 16, give the
 portrait's outline, pins, supply pins, blockages, clocks and port timing.
 
-1.6 Rebuilding
+2.6 Rebuilding
 --------------
 
 Release 1.4 is rebuilt from a clone of its release commit 5491a46:
 ``make finish`` gives the landscape (``final.def`` bbff3760883b) and ``make
 OUTLINE=portrait finish`` the portrait (``final.def`` 7543c615391d); ``make
 signoff`` runs both whole sign-off runs. Older releases are rebuilt as
-section 2.7 gives.
+section 3.7 gives.
 
-1.7 What was run
+2.7 What was run
 ----------------
 
 For release 1.4, the trial of run portrait-01 ran through global route and
@@ -152,10 +311,10 @@ trials showed to cost power near the ceiling, and a placement of the long
 vertical buses by hand on the upper layers, which the router already put
 there for most of their length (run portrait-01).
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.3 is the 1.5 GHz speed grade of ``lamphuna_maa``: ``clk`` runs at
@@ -176,7 +335,7 @@ records to the same sources, rebuilt the same layout and gave SIGNOFF PASS
 with the release bars, 30 checks passed and nothing open. Commit
 11bc5bc is the release commit.
 
-2.2 Change
+3.2 Change
 ----------
 
 Against release 1.2 the change is in the constraints and the flow. No RTL,
@@ -208,7 +367,7 @@ to the flow's repair steps and release 1.2's threshold recovery, and no RTL
 changed, since the layout closed without them (Lamphuna-MAA Design Review,
 R23 to R26).
 
-2.3 Targets
+3.3 Targets
 -----------
 
 The targets of release 1.3 (667 ps) are given below against release 1.2
@@ -236,7 +395,7 @@ setup repair of the grade adds 0.35 mW. Leakage has no ceiling of its own
 (review finding R24): it is 42.8 uW at the workload's cell states and 49.8
 uW averaged over states, with SLVT cells holding 21.4 uW.
 
-2.4 Repair cells and power by cause
+3.4 Repair cells and power by cause
 -----------------------------------
 
 The repair cells by cause and the power and leakage by group and threshold
@@ -245,7 +404,7 @@ The setup repair of the grade added about 500 setup buffers and remapped
 cells, the hold buffers grew with the faster paths, and the slew,
 capacitance and fanout buffers fell from 4,089 to 3,797.
 
-2.5 Figures
+3.5 Figures
 -----------
 
 The sign-off figures of release 1.3 are compared below with release 1.2
@@ -288,11 +447,11 @@ runs from the ``replicate_ready`` input into the re-replication arbiter's
 ``buffer_busy`` flop, and the worst hold path at FF from bank 1's coalescer
 into a lane 0 FIFO data register.
 
-2.6 Hand-off files
+3.6 Hand-off files
 ------------------
 
 ``make views`` builds the hand-off views of release 1.3 into
-``build/handoff/`` with the files and checks of section 5.4: GDS, LEF
+``build/handoff/`` with the files and checks of section 6.4: GDS, LEF
 abstract, Liberty at SS, TT and FF (each corner in a session of its own),
 the netlist with scan, SPEF and the boundary SDC of each mode. The LEF and
 Liberty views are committed in ``views/``, and signoff-10 proved them equal
@@ -300,7 +459,7 @@ to those it built. The LEF equals release 1.1's but for its first line, and
 the Liberty views differ in timing and power (Lamphuna-MAA Integration
 Notes, section 15).
 
-2.7 Rebuilding
+3.7 Rebuilding
 --------------
 
 Each release is rebuilt from a clone of its release commit, as follows.
@@ -320,7 +479,7 @@ Releases 1.0 to 1.2 run at 714 ps and have no period setting. Setting
 ``CORE_PERIOD_PS=714`` on release 1.3's commit builds the current flow at
 714 ps, which is not release 1.2's layout.
 
-2.8 What was run
+3.8 What was run
 ----------------
 
 For release 1.3, the whole sign-off run signoff-10 with its own checks ran
@@ -337,10 +496,10 @@ or shift step called for, and a placement of the units in the bands where
 the plan puts them, which the trials of run units-01 showed to cost power
 or routability.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.2 is the next full mask set of ``lamphuna_maa`` for the same
@@ -356,14 +515,14 @@ The release was signed off by the whole run signoff-08
 from a clean clone of commit e1b2d3a beside the project checkout, with an
 empty build folder, rebuilt the layout to the byte and gave SIGNOFF PASS
 with 29 checks passed. The own check recovery fails on the two power
-targets, which stay open with their attempts (section 3.3), and every other
+targets, which stay open with their attempts (section 4.3), and every other
 own check passes. The release run signoff-09 (``runs/signoff-09.rst``),
 ``make signoff SIGNOFF_FLAGS="--release -j 4"`` from a clean clone of commit
 51fe397, which adds signoff-08's records to the same sources, rebuilt the
 same layout and gave SIGNOFF PASS with the release bars, 30 checks passed
 and nothing open. Commit 51fe397 is the release commit.
 
-3.2 Change
+4.2 Change
 ----------
 
 Against release 1.1, the change is in the sources and the flow. The
@@ -391,7 +550,7 @@ command does not measure, and the configuration holds the others as its own
 goals: setup at SS at least +10 ps, hold at FF at least 0 in both modes and
 leakage at TT at most 0.059 mW.
 
-3.3 Targets
+4.3 Targets
 -----------
 
 The targets of release 1.2 are given below against release 1.0 (signoff-06,
@@ -420,7 +579,7 @@ clock tree of RVT buffers (42.21 and 5.188 mW). The clock pins of the
 the placer chose gave 4.51 mW at idle, so the idle figure moves by about
 0.1 mW between placements. Both misses stand in ``signoff/pending``.
 
-3.4 Repair cells and power by cause
+4.4 Repair cells and power by cause
 -----------------------------------
 
 The repair cells by cause and the power and leakage by group, before and
@@ -431,7 +590,7 @@ from 1,622 to 889 and at input ports from 904 to 612, and the repair cells'
 leakage from 26.4 to 14.1 uW. The slew, capacitance and fanout buffers
 (4,089) and the clock tree buffers (1,259) are as many as before.
 
-3.5 Figures
+4.5 Figures
 -----------
 
 The sign-off figures of release 1.2 are compared below with release 1.1
@@ -474,11 +633,11 @@ the three of releases 1.0 and 1.1 (Lamphuna-MAA Verification Plan, section
 row register through the row match and the entry select into an entry's
 valid flop, behind its scan mux.
 
-3.6 Hand-off files
+4.6 Hand-off files
 ------------------
 
 ``make views`` builds the hand-off views of release 1.2 into
-``build/handoff/`` with the files and checks of section 5.4: GDS, LEF
+``build/handoff/`` with the files and checks of section 6.4: GDS, LEF
 abstract, Liberty at SS, TT and FF (each corner in a session of its own),
 the netlist with scan, SPEF and the boundary SDC of each mode. The LEF and
 Liberty views are committed in ``views/``, and signoff-08 proved them equal
@@ -486,7 +645,7 @@ to those it built. The LEF equals release 1.1's but for its first line, and
 the Liberty views differ in timing and power (Lamphuna-MAA Integration
 Notes, section 14).
 
-3.7 Rebuilding
+4.7 Rebuilding
 --------------
 
 Each release is rebuilt from a clone of its release commit, as follows.
@@ -505,7 +664,7 @@ A sign-off run of an old commit compares the lock of today, whose testbench
 is release 1.1's in ``tb/``, so the lock check fails on commits 050eb8a and
 e2fda4b, which hold release 1.0's testbench (run rebuild-01).
 
-3.8 What was run
+4.8 What was run
 ----------------
 
 For release 1.2, the whole sign-off run signoff-08 with its own checks ran
@@ -520,10 +679,10 @@ them (Lamphuna-MAA Floorplan, section 11), and lock-up latches at the
 steps between leaves of a chain, which the few remaining shift hold buffers
 did not call for.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.1 of ``lamphuna_maa`` is commit 050eb8a. It adds a pause of the
@@ -552,7 +711,7 @@ and nothing open, the lock, record, rebuilt, frozen and goals checks among
 them, in 70 minutes. Release 1.0's configuration passed its own run in
 signoff-07.
 
-4.2 Change
+5.2 Change
 ----------
 
 The registers that differ between the releases are listed below. Every
@@ -578,7 +737,7 @@ reset. The pause and its corner cases are in the Lamphuna-MAA Block
 Specification, section 6.4, and the review findings R20 to R22 that shaped
 it are in the Lamphuna-MAA Design Review, section 4.
 
-4.3 ECO
+5.3 ECO
 -------
 
 The change uses 24 spare cells from three sets near the changed logic and
@@ -609,7 +768,7 @@ cells added, removed, moved and resized all 0 and 57 nets rerouted. Of the
 792 spare cells, 768 are left (88 of them flip-flops), and every set but
 bank0_0, bank1_1 and bank1_2 is untouched.
 
-4.4 Figures
+5.4 Figures
 -----------
 
 The figures of release 1.1 are compared below with those of release 1.0
@@ -661,7 +820,7 @@ three (Lamphuna-MAA Verification Plan, section 7). The draw placed one
 mutant on the changed logic (``scan_paused`` stuck at 1), and the latency
 run caught it.
 
-4.5 Mask set
+5.5 Mask set
 ------------
 
 The GDS of the two releases were compared layer by layer (``make
@@ -697,12 +856,12 @@ with the cuts between them.
 No layer below M1 and none of V7, M8, V8 or M9 differs, so the cell,
 contact and supply masks of release 1.0 are kept.
 
-4.6 Hand-off files
+5.6 Hand-off files
 ------------------
 
 ``make eco-views`` builds the hand-off views of release 1.1 from the ECO
 layout into ``build/eco/handoff/``, with the same files and checks as
-section 5.4 gives for release 1.0. The LEF and Liberty views are committed
+section 6.4 gives for release 1.0. The LEF and Liberty views are committed
 in ``eco/views/``, and the sign-off run of the ECO proves them equal to
 those it builds. The LEF abstract equals that of release 1.0 but for its
 first line, so the boundary is unchanged. The Liberty views differ in their
@@ -711,7 +870,7 @@ from 700.7 to 707.6 ps, because the changed logic leaves less slack inside
 the block. At TT and FF no value moves by more than 0.23 ps.
 ``doc/integration.rst`` lists what changes for the chip.
 
-4.7 Rebuilding
+5.7 Rebuilding
 --------------
 
 Release 1.1 is rebuilt from a clone of its release commit 050eb8a, whose
@@ -742,7 +901,7 @@ Command                                Result
                                        both sets of own checks
 =====================================  ============================================
 
-4.8 What was run for release 1.1
+5.8 What was run for release 1.1
 --------------------------------
 
 The whole run signoff-07 ran every check of the sign-off command on the
@@ -783,12 +942,12 @@ The following was not run or not checked in full:
 * the test-mode reset bypass, timed in neither mode, and the relief-slot
   mutant, caught only by the bank probe, as at release 1.0
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 is kept as it was released. Its notes follow.
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 of ``lamphuna_maa`` is commit e2fda4b. The block is one flat
@@ -800,7 +959,7 @@ lock check passed in it, and every own check passed. ``signoff run
 --release`` on the same layout then gave SIGNOFF PASS with nothing open. The
 layout is ``final.def`` with content hash 359bf40afb02.
 
-5.2 Figures
+6.2 Figures
 -----------
 
 The targets of the specification and the figures of signoff-06 are listed
@@ -839,7 +998,7 @@ Core                                214.272 x 144.720 um
 Standard-cell area                  12,859 um2
 ==================================  ==================================
 
-5.3 Changes since signoff-05
+6.3 Changes since signoff-05
 ----------------------------
 
 The changes of this release against the layout of signoff-05 are these.
@@ -865,7 +1024,7 @@ The RTL is that of the freeze (commit 5313666) with the changes for the
 review findings R15, R16 and R18 that the specification lists. This release
 changed no RTL.
 
-5.4 Hand-off files
+6.4 Hand-off files
 ------------------
 
 ``make views`` builds every hand-off view from the routed block into
@@ -891,7 +1050,7 @@ File                            Contents                                      Co
 ``doc/integration.rst`` is the datasheet for chip integration: outline, pins,
 supply, clocks, port timing, resets, scan, spare cells and idle power.
 
-5.5 Rebuilding the views
+6.5 Rebuilding the views
 ------------------------
 
 Every view is rebuilt from the committed files alone, with the installed
@@ -904,7 +1063,7 @@ Command                                Result
 ``make finish``                        floorplan to the routed and repaired
                                        block, ``build/flow/final.def`` and the
                                        merged GDS
-``make views``                         every file of section 5.4 in
+``make views``                         every file of section 6.4 in
                                        ``build/handoff/``, checked against the
                                        block's own port timing (2 ps), routed to
                                        from a parent, and checked for port paths
@@ -919,7 +1078,7 @@ Command                                Result
 The flow is deterministic at its pinned thread counts: a clean clone of
 e2fda4b rebuilt ``final.def`` 359bf40afb02 exactly.
 
-5.6 What was run
+6.6 What was run
 ----------------
 
 The whole run signoff-06 ran every check of the sign-off command: the
@@ -947,7 +1106,7 @@ The following was not run or not checked in full:
 * the relief-slot mutant in the sign-off mutant check, which the bank probe
   catches outside the sign-off runs (``make sim-relief-mutant``)
 
-5.7 Known limitations
+6.7 Known limitations
 ---------------------
 
 The known limitations at release are listed below.

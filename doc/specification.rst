@@ -22,11 +22,12 @@ clock of 1,500 MHz (667 ps) at SS, 0.63 V, 100 C, the speed grade of release
 1.3. Releases 1.0 to 1.2 ran at 1,400 MHz (714 ps). Everything that this
 specification counts in cycles or ticks is the same at both clocks. Its
 sizing parameter is ``BANKS``, which may be 4 or 8. The context ID selects
-the bank by its low bits and the row by the rest. From release 1.4 the same
-netlist is built in two outlines with the same pins on the same edges: the
-landscape (218.592 x 149.04 um) and the portrait of the 16-port derivative
-(149.04 x 218.70 um). The Lamphuna-MAA Floorplan gives both, and nothing in
-this specification differs between them.
+the bank by its low bits and the row by the rest. From release 1.5 the same
+netlist is built in three outlines with the same pins on the same edges:
+the landscape (218.592 x 149.04 um), the portrait of the 16-port derivative
+(149.04 x 218.70 um, from release 1.4) and the compact of the next revision
+(205.20 x 138.24 um). The Lamphuna-MAA Floorplan gives all three, and
+nothing in this specification differs between them.
 
 ``BANKS`` is 4. The requirements plan 8 banks and accept 4 to 8 after trial
 synthesis, and the value nearest the planned 78,000 instances is taken.

@@ -67,6 +67,14 @@ signoff-12   sign-off    +10.7           0               +7.2            -      
 signoff-12   portrait    +8.2            0               +5.3            -         0      -
 signoff-13   sign-off    +10.7           0               +7.2            -         0      -
 signoff-13   portrait    +8.2            0               +5.3            -         0      -
+compact-01   global      +10.2           0               +0.9            0         -      20,308
+compact-01   routing     -               -               -               -         16     -
+compact-02   N global    +10.0           0               +5.7            0         -      20,188
+compact-02   N repair    +11.0           0               +6.0            -         0      20,188
+compact-02   N sign-off  +6.0            0               +6.0            -         -      -
+signoff-14   sign-off    +10.7           0               +7.2            -         0      -
+signoff-14   portrait    +8.2            0               +5.3            -         0      -
+signoff-14   compact     +6.0            0               +6.0            -         0      -
 ===========  ==========  ==============  ==============  ==============  ========  =====  ===========
 
 Run corr-01 is the flow of commit fa57e34, with the fitted wire capacitance
@@ -121,6 +129,15 @@ its first row is the landscape (final.def bbff3760883b) and its second the
 portrait (final.def 7543c615391d). Run signoff-13 holds the release runs
 of both outlines, from a clean clone of commit 5491a46, which adds
 signoff-12's records to the same sources.
+
+Runs from compact-01 on build the compact outline of release 1.5 from
+release 1.3's netlist. Run compact-01 is the trial through detailed
+routing, whose routing left faults at set 1's context data macros. Run
+electrical repair and the unit region trials, of which N (no region) is
+the compact of release 1.5 (final.def 3c827d38bcd5), timed by ``signoff
+run --only slack,electrical,clocks``. Run signoff-14 is the whole sign-off
+run of release 1.5 with the three outlines, from a clean clone of commit
+028f77f, and signoff-15 holds their release runs.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded whole run of
 each configuration, by its name.

@@ -91,7 +91,9 @@ M7      21.9%             15.6%             0.00%               0.00%
 ======  ================  ================  ==================  ==================
 
 The global routes total 797,100 um against 766,600 um in the landscape
-(4% more in 12.9% less area). In the map the channels are the hot areas,
+(4% more in 12.9% less area). In the map (``doc/congestion_compact.png``,
+the highest usage over M2 to M7 in each 0.57 um gcell) the channels are the
+hot areas,
 above all M3 beside the NACK macros, and M6 runs across the upper macros of
 each pair. The bands stay under 80% but for short stretches at the channel
 mouths.

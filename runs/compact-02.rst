@@ -2,9 +2,9 @@
 .. compact-02.rst : compact stack gap, routed repair and unit regions
 .. ============================================================================
 
-=============================================================
+==============================================================
 Run compact-02: Compact Stack Gap, Routed Repair, Unit Regions
-=============================================================
+==============================================================
 
 1. Stack gap
 ============
@@ -85,6 +85,15 @@ and A, B and D the 12,000 repair cells. B and D gained at global route
 (+4.1 and +10.1 ps) but not after repair. The compact therefore keeps no
 region, as the landscape does, and run N's flow is the release flow.
 
+Of the other settings that the trial could have moved, none was changed.
+The band shares (0.55 of the 45.1 um to the south) and the field's place
+stand, since the bands stayed under 80% in the congestion map but for the
+channel mouths and the reply arbiters' corner, and the north band keeps
+1.1 um of rows under the reply queue's keep-out. The placement density
+(0.70) and the padding stand, since the global route had no gcell over
+capacity. The long vertical runs are left to the router, which put 25% of
+the compact's routed length on M5 and M7 against 21% in the landscape.
+
 4. Sign-off of run N
 ====================
 
@@ -103,3 +112,12 @@ The own checks of the power, repair, threshold and gating targets passed
 Run A's routed slack was -5.3 ps before repair. No whole sign-off ran on A
 to D, and no region was tried in combination, since each one alone passed
 a ceiling.
+
+The arbiters first joined the unit members in every build, with or without
+a region. Since logic that feeds several units goes to the first unit to
+reach it, they took cells of the input cones from the portrait's control
+region, and CI on a clean clone of commit d0e963f moved the portrait's
+layout (``final.def`` 9afba2d3f69f, -22.7 ps at the route check). They now
+join only when a trial gives them a region, and the portrait rebuilds
+``final.def`` 7543c615391d again (commit 028f77f). The landscape and the
+compact, which have no region, were not moved.

@@ -37,6 +37,25 @@ lamphuna_maa-eco,setup_slack_ns,0.014688
 lamphuna_maa-eco,synth_cells,65251
 lamphuna_maa-eco,timed_endpoints,71762
 lamphuna_maa-eco,wire_length_um,590486
+lamphuna_maa_compact,bench_ack_to_reply_cycles,11
+lamphuna_maa_compact,bench_contexts_per_cycle,1
+lamphuna_maa_compact,bench_cycles,4096
+lamphuna_maa_compact,bench_idle_end_ns,3061
+lamphuna_maa_compact,bench_idle_start_ns,1057
+lamphuna_maa_compact,bench_records_per_cycle,4
+lamphuna_maa_compact,cell_area_um2,12583.8
+lamphuna_maa_compact,core_area_um2,26901.8
+lamphuna_maa_compact,die_area_um2,28366.8
+lamphuna_maa_compact,excepted_endpoints,80
+lamphuna_maa_compact,exceptions,15
+lamphuna_maa_compact,hold_slack_ns,0.006003
+lamphuna_maa_compact,max_delays_ns,0.667
+lamphuna_maa_compact,period_ns,0.667
+lamphuna_maa_compact,power_mw,85.3884
+lamphuna_maa_compact,setup_slack_ns,0.006022
+lamphuna_maa_compact,synth_cells,65285
+lamphuna_maa_compact,timed_endpoints,71762
+lamphuna_maa_compact,wire_length_um,617272
 lamphuna_maa_portrait,bench_ack_to_reply_cycles,11
 lamphuna_maa_portrait,bench_contexts_per_cycle,1
 lamphuna_maa_portrait,bench_cycles,4096
