@@ -464,7 +464,8 @@ names the runs that cover each.
        default period 714 ps with the 667 ps figure listed, and a larger
        outline appears only as a measured figure in a run record.
      - The compact's whole run signoff-14 (SIGNOFF PASS, die 28,367 um2
-       under both goals) and its release run signoff-15. The grade is met
+       under both goals) and its release run signoff-15 (SIGNOFF PASS with
+       nothing open). The grade is met
        in the slot (+6.0 ps at func SS), so its default period is 667 ps
        and no larger outline was measured.
    * - R34

@@ -30,7 +30,12 @@ The release was signed off by the whole run signoff-14
 from a clean clone of commit 028f77f beside the project checkout, with an
 empty build folder, built the three layouts two at a time, rebuilt each to
 the byte and gave SIGNOFF PASS for each configuration, 29 checks passed,
-with every own check passing on all three, in 94 minutes.
+with every own check passing on all three, in 94 minutes. The release runs
+signoff-15 (``runs/signoff-15.rst``), ``make signoff SIGNOFF_FLAGS="--release
+-j 4"`` from a clean clone of commit 783a6d5, which adds signoff-14's records
+to the same sources, rebuilt the three layouts to the byte and gave SIGNOFF
+PASS with the release bars for each configuration, 30 checks passed and
+nothing open. Commit 783a6d5 is the release commit.
 
 1.2 Change
 ----------
@@ -137,7 +142,7 @@ pins, supply pins, blockages, clocks and port timing.
 1.6 Rebuilding
 --------------
 
-Release 1.5 is rebuilt from a clone of its release commit:
+Release 1.5 is rebuilt from a clone of its release commit 783a6d5:
 ``make finish`` gives the landscape (``final.def`` bbff3760883b), ``make
 OUTLINE=portrait finish`` the portrait (``final.def`` 7543c615391d) and
 ``make OUTLINE=compact finish`` the compact (``final.def`` 3c827d38bcd5);
@@ -159,7 +164,12 @@ outlines' own checks ran on a clean clone of commit 028f77f, and
 at first (34.6 minutes, the three layouts rebuilt to the byte). A first CI
 run on commit d0e963f failed on the portrait's route check (-22.7 ps),
 since the new unit of the arbiters had moved the portrait's control region
-(run compact-02), and was fixed before signoff-14.
+(run compact-02), and was fixed before signoff-14. The release runs signoff-15 ran on a
+clean clone of the release commit 783a6d5. Their first attempt, with a CI run
+of the same commit at low priority beside it, stopped when the disk filled
+with the build folders of earlier runs, and was run again alone after they
+were removed; that CI run was not repeated, since the release commit
+changes no build input of 028f77f.
 Not run for release 1.5: a DRC of every window (the command samples them),
 a combination of unit regions, which each cost power and repair cells
 alone, a placement of the long vertical buses by hand, and a larger

@@ -75,6 +75,9 @@ compact-02   N sign-off  +6.0            0               +6.0            -      
 signoff-14   sign-off    +10.7           0               +7.2            -         0      -
 signoff-14   portrait    +8.2            0               +5.3            -         0      -
 signoff-14   compact     +6.0            0               +6.0            -         0      -
+signoff-15   sign-off    +10.7           0               +7.2            -         0      -
+signoff-15   portrait    +8.2            0               +5.3            -         0      -
+signoff-15   compact     +6.0            0               +6.0            -         0      -
 ===========  ==========  ==============  ==============  ==============  ========  =====  ===========
 
 Run corr-01 is the flow of commit fa57e34, with the fitted wire capacitance
@@ -137,7 +140,8 @@ electrical repair and the unit region trials, of which N (no region) is
 the compact of release 1.5 (final.def 3c827d38bcd5), timed by ``signoff
 run --only slack,electrical,clocks``. Run signoff-14 is the whole sign-off
 run of release 1.5 with the three outlines, from a clean clone of commit
-028f77f, and signoff-15 holds their release runs.
+028f77f, and signoff-15 holds their release runs, from a clean clone of
+commit 783a6d5, which adds signoff-14's records to the same sources.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded whole run of
 each configuration, by its name.

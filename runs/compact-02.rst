@@ -106,6 +106,30 @@ The own checks of the power, repair, threshold and gating targets passed
 (44.178 mW, idle 10.7%, 10,805 repair cells, 268 shift hold buffers, SLVT
 3.3%, 93.7% gated flip-flops).
 
+The endpoint table on run N's layout (``make OUTLINE=compact
+endpoint-table`` on ``final.odb`` with its own extraction) is given below
+beside the trial's at global route (run compact-01), both from the flow's
+own timing.
+
+==================  ===============  ===============  ===============  ===============
+Slack (ps)          Trial GR, 667    Trial GR, 714    Release, 667     Release, 714
+==================  ===============  ===============  ===============  ===============
+under +5            0                0                0                0
+5 to 10             13               0                0                0
+10 to 20            98               0                1,274            0
+20 to 40            221              0                1,932            0
+40 to 60            322              33               1,146            134
+60 and over         2,545            1,115            4,091            5,021
+ends listed         3,199            1,148            8,443            5,155
+==================  ===============  ===============  ===============  ===============
+
+The threshold recovery spends slack down to its 12 ps margin, so many more
+ends lie between +10 and +60 ps on the release layout, and none under
++10 ps in the flow's timing; the worst is bank 2's coalescer at +11.0 ps.
+Of these ends, 114 start at a context data macro of set 1 (the worst
++11.8 ps into bank 0's ``s3_nack[8]`` over 57 um, 58.8 um on average) and
+none at one of set 0.
+
 5. What failed or was not run
 =============================
 
