@@ -1521,6 +1521,189 @@ module maa_tb;
     workload_lane_delay = '{1, 4, 9, 16};
   endtask
 
+  // --------------------------------------------------------------------------
+  // Unmerged records
+  // --------------------------------------------------------------------------
+  // Contexts with the spread lane delays, so that the four records of each
+  // reach their coalescer 24 cycles apart and never merge. The figures are
+  // recorded beside the stated 3.0 and 2.8 records per cycle, which the
+  // block does not reach without merging, and no run fails on them.
+  localparam real UNMERGED_STATED          = 3.0;
+  localparam real UNMERGED_SHORTEST_STATED = 2.8;
+  localparam int  UNMERGED_WARM_UP        = 1000;
+  localparam int  UNMERGED_WINDOW         = 4000;
+  localparam int  UNMERGED_HOLD_BACK      = 100;
+  localparam int  REPLY_STALL_START       = 6000;
+  localparam int  REPLY_STALL_LENGTH      = 1500;
+  localparam int  NEVER_DRAINED           = 999999;
+
+  function automatic int records_accepted();
+    return count_lane[0] + count_lane[1] + count_lane[2] + count_lane[3];
+  endfunction
+
+  // Records due by the end of the last cycle and not yet taken by their lane
+  function automatic int lane_backlog();
+    return lane_queue[0].size() + lane_queue[1].size() + lane_queue[2].size() + lane_queue[3].size();
+  endfunction
+
+  function automatic logic [63:0] lane_branches();
+    logic [63:0] mask = '0;
+    for (int lane = 0; lane < LANES; lane++)
+      mask[lane + LANES * random_range(0, 15)] = 1'b1;
+    return mask;
+  endfunction
+
+  // One open offered a cycle, held back while lane 3 has UNMERGED_HOLD_BACK
+  // records waiting or the next ID is still open
+  task automatic unmerged_run(string name, bit paired, output throughput_t result);
+    int start = cycle;
+    int window_start = -1;
+    int records_start = 0;
+    int opens_start = 0;
+    int index = 0;
+    int id;
+
+    lane_stalls = 0;
+    workload_records = 1'b1;
+    while (window_start < 0 || cycle < window_start + UNMERGED_WINDOW) begin
+      @(negedge clk);
+      if (window_start < 0 && cycle - start >= UNMERGED_WARM_UP) begin
+        window_start = cycle;
+        records_start = records_accepted();
+        opens_start = count_opens;
+        measure_window = 1'b1;
+      end
+      id = paired ? workload_id(index) : index % CONTEXTS;
+      if (request_queue.size() == 0 && lane_queue[3].size() < UNMERGED_HOLD_BACK && context_free(id)) begin
+        send_request(open_packet(id, lane_branches(), random_range(0, 63), next_sequence(id)));
+        index++;
+      end
+    end
+    measure_window = 1'b0;
+    result.records_per_cycle = real'(records_accepted() - records_start) / real'(UNMERGED_WINDOW);
+    result.contexts_per_cycle = real'(count_opens - opens_start) / real'(UNMERGED_WINDOW);
+    result.stall_percent = 100.0 * real'(lane_stalls) / real'(LANES * UNMERGED_WINDOW);
+
+    wait_stimulus();
+    workload_records = 1'b0;
+    drain();
+
+    $display("%s: %0.3f records and %0.3f contexts per cycle over %0d cycles", name, result.records_per_cycle,
+             result.contexts_per_cycle, UNMERGED_WINDOW);
+    $display("%s: lanes stalled in %0.1f%% of lane cycles", name, result.stall_percent);
+  endtask
+
+  // Opens at a steady rate in ID order, with reply_ready held low for
+  // REPLY_STALL_LENGTH cycles. The backlog left at the lanes is followed for
+  // as long as the stated rate minus the load would take to drain it.
+  task automatic backlog_run(string name, real contexts_rate, real stated_rate, output int drain_cycles);
+    real margin = stated_rate - LANES * contexts_rate;
+    real credit = 0.0;
+    int  offers [$];
+    int  index = 0;
+    int  start = cycle;
+    int  level = LANES;
+    int  stall_backlog = 0;
+    int  rise = -1;
+    int  limit = 0;
+    int  backlog;
+
+    drain_cycles = NEVER_DRAINED;
+    workload_records = 1'b1;
+    forever begin
+      @(negedge clk);
+      backlog = lane_backlog();
+
+      // Level before the stall, the stall and the drain. The level is the
+      // peak of the last 1,000 cycles before the stall and at least one
+      // record a lane, because a lane that missed a cycle holds one here.
+      if (cycle - start < REPLY_STALL_START) begin
+        if (cycle - start >= REPLY_STALL_START - 1000 && backlog > level)
+          level = backlog;
+      end else if (cycle - start == REPLY_STALL_START)
+        reply_ready_mode = 0;
+      else if (cycle - start == REPLY_STALL_START + REPLY_STALL_LENGTH) begin
+        reply_ready_mode = 1;
+        rise = cycle;
+        stall_backlog = backlog;
+        limit = int'(real'(stall_backlog) / margin);
+      end
+      if (rise >= 0 && backlog <= level) begin
+        drain_cycles = cycle - rise;
+        break;
+      end
+      if (rise >= 0 && cycle - rise >= limit)
+        break;
+
+      // Sender. An offer made while two wait is dropped, so that the load
+      // after the stall is no higher than before it.
+      credit += contexts_rate;
+      if (credit >= 1.0) begin
+        credit -= 1.0;
+        if (offers.size() + request_queue.size() < 2) begin
+          offers.push_back(index % CONTEXTS);
+          index++;
+        end
+      end
+      if (offers.size() != 0 && context_free(offers[0])) begin
+        send_request(open_packet(offers[0], lane_branches(), random_range(0, 63), next_sequence(offers[0])));
+        void'(offers.pop_front());
+      end
+    end
+
+    wait_stimulus();
+    workload_records = 1'b0;
+    drain();
+
+    $display("%s: %0d records waiting at the lanes before the stall, %0d after %0d cycles of stall", name, level,
+             stall_backlog, REPLY_STALL_LENGTH);
+    if (drain_cycles == NEVER_DRAINED)
+      $display("%s: %0d records still waiting after %0d cycles, not back to %0d at %0.1f records per cycle above the load",
+               name, backlog, limit, level, margin);
+    else
+      $display("%s: back to %0d records in %0d cycles, %0.3f records per cycle above the load (limit %0d cycles)",
+               name, level, drain_cycles, drain_cycles == 0 ? 0.0 : real'(stall_backlog - level) / real'(drain_cycles),
+               limit);
+  endtask
+
+  task automatic unmerged_records();
+    throughput_t result;
+    string       interval_name;
+    string       order_name;
+    real         stated;
+    real         lowest [2] = '{100.0, 100.0};
+    int          drain_cycles;
+    int          slowest_drain = 0;
+
+    workload_lane_delay = '{1, 25, 49, 73};
+    for (int shortest = 0; shortest < 2; shortest++) begin
+      interval_name = shortest ? "interval 3" : $sformatf("interval %0d", MAX_SCAN_INTERVAL);
+      stated = shortest ? UNMERGED_SHORTEST_STATED : UNMERGED_STATED;
+      configure(shortest ? 3 : MAX_SCAN_INTERVAL, 32767, 32767, 3);
+
+      // Held-back sender, IDs in order and in pairs
+      for (int paired = 0; paired < 2; paired++) begin
+        order_name = paired ? "IDs in pairs" : "IDs in order";
+        unmerged_run($sformatf("unmerged, %s, %s", interval_name, order_name), paired, result);
+        if (result.records_per_cycle < lowest[shortest])
+          lowest[shortest] = result.records_per_cycle;
+        if (result.records_per_cycle < stated)
+          $display("unmerged, %s, %s: %0.3f records per cycle, below the stated %0.1f", interval_name, order_name,
+                   result.records_per_cycle, stated);
+      end
+
+      // Steady sender and a reply stall
+      backlog_run($sformatf("backlog, %s", interval_name), shortest ? 0.65 : 0.70, stated, drain_cycles);
+      if (drain_cycles > slowest_drain)
+        slowest_drain = drain_cycles;
+    end
+    workload_lane_delay = '{1, 4, 9, 16};
+
+    $display("FIGURE unmerged_records_per_cycle %0.3f", lowest[0]);
+    $display("FIGURE unmerged_records_shortest %0.3f", lowest[1]);
+    $display("FIGURE backlog_drain_cycles %0d", slowest_drain);
+  endtask
+
   // ==========================================================================
   // Latency
   // ==========================================================================
@@ -1860,6 +2043,65 @@ module maa_tb;
     drain();
   endtask
 
+  // Completion order of one bank
+  localparam int ORDER_CONTEXTS  = 96;
+  localparam int ORDER_FIRST_ROW = 128;
+  localparam int ORDER_LANE      = 2;
+  localparam int ORDER_SEQUENCE  = 16'h7000;
+
+  // Macro set of each ACK in turn, bit 0 first, in runs of one to three
+  localparam logic [ORDER_CONTEXTS-1:0] ORDER_SETS = 96'h9B8E_32E7_4A27_1C88_D448_EEE7;
+
+  // One-branch contexts, all issued before reply_ready falls. Their ACKs on
+  // one lane then back up through the reply path and the completion FIFO
+  // into the coalescer, which then holds entries of both macro sets. With no
+  // open in the bank the entries leave oldest first, so the completions must
+  // follow the ACK order.
+  task automatic completion_order(int bank);
+    int ids [ORDER_CONTEXTS];
+    int next_row [2] = '{0, 1};
+    int seen = 0;
+    int id;
+
+    @(negedge clk);
+    for (int i = 0; i < ORDER_CONTEXTS; i++) begin
+      ids[i] = bank + BANKS * (ORDER_FIRST_ROW + next_row[ORDER_SETS[i]]);
+      next_row[ORDER_SETS[i]] += 2;
+      send_request(open_packet(ids[i], 64'h1 << (i % 64), i % 64, ORDER_SEQUENCE + i));
+    end
+    wait_stimulus();
+    wait_cycles(20);
+
+    reply_ready_mode = 0;
+    capture_enable = 1'b1;
+    captured_replies.delete();
+    captured_reply_cycle.delete();
+    @(negedge clk);
+    for (int i = 0; i < ORDER_CONTEXTS; i++)
+      send_record(ORDER_LANE, record_word(ids[i], i % 64, ORDER_SEQUENCE + i, 1'b0));
+    wait_cycles(200);
+    if (lane_queue[ORDER_LANE].size() == 0)
+      fail($sformatf("bank %0d took all %0d ACKs with reply_ready low, so its coalescer never filled", bank,
+                     ORDER_CONTEXTS));
+    reply_ready_mode = 1;
+    drain();
+    capture_enable = 1'b0;
+
+    foreach (captured_replies[i]) begin
+      id = int'(captured_replies[i][43:34]);
+      if (captured_replies[i][45:44] != REPLY_COMPLETION || id % BANKS != bank)
+        continue;
+      if (seen < ORDER_CONTEXTS && id != ids[seen]) begin
+        fail($sformatf("bank %0d: completion %0d is of context %0d, expected context %0d in ACK order", bank, seen,
+                       id, ids[seen]));
+        return;
+      end
+      seen++;
+    end
+    if (seen != ORDER_CONTEXTS)
+      fail($sformatf("bank %0d: %0d completions, expected %0d", bank, seen, ORDER_CONTEXTS));
+  endtask
+
   task automatic test_backpressure();
     traffic_t shape = default_traffic();
     shape.max_branches = 12;
@@ -1887,6 +2129,11 @@ module maa_tb;
     configure(64, 32767, 32767, 3);
     reply_stall_then_ack(3, 3);
     reply_stall_then_ack(3, 6);
+    check_counters();
+
+    // Coalescer issue order, scanner at the longest interval
+    for (int bank = 0; bank < BANKS; bank++)
+      completion_order(bank);
     check_counters();
   endtask
 
@@ -2289,6 +2536,9 @@ module maa_tb;
     check_counters();
 
     spread_acks();
+    check_counters();
+
+    unmerged_records();
     check_counters();
   endtask
 
