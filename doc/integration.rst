@@ -427,8 +427,9 @@ Reset           Minimum length           Covers
 ==============  =======================  ==========================================
 
 After ``rst_n`` rises, every bank clears its bitmap macros in an init sweep
-of 256 cycles. No port is ready, and no output is
-valid, while ``rst_n`` is low or the sweep runs. A timer reset alone touches
+of 256 cycles. No port is ready, and no output is valid, while ``rst_n`` is
+low or the sweep runs. Every port becomes ready at the 264th rising edge of
+``clk`` after ``rst_n`` rises. A timer reset alone touches
 no port and no context. The core time holds until the timer counts again.
 
 7.2 Modes

@@ -116,8 +116,9 @@ handshake at the block's port.
        steps once the pause has ended and the timer runs again, whichever
        comes later.
    * - Configuration read of a counter during traffic
-     - The value lies between the counts before and after the read's packet
-       leaves the request port register, within the events in flight.
+     - The value counts every event of two or more cycles before the read is
+       accepted and none of four or more cycles after it. A stale record
+       counts when its bank drops it.
    * - Reply order
      - Configuration read replies keep request order among themselves. Every
        other order between replies, and between replies and re-replication

@@ -106,8 +106,8 @@ The request packet has three kinds, given by bits 97:96.
 =====  ======================  ==========================================================
 Kind   Name                    Fields
 =====  ======================  ==========================================================
-0      open                    [95:86] context ID, [85:22] branch mask, [21:16] upstream
-                               port, [15:0] sequence
+0      open                    [95:86] context ID, [85:22] branch mask (bit 22 + b is
+                               branch b), [21:16] upstream port, [15:0] sequence
 1      configuration write     [95:84] register address, [83:52] write data
 2      configuration read      [95:84] register address
 3      reserved                answered with a request error (code 2)
@@ -126,8 +126,8 @@ sequence, [0] NACK flag (1 for a NACK, 0 for an ACK).
 -----------------------
 
 The re-replication word is [95:86] context ID, [85:70] sequence, [69:64]
-upstream port, [63:0] branch mask. The mask holds the branches whose bit was
-still pending when the context timed out.
+upstream port, [63:0] branch mask (bit b is branch b). The mask holds the
+branches whose bit was still pending when the context timed out.
 
 2.5 Reply word
 --------------
@@ -355,8 +355,8 @@ queue register at t+1 and issues there when the queue is empty. The bank
 returns the credit by a register at t+2, and the ingress counts it by a
 register at t+4, so a credit is away for four cycles. Two entries of every
 queue are held back for the two packets that can arrive while
-``request_ready`` falls. Opens in the order 0, 8, 1, 9 give each bank two
-opens in consecutive cycles and then none for 14 cycles, so two more entries
+``request_ready`` falls. Opens in the order 0, 4, 1, 5 give each bank two
+opens in consecutive cycles and then none for 6 cycles, so two more entries
 cover the opens in flight, and 4 entries keep the port at one open per cycle.
 
 5.3 Lanes and crossbar
@@ -544,15 +544,21 @@ Reset           Minimum length     Reason
 A core reset alone drops every context, clears every counter, loads every
 register with its default and runs the init sweep. While ``rst_n`` is low, and
 until the init sweep ends, ``request_ready`` and ``laneN_ready`` are low and
-``reply_valid`` and ``replicate_valid`` are low. The core time restarts at zero. The timer keeps counting.
+``reply_valid`` and ``replicate_valid`` are low. Every port becomes ready at
+the 264th rising edge of ``clk`` after ``rst_n`` rises (the 136th at 8 banks).
+The core time restarts at zero. It counts from the release of ``rst_n``,
+through the init sweep. The timer keeps counting.
 
 A timer reset alone restarts the timer count at zero at the next edge of
 ``tick_clk``, so these flops need no asynchronous reset and can be scanned.
 The core time holds from the cycle in which the core first sees the timer's
 reset state or a count that is not one step ahead of the last, until the
-count advances by one step again.
-Time then resumes from where it held, so open contexts never look older than
-they are. Ports and contexts are not affected.
+count advances by one step again. The timer count moves again at the fourth
+rising edge of ``tick_clk`` after ``tick_rst_n`` rises, and the core time
+resumes with it, so the ticks from the first edge after ``tick_rst_n`` falls
+to the third after it rises are not counted. Time then resumes from where it
+held, so open contexts never look older than they are. Ports and contexts are
+not affected.
 
 A core reset ends a scanner pause, because it loads ``SCAN_INTERVAL`` with 64,
 and a timer reset during a pause leaves the held time as it is (section 6.4).
@@ -577,11 +583,12 @@ interval in force, so a new interval applies to the step that is waiting. A
 step sends one scanner operation to every bank for the same row, and moves to
 the next row. A step waits until every bank has retired the previous step's
 operation through S4 and emptied its re-replication buffer, which in practice
-means waiting on ``replicate_ready``. A sweep is the run of steps from row 0
-to the last row of a bank.
+means waiting on ``replicate_ready``. While no context is open, the scanner
+keeps its row and its count of ticks since the last step. A sweep is the run
+of steps from row 0 to the last row of a bank.
 
-The interval bounds follow from this. At 3 ticks (42 cycles at the nominal
-clocks) scanner operations take at most a tenth of a bank's slots, because
+The interval bounds follow from this. At 3 ticks (45 cycles at 667 ps)
+scanner operations take at most a tenth of a bank's slots, because
 each one costs three. The upper bound is 16,384 ticks divided by the rows per
 bank (64 at 4 banks, 128 at 8), so a sweep without waits takes at most
 16,384 ticks, a quarter of the timestamp range. ``TIMEOUT`` and
@@ -594,7 +601,7 @@ interval has elapsed and before the step is taken. The slack of a sweep is
 32,768 - rows per bank x ``SCAN_INTERVAL`` ticks, with the interval in force.
 When the waits of the steps of one sweep add up to more than its slack,
 ``SCAN_OVERRUNS`` counts the sweep once, a few cycles after the tick that
-crossed the slack. The sum restarts at zero with the step of the last row.
+crossed the slack, or after the write that lowered the slack below it. The sum restarts at zero with the step of the last row.
 In a sweep that overran, a timeout can be missed by up to one wrap of the
 time. Because the core time holds during a pause, a pause adds nothing to the
 sum (section 6.4).
