@@ -492,3 +492,43 @@ names the runs that cover each.
        two in release 1.4), beside the whole run signoff-14 at low
        priority, all three layouts rebuilt to the byte. The whole run
        signoff-14 took 94 minutes.
+
+8. Finding after release 1.5
+============================
+
+A testbench run whose records do not merge showed the fault below after
+release 1.5. A change of the relief slot rule was tried in all three
+outlines (run relief-01), and was read by one reviewer who had no part in
+it, with the requirements, the plan and the change alone. It met the stated
+rates but not the power ceiling, so it was not kept, and the fault stands as
+a known limitation.
+
+.. list-table:: Finding after release 1.5
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R36
+     - With records that do not merge, the relief slot goes only to the
+       coalescer's oldest entry, which is on the open's own set most of the
+       time while entries of the other set wait, so each such open costs
+       two slots. With the IDs in pairs per bank the block carries 2.974
+       records per cycle (2.767 at the shortest scanner interval), and a
+       backlog left by a 1,500-cycle reply stall does not drain at a load
+       of 2.8 records per cycle.
+     - high
+     - None in this release. Giving the relief slot to the oldest entry on
+       the other set (run relief-01) carried 3.188 and 2.981 records per
+       cycle and drained the backlog in 7,489 cycles, but its updates
+       merged less in the workload (1.41 records an update against 1.59),
+       which raised full-load cell power to 47.49 mW in the landscape and
+       46.76 mW in the compact, over the 45.2 mW ceiling. The miss is listed
+       in the README, the specification (section 1), the release notes and
+       the integration notes.
+     - ``pipeline``: the held-back and steady senders in both ID orders at
+       both intervals, whose figures are recorded beside the stated 3.0 and
+       2.8 records per cycle.

@@ -579,11 +579,14 @@ No chip signal can cross the block              M1 to M7 closed, M8 and M9 suppl
 Scanner sweep that overruns its slack           a timeout can be missed by up to one wrap of
                                                 the time, counted in ``SCAN_OVERRUNS``
                                                 (Lamphuna-MAA Block Specification, section 6.3)
-Throughput at 4 banks                           4.0 records per cycle in the workload, whose
-                                                records of a context arrive within 15 cycles;
-                                                3.0 when they are spread beyond the
-                                                coalescer's residence (testbench, commit
-                                                e2fda4b)
+Throughput at 4 banks                           4.0 records and 1.0 new contexts per cycle in
+                                                the workload, whose records of a context
+                                                arrive within the coalescer's residence; with
+                                                records that do not merge 2.974 records per
+                                                cycle (2.767 at the shortest scanner interval),
+                                                and a backlog after a reply stall does not
+                                                drain at 2.8 (Lamphuna-MAA Block
+                                                Specification, section 1)
 ==============================================  ================================================
 
 12. Sources of the figures

@@ -1135,8 +1135,14 @@ SPEF files of the three corners are one         one process corner in the kit's 
 extraction
 Views' output delays rest on a derate scaling   0.95 and 1.05, within 0.72 ps of the block
 Three surviving mutants                         reasons in the verification plan, section 7
-Throughput spread beyond the coalescer          3.0 records per cycle (2.8 at the shortest
-                                                scanner interval) when no records merge
+Throughput when records do not merge            below the stated 3.0 records per cycle (2.8 at
+                                                the shortest scanner interval): 2.974 and 2.767
+                                                at 667 ps with the IDs in pairs per bank, and a
+                                                backlog after a reply stall does not drain at
+                                                2.8 (Lamphuna-MAA Block Specification, section
+                                                1); the 4.0 records and 1.0 new contexts per
+                                                cycle hold for records of a context that
+                                                arrive within the coalescer's residence
 ==============================================  ================================================
 
 The integration notes (section 11) list the limitations that concern the

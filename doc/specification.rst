@@ -53,6 +53,36 @@ Sustained records per cycle            4            about 3
 Sustained new contexts per cycle       1            1
 =====================================  ===========  =========================
 
+At 4 banks the figures depend on how the records of a context meet in the
+coalescer. The 4 records and 1 new context per cycle of the sustained
+workload hold for records of a context that arrive within the coalescer's
+residence: there the four records of a context arrive within 15 cycles and
+merge about 1.6 to one update. When no two records of a context merge, an
+open costs its bank two slots whenever the coalescer's oldest entry is on
+the open's own macro set (section 5.5), and the block carries less than 3
+records per cycle. The testbench measures it at 667 ps with records 1, 25,
+49 and 73 cycles after their open, one branch a lane, and the figures are
+given below.
+
+==================================================  =================  =================
+Records that do not merge                           SCAN_INTERVAL 64   SCAN_INTERVAL 3
+==================================================  =================  =================
+one open a cycle, none while 100 records wait for   2.991 records,     2.820 records,
+lane 3, IDs 0, 1, 2 and so on                       0.743 contexts,    0.703 contexts,
+                                                    lanes stalled 25%  lanes stalled 30%
+the same, IDs in pairs per bank (0, 4, 1, 5 and     2.974 records,     2.767 records,
+so on)                                              0.742 contexts,    0.703 contexts,
+                                                    lanes stalled 26%  lanes stalled 31%
+a steady 2.8 (interval 64) or 2.6 (interval 3)      3,622 waiting,     3,583 waiting,
+records per cycle, with ``reply_ready`` low for     3,562 after        3,601 after
+1,500 cycles: records waiting at the lanes when     18,110 cycles      17,915 cycles
+``reply_ready`` rises, and later
+==================================================  =================  =================
+
+After such a stall the block carries exactly the offered load and the
+backlog stays, so every record of the backlog stays about as late as the
+stall left it.
+
 This specification describes the block at release 1.2, whose function and
 register map are those of release 1.1. A write of 0 to ``SCAN_INTERVAL``
 pauses the scanner and holds the core time (section 6.4), and ``ID`` carries

@@ -164,10 +164,14 @@ Run                             Stimulus and checks                             
                                 cycle of a tick, timer reset in each cycle and
                                 phase, an access in the first ready cycle after
                                 each core reset
-``+test=backpressure``          random traffic with retries under random            R8, stall
-                                ``reply_ready`` and ``replicate_ready``, then the
+``+test=backpressure``          random traffic with retries under random            R8, stall,
+                                ``reply_ready`` and ``replicate_ready``, then the   order
                                 reply path full with reads queued and an open
-                                followed by its ACK
+                                followed by its ACK, then in every bank 96
+                                one-branch contexts whose ACKs, sent on one lane
+                                in a mixed macro set order while the reply path
+                                is stalled, must complete in ACK order with no
+                                open issuing
 ``+test=timeout``               timeout, holdoff, retry and exhaustion with late    R2, R5, R9,
                                 ACKs, records in every slot around a visit, timer   scanner
                                 resets in every phase and near the timeout, every   cases, clamp
@@ -193,11 +197,18 @@ Run                             Stimulus and checks                             
                                 and during traffic, reset defaults, then the
                                 interval writes and ``ID`` (section 8)
 ``+test=pipeline``              opens back to back to one bank, one completion a    R1, R6, R7,
-                                cycle from each bank in turn, repeated last ACK     R15
+                                cycle from each bank in turn, repeated last ACK     R15, R36
                                 zero to five cycles behind, then the workload with
                                 records 24 cycles apart (1, 25, 49 and 73 cycles
                                 after the open), opens held until their ID is
-                                free, at the longest and the shortest interval
+                                free, at the longest and the shortest interval,
+                                then at both intervals, with the same record
+                                times and one branch a lane, a held-back sender
+                                (one open a cycle, IDs 0, 1, 2 or 0, 4, 1, 5 and
+                                so on, none while 100 records wait for lane 3)
+                                and a steady sender at 2.8 and 2.6 records per
+                                cycle whose backlog after ``reply_ready`` is low
+                                for 1,500 cycles is followed
 ``+test=directed``              every file of ``tests/cases/cases.lst``             R1 to R9,
                                                                                     R16
 ``+test=random +seed=N``        mixed traffic with timeouts, exhaustion, random     all
@@ -257,6 +268,27 @@ was stalled, and, under ``make sim``, the merge ratio (records per bank
 update) and the bank slot shares. The spread runs and the scanner collision
 are recorded as plain lines, with no limit.
 
+The pipeline run also prints the three figures below, of records that do
+not merge. They are recorded beside the rates that the specification
+states for such records, which the block does not reach (specification,
+section 1), and no run fails on them.
+
+==============================  ==============================================  ==========
+Figure                          Value                                           Stated
+==============================  ==============================================  ==========
+``unmerged_records_per_cycle``  records per cycle of the held-back sender at    3.0
+                                interval 64, the lower of the two ID orders
+``unmerged_records_shortest``   the same at interval 3                          2.8
+``backlog_drain_cycles``        cycles from the rise of ``reply_ready`` until   backlog /
+                                the records waiting at the lanes are back at    0.2
+                                their level before the stall, the longer of
+                                the two intervals, 999999 when a backlog has
+                                not drained by the stated time
+==============================  ==============================================  ==========
+
+The level before the stall is the peak number of records waiting at the
+lanes in the last 1,000 cycles before it, and at least one a lane.
+
 4. Figures
 ==========
 
@@ -305,6 +337,30 @@ lanes stall in a quarter to a third of their cycles. The relief slot raised
 the spread figure from 2.658 to 3.034 records per cycle (2.481 to 2.773 at
 the shortest interval), against the same testbench on the RTL of commit
 5313666, which left the slot two behind an open empty.
+
+The held-back and steady senders of the pipeline run give the figures
+below, from ``+test=pipeline +period_ns=0.667`` on commit 0ecc083. The
+held-back sender's IDs come round only when their context has completed, so
+its open rate settles at what the banks carry. In every case the block
+stays below the rates that the specification states for records that do
+not merge, because an open costs its bank two slots whenever the
+coalescer's oldest entry is on the open's own macro set, and the relief
+slot behind it then stays empty.
+
+=========================================  =========  ==========  =============
+Run, 667 ps                                Records    Contexts    Lanes stalled
+=========================================  =========  ==========  =============
+held back, interval 64, IDs in order       2.991      0.743       25.2%
+held back, interval 64, IDs in pairs       2.974      0.742       25.6%
+held back, interval 3, IDs in order        2.820      0.703       29.5%
+held back, interval 3, IDs in pairs        2.767      0.703       30.8%
+=========================================  =========  ==========  =============
+
+The steady sender left 3,622 records waiting at the lanes after the stall
+at interval 64 and 3,583 at interval 3, and 18,110 and 17,915 cycles later,
+the times in which the stated rates would have drained them, 3,562 and
+3,601 were still waiting: the block carried exactly the offered load. The
+pipeline run prints ``FIGURE backlog_drain_cycles 999999``.
 
 The latency run gives 11 cycles from a record to its reply without
 contention (``FIGURE ack_to_reply_cycles``, limit 12). Of 88 lone records
