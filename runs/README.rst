@@ -78,6 +78,16 @@ signoff-14   compact     +6.0            0               +6.0            -      
 signoff-15   sign-off    +10.7           0               +7.2            -         0      -
 signoff-15   portrait    +8.2            0               +5.3            -         0      -
 signoff-15   compact     +6.0            0               +6.0            -         0      -
+relief-01    synth T1    -42 (estimate)  -               -               -         -      17,749
+relief-01 L  repair T1   -0.3            -               +5.6            -         0      -
+relief-01 P  repair T1   +3.5            0               +5.2            -         0      -
+relief-01    synth T3    0 (estimate)    -               -               -         -      17,751
+relief-01 L  repair T3   +10.3           0               +5.0            -         0      -
+relief-01 L  signoff T3  +11.2           0               +3.5            -         -      -
+relief-01 P  repair T3   +6.3            0               +5.2            -         0      -
+relief-01 P  signoff T3  +9.5            0               +4.6            -         -      -
+relief-01 C  repair T3   +10.9           0               +5.2            -         0      -
+relief-01 C  signoff T3  +11.2           0               +4.4            -         -      -
 ===========  ==========  ==============  ==============  ==============  ========  =====  ===========
 
 Run corr-01 is the flow of commit fa57e34, with the fitted wire capacitance
@@ -142,6 +152,13 @@ run --only slack,electrical,clocks``. Run signoff-14 is the whole sign-off
 run of release 1.5 with the three outlines, from a clean clone of commit
 028f77f, and signoff-15 holds their release runs, from a clean clone of
 commit 783a6d5, which adds signoff-14's records to the same sources.
+
+Run relief-01 is a trial of a relief slot rule for records that do not
+merge (``runs/relief-01.patch``), on a new netlist in all three outlines:
+L, P and C are the landscape, portrait and compact, T1 and T3 the first and
+the last netlist of its section 3, and its sign-off rows the timing check
+alone, func mode. It met the stated throughput and missed the power
+ceiling, so it was not kept.
 
 ``runs/signoff.csv`` holds the main figures of the last recorded whole run of
 each configuration, by its name.
