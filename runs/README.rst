@@ -146,6 +146,7 @@ signoff-12's records to the same sources.
 Runs from compact-01 on build the compact outline of release 1.5 from
 release 1.3's netlist. Run compact-01 is the trial through detailed
 routing, whose routing left faults at set 1's context data macros. Run
+compact-02 holds the stack gap, the setup repair after the routed layout's
 electrical repair and the unit region trials, of which N (no region) is
 the compact of release 1.5 (final.def 3c827d38bcd5), timed by ``signoff
 run --only slack,electrical,clocks``. Run signoff-14 is the whole sign-off

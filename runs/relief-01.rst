@@ -157,9 +157,10 @@ The three layouts of T3 were routed and repaired: the landscape
 ``final.def`` d4989c86ae3d, the compact b9f60af18f05 and, with the
 portrait's setup repair, the portrait 4b36da10447b. The sign-off command's
 timing check (``signoff run --only slack``) and the own checks gave the
-figures below. The own checks ran on the landscape and compact of a clean
-clone of the trial; the whole run there stopped at once, since the
-command refuses ``--release`` and ``--record`` together.
+figures below. The own checks ran on clean clones of the trial, where the
+whole runs stopped at once, since the command refuses ``--release`` and
+``--record`` together. The portrait's own checks were stopped before its
+SLVT, idle and leakage figures.
 
 =========================================  ===========  ===========  ===========  ==========
 Figure                                     Landscape    Portrait     Compact      Target
@@ -167,11 +168,11 @@ Figure                                     Landscape    Portrait     Compact    
 setup, func at SS (sign-off timing)        +11.2 ps     +9.5 ps      +11.2 ps     +5 ps
 hold, func at FF (sign-off timing)         +3.5 ps      +4.6 ps      +4.4 ps      0
 utilization at floorplan                   62.82%       62.78%       72.36%       1 point
-full-load cell power, workload at 667 ps   47.49 mW     not run      46.76 mW     45.2 mW
-repair cells                               12,132       not run      11,744       12,000
-SLVT share                                 4.8%         not run      4.5%         35%
-idle against full load                     11.3%        not run      10.9%        15%
-cell leakage at the workload               87.8 uW      not run      83.4 uW      -
+full-load cell power, workload at 667 ps   47.49 mW     47.44 mW     46.76 mW     45.2 mW
+repair cells                               12,132       13,403       11,744       12,000
+SLVT share                                 4.8%         stopped      4.5%         35%
+idle against full load                     11.3%        stopped      10.9%        15%
+cell leakage at the workload               87.8 uW      stopped      83.4 uW      -
 =========================================  ===========  ===========  ===========  ==========
 
 Against release 1.3's landscape the full-load power rose by 2.64 mW: the
@@ -183,8 +184,9 @@ the coalescers gained add the rest. The landscape's 132 repair cells over
 its ceiling came with the larger netlist.
 
 The trial therefore met the stated rates for records that do not merge and
-missed the full-load power ceiling by 2.3 mW in the landscape and 1.6 mW in
-the compact, and the landscape's repair ceiling. It was not kept, and the
+missed the full-load power ceiling by 2.3 mW in the landscape, 2.2 mW in
+the portrait and 1.6 mW in the compact, and the repair ceiling in the
+landscape and the portrait. It was not kept, and the
 stated rates stand as a miss (design review, R36). Not tried: giving the
 relief slot to the other set only while the coalescer holds several
 entries, which would leave the workload, whose coalescers stay short, to
