@@ -187,7 +187,14 @@ The trial therefore met the stated rates for records that do not merge and
 missed the full-load power ceiling by 2.3 mW in the landscape, 2.2 mW in
 the portrait and 1.6 mW in the compact, and the repair ceiling in the
 landscape and the portrait. It was not kept, and the
-stated rates stand as a miss (design review, R36). Not tried: giving the
-relief slot to the other set only while the coalescer holds several
-entries, which would leave the workload, whose coalescers stay short, to
-merge as before.
+stated rates stand as a miss (design review, R36).
+
+A variant was simulated on the RTL alone and not laid out: the coalescer
+offers the other set's oldest entry in a relief slot only while it holds 7
+or more entries, which the workload's short coalescers seldom do. With it
+the workload's records merged 1.59 to an update, as in release 1.5, and
+the pipeline run gave 3.188 and 2.982 records per cycle and drained the
+backlog in 7,489 cycles. At 6 entries the workload merged 1.58, at 5 1.44,
+and at 8 the held-back sender stayed at 2.990, since a full coalescer takes
+no record. It keeps the trial's 148 flip-flops and about 1,800 cells, so the
+landscape's and portrait's repair cells would still need work.
