@@ -170,6 +170,11 @@ of the same commit at low priority beside it, stopped when the disk filled
 with the build folders of earlier runs, and was run again alone after they
 were removed; that CI run was not repeated, since the release commit
 changes no build input of 028f77f.
+After the release the testbench gained runs of records that do not merge
+(known limitations, section 6.7), and the whole run signoff-16
+(``runs/signoff-16.rst``) on a clean clone of commit 6167d3c rebuilt the
+three layouts to the byte and gave SIGNOFF PASS for each configuration
+with the new figures recorded.
 Not run for release 1.5: a DRC of every window (the command samples them),
 a combination of unit regions, which each cost power and repair cells
 alone, a placement of the long vertical buses by hand, and a larger

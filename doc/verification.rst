@@ -494,7 +494,10 @@ mutants, control logic  19 of 20 caught, 1 more proved equivalent
 ======================  ============================================
 
 It left three survivors, the first, second and last of the table below,
-which are those of signoff-04.
+which are those of signoff-04. The whole run signoff-16, whose testbench
+adds the runs of records that do not merge and the completion order check
+(commit 0ecc083), drew the same mutants in its three runs with the same
+outcome, and reached the same coverage.
 
 An earlier draw on a copy of the RTL of commit 5313666 left a survivor in
 the coalescer's entry match (``same_record`` with its NACK term stuck at 0),

@@ -78,6 +78,9 @@ signoff-14   compact     +6.0            0               +6.0            -      
 signoff-15   sign-off    +10.7           0               +7.2            -         0      -
 signoff-15   portrait    +8.2            0               +5.3            -         0      -
 signoff-15   compact     +6.0            0               +6.0            -         0      -
+signoff-16   sign-off    +10.7           0               +7.2            -         0      -
+signoff-16   portrait    +8.2            0               +5.3            -         0      -
+signoff-16   compact     +6.0            0               +6.0            -         0      -
 relief-01    synth T1    -42 (estimate)  -               -               -         -      17,749
 relief-01 L  repair T1   -0.3            -               +5.6            -         0      -
 relief-01 P  repair T1   +3.5            0               +5.2            -         0      -
@@ -154,7 +157,10 @@ run of release 1.5 with the three outlines, from a clean clone of commit
 028f77f, and signoff-15 holds their release runs, from a clean clone of
 commit 783a6d5, which adds signoff-14's records to the same sources.
 
-Run relief-01 is a trial of a relief slot rule for records that do not
+Run signoff-16 repeats the whole run of the three outlines of release 1.5
+with the testbench runs of records that do not merge, from a clean clone
+of commit 6167d3c, and records their figures. Run relief-01 is a trial of a
+relief slot rule for records that do not
 merge (``runs/relief-01.patch``), on a new netlist in all three outlines:
 L, P and C are the landscape, portrait and compact, T1 and T3 the first and
 the last netlist of its section 3, and its sign-off rows the timing check

@@ -1,10 +1,13 @@
 name,figure,value
 lamphuna_maa,bench_ack_to_reply_cycles,11
+lamphuna_maa,bench_backlog_drain_cycles,999999
 lamphuna_maa,bench_contexts_per_cycle,1
 lamphuna_maa,bench_cycles,4096
 lamphuna_maa,bench_idle_end_ns,3061
 lamphuna_maa,bench_idle_start_ns,1057
 lamphuna_maa,bench_records_per_cycle,4
+lamphuna_maa,bench_unmerged_records_per_cycle,2.974
+lamphuna_maa,bench_unmerged_records_shortest,2.767
 lamphuna_maa,cell_area_um2,12669.2
 lamphuna_maa,core_area_um2,31009.4
 lamphuna_maa,die_area_um2,32579
@@ -38,11 +41,14 @@ lamphuna_maa-eco,synth_cells,65251
 lamphuna_maa-eco,timed_endpoints,71762
 lamphuna_maa-eco,wire_length_um,590486
 lamphuna_maa_compact,bench_ack_to_reply_cycles,11
+lamphuna_maa_compact,bench_backlog_drain_cycles,999999
 lamphuna_maa_compact,bench_contexts_per_cycle,1
 lamphuna_maa_compact,bench_cycles,4096
 lamphuna_maa_compact,bench_idle_end_ns,3061
 lamphuna_maa_compact,bench_idle_start_ns,1057
 lamphuna_maa_compact,bench_records_per_cycle,4
+lamphuna_maa_compact,bench_unmerged_records_per_cycle,2.974
+lamphuna_maa_compact,bench_unmerged_records_shortest,2.767
 lamphuna_maa_compact,cell_area_um2,12583.8
 lamphuna_maa_compact,core_area_um2,26901.8
 lamphuna_maa_compact,die_area_um2,28366.8
@@ -57,11 +63,14 @@ lamphuna_maa_compact,synth_cells,65285
 lamphuna_maa_compact,timed_endpoints,71762
 lamphuna_maa_compact,wire_length_um,617272
 lamphuna_maa_portrait,bench_ack_to_reply_cycles,11
+lamphuna_maa_portrait,bench_backlog_drain_cycles,999999
 lamphuna_maa_portrait,bench_contexts_per_cycle,1
 lamphuna_maa_portrait,bench_cycles,4096
 lamphuna_maa_portrait,bench_idle_end_ns,3061
 lamphuna_maa_portrait,bench_idle_start_ns,1057
 lamphuna_maa_portrait,bench_records_per_cycle,4
+lamphuna_maa_portrait,bench_unmerged_records_per_cycle,2.974
+lamphuna_maa_portrait,bench_unmerged_records_shortest,2.767
 lamphuna_maa_portrait,cell_area_um2,12685.6
 lamphuna_maa_portrait,core_area_um2,31025.1
 lamphuna_maa_portrait,die_area_um2,32595
