@@ -586,9 +586,10 @@ reset state or a count that is not one step ahead of the last, until the
 count advances by one step again. The timer count moves again at the fourth
 rising edge of ``tick_clk`` after ``tick_rst_n`` rises, and the core time
 resumes with it, so the ticks from the first edge after ``tick_rst_n`` falls
-to the third after it rises are not counted. Time then resumes from where it
-held, so open contexts never look older than they are. Ports and contexts are
-not affected.
+to the third after it rises are not counted. At a ``tick_clk`` period of two
+``clk`` periods or less, the tick of the last edge before ``tick_rst_n`` falls
+can be lost as well. Time then resumes from where it held, so open contexts
+never look older than they are. Ports and contexts are not affected.
 
 A core reset ends a scanner pause, because it loads ``SCAN_INTERVAL`` with 64,
 and a timer reset during a pause leaves the held time as it is (section 6.4).
